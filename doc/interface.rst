@@ -142,8 +142,8 @@ Top ports
      - in
      - 1
      -
-     - scan shift enable; test mode (clock gates open, asynchronous resets
-       blocked)
+     - scan shift enable, which also opens every clock gate; test mode, which
+       blocks the asynchronous resets and bypasses the reset synchronizers
 
 Chains 2k and 2k+1 are served by partition k (``u_partk``). Scan chains 0 to
 47 lie in the partitions, twelve each (chain 12k + i is chain i of partition
@@ -189,7 +189,8 @@ BIST run is in progress, and no core-side APB or TAP request is waiting. A
 descriptor is taken in the cycle in which ``desc_valid`` and ``desc_ready``
 are both high, and ``desc_ready`` is low in the next cycle. A descriptor with
 ``bw`` above 4, or a secure descriptor while no key is loaded, is taken and
-discarded: it sets its bit in ERROR and starts nothing.
+discarded: it sets its bit in ERROR and starts nothing. A descriptor with both
+faults sets bit 0 alone.
 
 An NDP runs from the cycle after its descriptor is taken until the builder
 has sent the last broadcast word of its last symbol. Its last symbols may
@@ -216,7 +217,8 @@ in units of 2 pi / 1024, where
   [1, 1, 1, -1], [-1, 1, 1, 1]] and P8 = [[P4, P4], [P4, -P4]];
 * c = ((t' - N / 2) x CSD_STEP[s]) mod 1024, where t' is t, or, when
   ``smooth`` is set, the largest t0 <= t whose mask smoothing bit is set
-  (tone 0 always starts a group).
+  (tone 0 always starts a group). A null, guard or punctured tone whose
+  smoothing bit is set still starts a group.
 
 The phasor is I = round(1023 cos(2 pi phi / 1024)), Q = round(1023
 sin(2 pi phi / 1024)), 11-bit two's complement, rounded half away from zero.
@@ -250,7 +252,8 @@ Keystream
 
 A secure NDP encrypts the counter blocks {NONCE[95:0], ctr + i} for i = 0,
 1, 2 and so on (the counter wraps at 32 bits) with AES-256 under the loaded
-key. The keystream is the concatenation of the output blocks, each taken
+key. Bit 127 of a block is the most significant bit of its first input byte,
+as for the key, whose bit 255 is the most significant bit of its first byte. The keystream is the concatenation of the output blocks, each taken
 from bit 127 down to bit 0, where bit 127 is the most significant bit of the
 first output byte. Keystream values are taken 3 bits at a time, the first
 bit as the most significant, in the order symbol, tone group, stream, lane:
@@ -266,8 +269,9 @@ Tone t of chain c (0 or 1 within its partition) is
 
 where v_s = I + jQ is the stream's value and w_s is the coefficient of chain
 c, subchannel t >> 8 and stream s, with 10-bit two's complement I and Q. Each
-product and the sum are exact in 24 bits. The output is I16 = sat16((Re A +
-128) >>> 8) and likewise Q16, saturated to -32768 and 32767.
+product and the sum are exact in 24 bits. The output is I16 = (Re A + 128) >>> 8
+and likewise Q16. No saturation is needed, because |Re A| is at most 8 x 2 x
+1023 x 512 = 8,380,416, so the output stays within -32,736 and 32,736.
 
 A grid word holds tones 4w to 4w + 3 of one symbol. Tone slot j (t & 3) lies
 at bits 32j + 15 to 32j (I16) and 32j + 31 to 32j + 16 (Q16).
@@ -287,8 +291,8 @@ started since.
 Each partition has two grid buffers per chain. A symbol can be built into a
 buffer only when both chains have read the last word of the symbol that it
 held before. With the IFFT ready, a symbol of ``nss`` streams is built in
-``nss`` x ceil(N / L) cycles, 5,464 for a 320 MHz, eight-stream symbol at six
-lanes.
+(``nss`` + 1) x ceil(N / L) cycles, 5,464 for a 320 MHz, eight-stream symbol
+at six lanes.
 
 APB
 ---
@@ -597,7 +601,10 @@ Broadcast word
      - last stream of the tone group
 
 Each NDP begins with one header word (valid and header set), whose bits 2:0,
-5:3 and 8:6 carry ``bw``, ``nss`` and ``nltf``; the other value bits are 0.
+5:3 and 8:6 carry ``bw``, ``nss`` and ``nltf``. Its other value bits and its
+first, last, stream and last-stream bits are 0. In a data word, first is set
+only on the word of tone group 0 and stream 0, last only on the last stream of
+the last tone group, and last-stream on the word of stream ``nss``.
 At least 16 cycles follow it before the first data word. Then, for each
 symbol, tone group g (0 to ceil(N / L) - 1) and stream s (0 to ``nss``), one
 data word carries tones L g + l in lane l. Lanes past tone N - 1 carry 0 and

@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had taken no part
+in it, working from the requirements and the plan alone. A second review
+followed against the revised plan. Each finding below is a case that fails
+under the plan as it then stood, with the fix now in the plan and the
+interface specification and the testbench run or layout check that covers
+it. Testbench runs are named as the testbench selects them (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A mask table of 4 bits a tone holds a single 4,096-tone plan. A 20 MHz
+       NDP after a 320 MHz one reads the 320 MHz guard and DC tones, and a
+       reload takes 512 APB writes that nothing waits for.
+     - serious
+     - Both tables hold all five bandwidths (7,936 tones) at 2 bits a tone.
+       The base LTF codes +1, -1, null and guard, the mask holds the
+       puncture and smoothing bits, and the descriptor carries a 16-bit
+       puncturing bitmap.
+     - ``bandwidths``, checked against the model
+   * - R2
+     - A 20 MHz NDP writes 64 words but the IFFT reads 1,024 and gets stale
+       words. If a buffer counts as full only at its 1,024th word, the
+       builder deadlocks.
+     - serious
+     - A header word gives the partitions the bandwidth. A symbol is read in
+       64 x 2^bw words with ``ifftN_last`` on the final one, and lanes past
+       the band write nothing.
+     - ``bandwidths`` (word count and last on every chain)
+   * - R3
+     - A straddling tone group with eight streams needs two subchannels'
+       coefficients in each of eight consecutive cycles, 16 reads in 8
+       cycles from a one-port memory.
+     - moderate
+     - The current and next subchannel's words of all eight streams are
+       held in 640 flops and refilled while a subchannel is in use (42
+       cycles or more for 8 reads).
+     - ``bandwidths`` and ``workload`` with a different coefficient in every
+       subchannel and stream
+   * - R4
+     - With a credit per chain read, a partition returns two credits for one
+       buffer, and the builder overwrites a buffer still being read.
+     - moderate
+     - One credit per buffer, returned when both chains have read its last
+       word, with a count of 2 per partition at the top.
+     - ``stalls`` (one chain held off for thousands of cycles)
+   * - R5
+     - 4,096 tones are 683 groups of six, so a symbol takes 5,464 cycles, not
+       32,768 / 6 = 5,462.
+     - moderate
+     - The plan gives 8 x ceil(4,096 / ``LANES``). The margin against the
+       IFFT's 19,176 cycles is 3.5 times.
+     - ``workload`` (``symbol_cycles`` at most 5,516)
+   * - R6
+     - An APB write to a coefficient while only the core is in reset is never
+       acknowledged. The bus hangs for the whole reset, and the write lands
+       after it, or twice.
+     - serious
+     - The core reset is synchronized into ``pclk`` and ``tck``. While it is
+       asserted every core-side access ends at once with PSLVERR and read
+       data 0, and requests in flight are dropped.
+     - ``resets``, ``apb``
+   * - R7
+     - With ``tck`` stopped, a ``trst_n`` pulse through a synchronizer leaves
+       the TAP out of Test-Logic-Reset, and after release the TMS sequence
+       lands two states off.
+     - serious
+     - The TAP state and instruction flops are reset asynchronously by
+       ``trst_n``, with a scan multiplexer in front and the reset blocked in
+       test mode.
+     - ``resets`` (``trst_n`` pulsed with ``tck`` stopped, TAP access on the
+       first edge after)
+   * - R8
+     - P2's 262 grid ports cannot pass a 12 um channel mouth, which holds 250
+       M4 tracks.
+     - serious
+     - A notch channel beside P2 and P3 carries the grid buses on both
+       layers of its direction, and their ports spread along the notch edge
+       beside each partition.
+     - floorplan check (pin sides, channel widths), top's global route with
+       no overflow
+   * - R9
+     - The macro Liberty charges power on every clock edge whether the macro
+       is enabled or not. With the 2.5 mW added, the macros alone break the
+       top's share of the IR drop.
+     - serious
+     - Every SRAM has its own clock gate, enabled only when accessed. The
+       drop is shared as 0.5% and 2.5% at 1.25 times power (0.4% and 2.0% at
+       the workload's), and each bump is fed at several points.
+     - IR drop of both levels on the activity of ``workload``
+   * - R10
+     - 62% utilization read as cell density or as the sign-off command's
+       figure (which counts macros, about 85%) moves every size of the L by
+       about 17%.
+     - moderate
+     - Utilization is defined as cell area over the core less the macros and
+       measured by the project's own script. The other figure is noted.
+     - floorplan check on every placed partition
+   * - R11
+     - 2,281 macro inputs a partition, each needing 58 ps of hold, take three
+       to five buffers each, 5.4% to 8.9% of the cell area before scan.
+     - moderate
+     - The macros' clock arrives about 40 ps early, so their inputs meet hold
+       with few buffers.
+     - hold buffer share of the routed partition (under 7%)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The TAP-to-core request flop is not reset while ``tck`` is stopped. At
+       power-up with ``trst_n`` asserted and ``tck`` idle, or when a tester
+       stops ``tck`` before the acknowledge and the core is then reset, the
+       pending request starts memory BIST by itself in the field.
+     - serious
+     - The request flop is cleared asynchronously by ``trst_n`` and by the
+       core reset, both blocked in test mode. A TAP request is dropped while
+       either reset is low.
+     - ``resets``, ``bist``
+   * - S2
+     - NDP A (320 MHz, two symbols) is followed by NDP B (20 MHz), taken after
+       A's last broadcast word. A partition with one bandwidth register reads
+       A's second symbol, still in the grid, as 64 words.
+     - serious
+     - The bandwidth is stored with each grid buffer, so every symbol is read
+       at its own length. An NDP ends at its last broadcast word.
+     - ``bandwidths``, ``stalls``
+   * - S3
+     - A key load that meets a secure NDP replaces round keys during the
+       NDP, which then mixes old and new keys.
+     - serious
+     - KEY_LOAD is refused with PSLVERR while an NDP runs. A taken load holds
+       ``desc_ready`` low before the APB write is acknowledged, until the
+       expansion ends.
+     - ``apb``, ``workload``
+   * - S4
+     - Separate buses for P0 and P1 put more than 510 wires into the feed
+       channel, which holds about 437 tracks on M4 and M6 at 12 um.
+     - serious
+     - One broadcast bus and one configuration bus per arm, tapped by both
+       partitions, with configuration data narrowed to 20 bits. The channel
+       then carries 304 wires.
+     - floorplan check, top's global route with no overflow
+   * - S5
+     - Nothing keeps memory BIST and an NDP apart. BIST started during an
+       NDP, or with symbols still unread, overwrites the tables and grids in
+       use.
+     - serious
+     - A BIST start is refused (BIST_STATUS bit 2) while an NDP or key
+       expansion runs or any grid is unread, and ``desc_ready`` is low while
+       BIST runs. Software reloads the tables and coefficients after BIST.
+     - ``bist``, ``bist_fault``

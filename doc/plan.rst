@@ -1,0 +1,658 @@
+Tyrannulet-SND plan
+===================
+
+Tyrannulet-SND builds the frequency-domain LTF symbols of a null data packet
+(NDP) for the eight transmit chains of a Wi-Fi access point. The MAC scheduler
+starts an NDP with a 64-bit descriptor. The top expands the session key, runs
+two AES-256 engines in counter mode for the secure ranging LTF, and a tone
+builder turns the base LTF, the masks, the P-matrix sign and the cyclic shift
+of each stream into tone values. These are broadcast to four identical
+partitions of two chains each, which apply the spatial-mapping coefficients,
+sum over streams and write double-buffered grids. The IFFT reads each chain's
+grid on a 128-bit valid/ready port. The block is built in ASAP7 for a 709 ps
+core clock (1.41 GHz) at SS, 0.63 V, 100 C.
+
+What is seen at the ports and registers is specified in the Tyrannulet-SND
+interface document. This plan gives the structure behind it,
+its budgets and its layout.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - estimate
+     - macros
+   * - top
+     - ``tyr_snd``
+     - 1
+     - 36,000 cells of its own
+     - 3 of 256x64 (base LTF, masks, generator buffer)
+   * - partition
+     - ``tyr_part``
+     - ``u_part0`` to ``u_part3``
+     - 62,000 cells at six lanes
+     - 16 of 256x128 (grids), 1 of 128x64 (coefficients)
+
+With 4 x 62,000 + 36,000 = 284,000 cells and 3 + 4 x 17 = 71 macros the block
+is too large for one sign-off run, so the partition is hardened once and
+placed four times. It is placed in orientation N or FN and never rotated by 90
+degrees, because that would turn the direction of its M1 to M6 pins and
+straps against the top's tracks.
+
+The sizing parameter ``LANES`` is the number of tones that a partition takes
+per cycle. It is 6 as planned and may be set from 3 to 6. The broadcast word
+is 22 x ``LANES`` + 8 bits wide, 140 bits at six.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - domain
+     - period in func, capture and bist
+     - period in shift
+     - reset
+   * - ``clk``
+     - core, both levels
+     - 0.709 ns
+     - 10 ns
+     - ``rst_n``
+   * - ``pclk``
+     - APB slave at the top
+     - 5.0 ns
+     - 10 ns
+     - ``presetn``
+   * - ``tck``
+     - TAP at the top
+     - 20.0 ns
+     - 10 ns
+     - ``trst_n``
+
+The three clocks are asynchronous to each other. The partition has ``clk``
+alone. Logic is reset synchronously from its own domain's synchronized reset,
+because the kit has no scan flop with an asynchronous reset. Only the reset
+synchronizers, the TAP state and instruction flops and the TAP-to-core
+request flop are reset asynchronously. They are asynchronous-reset flops with
+a scan multiplexer in front, and ``test_mode`` blocks their reset so that they
+stay in the scan chains. The top registers the synchronized core reset along
+the same number of stages as the broadcast, so all four partitions leave
+reset in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - memory inputs
+   * - ``func``
+     - 0
+     - 0
+     - functional periods
+     - datapath
+   * - ``shift``
+     - 1
+     - 1
+     - 100 MHz each
+     - datapath
+   * - ``capture``
+     - 0
+     - 1
+     - functional periods
+     - datapath
+   * - ``bist``
+     - 0
+     - 0
+     - functional periods
+     - BIST engines
+
+In ``bist`` the memory input multiplexers are set by case analysis. Every mode
+is timed at both levels, SS for setup and FF for hold, with TT for power.
+
+Data flow
+---------
+
+Sequencer
+~~~~~~~~~
+
+A descriptor is taken when the core is idle (``desc_ready`` high). The
+sequencer walks the NDP in the order symbol, tone group, stream. A tone group
+is ``LANES`` consecutive tones, so each lane holds one tone for all the
+streams of its group in consecutive cycles and can sum them in place. The
+first word of every NDP is a header that carries the bandwidth, stream count
+and symbol count to the partitions, because a partition must know the band
+of a symbol before its first tone arrives.
+
+Keystream
+~~~~~~~~~
+
+The 256-bit key is expanded into 15 round keys of 128 bits, held in flops at
+the top. Each AES engine splits a round into two register stages (SubBytes,
+then ShiftRows, MixColumns and AddRoundKey), so its state loop takes two
+cycles per round and one block takes 14 x 2 = 28 cycles. Two blocks are
+interleaved in the two stages, so each engine finishes one block every 14
+cycles and the two engines together give
+
+    2 x 128 bits / 14 cycles = 18.29 bits a cycle.
+
+A data word takes 3 bits per lane, 18 bits at six lanes, which leaves a
+margin of 1.6%. The keystream is used as one continuous bit string across
+block boundaries, and lanes past the band consume their bits too, so the rate
+needs no rounding. Discarding the two bits that remain of every block after
+42 three-bit values would cut the supply to 2 x 126 / 14 = 18.0 bits a cycle
+and leave no margin. At fewer lanes the margin grows (9 bits a cycle at
+three).
+
+The generator buffer (256x64, 16,384 bits) holds keystream ahead of the
+builder. It covers the start-up of the engines, 28 cycles to the first
+blocks, and the turn between symbols, so that the builder does not wait
+within an NDP. With a 1.6% surplus the buffer is refilled only slowly, so it
+is filled before the first data word of a secure NDP. The interface allows
+this, because it sets only a lower bound of 16 cycles between the header and
+the first data word.
+
+Tone builder
+~~~~~~~~~~~~
+
+The base LTF and mask tables hold all five bandwidths at 2 bits a tone,
+256 + 512 + 1,024 + 2,048 + 4,096 = 7,936 tones or 15,872 bits of a 256x64
+macro's 16,384, so NDPs of different bandwidths can follow each other with no
+reload. A 64-bit table word holds 32 tones, more than five groups of six, so
+one read every few cycles keeps the builder supplied. The current and the
+next word are held, because a group can straddle two words.
+
+Every tone-stream value is a unit phasor or zero. The builder therefore adds
+phases, not products: the BPSK code of the base LTF (0 or 512), the 8-PSK
+point of the keystream (128 k), the P-matrix sign (0 or 512) and the cyclic
+shift ((t' - N / 2) x step, modulo 1,024). A sine and cosine lookup of the
+10-bit phase gives the 11-bit I and Q. The smoothing group start t' is kept
+in a register that is loaded at every tone whose smoothing bit is set, and
+must be carried between tone groups.
+
+Broadcast
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+     - place
+   * - 0
+     - builder output
+     - corner
+   * - 1
+     - fan-out, one per arm
+     - corner, at the arm's channel mouth
+   * - 2
+     - ``bc_data`` input register
+     - inside each partition, at its south edge
+   * - 3
+     - lane registers
+     - lane area of each partition
+   * - 4, 5
+     - spare
+     - one repeater register stage each, added to every path alike
+
+The word reaches every lane in cycle 3, two cycles inside the allowed five.
+Every partition sees a word in the same cycle, because every path has the
+same number of registers. The longest unregistered wires are those of cycle
+1 to 2 and are estimated in the floorplan below.
+
+Lanes and coefficients
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane multiplies its value by the coefficient of its tone's 20 MHz
+subchannel, once for each of the partition's two chains, and adds the
+products over the streams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - derivation
+   * - tone value
+     - 11 + 11
+     - I and Q within plus or minus 1,023
+   * - coefficient
+     - 10 + 10
+     - -512 to 511
+   * - real part of one complex product
+     - 21
+     - 2 x 1,023 x 512 = 1,047,552 < 2^20
+   * - sum of eight streams
+     - 24
+     - 8 x 1,047,552 = 8,380,416 < 2^23
+   * - output
+     - 16 + 16
+     - (sum + 128) >> 8, at most 32,736 in size
+
+The output stays within 16 bits, so the lanes need no saturation.
+
+The coefficient memory holds one 40-bit word per subchannel and stream, with
+both chains' coefficients. A tone group can straddle two subchannels (tones
+252 to 257 at six lanes) while the stream changes every cycle, so a one-port
+memory cannot serve the lanes directly. The words of all eight streams of the
+current and of the next subchannel are held in flops, 2 x 8 x 40 = 640 bits.
+At six lanes every subchannel is used by 43 or 44 tone groups, and between the
+last group that uses subchannel i and the first that uses subchannel i + 2
+lie at least 42 groups. Each group takes one cycle per stream, so the eight
+reads that refill the freed half have 42 cycles or more.
+
+Grids
+~~~~~
+
+Each chain has two grid buffers of four 256x128 banks. A word holds four
+tones of 32 bits (16-bit I and Q). Tone t is placed in
+
+* bank (t >> 2) & 3,
+* address t >> 4,
+* slot t & 3,
+
+so that consecutive words fall in consecutive banks. The macros have no write
+mask, so tones are collected into whole words before they are written. At six
+lanes a group starts at slot 0 or 2. It completes one word and half of the
+next, or the held half and one more word, so at most two words are written a
+cycle, always in two different banks. Completing three words would take at
+least nine tones. Lanes past the band write nothing.
+
+The bandwidth of each symbol is stored with its buffer and sets its read
+length, 64 x 2^bw words. The IFFT reads word 0 to the last in order, from
+the other buffer than the one being built, so reads and writes never meet on
+one macro.
+
+A partition returns one credit when both of its chains have read the last
+word of a buffer. The builder keeps a count of 2 credits per partition and
+starts a symbol only when all four counts are above zero.
+
+Throughput
+~~~~~~~~~~
+
+A symbol of S streams and N tones takes S x ceil(N / ``LANES``) cycles. The
+last group of a 4,096-tone symbol holds only 4,096 - 682 x 6 = 4 tones, so an
+eight-stream, 320 MHz symbol takes 8 x 683 = 5,464 cycles, two more than
+32,768 / 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cycles per symbol (8 streams, 320 MHz)
+     - IFFT symbol of 19,176 cycles over it
+   * - 6
+     - 5,464
+     - 3.51
+   * - 5
+     - 6,560
+     - 2.92
+   * - 4
+     - 8,192
+     - 2.34
+   * - 3
+     - 10,928
+     - 1.75
+
+The workload's figure ``symbol_cycles`` is held to at most 5,516, which leaves
+52 cycles (about 1%) for the turn between symbols.
+
+Timing
+------
+
+Period budget
+~~~~~~~~~~~~~
+
+The figures below are from the kit's LVT Liberty at SS for a flop to flop
+path with light load, and from the SRAM abstract Liberty for the macros. The
+macro figures are those of an abstract model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - flop to flop
+     - macro read to flop
+     - flop to macro write
+   * - period
+     - 709 ps
+     - 709 ps
+     - 709 ps
+   * - setup uncertainty
+     - 21
+     - 21
+     - 21
+   * - launch (clock to output)
+     - 48
+     - 218 - 40 = 178
+     - 48
+   * - setup
+     - 16
+     - 16
+     - 50 + 40 = 90
+   * - left for logic and wire
+     - 624
+     - 494
+     - 550
+   * - after a 5% late derate
+     - about 594
+     - about 470
+     - about 524
+
+The 40 ps in the macro columns is the early clock of the macros (see Clocks).
+At about 20 ps a loaded gate at SS, a flop to flop stage holds some 30 gate
+levels. An AES half round (SubBytes, or MixColumns with AddRoundKey and the
+round key multiplexer) fits one stage, as does a 10-bit phase sum with the
+sine lookup. The lane multiplier and the accumulation are given one stage
+each.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside delay
+     - left inside
+   * - descriptor in
+     - 390 ps
+     - 709 - 390 - 21 - 16 = 282 ps to the first register
+   * - ``desc_ready`` out
+     - 390 ps
+     - 709 - 390 - 21 - 48 = 250 ps from a register
+   * - IFFT data, valid, last out
+     - 250 ps
+     - 709 - 250 - 21 - 48 = 390 ps from the grid output register
+   * - IFFT ready in
+     - 250 ps
+     - 709 - 250 - 21 - 16 = 422 ps to a register
+   * - APB
+     - 2.25 ns
+     - 5 - 2.25 - 0.021 = 2.73 ns
+   * - TAP
+     - 8 ns
+     - TDO changes on the falling edge, which leaves 20 / 2 - 8 = 2 ns for
+       clock to TDO
+
+Descriptor and IFFT ports meet a register with at most a few gates between,
+so these budgets hold without special placement. Crossings between the three
+clocks are bounded by a maximum delay of one core period.
+
+Test
+----
+
+Scan
+~~~~
+
+There are 64 chains to the chip's compressor, each within one partition or
+the top. Each partition takes 12 and the top 16, 4 x 12 + 16 = 64. The top's
+chains must not be longer than a partition's, and a partition's chains must
+lie within 2% of each other. With F_p flops in a partition and F_t at the top
+the split holds while F_t / 16 <= F_p / 12, that is while the top has no more
+than 4 / 3 of a partition's flops. The split is fixed from the flop counts of
+the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops
+     - chain length
+   * - partition
+     - 12
+     - to be filled from the first synthesis
+     - to be filled
+   * - top
+     - 16
+     - to be filled from the first synthesis
+     - to be filled
+
+Chains are stitched by placement. A lockup latch stands where a chain changes
+clock domain and at every partition scan output. Clock gates are the kit's
+ICG cells behind a wrapper, held open by the test enable in scan. Every SRAM
+has its own clock gate, enabled only in the cycles in which it is accessed,
+because the macros' Liberty charges power on every clock edge.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each partition has a BIST engine for its 17 macros and the top has one for
+its three. All run March C- at once, with a solid and then a checkerboard
+background. March C- makes 10 operations per address, so the 256-word macros
+need
+
+    2 x 10 x 256 = 5,120 cycles
+
+plus set-up, a quarter of the 20,000-cycle limit. The 128-word coefficient
+memory ends after 2,560. A BIST controller in the core domain starts the
+engines and collects done and one fail bit per macro (71 bits). It is started
+and read from APB and from the TAP (instructions BYPASS, IDCODE, MBIST_CTRL
+and MBIST_STATUS, 4-bit instruction register, no boundary register because
+the block has no pads).
+
+A start is taken only while no NDP or key expansion runs and all grids are
+read. ``desc_ready`` is low while BIST runs. BIST overwrites every macro, so
+the tables and coefficients must be loaded again after it. The TAP-to-core
+request flop is cleared asynchronously by ``trst_n`` and by the core reset,
+so that a request left while ``tck`` is stopped cannot start BIST later on
+its own.
+
+Crossings
+~~~~~~~~~
+
+APB accesses to core-side registers and memories cross by a request and
+acknowledge handshake with held data, and the TAP's requests and the status
+back cross the same way. The key and nonce cross as held data, qualified by
+the synchronized load request. While the core is in reset, a synchronized
+copy of its reset ends every core-side access at once.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+Utilization is standard-cell area, with taps, buffers and clock tree, over the
+core area less the macros. It is 62% on the final layout and is measured by
+the project's own floorplan check. The sign-off command's utilization counts
+the macros too and will read about 85%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - cells, 62,000 x 0.125 um2
+     - 7,750 um2
+   * - scan, clock tree and hold buffers, 20% more
+     - 9,300 um2
+   * - core less macros at 62%
+     - 15,000 um2
+   * - macros, 16 x 16.72 x 84 + 16.72 x 21.6
+     - 22,833 um2
+   * - partition core
+     - 37,833 um2, about 195 x 195 um
+   * - measured from the first placement
+     - to be filled
+
+The grid macros stand in mirrored pairs whose pin edges face a shared
+channel, two rows of four pairs in the northern part (2 x 84 = 168 um of
+height). The read multiplexers and grid output registers lie along the north
+edge and the lanes and the coefficient memory along the south edge, where the
+broadcast enters. Routing over the macros uses M5 and M6, because the macros
+block M1 to M4. A square of 195 um leaves only 27 um of height beside the two
+macro rows, so the first floorplan sets the width and height at the same area
+so that both bands fit. Those figures are to be filled from the first
+placement.
+
+Broadcast, configuration, BIST, clock, reset and scan pins are on the south
+edge and the grid pins on the north edge, so data flows north through the
+partition.
+
+Top
+~~~
+
+The top outline is an L. With W and H the partition's width and height and c
+the channel width (at most 12 um), its outer corner is at the origin, one arm
+runs east and one north, and the notch at the north-east holds the IFFT
+cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+   * - corner (AES, key flops, builder, APB, TAP, BIST controller, 3 macros)
+     - 0 to W
+     - 0 to H + c
+   * - feed channel
+     - W to 3W + 2c
+     - 0 to c
+   * - P0
+     - W + c to 2W + c
+     - c to H + c
+   * - P1
+     - 2W + 2c to 3W + 2c
+     - c to H + c
+   * - P2
+     - 0 to W
+     - H + 2c to 2H + 2c
+   * - P3
+     - 0 to W
+     - 2H + 3c to 3H + 3c
+   * - top channel
+     - 0 to W + c
+     - 3H + 3c to 3H + 4c
+   * - notch channel
+     - W to W + c
+     - H + c to 3H + 4c
+
+At W = H = 195 um and c = 12 um the arms are 609 um long and 207 um wide and
+the L covers about 0.214 mm2. The corner is a whole partition footprint and
+is only partly filled by the top's own logic. Its free area holds decap and
+the fan-out to both arms. Descriptor, APB, TAP and scan ports sit on the west
+and south edges of the corner.
+
+In this kit M7 is vertical, so only the north arm can be crossed on M7. The
+broadcast to P3 runs over P2 on M7 from the corner's north edge to P3's south
+edge, c + H + c = 219 um with no repeater. From the kit's RC for M7 (12.5 ohm
+and 0.147 fF per um) that wire has 2.7 kohm and 32 fF, about 33 ps of
+distributed delay. About 100 ps is budgeted for it with driver and slew at SS,
+well within the 594 ps of a stage. The east arm is fed along the feed
+channel, where repeaters can be placed. Its longest path runs from the corner
+to the middle of P1's south edge, about 2c + 1.5W = 317 um.
+
+Feed channel
+~~~~~~~~~~~~
+
+A 12 um channel running east holds 250 tracks of M4 (48 nm pitch) and 187 of
+M6 (64 nm pitch), 437 together. Separate broadcast and configuration buses
+for P0 and P1 would need more than 510 wires. The arm therefore carries one
+broadcast bus and one configuration bus, tapped by both partitions, and the
+configuration data is 20 bits wide (one coefficient's I and Q).
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - shared by the arm
+     - per partition
+   * - broadcast
+     - 140
+     - 1 (credit)
+   * - configuration
+     - 29 (write, 8 address, 20 data)
+     - 22 (valid, done, 20 read data)
+   * - BIST
+     - 2 (mode, start)
+     - 18 (done, 17 fail)
+   * - scan
+     - 2 (enable, test mode)
+     - 24 (12 in, 12 out)
+   * - reset
+     - 1
+     -
+   * - total
+     - 174
+     - 65
+
+At the west end of the channel 174 + 2 x 65 = 304 wires use 70% of the 437
+tracks, which leaves room for the repeaters' pin access.
+
+Notch channel
+~~~~~~~~~~~~~
+
+Each partition has 262 grid ports (two chains of 128 data bits, valid, ready
+and last). P0 and P1 face the notch with their north edges. P2's grid wires
+leave through the channel between P2 and P3, and P3's through the top
+channel, into the notch channel, and their ports spread along the notch edge
+beside each partition. A 12 um mouth holds 250 tracks of M4 alone, too few
+for 262, so the wires use both layers of each direction (437 tracks), and
+each stretch of the notch channel carries one partition's bus.
+
+Power
+-----
+
+Partitions use M1 to M6 for signals and supply, with their supply pins on M6.
+The top routes signals up to M7, reaches the partitions' M6 pins with M7
+straps, and uses M8 and M9 for the mesh, fed by bumps on a 50 um pitch for
+each rail. Each bump is fed at several points on the M9 straps under it, not
+at one.
+
+The static drop is limited to 3% per rail at 1.25 times the power of a
+secure, eight-stream, 320 MHz NDP with the grids written and read at once.
+Most of the path from the bumps lies in the top's mesh, so the limit is
+shared as 0.5% in the partition and 2.5% at the top. Drop is linear in
+current, so at the workload's own power the limits are 0.5 / 1.25 = 0.4% and
+2.5 / 1.25 = 2.0%.
+
+Macro power is added to the Liberty power as 2.5 mW for each 256x128, all of
+which are active in the workload, and 1.5 mW for each other macro. That is
+16 x 2.5 + 1.5 = 41.5 mW a partition and 4.5 mW at the top, 170.5 mW in all.
+The per-macro clock gates keep the Liberty's charge per clock edge to the
+cycles in which a macro is accessed.
+
+Clocks
+------
+
+``clk`` enters at the corner. The top's tree drives the corner's logic and
+one clock pin on each partition's south edge, balanced against the
+partitions' own insertion delay from their timing models. ``pclk`` and
+``tck`` reach only the APB slave and the TAP at the corner.
+
+Inside the partition the macros' clock arrives about 40 ps before the clock
+of the flops that drive them. Their inputs need 50 ps of hold plus 8 ps of
+uncertainty, against a flop's clock to output of about 26 ps at FF. At the
+same arrival every one of the 16 x 138 + 73 = 2,281 macro inputs would need
+about 32 ps of delay, three to five buffers of 0.073 um2 (BUFx2). That is 500
+to 830 um2, or 5.4% to 8.9% of the 9,300 um2 of cells, against the limit of
+7% for all hold buffers. With the early clock the need falls to 18 ps, which
+the flop covers by itself. The write path pays the 40 ps out of its 550 ps,
+and the read path gains it.
+
+Flow
+----
+
+Each stage of each level is one script that saves a checkpoint: synthesis,
+floorplan (macros, pins, power grid, taps, scan flops), placement (global
+placement, chain stitching by location, repair), clock tree (then timing
+repair), routing (global, antennas, detailed), ECO and finishing (fill, GDS,
+DEF, abstract and one timing view per corner). The partition is built first
+and the top uses its views. Flops and clock buffers are LVT, SLVT is used on
+critical paths only (at most 35% of cells), and hold buffers stay under 7% of
+the cell area. Flat timing across the hierarchy, utilization, channel widths,
+chain lengths, skew and the Vt and hold figures are measured by the
+project's own scripts.
+
+The RTL is not yet frozen. Its freeze will be declared when the first
+placement has given the partition outline, which then joins the limits.
