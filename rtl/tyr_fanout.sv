@@ -1,0 +1,123 @@
+module tyr_fanout
+  import tyr_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic [BC_BITS-1:0]   bc_data,
+  output logic [BC_BITS-1:0]   arm_a_bc_data,
+  output logic [BC_BITS-1:0]   arm_b_bc_data,
+  output logic                 arm_a_rst_n,
+  output logic                 arm_b_rst_n,
+
+  input  logic                 coef_req,
+  input  logic [1:0]           coef_part,
+  input  logic                 coef_write,
+  input  logic [7:0]           coef_addr,
+  input  logic [19:0]          coef_wdata,
+  output logic                 coef_done,
+  output logic [19:0]          coef_rdata,
+  output logic [3:0]           part_cfg_valid,
+  output logic                 arm_a_cfg_write,
+  output logic [7:0]           arm_a_cfg_addr,
+  output logic [19:0]          arm_a_cfg_wdata,
+  output logic                 arm_b_cfg_write,
+  output logic [7:0]           arm_b_cfg_addr,
+  output logic [19:0]          arm_b_cfg_wdata,
+  input  logic [3:0]           part_cfg_done,
+  input  logic [3:0][19:0]     part_cfg_rdata,
+
+  input  logic [3:0]           part_credit,
+  output logic [3:0]           credit,
+
+  input  logic                 bist_mode,
+  input  logic                 bist_start,
+  output logic                 arm_a_bist_mode,
+  output logic                 arm_a_bist_start,
+  output logic                 arm_b_bist_mode,
+  output logic                 arm_b_bist_start,
+  input  logic [3:0]           part_bist_done,
+  input  logic [3:0][16:0]     part_bist_fail,
+  output logic [3:0]           bist_done,
+  output logic [3:0][16:0]     bist_fail
+);
+
+  logic reset_stage;
+
+  // partition reset, delayed like the broadcast (builder output, then arm)
+  always_ff @(posedge clk) begin
+    reset_stage <= rst_n;
+    arm_a_rst_n <= reset_stage;
+    arm_b_rst_n <= reset_stage;
+  end
+
+  // broadcast arms, cycle 1
+  always_ff @(posedge clk) begin
+    arm_a_bc_data <= bc_data;
+    arm_b_bc_data <= bc_data;
+  end
+
+  // configuration requests
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_cfg_valid <= 4'd0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        part_cfg_valid[p] <= coef_req && coef_part == 2'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (coef_req && !coef_part[1]) begin
+      arm_a_cfg_write <= coef_write;
+      arm_a_cfg_addr <= coef_addr;
+      arm_a_cfg_wdata <= coef_wdata;
+    end
+    if (coef_req && coef_part[1]) begin
+      arm_b_cfg_write <= coef_write;
+      arm_b_cfg_addr <= coef_addr;
+      arm_b_cfg_wdata <= coef_wdata;
+    end
+  end
+
+  // returns towards the core
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_done <= 1'b0;
+      credit <= 4'd0;
+      bist_done <= 4'd0;
+      bist_fail <= '0;
+    end else begin
+      coef_done <= |part_cfg_done;
+      credit <= part_credit;
+      bist_done <= part_bist_done;
+      bist_fail <= part_bist_fail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coef_rdata <= '0;
+    for (int p = 0; p < 4; p++) begin
+      if (part_cfg_done[p]) begin
+        coef_rdata <= part_cfg_rdata[p];
+      end
+    end
+  end
+
+  // bist controls
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_a_bist_mode <= 1'b0;
+      arm_a_bist_start <= 1'b0;
+      arm_b_bist_mode <= 1'b0;
+      arm_b_bist_start <= 1'b0;
+    end else begin
+      arm_a_bist_mode <= bist_mode;
+      arm_a_bist_start <= bist_start;
+      arm_b_bist_mode <= bist_mode;
+      arm_b_bist_start <= bist_start;
+    end
+  end
+
+endmodule
