@@ -50,15 +50,20 @@ Reset of one domain alone:
    * - reset
      - effect
    * - ``rst_n``
-     - Ends any NDP and BIST run at once. ``desc_ready`` and every
-       ``ifftN_valid`` are low while it is asserted and until the first cycle
-       after release. Grid buffers are emptied (their contents are never
+     - Ends any NDP and BIST run. ``desc_ready`` is low from the first
+       rising edge of ``clk`` after ``rst_n`` falls. The partitions take the
+       reset through the broadcast's register stages, so every
+       ``ifftN_valid`` is low from the third rising edge after ``rst_n``
+       falls. Both stay low until the reset has been released through the
+       same stages. Grid buffers are emptied (their contents are never
        read), credits return to 2, round keys are cleared and ``key_loaded``
        falls, CSD steps and the BIST status return to 0. Memory contents are
        kept. In the ``pclk`` and ``tck`` domains a synchronized copy of
        ``rst_n`` ends every access to a core-side register or memory at
        once: APB completes it with PSLVERR and read data 0, and a TAP BIST
-       start is dropped. The APB key and nonce holding registers keep their
+       start is dropped. The ``pclk`` copy is released 2 ``pclk`` cycles
+       after ``rst_n`` rises, and core-side accesses end with PSLVERR until
+       then. The APB key and nonce holding registers keep their
        values.
    * - ``presetn``
      - Resets the APB holding registers (key and nonce to 0) and drops a
@@ -297,11 +302,14 @@ at six lanes.
 APB
 ---
 
-The APB4 slave has one wait state or more. PPROT is ignored. Every write
+Registers marked ``apb`` answer with no wait state, and core-side
+targets with one or more. PPROT is ignored. Every write
 must have PSTRB = 4'b1111 and every address must be word aligned; any other
 write, and any access to an address not listed, ends with PSLVERR, has no
-effect, and reads 0. Registers marked ``apb`` are in the ``pclk`` domain and
-answer in the first access cycle. All others are core-side: the access
+effect, and reads 0. So does a write to a read-only register (R), while a
+read of a write-only register (W) returns 0 without error. A write to
+KEY_LOAD or BIST_CTRL with bit 0 clear does nothing. Registers marked ``apb``
+are in the ``pclk`` domain. All others are core-side: the access
 crosses to the ``clk`` domain by a request and acknowledge handshake with
 held data, and ends when the core answers, with PSLVERR where stated.
 
@@ -343,8 +351,7 @@ read-modify-write for writes, because the macros have no write mask.
      - W
      - apb
      - session key, KEY0 = key[255:224] (the first four key bytes) to KEY7 =
-       key[31:0]; reads 0; a write while a key load is waiting ends with
-       PSLVERR
+       key[31:0]
    * - 0x0030 to 0x0038
      - NONCE0 to NONCE2
      - RW
