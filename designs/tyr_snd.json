@@ -71,11 +71,11 @@
     "top": "tyr_tb",
     "files": [
       "tb/tyr_ref_pkg.sv",
+      "tb/tyr_tb_if.sv",
+      "tb/tyr_bench_pkg.sv",
       "tb/tyr_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -85,7 +85,8 @@
       "+test=stalls",
       "+test=apb",
       "+test=bist",
-      "+test=bist_fault",
+      "+test=bist_fault +sram_stuck=u_part2.g_chain[1].g_buffer[0].g_bank[3].u_grid.u_mem.u_mem +fail_bit=48",
+      "+test=bist_fault +sram_stuck=u_builder.u_mask.u_mem +fail_bit=1",
       "+test=resets"
     ]
   },

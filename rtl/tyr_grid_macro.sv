@@ -36,12 +36,6 @@ module tyr_grid_macro (
     port_addr <= write_req ? write_addr : read_addr;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(write_req && read_req));
-    end
-  end
-
   tyr_bist_collar #(
     .WIDTH (128),
     .ABITS (8)

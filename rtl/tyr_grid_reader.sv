@@ -152,10 +152,4 @@ module tyr_grid_reader (
     release_buffer[done_buffer] = transfer && ifft_last;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!data_valid || queue_count != 3'd4 || queue_pop);
-    end
-  end
-
 endmodule

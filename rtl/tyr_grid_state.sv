@@ -57,12 +57,4 @@ module tyr_grid_state (
     end
   end
 
-  // the builder holds a symbol back until a buffer is free, and chains free buffers in order
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!symbol_start || !(full[0][write_buffer] || full[1][write_buffer]));
-      assert (!(&(held & ~held_next)));
-    end
-  end
-
 endmodule

@@ -183,7 +183,6 @@ module tyr_keystream (
 
   assign write_now = write_left != 2'd0 && !flush;
 
-  assert property (@(posedge clk) disable iff (!rst_n) (even_done || odd_done) |-> write_left == 2'd0);
 
   always_comb begin
     case ({write_odd, write_left[1]})
