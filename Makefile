@@ -1,0 +1,122 @@
+LEVEL ?= tyr_part
+LEVELS := tyr_part tyr_snd
+PARTITION := tyr_part
+PARTITION_BUILD := build/$(PARTITION)
+CORNERS := slow fast typical
+PYTHON_EXE ?= python3
+
+BUILD := build/$(LEVEL)
+SDC := constraints/$(LEVEL).sdc
+SETTINGS := flow/settings/$(LEVEL).tcl
+
+ifneq ($(LEVEL),$(PARTITION))
+PARTITION_VIEWS := $(PARTITION_BUILD)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(PARTITION_BUILD)/$(PARTITION)_$(corner).lib)
+PARTITION_ENV := PARTITION_LEF=$(CURDIR)/$(PARTITION_BUILD)/$(PARTITION).lef \
+  PARTITION_GDS=$(CURDIR)/$(PARTITION_BUILD)/final.gds \
+  $(foreach corner,$(CORNERS),PARTITION_LIB_$(shell echo $(corner) | tr a-z A-Z)=$(CURDIR)/$(PARTITION_BUILD)/$(PARTITION)_$(corner).lib)
+SYNTH_OPTIONS := -blackbox $(PARTITION) $(foreach lib,$(wildcard $(PARTITION_BUILD)/$(PARTITION)_slow.lib),-box_lib $(lib))
+endif
+
+# inner stages of synthesis, which guide the equivalence check
+SYNTH_OPTIONS += -stages $(BUILD)/synth_stages
+
+include tools/flow.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+COMMON := flow/common.tcl $(SETTINGS) $(SDC)
+
+synth_inputs := $(RTL) $(SDC) $(SETTINGS) $(SYNTH_SCRIPT) $(filter %.lib,$(SYNTH_OPTIONS))
+floorplan_inputs := $(BUILD)/synth.v $(COMMON) flow/floorplan_$(LEVEL).tcl flow/scan_replace.tcl $(PARTITION_VIEWS)
+place_inputs := $(BUILD)/floorplan.odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl
+cts_inputs := $(BUILD)/place.odb $(COMMON) flow/cts.tcl
+route_inputs := $(BUILD)/cts.odb $(COMMON) flow/route.tcl
+finish_inputs := $(BUILD)/route.odb $(COMMON) flow/finish.tcl
+views_inputs := $(BUILD)/final.odb $(COMMON) flow/views.tcl
+STAGES := synth floorplan place cts route finish views
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route finish views signoff check-floorplan clean FORCE
+all: finish
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.gds
+views: $(BUILD)/$(LEVEL).lef
+
+$(BUILD):
+	mkdir -p $@
+
+# A stage runs again only when the content of one of its inputs changes: its
+# sum file is rewritten only then, and the stage's output depends on it.
+define sum_rule
+$(BUILD)/$(1).sum: $$($(1)_inputs) FORCE | $(BUILD)
+	@{ echo "$$(TOOL_VERSIONS) $$(PLATFORM_DIR)"; sha256sum $$($(1)_inputs); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach stage,$(STAGES),$(eval $(call sum_rule,$(stage))))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	$(run_synthesis)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	$(call run_layout,floorplan,floorplan_$(LEVEL))
+
+$(BUILD)/place.odb: $(BUILD)/place.sum
+	$(call run_layout,place,place)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call run_layout,cts,cts)
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	$(call run_layout,route,route)
+
+$(BUILD)/final.odb: $(BUILD)/finish.sum
+	$(call run_layout,finish,finish)
+
+# the platform's cell layouts and, at the top, the partition's GDS
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(addprefix $(CURDIR)/,$(filter %.lef,$(PARTITION_VIEWS)))
+PARTITION_GDS := $(if $(PARTITION_VIEWS),$(PARTITION_BUILD)/final.gds)
+
+# the SRAMs are abstracts with no layout of their own.
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py $(PARTITION_GDS)
+	$(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(BUILD)/final.def \
+	  --top $(LEVEL) --allow-empty 'fakeram.*' $(foreach lef,$(LEF_FILES),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(addprefix $(CURDIR)/,$(PARTITION_GDS)),--gds $(gds)) $@ > $(BUILD)/merge_gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/merge_gds.log; exit 1; }
+
+# one session for each corner, since a view made with several corners loaded
+# takes the slow corner's clock-to-output
+$(BUILD)/$(LEVEL).lef: $(BUILD)/views.sum
+	$(call run_layout,views_slow,views,VIEW_CORNER=slow)
+	$(call run_layout,views_fast,views,VIEW_CORNER=fast)
+	$(call run_layout,views_typical,views,VIEW_CORNER=typical)
+
+ifneq ($(LEVEL),$(PARTITION))
+$(PARTITION_VIEWS) $(PARTITION_BUILD)/final.gds: partition-views
+.PHONY: partition-views
+partition-views:
+	$(MAKE) LEVEL=$(PARTITION) finish views
+endif
+
+check-floorplan: $(BUILD)/place.odb
+	$(call run_check,check_floorplan)
+
+signoff:
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level finish || exit 1; done
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) LEVEL=$$level check-floorplan || status=1; \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)

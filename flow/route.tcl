@@ -1,0 +1,37 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage cts
+set_dont_use $dont_use_cells
+set_hold_only [get_lib_cells $hold_only_cells]
+
+dict for {layer adjustment} $grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/route.congestion.rpt -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -congestion_report_file $build_dir/route.congestion.rpt -verbose
+
+# asap7 states no antenna rules, so this only confirms that none are broken
+check_antennas -report_file $build_dir/route.antenna.rpt
+set diodes [get_lib_cells -quiet *DIODE*]
+if {[llength $diodes] && [ant::antenna_violation_count] > 0} {
+  repair_antennas [get_name [lindex $diodes 0]]
+}
+estimate_parasitics -global_routing
+report_stage global_route
+
+detailed_route -output_drc $build_dir/route.drc.rpt -verbose 1
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+check_antennas -report_file $build_dir/route.antenna.rpt
+
+# saved before extraction, which drops the router's patches
+save_stage route
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage route

@@ -1,0 +1,71 @@
+# constraints
+# the flow times the functional and BIST modes at once and leaves scan free,
+# so that shift paths get hold repair.
+set flow_free_ports {scan_en test_mode bist_mode}
+
+
+# floorplan
+set utilization 0.62
+# a placed block may lie this far under the target before the tree and hold repair
+set utilization_slack 0.08
+set cell_growth 1.2
+set core_margin 0.54
+set macro_halo {1.08 0.54}
+set grid_macro_master fakeram_256x128
+set grid_macro_regexp {g_chain\[(\d+)\]\.g_buffer\[(\d+)\]\.g_bank\[(\d+)\]}
+set grid_least_channel 8.1
+# backs of neighbouring pairs stay apart, since the SRAM width is off the site grid
+set grid_pair_gap 0.54
+set grid_north_margin 1.08
+set grid_row_gap 0.54
+set coef_macro_master fakeram7_128x64
+set macro_orientations {R0 MY}
+set pins_south {clk rst_n bc_* cfg_* bist_* scan_* test_mode}
+set pins_north_west {ifft0_*}
+set pins_north_east {ifft1_*}
+set pin_sides [list south $pins_south north [concat $pins_north_west $pins_north_east]]
+# north and south pins enter on a vertical layer, and M5 is the one above the SRAMs' own
+set pin_layer M5
+set pin_layers [list $pin_layer]
+set tap_distance 25
+
+# power grid
+set pdn_pin_layer M6
+set pdn_m5_pitch 5.4
+# M6 carries the only horizontal tracks over the SRAMs, so its straps are sparse
+set pdn_m6_pitch 10.8
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set grt_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.15 M6 0.1}
+set top_routing_layer M6
+
+# scan
+set scan_chains 12
+set scan_length_spread 0.02
+set scan_lockup DLLx1_ASAP7_75t_L
+
+# placement
+set place_density 0.70
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root BUFx16f_ASAP7_75t_L
+set cts_max_skew 30
+set macro_clock_masters {fakeram_256x128 fakeram7_128x64}
+set macro_clock_method latency
+set macro_clock_lead 40
+set macro_clock_gate ICGx4_ASAP7_75t_L
+
+# repair
+set setup_margin 0
+set hold_margin 5
+
+# finishing
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

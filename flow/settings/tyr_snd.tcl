@@ -1,0 +1,75 @@
+# constraints
+# the flow times the functional and BIST modes at once and leaves scan free,
+# so that shift paths get hold repair.
+set flow_free_ports {scan_en test_mode}
+set flow_free_pins {u_bist_ctrl?bist_mode$*/Q*}
+# with scan free, the lockup latches between clock domains would be timed
+# against asynchronous clocks at their functional periods. shift, where they
+# matter, runs all clocks in phase at 10 ns.
+set flow_setup_false_from {scan_lockup_*_*}
+
+# floorplan
+set partition_master tyr_part
+set channel 12.0
+# rows between P0 and P1 and the notch edge hold the grid ports' buffers
+set notch_gap 4.32
+set notch_setback 0.1
+# rows in the channels between partitions stay, for the repeaters of the
+# grid ports of P2 and P3
+set row_min_width 4.0
+set core_margin 0.54
+set macro_halo {1.08 0.54}
+set partition_halo {2.16 1.08}
+set macro_orientations {R0 MY}
+set sram_master fakeram_256x64
+set sram_spacing 4.32
+set corner_pins {clk rst_n pclk presetn tck trst_n desc_* apb_* tap_* scan_* test_mode}
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_layers {M4 M5}
+set tap_distance 25
+set pin_sides [list {west south} $corner_pins north {ifft0_* ifft1_* ifft2_* ifft3_*} east {ifft4_* ifft5_* ifft6_* ifft7_*}]
+
+# power grid
+set pdn_pin_layer M9
+set pdn_m7_pitch 10.8
+set pdn_m7_width 0.544
+set bump_pitch 50.0
+set pdn_m89_width 1.6
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set grt_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+set top_routing_layer M7
+
+# scan
+set scan_chains 16
+set scan_first_chain 48
+set partition_scan_chains 12
+set scan_length_spread 0.02
+set scan_lockup DLLx1_ASAP7_75t_L
+
+# placement
+set place_density 0.60
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root BUFx16f_ASAP7_75t_L
+set cts_max_skew 30
+set macro_clock_masters {fakeram_256x64}
+set macro_clock_method latency
+set macro_clock_lead 40
+set macro_clock_gate ICGx4_ASAP7_75t_L
+
+# repair
+set setup_margin 0
+set hold_margin 5
+
+# finishing
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
