@@ -1,0 +1,96 @@
+CHECK_PARTITION := tyr_part
+CHECK_TOP := tyr_snd
+CHECK_LEVELS := $(CHECK_PARTITION) $(CHECK_TOP)
+CHECK_MODES := func shift capture bist
+CHECK_CORNERS := slow fast
+CHECK_PERIOD_PS := 709
+FLAT_DIR := build/flat
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  build/$(CHECK_PARTITION)/$(CHECK_PARTITION).lef
+
+# a level's netlist and parasitics: the sign-off command's own once it has
+# run the level, else the level's final netlist and our own extraction
+signoff_spef = build/signoff/$(1)/parasitics/slow.spef
+check_netlist = $(if $(wildcard $(call signoff_spef,$(1))),build/signoff/$(1)/layout/final.v,build/$(1)/final.v)
+check_parasitics = $(if $(wildcard $(call signoff_spef,$(1))),build/signoff/$(1)/parasitics,build/$(1)/parasitics)
+
+CHECKS := check-hold check-slvt check-channels check-timing check-skew check-scan check-ir
+.PHONY: checks $(CHECKS) check-parasitics check-flat check-scan-trace
+
+checks:
+	@status=0; \
+	for check in $(CHECKS); do \
+	  echo "== $$check"; \
+	  $(CHECK_MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+check-hold check-slvt: check-%:
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  $(PYTHON_EXE) scripts/check_cells.py $* --level $$level --def build/$$level/final.def \
+	    --limit $(if $(filter hold,$*),7,35) $(addprefix --lef ,$(CHECK_LEFS)) || status=1; \
+	done; \
+	exit $$status
+
+check-channels:
+	$(PYTHON_EXE) scripts/check_channels.py --def build/$(CHECK_TOP)/place.def \
+	  --lef build/$(CHECK_PARTITION)/$(CHECK_PARTITION).lef --master $(CHECK_PARTITION) --limit 12
+
+# extraction of each level's final database, redone when the database is newer
+check-parasitics:
+	@for level in $(CHECK_LEVELS); do \
+	  if [ ! -f build/$$level/parasitics/slow.spef ] || [ build/$$level/final.odb -nt build/$$level/parasitics/slow.spef ]; then \
+	    $(CHECK_MAKE) LEVEL=$$level check-parasitics-level || exit 1; \
+	  fi; \
+	done
+
+.PHONY: check-parasitics-level
+check-parasitics-level:
+	$(call run_check,check_parasitics)
+
+# flat timing: one session for each mode and corner, since the timer would
+# mix the corners' clock latencies in one
+check-flat: $(if $(wildcard $(call signoff_spef,$(CHECK_PARTITION))),,check-parasitics)
+	@mkdir -p $(FLAT_DIR)
+	@for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    rm -f $(FLAT_DIR)/$${mode}_$$corner.tsv; \
+	    ( CHECK_MODE=$$mode CHECK_CORNER=$$corner TOP_LEVEL=$(CHECK_TOP) PARTITION_LEVEL=$(CHECK_PARTITION) \
+	      TOP_NETLIST=$(call check_netlist,$(CHECK_TOP)) PARTITION_NETLIST=$(call check_netlist,$(CHECK_PARTITION)) \
+	      TOP_PARASITICS=$(call check_parasitics,$(CHECK_TOP)) PARTITION_PARASITICS=$(call check_parasitics,$(CHECK_PARTITION)) \
+	      TOP_SDC=constraints/$(CHECK_TOP).sdc FLAT_DIR=$(FLAT_DIR) \
+	      $(call run_check,check_flat) ) > $(FLAT_DIR)/$${mode}_$$corner.log || { tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+
+check-timing: check-flat
+	$(PYTHON_EXE) scripts/check_timing.py --dir $(FLAT_DIR) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS)
+
+# the flat sessions of the functional mode hold the port registers' arrivals
+check-skew:
+	@test -f $(FLAT_DIR)/func_slow.tsv -a -f $(FLAT_DIR)/func_fast.tsv || $(CHECK_MAKE) check-flat
+	$(PYTHON_EXE) scripts/check_skew.py --dir $(FLAT_DIR) --corners $(CHECK_CORNERS) --period $(CHECK_PERIOD_PS)
+
+check-scan-trace:
+	@for level in $(CHECK_LEVELS); do \
+	  $(CHECK_MAKE) LEVEL=$$level check-scan-level || exit 1; \
+	done
+
+.PHONY: check-scan-level
+check-scan-level:
+	@rm -f $(BUILD)/scan_trace.tsv
+	$(call run_check,check_scan)
+
+check-scan: check-scan-trace
+	$(PYTHON_EXE) scripts/check_scan.py --partition $(CHECK_PARTITION)=build/$(CHECK_PARTITION)/scan_trace.tsv \
+	  --top $(CHECK_TOP)=build/$(CHECK_TOP)/scan_trace.tsv --map build/scan_map.tsv
+
+# 3% at 1.25 times the power is 2.4% at the workload's own
+check-ir:
+	$(PYTHON_EXE) scripts/check_ir.py --total 2.4 \
+	  --level $(CHECK_PARTITION)=build/signoff/$(CHECK_PARTITION)/report.json=0.4 \
+	  --level $(CHECK_TOP)=build/signoff/$(CHECK_TOP)/report.json=2.0

@@ -1,0 +1,140 @@
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set platform $::env(PLATFORM_DIR)
+set top $::env(TOP_LEVEL)
+set partition $::env(PARTITION_LEVEL)
+set out_dir $::env(FLAT_DIR)
+set lib_dir $platform/lib/NLDM
+set tag [dict get {slow SS fast FF typical TT} $corner]
+file mkdir $out_dir
+set figures [open $out_dir/${mode}_$corner.tsv.new w]
+
+# cells and macros of one corner, and the partition as its netlist rather than its view
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
+  }
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design $top
+
+set instances [lsort [lmap cell [get_cells -filter "ref_name == $partition"] {get_name $cell}]]
+if {[llength $instances] == 0} {
+  puts "check_flat: no instance of $partition in $top"
+  exit 1
+}
+read_spef $::env(TOP_PARASITICS)/$corner.spef
+foreach instance $instances {
+  read_spef -path $instance $::env(PARTITION_PARASITICS)/$corner.spef
+}
+
+set ::tyr_mode $mode
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# the partition's own constraints derate its typical-only macros, which the
+# top's constraints do not name
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+
+# annotation
+# a driver whose net has no load (an unused carry output) is not extracted
+report_parasitic_annotation -report_unannotated > $out_dir/${mode}_$corner.annotation.rpt
+set report [open $out_dir/${mode}_$corner.annotation.rpt]
+set unannotated -1
+set loaded 0
+while {[gets $report line] >= 0} {
+  if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
+    set unannotated $count
+  } elseif {$unannotated > 0 && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr loaded
+    }
+  }
+}
+close $report
+if {$unannotated < 0} {
+  puts "check_flat: no annotation count in $out_dir/${mode}_$corner.annotation.rpt"
+  exit 1
+}
+puts $figures "unannotated_drivers\t$unannotated"
+puts $figures "unannotated_loaded_drivers\t$loaded"
+
+# slack
+puts $figures "cells\t[llength [get_cells -hierarchical *]]"
+puts $figures "instances\t[llength $instances]"
+foreach {check flag} {setup -max hold -min} {
+  set worst [worst_slack $flag]
+  set total [total_negative_slack $flag]
+  puts $figures [format "%s_wns_ps\t%.2f" $check $worst]
+  puts $figures [format "%s_tns_ps\t%.2f" $check $total]
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $out_dir/${mode}_$corner.setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/${mode}_$corner.hold.rpt
+
+# fan-in and fan-out by whichever command the timer has
+proc startpoints {pin} {
+  if {[llength [info commands all_fanin]]} {
+    return [all_fanin -flat -startpoints_only -to $pin]
+  }
+  return [get_fanin -flat -startpoints_only -to $pin]
+}
+proc endpoints {pin} {
+  if {[llength [info commands all_fanout]]} {
+    return [all_fanout -flat -endpoints_only -from $pin]
+  }
+  return [get_fanout -flat -endpoints_only -from $pin]
+}
+
+# port registers
+# the registers at both ends of every broadcast and configuration input of
+# each partition: the top's arm registers and the partition's input registers
+if {$mode eq "func"} {
+  set registers [dict create]
+  foreach instance $instances {
+    foreach pin [get_pins -quiet "$instance/bc_data* $instance/cfg_*"] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      foreach start [startpoints $pin] {
+        # ports have no instance
+        if {[catch {get_property $start instance} cell] || $cell eq ""} {
+          continue
+        }
+        dict set registers [get_full_name $cell] [list top $cell]
+      }
+      foreach end [endpoints $pin] {
+        # ports have no instance
+        if {[catch {get_property $end instance} cell] || $cell eq ""} {
+          continue
+        }
+        dict set registers [get_full_name $cell] [list partition $cell]
+      }
+    }
+  }
+  dict for {name entry} $registers {
+    lassign $entry side cell
+    set clock_pins [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $clock_pins] == 0} {
+      continue
+    }
+    set arrival [get_property [lindex $clock_pins 0] arrival_max_rise]
+    puts $figures [format "port_register\t%s\t%s\t%.2f" $side $name $arrival]
+  }
+}
+close $figures
+file rename -force $out_dir/${mode}_$corner.tsv.new $out_dir/${mode}_$corner.tsv
+puts "check_flat: $mode at $corner written to $out_dir/${mode}_$corner.tsv"
+exit 0
