@@ -1,0 +1,31 @@
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+THREADS := 4
+SYNTH_SCRIPT := tools/synth.tcl
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# changes of tool version are part of every stage's sum.
+TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>/dev/null | head -1; $(LAYOUT) -version 2>/dev/null | head -1)
+
+STAGE_ENV = LEVEL=$(LEVEL) BUILD_DIR=$(CURDIR)/$(BUILD) FLOW_DIR=$(CURDIR)/flow \
+  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CURDIR)/$(SDC) RTL_DIR=$(CURDIR)/rtl $(PARTITION_ENV)
+
+# synthesis: level, constraints, build folder and the partition as a black box
+define run_synthesis
+	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD)/synth.time \
+	  $(SYNTHESIS) $(SYNTH_SCRIPT) $(LEVEL) $(SDC) $(BUILD) $(SYNTH_OPTIONS) > $(BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth.log; exit 1; }
+endef
+
+# one layout stage: the name of its log, its script and any further variables
+define run_layout
+	$(STAGE_ENV) $(3) /usr/bin/time -v -o $(BUILD)/$(1).time \
+	  $(LAYOUT) -threads $(THREADS) -no_splash -exit flow/$(2).tcl > $(BUILD)/$(1).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1).log; exit 1; }
+endef
+
+# a check of the project's own on a saved stage
+define run_check
+	$(STAGE_ENV) $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/$(1).tcl 2>&1 | tee $(BUILD)/$(1).log | grep -v '^\[' ; \
+	  exit $${PIPESTATUS[0]}
+endef

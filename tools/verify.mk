@@ -1,0 +1,51 @@
+SIMULATOR := poppy
+VERIFY_LAYOUT := laypnr
+REFERENCE_WRITER := gatesyn
+EQUIVALENCE_CHECKER := eqcheck
+VERIFY_THREADS := 4
+VERIFY_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+# chain trace of a database: database, trace file
+define trace_chains
+	SCAN_DB=$(1) SCAN_TRACE=$(2) $(VERIFY_LAYOUT) -threads $(VERIFY_THREADS) -no_splash -exit \
+	  tests/scan/chains.tcl > $(basename $(2)).log 2>&1 || { tail -5 $(basename $(2)).log; exit 1; }
+endef
+
+# four-state run: file list, bench, bench top, log, further options.
+# The cell models carry specify blocks with zero delays, so netlists run with
+# -nospecify.
+NETLIST_SIM_OPTIONS := -nospecify
+define simulate
+	$(SIMULATOR) sim -f $(1) $(2) --top $(3) --threads $(VERIFY_THREADS) $(5) > $(4) 2>&1
+endef
+
+# equivalence of one level's netlist with its RTL, in the real folder $(1):
+# level, netlist, folder. The top's synthesis stages name tyr_part without
+# defining it, so the box is appended to each, or the checker reads none.
+LIBRARY_GROUPS := AO INVBUF OA SIMPLE
+define prove_equivalence
+	rm -rf $(3)
+	mkdir -p $(3)/inputs
+	for vt in LVT RVT SLVT; do \
+	  for group in $(LIBRARY_GROUPS); do \
+	    gzip -dc $(VERIFY_PLATFORM)/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_SS_nldm_2*.lib.gz > $(3)/inputs/$${group}_$${vt}.lib; \
+	  done; \
+	  cp $(VERIFY_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}_SS_nldm_220123.lib $(3)/inputs/SEQ_$${vt}.lib; \
+	done
+	cp $(foreach macro,$(VERIFY_MACROS),$(VERIFY_PLATFORM)/lib/NLDM/$(macro).lib) $(3)/inputs/
+	cp -r build/$(1)/synth_stages $(3)/inputs/stages
+	python3 tests/equivalence/prepare_netlist.py $(2) $(3)/inputs/net.v --remove-port scan_out
+	$(REFERENCE_WRITER) ref --top $(1) $(if $(filter $(1),$(VERIFY_PARTITION)),,--blackbox $(VERIFY_PARTITION)) \
+	  $(foreach lib,$(VERIFY_LIBRARY_NAMES),--lib $(3)/inputs/$(lib)) --remove-port scan_out \
+	  --findings $(3)/inputs/ref.findings -o $(3)/inputs/ref.v $(VERIFY_RTL) > $(3)/reference.log 2>&1 \
+	  || { tail -5 $(3)/reference.log; exit 1; }
+	$(if $(filter $(1),$(VERIFY_PARTITION)),,for stage in $(3)/inputs/stages/*.v; do cat $(3)/inputs/ref.v.boxes >> $$stage; done)
+	cp tools/eqcheck/$(1).yaml $(3)/job.yaml
+	cd $(3) && start=$$(date +%s) && { $(EQUIVALENCE_CHECKER) --config job.yaml > run.log 2>&1; status=$$?; } ; \
+	  echo "equivalence $(1): exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt; \
+	  grep -h 'Verdict' run.log | tail -1 | sed 's/^.*\] //' | tee -a result.txt; \
+	  [ $$status -eq 0 ] || tail -5 run.log; \
+	  exit $$status
+endef
+VERIFY_LIBRARY_NAMES = $(foreach vt,LVT RVT SLVT,$(foreach group,$(LIBRARY_GROUPS) SEQ,$(group)_$(vt).lib)) \
+  $(addsuffix .lib,$(VERIFY_MACROS))
