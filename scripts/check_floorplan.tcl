@@ -193,6 +193,29 @@ result routing_layers [expr {$ok && $high_wires == 0}] "signals on $signal_layer
 
 # scan chains, traced from each scan input to its lockup latch and output,
 # through the buffers and inverters that repair put between the flops
+# the data pin of the flop behind a scan mux, past any hold buffers
+proc flop_behind {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach load [$net getITerms] {
+      set master [[[$load getInst] getMaster] getName]
+      if {[string match DFFASRHQN* $master] && [[$load getMTerm] getName] eq "D"} {
+        return $load
+      }
+      if {[$load isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+        foreach output [[$load getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
 proc next_scan_pin {net} {
   set queue [list $net]
   set seen {}
@@ -215,10 +238,9 @@ proc next_scan_pin {net} {
       }
       # the scan mux in front of a flop with an asynchronous clear
       if {$pin eq "B1" && [string match *_scan_mux [$inst getName]]} {
-        foreach load [[[$inst findITerm Y] getNet] getITerms] {
-          if {[[$load getMTerm] getName] eq "D"} {
-            return $load
-          }
+        set flop_d [flop_behind [[$inst findITerm Y] getNet]]
+        if {$flop_d ne ""} {
+          return $flop_d
         }
       }
       if {[regexp {^(BUF|HB|INV)} $master]} {
