@@ -115,8 +115,23 @@ signoff:
 	for level in $(LEVELS); do \
 	  $(MAKE) LEVEL=$$level check-floorplan || status=1; \
 	  signoff run signoff/$$level.toml || status=1; \
+	  $(MAKE) LEVEL=$$level scan-sim equivalence || status=1; \
 	done; \
+	$(MAKE) xcheck checks || status=1; \
+	tests/run_random_start.sh || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)
+
+include ci.mk checks.mk verify.mk
+
+# layout picture, about 700 pixels across at either level
+PICTURE_RESOLUTION_tyr_part := 0.5
+PICTURE_RESOLUTION_tyr_snd := 0.8
+picture: $(BUILD)/final.def
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/final.def PICTURE=runs/$(LEVEL).png \
+	  RESOLUTION=$(PICTURE_RESOLUTION_$(LEVEL)) PARTITION_LEF=$(filter %.lef,$(PARTITION_VIEWS)) \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+.PHONY: picture
