@@ -5,7 +5,7 @@ PARTITION_BUILD := build/$(PARTITION)
 CORNERS := slow fast typical
 PYTHON_EXE ?= python3
 
-BUILD := build/$(LEVEL)
+BUILD ?= build/$(LEVEL)
 SDC := constraints/$(LEVEL).sdc
 SETTINGS := flow/settings/$(LEVEL).tcl
 
@@ -22,7 +22,9 @@ SYNTH_OPTIONS += -stages $(BUILD)/synth_stages
 
 include tools/flow.mk
 
-RTL := $(sort $(wildcard rtl/*.sv))
+# the sources that the level's design lists, so that a change to the top's
+# RTL alone leaves the partition's synthesis as it is
+RTL := $(sort $(shell $(PYTHON_EXE) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(LEVEL).json))
 COMMON := flow/common.tcl $(SETTINGS) $(SDC)
 
 synth_inputs := $(RTL) $(SDC) $(SETTINGS) $(SYNTH_SCRIPT) $(filter %.lib,$(SYNTH_OPTIONS))

@@ -149,13 +149,39 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -max 4000 $scan_outputs
   set_output_delay {*}$core -min 0 $scan_outputs
 } else {
-  # outside shift the tester holds scan_in and does not strobe scan_out, so
-  # neither has a budget. both are bounded as asynchronous pins are.
+  # outside shift the tester holds scan_in, so it is bounded as an
+  # asynchronous input is
   set_max_delay 709 -ignore_clock_latency -from $scan_inputs
   # no hold check on a held input
   set_false_path -hold -from $scan_inputs
-  # scan_out is read only after the last shift cycle
-  set_max_delay 709 -ignore_clock_latency -to $scan_outputs
+
+  # chains 0 to 47 end inside the partitions on clk, the top's own chains on
+  # registers of any domain
+  set partition_chain_outputs {}
+  set top_chain_outputs {}
+  for {set chain 0} {$chain < 64} {incr chain} {
+    if {$chain < 48} {
+      lappend partition_chain_outputs "scan_out\[$chain\]"
+    } else {
+      lappend top_chain_outputs "scan_out\[$chain\]"
+    }
+  }
+  set partition_scan_outputs [get_ports $partition_chain_outputs]
+  set top_scan_outputs [get_ports $top_chain_outputs]
+
+  # scan_out is read only in shift, 4 ns before the first shift edge, which
+  # comes one shift period or more after the last core edge. the partitions'
+  # chain ends lie 300 to 600 um from their ports and cannot meet one core
+  # period, so they are held to that window instead.
+  set_output_delay {*}$core -max 4000 $partition_scan_outputs
+  set_output_delay {*}$core -min 0 $partition_scan_outputs
+  # the 14th core edge (9.93 ns) is the last within one shift period
+  set_multicycle_path -setup 14 -to $partition_scan_outputs
+  # hold stays at the launching edge
+  set_multicycle_path -hold 13 -to $partition_scan_outputs
+
+  # the top's chain ends lie at the ports and meet one core period
+  set_max_delay 709 -ignore_clock_latency -to $top_scan_outputs
 }
 
 # partitions

@@ -208,18 +208,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# grid ports of P2 and P3 spread along the notch's west edge beside their
-# partition, in the order of the partition's pins
+# grid ports of P2 and P3 on the notch's west edge, in a band about the mouth
+# of the channel above their partition, in the order of the partition's pins.
+# the pins are on the partition's north edge, so a port spread along the whole
+# edge would add up to a partition's height of route.
 dict for {index ports} $notch_ports {
   set inst [lindex $partitions $index]
   lassign [$inst getLocation] px py
-  set low [expr {[um $py] + 2.0}]
-  set high [expr {[um $py] + $height - 2.0}]
+  set band [expr {[llength $ports] * $notch_port_pitch}]
+  set high [expr {min([um $py] + $height + ($channel_y + $band) / 2, $top_y - $m - 1.0)}]
   set ports [lsort -integer -decreasing -index 0 $ports]
-  set step [expr {($high - $low) / [llength $ports]}]
   set y $high
   foreach port $ports {
-    set y [expr {$y - $step}]
+    set y [expr {$y - $notch_port_pitch}]
     set track [expr {round(($y - 0.012) / 0.048) * 0.048 + 0.012}]
     place_pin -pin_name [lindex $port 1] -layer $pin_layer_horizontal -location [list [expr {$notch_x - $notch_setback - 0.2}] $track] -pin_size {0.4 0.024}
   }

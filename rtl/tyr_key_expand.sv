@@ -9,10 +9,12 @@ module tyr_key_expand (
 );
 
   logic [3:0]   step;
+  logic         substituted;
   logic [31:0]  last_word;
   logic [31:0]  sub_in;
   logic [31:0]  sub_out;
   logic [7:0]   rcon;
+  logic [31:0]  sub_held;
   logic [31:0]  temp;
   logic [127:0] previous;
   logic [127:0] next_key;
@@ -46,9 +48,17 @@ module tyr_key_expand (
     endcase
   end
 
-  assign temp = sub_out ^ {rcon, 24'h0};
+  // A step takes two cycles, because the s-box and the XOR chain together miss the
+  // core clock. The s-box word is registered at the end of the first, and the round
+  // constant and the older words are added in the second. The register needs no
+  // enable, since its input holds over both cycles.
+  always_ff @(posedge clk) begin
+    sub_held <= sub_out;
+  end
 
-  // prefix sums of the older words, in parallel with the s-box
+  assign temp = sub_held ^ {rcon, 24'h0};
+
+  // prefix sums of the older words
   assign next_key[127:96] = temp ^ previous[127:96];
   assign next_key[95:64] = temp ^ previous[127:96] ^ previous[95:64];
   assign next_key[63:32] = temp ^ previous[127:96] ^ previous[95:64] ^ previous[63:32];
@@ -58,15 +68,20 @@ module tyr_key_expand (
     if (!rst_n) begin
       round_key <= '0;
       step <= 4'd0;
+      substituted <= 1'b0;
       busy <= 1'b0;
       key_loaded <= 1'b0;
     end else if (load) begin
       round_key[13] <= key[255:128];
       round_key[14] <= key[127:0];
       step <= 4'd2;
+      substituted <= 1'b0;
       busy <= 1'b1;
       key_loaded <= 1'b0;
+    end else if (busy && !substituted) begin
+      substituted <= 1'b1;
     end else if (busy) begin
+      substituted <= 1'b0;
       for (int i = 0; i < 14; i++)
         round_key[i] <= round_key[i + 1];
       round_key[14] <= next_key;

@@ -73,6 +73,9 @@ module tyr_sequencer
 
   state_t          state;
   logic            accept;
+  logic            pending;
+  logic [58:0]     desc_held;
+  logic            start;
   logic            bad_bw;
   logic            no_key;
   logic [4:0]      gap_count;
@@ -91,18 +94,34 @@ module tyr_sequencer
 
   // descriptor intake
   assign accept = desc_valid && desc_ready;
-  assign bad_bw = desc_data[2:0] > 3'd4;
-  assign no_key = desc_data[9] && !key_loaded;
+
+  // The port register takes desc_data in every cycle and a transfer only sets the
+  // pending flag, so the port's short input budget reaches a few flops. The
+  // descriptor is judged and copied in the next cycle.
+  always_ff @(posedge clk) begin
+    desc_held <= {desc_data[63:16], desc_data[10:0]};
+  end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      ndp_bw <= desc_data[2:0];
-      ndp_nss <= desc_data[5:3];
-      ndp_nltf <= desc_data[8:6];
-      ndp_secure <= desc_data[9];
-      ndp_smooth <= desc_data[10];
-      ndp_punct <= desc_data[31:16];
-      ks_ctr <= desc_data[63:32];
+    if (!rst_n)
+      pending <= 1'b0;
+    else
+      pending <= accept;
+  end
+
+  assign bad_bw = desc_held[2:0] > 3'd4;
+  assign no_key = desc_held[9] && !key_loaded;
+  assign start = pending && !bad_bw && !no_key;
+
+  always_ff @(posedge clk) begin
+    if (pending) begin
+      ndp_bw <= desc_held[2:0];
+      ndp_nss <= desc_held[5:3];
+      ndp_nltf <= desc_held[8:6];
+      ndp_secure <= desc_held[9];
+      ndp_smooth <= desc_held[10];
+      ndp_punct <= desc_held[26:11];
+      ks_ctr <= desc_held[58:27];
     end
   end
 
@@ -112,9 +131,9 @@ module tyr_sequencer
       err_bw <= 1'b0;
       err_nokey <= 1'b0;
     end else begin
-      desc_ready <= state == IDLE && !accept && !builder_busy && !hold && !key_busy && !bist_busy;
-      err_bw <= accept && bad_bw;
-      err_nokey <= accept && no_key && !bad_bw;
+      desc_ready <= state == IDLE && !start && !accept && !builder_busy && !hold && !key_busy && !bist_busy;
+      err_bw <= pending && bad_bw;
+      err_nokey <= pending && no_key && !bad_bw;
     end
   end
 
@@ -136,7 +155,7 @@ module tyr_sequencer
       ks_stop <= 1'b0;
       unique case (state)
         IDLE: begin
-          if (accept && !bad_bw && !no_key) begin
+          if (start) begin
             state <= HEADER;
           end
         end
@@ -256,6 +275,8 @@ module tyr_sequencer
     end
   end
 
-  assign ndp_busy = state != IDLE || builder_busy;
+  // a descriptor taken in the last cycle counts as running, for the refusals of the
+  // register block and the BIST controller
+  assign ndp_busy = state != IDLE || start || builder_busy;
 
 endmodule

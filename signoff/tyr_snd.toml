@@ -56,6 +56,13 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# outside shift the partitions' chain ends are strobed in the next shift, with
+# the same 4 ns; the top's own chains keep a set_max_delay and no budget
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 4.0]
+
 # resets
 [[crossing]]
 scheme = "other"

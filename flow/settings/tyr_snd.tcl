@@ -14,6 +14,8 @@ set channel 12.0
 # rows between P0 and P1 and the notch edge hold the grid ports' buffers
 set notch_gap 4.32
 set notch_setback 0.1
+# two M4 tracks between the grid ports of P2 and P3
+set notch_port_pitch 0.096
 # rows in the channels between partitions stay, for the repeaters of the
 # grid ports of P2 and P3
 set row_min_width 4.0
