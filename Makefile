@@ -137,3 +137,8 @@ picture: $(BUILD)/final.def
 	  RESOLUTION=$(PICTURE_RESOLUTION_$(LEVEL)) PARTITION_LEF=$(filter %.lef,$(PARTITION_VIEWS)) \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 .PHONY: picture
+
+# supply feed points of the top, from its routed straps
+bumps: build/tyr_snd/final.def scripts/bump_sources.py
+	$(PYTHON_EXE) scripts/bump_sources.py build/tyr_snd/final.def signoff/tyr_snd.bumps.toml
+.PHONY: bumps

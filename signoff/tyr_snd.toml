@@ -1,4 +1,4 @@
-include = "signoff/tyr_snd.limits.toml"
+include = ["signoff/tyr_snd.limits.toml", "signoff/tyr_snd.bumps.toml"]
 design = "designs/tyr_snd.json"
 patience = 2
 
