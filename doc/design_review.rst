@@ -87,8 +87,8 @@ First review
        M4 tracks.
      - serious
      - A notch channel beside P2 and P3 carries the grid buses on both
-       layers of its direction, and their ports spread along the notch edge
-       beside each partition.
+       layers of its direction, and their ports stand on the notch edge in a
+       band at the mouth of the channel above each partition.
      - floorplan check (pin sides, channel widths), top's global route with
        no overflow
    * - R9

@@ -397,8 +397,8 @@ the top. Each partition takes 12 and the top 16, 4 x 12 + 16 = 64. The top's
 chains must not be longer than a partition's, and a partition's chains must
 lie within 2% of each other. With F_p flops in a partition and F_t at the top
 the split holds while F_t / 16 <= F_p / 12, that is while the top has no more
-than 4 / 3 of a partition's flops. The split is fixed from the flop counts of
-the first synthesis.
+than 4 / 3 of a partition's flops. The first synthesis gave 6,677 top flops
+against 6,282 in a partition, 1.06 times, so the planned split stands.
 
 .. list-table::
    :header-rows: 1
@@ -409,12 +409,12 @@ the first synthesis.
      - chain length
    * - partition
      - 12
-     - to be filled from the first synthesis
-     - to be filled
+     - 6,282
+     - 523 and 524
    * - top
      - 16
-     - to be filled from the first synthesis
-     - to be filled
+     - 6,677
+     - 417 and 418
 
 Chains are stitched by placement. A lockup latch stands where a chain changes
 clock domain and at every partition scan output. Clock gates are the kit's
@@ -481,8 +481,8 @@ the macros too and will read about 85%.
      - 22,833 um2
    * - partition core
      - 37,833 um2, about 195 x 195 um
-   * - measured from the first placement
-     - to be filled
+   * - routed partition, first layout
+     - 6,640 um2 of cells in a core of 175.5 x 193.05 um, 60.1%
 
 The grid macros stand in mirrored pairs whose pin edges face a shared
 channel, two rows of four pairs in the northern part (2 x 84 = 168 um of
@@ -490,9 +490,11 @@ height). The read multiplexers and grid output registers lie along the north
 edge and the lanes and the coefficient memory along the south edge, where the
 broadcast enters. Routing over the macros uses M5 and M6, because the macros
 block M1 to M4. A square of 195 um leaves only 27 um of height beside the two
-macro rows, so the first floorplan sets the width and height at the same area
-so that both bands fit. Those figures are to be filled from the first
-placement.
+macro rows, so the floorplan takes the height from the two macro rows and the
+south band and the width from the utilization target. The synthesized
+partition has 41,131 cells, two thirds of the estimate, so the core is
+175.5 x 193.05 um. Cell area grew 1.16 times from synthesis to the routed
+layout, a little less than the 1.2 assumed, and utilization ended at 60.1%.
 
 Broadcast, configuration, BIST, clock, reset and scan pins are on the south
 edge and the grid pins on the north edge, so data flows north through the
@@ -595,10 +597,12 @@ Notch channel
 Each partition has 262 grid ports (two chains of 128 data bits, valid, ready
 and last). P0 and P1 face the notch with their north edges. P2's grid wires
 leave through the channel between P2 and P3, and P3's through the top
-channel, into the notch channel, and their ports spread along the notch edge
-beside each partition. A 12 um mouth holds 250 tracks of M4 alone, too few
-for 262, so the wires use both layers of each direction (437 tracks), and
-each stretch of the notch channel carries one partition's bus.
+channel, into the notch channel. Their ports stand on the notch edge in a
+band of about 25 um centred on the mouth of the channel above each partition,
+since ports spread over the whole height of a partition took up to 360 um of
+route and missed the IFFT budget by 69 ps. A 12 um mouth holds 250 tracks of
+M4 alone, too few for 262, so the wires use both layers of each direction
+(437 tracks).
 
 Power
 -----
