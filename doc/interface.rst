@@ -57,7 +57,7 @@ Reset of one domain alone:
        falls. Both stay low until the reset has been released through the
        same stages. Grid buffers are emptied (their contents are never
        read), credits return to 2, round keys are cleared and ``key_loaded``
-       falls, CSD steps and the BIST status return to 0. Memory contents are
+       falls, CSD steps, ERROR and the BIST status return to 0. Memory contents are
        kept. In the ``pclk`` and ``tck`` domains a synchronized copy of
        ``rst_n`` ends every access to a core-side register or memory at
        once: APB completes it with PSLVERR and read data 0, and a TAP BIST
