@@ -383,8 +383,31 @@ Port budgets
        clock to TDO
 
 Descriptor and IFFT ports meet a register with at most a few gates between,
-so these budgets hold without special placement. Crossings between the three
-clocks are bounded by a maximum delay of one core period.
+so these budgets hold without special placement. The descriptor is registered
+at the port (a transfer only loads the input register and a pending flag), and
+the key expansion spends two cycles on each round key, because the first
+layout of the top missed by 72 ps on ``desc_valid`` and by 87 ps on the S-box
+and XOR chain of one key step. An expansion takes 26 cycles, during which
+``desc_ready`` stays low.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Crossings between the three clocks, and the asynchronous resets, are bounded
+by a maximum delay of one core period with latency ignored, and have no hold
+check. Outside shift, ``scan_in`` is held by the tester and is bounded the
+same way.
+
+One exception lies inside one clock. Outside shift, the partitions' scan
+outputs are timed against the 14th core edge (a multicycle of 14 for setup
+and 13 for hold) with the 4 ns output budget of shift. The argument for it:
+the tester reads ``scan_out`` only while shifting, 4 ns before a shift edge,
+and the first shift edge after a capture follows the last core edge by at
+least one shift period (10 ns), while 14 core periods are 9.93 ns. A scan
+output therefore has at least 14 core periods to settle after the capture
+that set it, and nothing else reads it. In shift itself the outputs keep
+their ordinary budget against the 10 ns clock, which the scan shift
+simulation of every chain exercises.
 
 Test
 ----
