@@ -1,7 +1,7 @@
 LEVEL ?= tyr_part
 LEVELS := tyr_part tyr_snd
 PARTITION := tyr_part
-PARTITION_BUILD := build/$(PARTITION)
+PARTITION_BUILD ?= build/$(PARTITION)
 CORNERS := slow fast typical
 PYTHON_EXE ?= python3
 

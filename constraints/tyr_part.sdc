@@ -101,14 +101,15 @@ set_output_delay {*}$core -max 400 $ifft_outputs
 set_output_delay {*}$core -min 0 $ifft_outputs
 
 # scan
-# the top's 4 ns at its scan ports and its route to the partition take half
-# the shift period
+# the top's 4 ns at its scan ports and up to 0.5 ns of route between its
+# ports and the partition. the lockup latch at each scan output launches on
+# the falling edge, so the output budget leaves it the other half period
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 if {$mode eq "shift"} {
-  set_input_delay {*}$core -max 5000 $scan_inputs
+  set_input_delay {*}$core -max 4500 $scan_inputs
   set_input_delay {*}$core -min 0 $scan_inputs
-  set_output_delay {*}$core -max 5000 $scan_outputs
+  set_output_delay {*}$core -max 4500 $scan_outputs
   set_output_delay {*}$core -min 0 $scan_outputs
 } else {
   # outside shift the tester holds scan_in and does not strobe scan_out, so

@@ -78,6 +78,18 @@ proc read_constraints {} {
       }
     }
   }
+  # scan inputs get the hold check of shift, which the mode's own SDC leaves
+  # out, from the mean register clock as in shift. the delay set before the
+  # tree counts from the clock port and is removed first, or hold repair pads
+  # each input by the whole insertion delay.
+  if {[info exists ::flow_scan_hold_ports]} {
+    set ports [get_ports -quiet $::flow_scan_hold_ports]
+    if {[llength $ports]} {
+      unset_path_exceptions -hold -from $ports
+      unset_input_delay -min -clock clk $ports
+      set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $ports
+    }
+  }
   if {[info exists ::flow_free_pins]} {
     foreach pattern $::flow_free_pins {
       set pins [get_pins -quiet $pattern]

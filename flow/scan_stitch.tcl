@@ -8,6 +8,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {10 * 0.27 * $dbu}]
 set lockup_master [$db findMaster $scan_lockup]
+set scan_port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 if {![info exists scan_first_chain]} {
   set scan_first_chain 0
 }
@@ -160,13 +161,21 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
   [$latch findITerm D] connect $previous
   [$latch findITerm CLK] connect [clock_net_of $last_flop]
-  [$latch findITerm Q] connect $out_net
+  set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+  [$latch findITerm Q] connect $latch_net
   set pin_box [[lindex [[port_bterm "scan_out\[$chain\]"] getBPins] 0] getBBox]
   set core [$block getCoreArea]
   set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - 2 * $dbu))}]
   set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - $dbu))}]
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
+
+  # the port buffer, which the port repair leaves out behind a kept latch
+  set buffer [odb::dbInst_create $block $scan_port_buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $latch_net
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # chains inside the partitions reach their own scan outputs

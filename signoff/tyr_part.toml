@@ -2,10 +2,13 @@ include = "signoff/tyr_part.limits.toml"
 design = "designs/tyr_part.json"
 patience = 2
 
+[vars]
+build = "build/tyr_part"
+
 [files]
-synth = "build/tyr_part/synth.v"
-def = "build/tyr_part/final.def"
-gds = "build/tyr_part/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # our own models: the kit's fakeram7_128x64 model is an empty stub
 [[macro]]
@@ -55,14 +58,8 @@ output_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func", "capture", "bist"]
-reason = "scan_in is read only in shift; the tester holds it in every other mode"
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -74,3 +71,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a low-transparent lockup latch ends each scan chain at its output"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no asynchronous reset or reset synchronizer for test mode to block; the port keeps the chip's test control alike at every level"

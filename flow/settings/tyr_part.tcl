@@ -2,6 +2,7 @@
 # the flow times the functional and BIST modes at once and leaves scan free,
 # so that shift paths get hold repair.
 set flow_free_ports {scan_en test_mode bist_mode}
+set flow_scan_hold_ports {scan_in*}
 
 
 # floorplan
@@ -31,9 +32,13 @@ set tap_distance 25
 
 # power grid
 set pdn_pin_layer M6
-set pdn_m5_pitch 5.4
-# M6 carries the only horizontal tracks over the SRAMs, so its straps are sparse
-set pdn_m6_pitch 10.8
+# the drop builds up along the thin M1 and M2 rails to the nearest M5 via
+# stack, worst at clock buffers on the ends of channel rows, so M5 is dense
+set pdn_m5_pitch 1.8
+# M6 carries the only horizontal tracks over the SRAMs, so its straps are
+# narrow, and close enough that M5 adds little drop
+set pdn_m6_width 0.16
+set pdn_m6_pitch 5.4
 
 # routing
 set signal_layers M2-M6
