@@ -46,6 +46,10 @@ switch $mode {
     set_case_analysis 1 [get_ports scan_en]
     # shift: clock gates open, asynchronous clears blocked
     set_case_analysis 1 [get_ports test_mode]
+    # shift: the tester holds every reset inactive. test mode passes the raw
+    # resets to the synchronous reset logic, whose far flops would otherwise
+    # be held to one core period from a pin that does not move
+    set_case_analysis 1 [get_ports {rst_n presetn trst_n}]
   }
   capture {
     # capture: chains hold while the functional paths run at speed
@@ -193,7 +197,7 @@ if {$mode eq "shift"} {
 # rst_n and presetn reach only reset synchronizers, and trst_n also clears the
 # TAP controller directly. each release must settle within one core period.
 set resets [get_ports {rst_n presetn trst_n}]
-set_max_delay 709 -ignore_clock_latency -from $resets
+set_max_delay 709 -ignore_clock_latency -from $resets -comment "an asynchronous reset release settles within one core period"
 # no removal check against clocks that the resets are not timed to
 set_false_path -hold -from $resets
 
@@ -202,7 +206,7 @@ set_false_path -hold -from $resets
 # domain, which must settle within one core period so that the second stage
 # sees it resolved
 set synchronizer_inputs [get_pins {*_sync?stage1*/D}]
-set_max_delay 709 -ignore_clock_latency -to $synchronizer_inputs
+set_max_delay 709 -ignore_clock_latency -to $synchronizer_inputs -comment "a synchronizer input settles within one core period"
 # no hold check at a synchronizer's first stage
 set_false_path -hold -to $synchronizer_inputs
 
@@ -213,16 +217,16 @@ set_false_path -hold -to $synchronizer_inputs
 set apb_held [get_cells {u_apb?core_write* u_apb?core_addr* u_apb?core_wdata* u_apb?key* u_apb?nonce*}]
 set_max_delay 709 -ignore_clock_latency -from $apb_held -to [get_clocks clk]
 # taken by the core only after the synchronized request
-set_false_path -hold -from $apb_held -to [get_clocks clk]
+set_false_path -hold -from $apb_held -to [get_clocks clk] -comment "held APB data is taken only after the synchronized request"
 
 # core response back to APB
 set response_held [get_cells {u_core_regs?apb_rdata* u_core_regs?apb_slverr*}]
 set_max_delay 709 -ignore_clock_latency -from $response_held -to [get_clocks pclk]
 # taken by APB only after the synchronized acknowledge
-set_false_path -hold -from $response_held -to [get_clocks pclk]
+set_false_path -hold -from $response_held -to [get_clocks pclk] -comment "held core response is taken only after the synchronized acknowledge"
 
 # BIST status to the TAP
 set status_held [get_cells {u_bist_ctrl?tap_status*]*}]
 set_max_delay 709 -ignore_clock_latency -from $status_held -to [get_clocks tck]
 # taken by the TAP only after the synchronized toggle
-set_false_path -hold -from $status_held -to [get_clocks tck]
+set_false_path -hold -from $status_held -to [get_clocks tck] -comment "held BIST status is taken only after the synchronized toggle"

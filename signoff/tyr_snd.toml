@@ -2,10 +2,14 @@ include = ["signoff/tyr_snd.limits.toml", "signoff/tyr_snd.bumps.toml"]
 design = "designs/tyr_snd.json"
 patience = 2
 
+[vars]
+build = "build/tyr_snd"
+part = "build/tyr_part"
+
 [files]
-synth = "build/tyr_snd/synth.v"
-def = "build/tyr_snd/final.def"
-gds = "build/tyr_snd/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # our own models: the kit's fakeram7_128x64 model is an empty stub
 [[macro]]
@@ -22,9 +26,9 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "tyr_part"
-lef = "build/tyr_part/tyr_part.lef"
-gds = "build/tyr_part/final.gds"
-lib = { slow = "build/tyr_part/tyr_part_slow.lib", typical = "build/tyr_part/tyr_part_typical.lib", fast = "build/tyr_part/tyr_part_fast.lib" }
+lef = "$part/tyr_part.lef"
+gds = "$part/final.gds"
+lib = { slow = "$part/tyr_part_slow.lib", typical = "$part/tyr_part_typical.lib", fast = "$part/tyr_part_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -73,8 +77,14 @@ reason = "test mode blocks the asynchronous clears and passes each reset straigh
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func", "bist"]
+modes = ["func"]
 reason = "asserted at once, released through tyr_reset_sync in each domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["bist"]
+reason = "bist runs on the same reset synchronizers as func, where their structure is checked; with the memory multiplexers held on the BIST engines, the engines' valid flags follow the synchronized reset alone and are taken for reset stages"
 
 [[crossing]]
 scheme = "other"
@@ -150,3 +160,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches stand where a chain changes clock domain"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]"]
+reason = "the interface ignores PPROT and the reserved descriptor bits 15:11"

@@ -2,7 +2,8 @@
 # the flow times the functional and BIST modes at once and leaves scan free,
 # so that shift paths get hold repair.
 set flow_free_ports {scan_en test_mode}
-set flow_free_pins {u_bist_ctrl?bist_mode$*/Q*}
+set flow_free_pins {u_bist_ctrl?mode$*/Q*}
+set flow_scan_hold_ports {scan_in*}
 # with scan free, the lockup latches between clock domains would be timed
 # against asynchronous clocks at their functional periods. shift, where they
 # matter, runs all clocks in phase at 10 ns.
