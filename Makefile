@@ -111,6 +111,11 @@ endif
 check-floorplan: $(BUILD)/place.odb
 	$(call run_check,check_floorplan)
 
+# reads the routed stage as it is, without rebuilding it
+check-route:
+	$(call run_check,check_route)
+.PHONY: check-route
+
 signoff:
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level finish || exit 1; done
 	status=0; \

@@ -9,10 +9,10 @@ CI_STAGE_tyr_part ?= route
 CI_STAGE_tyr_snd ?= route
 
 CI_STEPS := ci-signoff ci-model $(addprefix ci-flow-,$(CI_LEVELS)) \
-  $(addprefix ci-early-,$(CI_LEVELS)) $(addprefix ci-floorplan-,$(CI_LEVELS)) \
+  $(addprefix ci-route-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS)) $(addprefix ci-floorplan-,$(CI_LEVELS)) \
   $(addprefix ci-equivalence-,$(CI_LEVELS))
 
-.PHONY: ci ci-signoff ci-model ci-flow-% ci-early-% ci-floorplan-% ci-equivalence-%
+.PHONY: ci ci-signoff ci-model ci-flow-% ci-route-% ci-early-% ci-floorplan-% ci-equivalence-%
 
 # every step runs, so that one failure does not hide the next
 ci:
@@ -46,6 +46,10 @@ ci-flow-%:
 ci-early-%:
 	@if [ -f build/$*/place.def ]; then database=build/$*/place.def; else database=build/$*/synth.v; fi; \
 	signoff run signoff/$*.toml --early $$database -j $(CI_CORES) --out $(CI_OUT)/$*.early
+
+# unrouted nets, supplies, router DRC and slack not listed as open
+ci-route-%:
+	$(MAKE) LEVEL=$* check-route
 
 ci-floorplan-%:
 	$(MAKE) LEVEL=$* check-floorplan

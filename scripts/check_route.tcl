@@ -1,0 +1,105 @@
+# the routed database against what CI may not let pass: unrouted signal nets,
+# supply nets in pieces, router DRC markers and negative slack that
+# signoff/pending does not list
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/route.odb
+
+# open items
+set pending {}
+set pending_file [file join [file dirname $::env(FLOW_DIR)] signoff pending]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key ne "" && ![string match "#*" $key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+proc listed {key} {
+  global pending
+  foreach pattern $pending {
+    if {[string match $pattern $key]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set misses {}
+
+# every signal net with two or more pins carries wires
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "unrouted_nets $unrouted"
+if {$unrouted > 0} {
+  lappend misses "$unrouted signal nets have no wires"
+}
+
+# supply nets in one piece
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend misses "supply $net: $message"
+  }
+}
+
+# router DRC markers
+set markers 0
+set drc_file $build_dir/route.drc.rpt
+if {![file exists $drc_file]} {
+  lappend misses "no router DRC report"
+} else {
+  set file [open $drc_file]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $file
+}
+puts "router_violations $markers"
+if {$markers > 0 && ![listed "$level:routing"]} {
+  lappend misses "$markers router DRC markers"
+}
+
+# slack of the flow's own analysis after routing
+set report_file $build_dir/route.rpt
+if {![file exists $report_file]} {
+  lappend misses "no route report"
+} else {
+  set file [open $report_file]
+  set figures [dict create]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] >= 2} {
+      dict set figures [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $file
+  foreach name {wns_slow_setup wns_slow_hold wns_fast_setup wns_fast_hold} {
+    if {![dict exists $figures $name]} {
+      lappend misses "route report has no $name"
+    } elseif {[dict get $figures $name] < 0 && ![listed "$level:slack"]} {
+      lappend misses "$name [dict get $figures $name] ps"
+    }
+  }
+}
+
+foreach miss $misses {
+  puts "check_route: $miss"
+}
+if {[llength $misses]} {
+  exit 1
+}
+puts "check_route: pass"
