@@ -31,7 +31,7 @@ ci:
 ci-signoff:
 	@status=0; \
 	for level in $(CI_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/$$level.sources || status=1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/$$level.sources || status=1; \
 	done; \
 	exit $$status
 

@@ -681,5 +681,8 @@ the cell area. Flat timing across the hierarchy, utilization, channel widths,
 chain lengths, skew and the Vt and hold figures are measured by the
 project's own scripts.
 
-The RTL is not yet frozen. Its freeze will be declared when the first
-placement has given the partition outline, which then joins the limits.
+The RTL is frozen at commit 9166ff4, the last change that the first layouts
+called for (the registered descriptor and the two-cycle key step). Both
+levels have been routed to GDS and run through the sign-off command since.
+A later RTL change needs a reason from a report, a review or a failing test,
+and coverage of 90% of lines and branches is held in CI from the freeze on.
