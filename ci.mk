@@ -2,7 +2,7 @@
 
 CI_LEVELS := tyr_part tyr_snd
 CI_OUT := build/ci
-CI_CORES := 4
+CI_CORES := 8
 
 # stage that each level's flow must reach in CI, until it first routes
 CI_STAGE_tyr_part ?= route
