@@ -54,5 +54,83 @@ adjusted capacity; none was short of real tracks.
      - 6,606
      - 59,074
 
+   * - PART1, whole sign-off
+     - f557194
+     - tyr_part
+     - sign-off, FAIL (8 checks)
+     - +9.5 (sign-off)
+     - -0.13 ns in shift
+     - +5.6 (FF)
+     - 
+     - 0
+     - 6,475
+     - 47,255 placed
+   * - closure, grid and scan fixes
+     - 466ebfa
+     - tyr_part
+     - routed, GDS, views
+     - +0.3
+     - 0
+     - +7.8
+     - 
+     - 0
+     - 6,493
+     - 53,309
+   * - PART2, checks on the final layout
+     - 466ebfa
+     - tyr_part
+     - sign-off groups, all run passed
+     - +10.1 (sign-off)
+     - 0
+     - +7.6 (FF)
+     - 
+     - 0
+     - 6,493
+     - 47,667 placed
+   * - closure, registered descriptor, key step, port bands
+     - 9166ff4
+     - tyr_snd
+     - routed, GDS
+     - 0.0
+     - 0
+     - +10.1
+     - 3
+     - 0
+     - 
+     - 57,339
+   * - TOP1, whole sign-off
+     - 9166ff4
+     - tyr_snd
+     - sign-off, FAIL (slack, ir, exceptions, crossings, structure; DRC not finished)
+     - -200 (capture, sign-off)
+     - 
+     - -34 (shift)
+     - 
+     - 0
+     - 
+     - 
+   * - constraint and flow fixes, final partition views
+     - 09b9387
+     - tyr_snd
+     - routed, GDS
+     - -1.9
+     - -3.9
+     - +10.2
+     - 
+     - 0
+     - 
+     - 59,002
+   * - TOP2, timing checks on that layout
+     - 09b9387
+     - tyr_snd
+     - sign-off groups: slack -1.4 ps, 2 slews over, reset crossing
+     - -1.4 (sign-off)
+     - -2.5
+     - met
+     - 
+     - 0
+     - 
+     - 
+
 Records: trial_synthesis.rst, partition_first_layout.rst,
-top_first_layout.rst.
+top_first_layout.rst, partition_signoff.rst, top_signoff.rst.
