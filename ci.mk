@@ -54,5 +54,6 @@ ci-route-%:
 ci-floorplan-%:
 	$(MAKE) LEVEL=$* check-floorplan
 
+# the last netlist of the flow that CI ran
 ci-equivalence-%:
-	$(MAKE) LEVEL=$* equivalence
+	$(MAKE) LEVEL=$* equivalence EQUIVALENCE_NETLIST=build/$*/$(CI_STAGE_$*).v
