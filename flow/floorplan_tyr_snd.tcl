@@ -103,9 +103,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # power grid
 # rails on M1 and M2 and straps on M5 and M6 serve the top's own cells. M7
-# straps cross the partitions and meet their M6 pins. M8 and M9 form the mesh
-# under the bumps, each rail every bump_pitch. the cut pitches keep V6 and V8
-# clear of the spacing rule.
+# straps cross the partitions and meet their M6 pins. M8 and M9 form a dense
+# mesh under the bumps, so that a bump's current reaches the M7 straps within
+# a few microns. the cut pitches keep V6 and V8 clear of the spacing rule.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -116,16 +116,27 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing 0.544 -pitch $pdn_m7_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $pdn_m89_width -spacing [expr {$bump_pitch / 2 - $pdn_m89_width}] -pitch $bump_pitch -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width $pdn_m89_width -spacing [expr {$bump_pitch / 2 - $pdn_m89_width}] -pitch $bump_pitch -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width $pdn_m89_width -spacing [expr {$pdn_m89_pitch / 2 - $pdn_m89_width}] -pitch $pdn_m89_pitch -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width $pdn_m89_width -spacing [expr {$pdn_m89_pitch / 2 - $pdn_m89_width}] -pitch $pdn_m89_pitch -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions' own M7 straps
+# the drop analysis feeds each partition pin at the middle of its shape, so a
+# VSS and a VDD strap stand either side of that line, a spacing apart. the
+# other pairs keep the core's pitch.
+set pin_box [[$part_master findMTerm VDD] getBBox]
+set pin_middle [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pair_offset [expr {$pin_middle - ($pdn_m7_width + $pdn_pair_spacing) / 2}]
+set pair_offset [expr {$pair_offset - floor($pair_offset / $pdn_m7_pitch) * $pdn_m7_pitch}]
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master
+add_pdn_stripe -grid partition -layer M7 -width $pdn_m7_width -spacing $pdn_pair_spacing -pitch $pdn_m7_pitch -offset $pair_offset
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition -layers {M7 M8}
 lassign $macro_halo sram_halo_x sram_halo_y
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
   -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]

@@ -165,3 +165,9 @@ reason = "lockup latches stand where a chain changes clock domain"
 what = "unread_input"
 names = ["apb_pprot", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]"]
 reason = "the interface ignores PPROT and the reserved descriptor bits 15:11"
+
+# each partition draws the power that its own checks measured on its final
+# layout (PART2, 67.85 mW), until a whole run of the partition on that GDS
+# gives it
+[power]
+macro_mw.tyr_part = 67.85

@@ -38,7 +38,10 @@ set pdn_pin_layer M9
 set pdn_m7_pitch 10.8
 set pdn_m7_width 0.544
 set bump_pitch 50.0
-set pdn_m89_width 1.6
+# eight straps a rail between bumps, so that each pad covers three of its own
+set pdn_m89_pitch [expr {$bump_pitch / 8}]
+set pdn_m89_width 1.8
+set pdn_pair_spacing 0.072
 
 # routing
 set signal_layers M2-M7
