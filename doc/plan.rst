@@ -643,6 +643,19 @@ shared as 0.5% in the partition and 2.5% at the top. Drop is linear in
 current, so at the workload's own power the limits are 0.5 / 1.25 = 0.4% and
 2.5 / 1.25 = 2.0%.
 
+The partition's grid has M1 and M2 rails, M5 straps of 0.12 um every 1.8 um
+and M6 straps of 0.16 um every 5.4 um, whose 36 shapes a rail are its supply
+pins. The M5 pitch follows from the drop along the thin M1 and M2 rails
+between M5 via stacks: at 5.4 um the partition dropped 1.68%, at 2.7 um
+0.6%, and at 1.8 um 0.33%, for about a fifth of the M5 tracks. At the top,
+M8 and M9 carry 1.8 um straps each rail every 6.25 um, eight between bumps,
+so that a bump's current does not run 25 um along one thin M9 strap. A bump
+is centred on an M9 strap of its net and fed on the three straps of its net
+under its 16 um pad. Over each partition a VSS and a VDD M7 strap stand
+either side of the middle of its pin shapes, on a 10.8 um pitch. The top's
+drop at the workload's power is 1.03% (VDD) and 1.22% (VSS), and the
+partition adds 0.33%, so the total stays within 2.4%.
+
 Macro power is added to the Liberty power as 2.5 mW for each 256x128, all of
 which are active in the workload, and 1.5 mW for each other macro. That is
 16 x 2.5 + 1.5 = 41.5 mW a partition and 4.5 mW at the top, 170.5 mW in all.
