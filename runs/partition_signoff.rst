@@ -58,7 +58,9 @@ After the fixes, the checks that the layout and the constraints decide were
 repeated on the final layout (PART2, commit 466ebfa): slack, electrical,
 clocks, power, ir, routing, placement and grid passed first on the layout
 built in a separate folder, then structure, LVS and equivalence on the final
-layout. Before and after:
+layout, and gate-level runs from every start, IR, DRC, crossings,
+coverage, slack and electrical passed on the final layout too (run folder
+so_part_final). Before and after:
 
 .. list-table::
    :header-rows: 1

@@ -68,5 +68,8 @@ from the notch edge around P0; the flow's own figure was -1.9 ps, so the
 flow's repair target of zero leaves no margin for extraction. The reset
 crossing passed on TOP1's netlist and fails on this one, with the same
 synchronizer and constraints; its cause was not found in this session.
-Not run on this layout: DRC, LVS, power and IR (the grid is being
-redesigned), gate-level runs and the levels check.
+That layout already carries the redesigned grid (dense M8 and M9, M7 pairs
+over the partitions' pins, bumps fed on three straps under each pad), whose
+IR drop a build of the same files read at 1.03% (VDD) and 1.22% (VSS) against
+2.0%, from 7.33% and 9.13%. Not run on this layout: DRC, LVS, gate-level runs
+and the levels check.
