@@ -132,5 +132,17 @@ adjusted capacity; none was short of real tracks.
      - 
      - 
 
+   * - TOP3, power, IR and grid on that layout
+     - dff11be
+     - tyr_snd
+     - sign-off groups: IR 1.03% VDD, 1.22% VSS, power 299.6 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Records: trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst.

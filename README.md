@@ -6,7 +6,7 @@ Tyrannulet-SND is the NDP sounding transmit engine of an eight-chain Wi-Fi 7 acc
 
 ## Targets and results
 
-Figures are from the sign-off command unless the source names one of the project's own checks. PART1 is the first whole sign-off run of the partition, PART2 the checks repeated on its final layout (commit 466ebfa), TOP1 the whole run of the top (commit 9166ff4) and TOP2 the timing checks on the rebuilt top (commit 09b9387). runs/runs.rst lists every run.
+Figures are from the sign-off command unless the source names one of the project's own checks. PART1 is the first whole sign-off run of the partition, PART2 the checks repeated on its final layout (commit 466ebfa), TOP1 the whole run of the top (commit 9166ff4), TOP2 the timing checks and TOP3 the power, IR and grid checks on the rebuilt top (its layout from the files of commit dff11be and later). runs/runs.rst lists every run.
 
 | target | limit | tyr_part | tyr_snd | source |
 |---|---|---|---|---|
@@ -22,7 +22,7 @@ Figures are from the sign-off command unless the source names one of the project
 | partition utilization, cells over the core less the macros | 62% | 60.3% (open) | | flow report, floorplan check |
 | channels | 12 um at most | | 11.77 to 11.88 um | own check-channels |
 | routing layers | M1-M6; M1-M7, M8 and M9 for power | met | met | sign-off routing |
-| static IR drop at the workload's power | 0.4%; 2.0% | 0.33% | 7.33% VDD, 9.13% VSS (open) | PART2, TOP1 |
+| static IR drop at the workload's power | 0.4%; 2.0% | 0.33% | 1.03% VDD, 1.22% VSS | PART2, TOP3 |
 | skew at the port registers across the hierarchy | | | within 18.9 ps of the mean | own check-skew |
 | symbol time, secure eight-stream 320 MHz | 5,516 cycles at most | | 5,466 | bench figure symbol_cycles |
 | memory BIST of all 71 macros | 20,000 cycles at most | | 5,128 | bench figure bist_cycles |
@@ -30,9 +30,9 @@ Figures are from the sign-off command unless the source names one of the project
 
 ## State
 
-The design is **not signed off**. Closed at both levels: the testbench (eight runs, about 36 s), coverage, mutants (26 of 30 over all modules, 16 of 20 in control logic), gate-level runs from random starts, equivalence and the RTL check, placement, grid, routing with no DRC violation, LVS, macros, parasitics, clock checks, the constraint checks and power. The partition also meets slack in every mode and corner, the electrical rules, its IR drop and the DRC deck (PART1 and PART2).
+The design is **not signed off**. Closed at both levels: the testbench (eight runs, about 36 s), coverage, mutants (26 of 30 over all modules, 16 of 20 in control logic), gate-level runs from random starts, equivalence and the RTL check, placement, grid, routing with no DRC violation, LVS, macros, parasitics, clock checks, the constraint checks and power. The partition also meets slack in every mode and corner, the electrical rules, its IR drop, the DRC deck and gate-level runs on its final layout (PART2), and the top meets its IR drop (TOP3).
 
-Open, each in signoff/pending with its figure: the top's IR drop, the top's last 1.4 ps of setup and two slews 7 ps over their limit, the reset crossing of the rebuilt top, the top's DRC deck (not finished), the partition's utilization of 60.3%, flat timing across the hierarchy, and the record and levels checks, which need a whole passing run of each level.
+Open, each in signoff/pending with its figure: the top's last 1.4 ps of setup and two slews 7 ps over their limit, the reset crossing of the rebuilt top, the top's DRC deck (not finished), the partition's utilization of 60.3%, flat timing across the hierarchy, and the record and levels checks, which need a whole passing run of each level.
 
 The RTL is frozen at commit 9166ff4; the plan under doc/ gives the rule for later changes.
 
