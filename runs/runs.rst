@@ -109,8 +109,8 @@ adjusted capacity; none was short of real tracks.
      - 0
      - 
      - 
-   * - constraint and flow fixes, final partition views
-     - 09b9387
+   * - constraint and flow fixes, final partition views, new grid
+     - dff11be
      - tyr_snd
      - routed, GDS
      - -1.9

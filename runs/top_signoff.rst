@@ -50,7 +50,7 @@ start, clocks, constrained and sdc. It failed:
      - listed with their reason
 
 The top was then rebuilt on the partition's final views with these fixes
-(commit 09b9387): the flow's routed timing is -1.9 ps of setup at SS (TNS
+and the new grid (the files of commit dff11be): the flow's routed timing is -1.9 ps of setup at SS (TNS
 -3.9 ps) and +10.2 ps of hold at FF, against 0 and +10.1 before. The BIST and
 capture paths were repaired at placement.
 
