@@ -121,7 +121,7 @@ adjusted capacity; none was short of real tracks.
      - 
      - 59,002
    * - TOP2, timing checks on that layout
-     - 09b9387
+     - dff11be
      - tyr_snd
      - sign-off groups: slack -1.4 ps, 2 slews over, reset crossing
      - -1.4 (sign-off)
