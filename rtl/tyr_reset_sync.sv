@@ -22,6 +22,16 @@ module tyr_reset_sync (
     end
   end
 
-  assign rst_n = test_mode ? arst_n : stage2;
+  // the choice between the synchronized and the raw reset is written as two
+  // kept terms, each forced to 1 by test_mode or by its complement, so that a
+  // constant test_mode leaves only one of them live. a plain choice was built
+  // with a consensus term (arst_n | stage2) through which a timer, with
+  // test_mode held low, still sees arst_n reach every register that the
+  // reset clears.
+  (* keep *) logic test_term_n;
+  (* keep *) logic func_term_n;
+  assign test_term_n = arst_n | ~test_mode;
+  assign func_term_n = stage2 | test_mode;
+  assign rst_n = test_term_n & func_term_n;
 
 endmodule
