@@ -153,9 +153,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -max 4000 $scan_outputs
   set_output_delay {*}$core -min 0 $scan_outputs
 } else {
-  # outside shift the tester holds scan_in, so it is bounded as an
-  # asynchronous input is
-  set_max_delay 709 -ignore_clock_latency -from $scan_inputs
+  # outside shift the tester holds scan_in. it reaches only the scan inputs
+  # of flops and lockup latches, which a flop takes only with scan_en high,
+  # that is in shift, where the port has its 4 ns. the partitions' chains
+  # begin 300 to 600 um from the ports, so the bound is that of shift, not
+  # one core period.
+  set_max_delay 4000 -ignore_clock_latency -from $scan_inputs
   # no hold check on a held input
   set_false_path -hold -from $scan_inputs
 

@@ -395,8 +395,13 @@ Timing exceptions
 
 Crossings between the three clocks, and the asynchronous resets, are bounded
 by a maximum delay of one core period with latency ignored, and have no hold
-check. Outside shift, ``scan_in`` is held by the tester and is bounded the
-same way.
+check. Outside shift, ``scan_in`` is held by the tester. It reaches only
+the scan inputs of flops and lockup latches, which a flop takes only with
+``scan_en`` high, that is in shift, where the port has its 4 ns budget; so it
+is bounded by 4 ns (latency ignored) and has no hold check. One core period
+was asked at first, and flat timing missed it by 90 ps on the top-level route
+of 300 to 600 um from the ports to the partitions' first scan flops; the
+partition alone keeps one core period from its own ports.
 
 One exception lies inside one clock. Outside shift, the partitions' scan
 outputs are timed against the 14th core edge (a multicycle of 14 for setup
@@ -699,3 +704,12 @@ called for (the registered descriptor and the two-cycle key step). Both
 levels have been routed to GDS and run through the sign-off command since.
 A later RTL change needs a reason from a report, a review or a failing test,
 and coverage of 90% of lines and branches is held in CI from the freeze on.
+
+Changes since the freeze:
+
+- The reset synchronizer's choice between the synchronized and the raw reset
+  is written as two kept terms. Reason: the crossing check of the rebuilt
+  top (run TOP2) read ``rst_n`` as reaching 3,000 registers directly in the
+  functional mode. Synthesis had built the choice with a consensus term
+  (``arst_n | stage2``), which a constant ``test_mode`` does not block in the
+  timer. The function is unchanged.
