@@ -12,7 +12,7 @@ read_constraints
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
-repair_design
+repair_design -slew_margin $slew_margin
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 detailed_placement

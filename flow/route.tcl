@@ -10,7 +10,7 @@ dict for {layer adjustment} $grt_adjustments {
 global_route -congestion_report_file $build_dir/route.congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -28,6 +28,7 @@ report_stage global_route
 
 detailed_route -output_drc $build_dir/route.drc.rpt -verbose 1
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -design_args [list -slew_margin $slew_margin] \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 check_antennas -report_file $build_dir/route.antenna.rpt
 

@@ -9,7 +9,9 @@ set flow_scan_hold_ports {scan_in*}
 set utilization 0.62
 # a placed block may lie this far under the target before the tree and hold repair
 set utilization_slack 0.08
-set cell_growth 1.2
+# cell area grew 1.166 times from synthesis to the routed layout of commit
+# 60660e5 (5,714.5 to 6,661 um2), which the floorplan sizes the core by
+set cell_growth 1.165
 set core_margin 0.54
 set macro_halo {1.08 0.54}
 set grid_macro_master fakeram_256x128
@@ -64,8 +66,11 @@ set macro_clock_lead 40
 set macro_clock_gate ICGx4_ASAP7_75t_L
 
 # repair
-set setup_margin 0
+# sign-off's extraction reads a few ps more delay and slew than the flow's
+set setup_margin 5
 set hold_margin 5
+# percent of the slew limit kept in hand
+set slew_margin 3
 
 # finishing
 set fill_cells {}

@@ -69,8 +69,13 @@ set macro_clock_lead 40
 set macro_clock_gate ICGx4_ASAP7_75t_L
 
 # repair
-set setup_margin 0
+# sign-off's extraction reads a few ps more delay and slew than the flow's
+# (TOP2: -1.4 ps and 0.327 ns where the flow had -1.9 ps and met the limit),
+# and flat timing across the partitions' edges a few ps less than the views
+set setup_margin 10
 set hold_margin 5
+# percent of the slew limit kept in hand
+set slew_margin 3
 
 # finishing
 set fill_cells {}
