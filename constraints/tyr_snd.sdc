@@ -189,6 +189,16 @@ if {$mode eq "shift"} {
 
   # the top's chain ends lie at the ports and meet one core period
   set_max_delay 709 -ignore_clock_latency -to $top_scan_outputs
+
+  # a lockup latch where a top chain changes clock domain (scan_lockup_C_N)
+  # feeds only the scan input of the next flop, of another clock, which that
+  # flop takes only in shift. there the clocks run in phase and the latch
+  # keeps its half-period check; outside shift the clocks are asynchronous
+  # and the hop is bounded by the 4 ns of shift, as scan_in is.
+  set domain_lockups [get_cells -quiet scan_lockup_*_*]
+  if {[llength $domain_lockups]} {
+    set_max_delay 4000 -ignore_clock_latency -from $domain_lockups
+  }
 }
 
 # partitions

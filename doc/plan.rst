@@ -401,7 +401,11 @@ the scan inputs of flops and lockup latches, which a flop takes only with
 is bounded by 4 ns (latency ignored) and has no hold check. One core period
 was asked at first, and flat timing missed it by 90 ps on the top-level route
 of 300 to 600 um from the ports to the partitions' first scan flops; the
-partition alone keeps one core period from its own ports.
+partition alone keeps one core period from its own ports. The lockup
+latches where a top chain changes clock domain feed only the scan input of a
+flop of another clock; outside shift, where the clocks are asynchronous, that
+hop is bounded by the same 4 ns, and in shift it keeps its half-period check
+with the clocks in phase.
 
 One exception lies inside one clock. Outside shift, the partitions' scan
 outputs are timed against the 14th core edge (a multicycle of 14 for setup
