@@ -68,7 +68,9 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 # repair
 # sign-off's extraction reads a few ps more delay and slew than the flow's
 set setup_margin 5
-set hold_margin 5
+# hold inside a block reads a few ps less in flat timing than alone, and
+# sign-off read 2.9 ps less than the flow (+2.8 against +5.7 ps at FF)
+set hold_margin 10
 # percent of the slew limit kept in hand
 set slew_margin 3
 

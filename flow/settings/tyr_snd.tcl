@@ -73,9 +73,14 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 # (TOP2: -1.4 ps and 0.327 ns where the flow had -1.9 ps and met the limit),
 # and flat timing across the partitions' edges a few ps less than the views
 set setup_margin 10
-set hold_margin 5
-# percent of the slew limit kept in hand
-set slew_margin 3
+# sign-off times each corner's port budgets from a register chosen at that
+# corner, the flow from one chosen with both corners loaded: at FF the IFFT
+# ready inputs into the partitions read 16.6 ps less hold in sign-off (-6.5
+# ps against the flow's +10.1)
+set hold_margin 25
+# percent of the slew limit kept in hand: a 197 um wire read 0.329 ns at SS
+# in sign-off, 3% over the limit, where the flow kept 3% in hand
+set slew_margin 10
 
 # finishing
 set fill_cells {}
