@@ -1,0 +1,16 @@
+name,figure,value
+tyr_part,bench_bist_cycles,5128
+tyr_part,bench_symbol_cycles,5466
+tyr_part,cell_area_um2,6536.65
+tyr_part,core_area_um2,33546.7
+tyr_part,die_area_um2,33944
+tyr_part,excepted_endpoints,108
+tyr_part,exceptions,11
+tyr_part,hold_slack_ns,0.006279
+tyr_part,max_delays_ns,0.709
+tyr_part,period_ns,0.709
+tyr_part,power_mw,68.3269
+tyr_part,setup_slack_ns,0.009231
+tyr_part,synth_cells,41131
+tyr_part,timed_endpoints,60051
+tyr_part,wire_length_um,560234
