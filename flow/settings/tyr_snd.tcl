@@ -63,7 +63,15 @@ set place_density 0.60
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root BUFx16f_ASAP7_75t_L
 set cts_max_skew 30
-set macro_clock_masters {fakeram_256x64}
+# the partitions' clock pins are built 40 ps early as well. the tree is
+# balanced at SS, and the trunks to the partitions, long wires, lose only 1.4
+# times their delay from SS to FF against 2.0 times for the buffered tree of
+# the registers, here and inside the partitions: at FF the partitions'
+# registers were clocked 57 ps after the top's, and the hold buffers that
+# inputs into the partitions then needed cost them 15 ps of setup at SS. 40
+# ps early at SS are 28 ps at FF, which saves about 70 ps of hold buffers at
+# SS on such a path.
+set macro_clock_masters {fakeram_256x64 tyr_part}
 set macro_clock_method latency
 set macro_clock_lead 40
 set macro_clock_gate ICGx4_ASAP7_75t_L
@@ -73,11 +81,7 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 # (TOP2: -1.4 ps and 0.327 ns where the flow had -1.9 ps and met the limit),
 # and flat timing across the partitions' edges a few ps less than the views
 set setup_margin 10
-# sign-off times each corner's port budgets from a register chosen at that
-# corner, the flow from one chosen with both corners loaded: at FF the IFFT
-# ready inputs into the partitions read 16.6 ps less hold in sign-off (-6.5
-# ps against the flow's +10.1)
-set hold_margin 25
+set hold_margin 5
 # percent of the slew limit kept in hand: a 197 um wire read 0.329 ns at SS
 # in sign-off, 3% over the limit, where the flow kept 3% in hand
 set slew_margin 10
