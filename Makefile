@@ -32,7 +32,12 @@ floorplan_inputs := $(BUILD)/synth.v $(COMMON) flow/floorplan_$(LEVEL).tcl flow/
 place_inputs := $(BUILD)/floorplan.odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl
 cts_inputs := $(BUILD)/place.odb $(COMMON) flow/cts.tcl
 route_inputs := $(BUILD)/cts.odb $(COMMON) flow/route.tcl
-finish_inputs := $(BUILD)/route.odb $(COMMON) flow/finish.tcl
+# a level named here is finished by its ECO script, which repairs the routed
+# database before the finishing steps
+ECO_LEVELS := tyr_snd
+FINISH_SCRIPT := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,finish)
+finish_inputs := $(BUILD)/route.odb $(COMMON) flow/$(FINISH_SCRIPT).tcl \
+  $(if $(filter $(LEVEL),$(ECO_LEVELS)),flow/settings/$(LEVEL)_eco.tcl)
 views_inputs := $(BUILD)/final.odb $(COMMON) flow/views.tcl
 STAGES := synth floorplan place cts route finish views
 
@@ -77,7 +82,7 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 	$(call run_layout,route,route)
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum
-	$(call run_layout,finish,finish)
+	$(call run_layout,finish,$(FINISH_SCRIPT))
 
 # the platform's cell layouts and, at the top, the partition's GDS
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -1,0 +1,271 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/settings/${level}_eco.tcl
+
+# ECO on the routed database, then the finishing steps of finish.tcl.
+#
+# eco_hold_ports lists inputs whose hold at FF sign-off reads lower than the
+# flow (the IFFT ready inputs into the partitions: 8 ps, from the hold time
+# of the partition's view). Each such input whose hold slack at the fast
+# corner lies under eco_hold_target gets one delay cell in front of the
+# partition's pin: the smallest of eco_delay_cells that reaches the target,
+# or else the largest that leaves eco_setup_floor of setup slack at the slow
+# corner. Only the new cells are placed, and only the nets that they cut are
+# routed again. Then the setup and slew repairs below.
+
+load_stage route
+
+proc rc_extract {} {
+  global platform
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
+
+proc port_slacks {port} {
+  list [get_property $port slack_max] [get_property $port slack_min]
+}
+
+# the partition pin that an input port feeds through its buffers
+proc partition_load {port} {
+  set net [get_nets -of_objects $port]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      return ""
+    }
+    set load [lindex $loads 0]
+    set cell [get_property [get_cells -of_objects $load] ref_name]
+    if {$cell eq $::partition_master} {
+      return $load
+    }
+    set outputs [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+    set net [get_nets -of_objects $outputs]
+  }
+  return ""
+}
+
+set report [open $build_dir/eco.rpt w]
+set inserted {}
+set touched_nets {}
+if {[info exists eco_hold_ports]} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  rc_extract
+  foreach pattern $eco_hold_ports {
+    foreach port [get_ports $pattern] {
+      set name [get_full_name $port]
+      lassign [port_slacks $port] setup hold
+      puts $report [format "%s before: setup %.1f hold %.1f" $name $setup $hold]
+      if {$hold >= $eco_hold_target} {
+        continue
+      }
+      set load [partition_load $port]
+      if {$load eq ""} {
+        puts $report "$name: no single path to a partition pin, left as it is"
+        continue
+      }
+      set load_name [get_full_name $load]
+      set iterm [$block findITerm $load_name]
+      set old_net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set buffer [insert_buffer -buffer_cell [lindex $eco_delay_cells 0] -load_pins [list $load] \
+        -location $location -buffer_name eco_hold -net_name eco_hold]
+      set inst [$block findInst [get_full_name $buffer]]
+      set chosen ""
+      foreach cell $eco_delay_cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        lassign [port_slacks $port] setup hold
+        puts $report [format "%s with %s: setup %.1f hold %.1f" $name $cell $setup $hold]
+        if {$setup < $eco_setup_floor} {
+          break
+        }
+        set chosen $cell
+        if {$hold >= $eco_hold_target} {
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        # no delay cell leaves setup its floor: the pin goes back to its net
+        set new_net [[$inst findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $old_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $new_net
+        puts $report "$name: no delay cell keeps setup, left as it is"
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $chosen]
+      lassign [port_slacks $port] setup hold
+      puts $report [format "%s after: %s, setup %.1f hold %.1f" $name $chosen $setup $hold]
+      lappend inserted $inst
+      lappend touched_nets $old_net [[$inst findITerm Y] getNet]
+    }
+  }
+
+  # only the new cells move
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $inserted $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach net [lsort -unique $touched_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/eco.congestion.rpt
+  detailed_route -output_drc $build_dir/eco.drc.rpt -verbose 1
+  rc_extract
+  foreach pattern $eco_hold_ports {
+    foreach port [get_ports $pattern] {
+      lassign [port_slacks $port] setup hold
+      puts $report [format "%s routed: setup %.1f hold %.1f" [get_full_name $port] $setup $hold]
+    }
+  }
+}
+puts $report "inserted [llength $inserted]"
+
+# setup: the flow's repair pads hold on descriptor inputs with several delay
+# cells, and leaves some a few ps short of setup, where sign-off reads about
+# 2 ps less. on each path under eco_setup_target each delay cell is tried at
+# the smaller sizes of eco_hold_cells, kept where setup gains and the
+# endpoint's hold stays at eco_hold_keep or more.
+proc endpoint_slacks {pin} {
+  list [get_property $pin slack_max] [get_property $pin slack_min]
+}
+set resized {}
+if {[info exists eco_setup_target]} {
+  rc_extract
+  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_target -group_path_count 50 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    set endpoint_name [get_full_name $endpoint]
+    lassign [endpoint_slacks $endpoint] setup hold
+    puts $report [format "%s before: setup %.1f hold %.1f" $endpoint_name $setup $hold]
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [lsearch -exact $cells [get_full_name $cell]] < 0 \
+          && [lsearch -exact $eco_hold_cells [get_property $cell ref_name]] >= 0} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    foreach name $cells {
+      if {$setup >= $eco_setup_target} {
+        break
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      set original [[$inst getMaster] getName]
+      set best $original
+      foreach candidate [lrange $eco_hold_cells [expr {[lsearch -exact $eco_hold_cells $original] + 1}] end] {
+        $inst swapMaster [[ord::get_db] findMaster $candidate]
+        lassign [endpoint_slacks $endpoint] new_setup new_hold
+        if {$new_hold >= $eco_hold_keep && $new_setup > $setup} {
+          set best $candidate
+          set setup $new_setup
+          set hold $new_hold
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $original} {
+        puts $report [format "%s: %s %s to %s, setup %.1f hold %.1f" $endpoint_name $name $original $best $setup $hold]
+        lappend resized $inst
+      }
+    }
+  }
+}
+puts $report "resized for setup [llength $resized]"
+
+# slew: at the far end of a long wire sign-off read up to 1.74 times the
+# flow's slew (0.331 ns against 0.190 ns on 199 um of M7, whose R and C the
+# two extractions agree on). a buffer that drives a load pin with over
+# eco_wire_slew at the slow corner through over eco_wire_length um of wire
+# becomes eco_wire_driver.
+set upsized {}
+if {[info exists eco_wire_slew]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $eco_wire_slew} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[[$net getWire] getLength] <= $eco_wire_length * $dbu} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]] || [lsearch -exact $upsized $inst] >= 0} {
+      continue
+    }
+    set before [get_property $pin slew_max]
+    set original [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $eco_wire_driver]
+    puts $report [format "%s: %s %s to %s, slew %.1f to %.1f ps over %.0f um" [get_full_name $pin] [$inst getName] \
+      $original $eco_wire_driver $before [get_property $pin slew_max] [expr {double([[$net getWire] getLength]) / $dbu}]]
+    lappend upsized $inst
+  }
+}
+puts $report "upsized for slew [llength $upsized]"
+
+# resized cells are legalized where they stand, and their nets routed again
+if {[llength $resized] || [llength $upsized]} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact [concat $resized $upsized] $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach inst [concat $resized $upsized] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/eco.congestion.rpt
+  detailed_route -output_drc $build_dir/eco.drc.rpt -verbose 1
+  rc_extract
+  foreach inst $resized {
+    puts $report "resized [$inst getName] [[$inst getMaster] getName]"
+  }
+  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_target -group_path_count 10 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    lassign [endpoint_slacks $endpoint] setup hold
+    puts $report [format "%s routed: setup %.1f hold %.1f" [get_full_name $endpoint] $setup $hold]
+  }
+}
+close $report
+
+# as finish.tcl
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage final
+write_sdc $build_dir/final.sdc
+
+rc_extract
+report_stage final
