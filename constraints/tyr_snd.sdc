@@ -153,12 +153,17 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -max 4000 $scan_outputs
   set_output_delay {*}$core -min 0 $scan_outputs
 } else {
-  # outside shift the tester holds scan_in. it reaches only the scan inputs
-  # of flops and lockup latches, which a flop takes only with scan_en high,
-  # that is in shift, where the port has its 4 ns. the partitions' chains
-  # begin 300 to 600 um from the ports, so the bound is that of shift, not
-  # one core period.
-  set_max_delay 4000 -ignore_clock_latency -from $scan_inputs
+  # outside shift the tester holds scan_in, so it is bounded as an
+  # asynchronous input is. it reaches only the scan inputs of flops, taken in
+  # shift alone, where the port has its 4 ns; but the specification caps a
+  # maximum delay at one core period. the layout flow may ask the bound of
+  # shift instead (flow_scan_input_bound in its settings), so that repair
+  # spends nothing on these routes; sign-off reads one core period.
+  set scan_input_bound 709
+  if {[info exists ::flow_scan_input_bound]} {
+    set scan_input_bound $::flow_scan_input_bound
+  }
+  set_max_delay $scan_input_bound -ignore_clock_latency -from $scan_inputs
   # no hold check on a held input
   set_false_path -hold -from $scan_inputs
 
@@ -193,11 +198,11 @@ if {$mode eq "shift"} {
   # a lockup latch where a top chain changes clock domain (scan_lockup_C_N)
   # feeds only the scan input of the next flop, of another clock, which that
   # flop takes only in shift. there the clocks run in phase and the latch
-  # keeps its half-period check; outside shift the clocks are asynchronous
-  # and the hop is bounded by the 4 ns of shift, as scan_in is.
+  # keeps its half-period check; outside shift the clocks are asynchronous,
+  # so the hop is bounded as the other crossings are.
   set domain_lockups [get_cells -quiet scan_lockup_*_*]
   if {[llength $domain_lockups]} {
-    set_max_delay 4000 -ignore_clock_latency -from $domain_lockups
+    set_max_delay 709 -ignore_clock_latency -from $domain_lockups
   }
 }
 

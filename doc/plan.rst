@@ -395,17 +395,16 @@ Timing exceptions
 
 Crossings between the three clocks, and the asynchronous resets, are bounded
 by a maximum delay of one core period with latency ignored, and have no hold
-check. Outside shift, ``scan_in`` is held by the tester. It reaches only
-the scan inputs of flops and lockup latches, which a flop takes only with
-``scan_en`` high, that is in shift, where the port has its 4 ns budget; so it
-is bounded by 4 ns (latency ignored) and has no hold check. One core period
-was asked at first, and flat timing missed it by 90 ps on the top-level route
-of 300 to 600 um from the ports to the partitions' first scan flops; the
-partition alone keeps one core period from its own ports. The lockup
-latches where a top chain changes clock domain feed only the scan input of a
-flop of another clock; outside shift, where the clocks are asynchronous, that
-hop is bounded by the same 4 ns, and in shift it keeps its half-period check
-with the clocks in phase.
+check. Outside shift, ``scan_in`` is held by the tester and is bounded the
+same way. It reaches only the scan inputs of flops, which take it in shift
+alone, where the port has its 4 ns budget, so one core period asks more than
+the design needs; but the specification caps every maximum delay at one core
+period. Flat timing misses that bound on the top-level route of 300 to 600 um
+from the ports to the partitions' first scan flops (listed as open). The
+lockup latches where a top chain changes clock domain feed only the scan
+input of a flop of another clock; outside shift, where the clocks are
+asynchronous, that hop is bounded by one core period as the other crossings
+are, and in shift it keeps its half-period check with the clocks in phase.
 
 One exception lies inside one clock. Outside shift, the partitions' scan
 outputs are timed against the 14th core edge (a multicycle of 14 for setup
