@@ -116,7 +116,9 @@ endif
 check-floorplan: $(BUILD)/place.odb
 	$(call run_check,check_floorplan)
 
-# reads the routed stage as it is, without rebuilding it
+# reads the routed stage as it is, without rebuilding it; a level with an ECO
+# stage is read after it
+check-route: export ROUTE_STAGE := $(if $(filter $(LEVEL),$(ECO_LEVELS)),final,route)
 check-route:
 	$(call run_check,check_route)
 .PHONY: check-route

@@ -4,9 +4,10 @@ CI_LEVELS := tyr_part tyr_snd
 CI_OUT := build/ci
 CI_CORES := 8
 
-# stage that each level's flow must reach in CI, until it first routes
+# stage that each level's flow must reach in CI: routing, and at the top the
+# ECO stage, which the finishing runs
 CI_STAGE_tyr_part ?= route
-CI_STAGE_tyr_snd ?= route
+CI_STAGE_tyr_snd ?= finish
 
 CI_STEPS := ci-signoff ci-model $(addprefix ci-flow-,$(CI_LEVELS)) \
   $(addprefix ci-route-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS)) $(addprefix ci-floorplan-,$(CI_LEVELS)) \

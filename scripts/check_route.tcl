@@ -3,7 +3,9 @@
 # signoff/pending does not list
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/route.odb
+# the routed stage, or for a level with an ECO stage the finished database
+set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "route"}]
+read_db $build_dir/$stage.odb
 
 # open items
 set pending {}
@@ -57,10 +59,15 @@ foreach net {VDD VSS} {
 
 # router DRC markers
 set markers 0
-set drc_file $build_dir/route.drc.rpt
-if {![file exists $drc_file]} {
-  lappend misses "no router DRC report"
-} else {
+set drc_files [list $build_dir/route.drc.rpt]
+if {$stage ne "route" && [file exists $build_dir/eco.drc.rpt]} {
+  lappend drc_files $build_dir/eco.drc.rpt
+}
+foreach drc_file $drc_files {
+  if {![file exists $drc_file]} {
+    lappend misses "no router DRC report [file tail $drc_file]"
+    continue
+  }
   set file [open $drc_file]
   foreach line [split [read $file] "\n"] {
     if {[string match "violation type:*" [string trim $line]]} {
@@ -75,9 +82,9 @@ if {$markers > 0 && ![listed "$level:routing"]} {
 }
 
 # slack of the flow's own analysis after routing
-set report_file $build_dir/route.rpt
+set report_file $build_dir/$stage.rpt
 if {![file exists $report_file]} {
-  lappend misses "no route report"
+  lappend misses "no $stage report"
 } else {
   set file [open $report_file]
   set figures [dict create]
