@@ -144,5 +144,61 @@ adjusted capacity; none was short of real tracks.
      - 
      - 
 
-Records: trial_synthesis.rst, partition_first_layout.rst,
+   * - growth 1.165, margins (PART3 layout)
+     - 44ec6ee
+     - tyr_part
+     - routed, GDS, views
+     - +7.7
+     - 0
+     - +10.1
+     - 74 (adjusted)
+     - 0
+     - 6,701
+     - 53,996
+   * - PART3, whole sign-off
+     - 44ec6ee
+     - tyr_part
+     - sign-off, PASS
+     - +9.2 (sign-off)
+     - 0
+     - +6.3
+     -
+     - 0
+     - 6,537
+     - 
+   * - trials of hold margins and tree spacing
+     - 44ec6ee and later, not committed
+     - tyr_snd
+     - routed, GDS
+     - -11.8 to -47.8
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - partitions' clock pins 40 ps early, ECO stage
+     - 37883da
+     - tyr_snd
+     - routed, ECO, GDS
+     - 0.0
+     - 0
+     - +7.3
+     - 2
+     - 0
+     - 6,469
+     - 56,838
+   * - TOP4, whole sign-off
+     - 37883da
+     - tyr_snd
+     - sign-off, FAIL on drc alone (82 markers of M4.S.2)
+     - 0.0 at a lockup latch, +1.6 on flops (sign-off)
+     - 0
+     - +7.8 (FF)
+     -
+     - 0 (router); 82 (deck)
+     -
+     -
+
+Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst.

@@ -6,35 +6,41 @@ Tyrannulet-SND is the NDP sounding transmit engine of an eight-chain Wi-Fi 7 acc
 
 ## Targets and results
 
-Figures are from the sign-off command unless the source names one of the project's own checks. PART1 is the first whole sign-off run of the partition, PART2 the checks repeated on its final layout (commit 466ebfa), TOP1 the whole run of the top (commit 9166ff4), TOP2 the timing checks and TOP3 the power, IR and grid checks on the rebuilt top (its layout from the files of commit dff11be and later). runs/runs.rst lists every run.
+Figures are from the sign-off command unless the source names one of the project's own checks. PART3 is the whole sign-off run of the partition on its final layout (built from the files of commit 44ec6ee), TOP4 the whole run of the top on its final layout (commit 37883da, which rebuilds it bit for bit). runs/runs.rst lists every run, runs/closure.rst the runs that closed both levels, and runs/signoff.csv the figures that the command recorded.
 
 | target | limit | tyr_part | tyr_snd | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, every mode | slack >= 0 at 709 ps | +10.1 ps (shift +358 ps) | -1.4 ps, 3 endpoints (open) | PART2, TOP2 |
-| hold at FF and SS, every mode | slack >= 0 | +7.6 ps | met | PART2, TOP2 |
-| flat timing of the hierarchy | slack >= 0 | | setup -5.5 ps on IFFT ready into P1, -89.6 ps on a held scan input (open); hold +7.8 ps | own check-timing |
+| setup at SS, 0.63 V, 100 C, 5% OCV, every mode and corner | slack >= 0 at 709 ps | +9.2 ps (shift +350 ps) | 0.0 ps at a lockup latch that borrows time; +1.6 ps on flops | PART3, TOP4 |
+| hold at FF, TT and SS, every mode | slack >= 0 | +6.3 ps | +7.8 ps | PART3, TOP4 |
+| flat timing of the hierarchy | slack >= 0 | | setup: every path meets (worst +7.7 ps) but two held scan inputs, -103.2 ps and -21.0 ps against one core period (open); hold +6.95 ps | own check-timing |
 | clock uncertainty, setup and hold | 21 ps, 8 ps | applied | applied | sign-off sdc |
 | APB and TAP clocks, asynchronous | 5.0 ns, 20.0 ns | | crossings bounded by 709 ps | sign-off sdc, constrained |
 | port budgets: descriptor, IFFT, APB, TAP, scan | 390 ps, 250 ps, 2.25 ns, 8 ns, 4 ns | partition share written | written from the mean clock arrival | sign-off sdc |
-| synthesized cells | 124,000 and 72,000 at most | 41,131 | 39,424 of its own | sign-off size |
-| hold buffers | under 7% of cell area | 1.0% | 2.9% | own check-hold |
-| SLVT cells | 35% at most | 18.6% | 12.0% | own check-slvt |
-| partition utilization, cells over the core less the macros | 62% | 60.3% (open) | | flow report, floorplan check |
+| synthesized cells | 124,000 and 72,000 at most | 41,131 | 39,349 of its own | sign-off size |
+| hold buffers | under 7% of cell area | 1.40% | 1.60% | own check-hold |
+| SLVT cells | 35% at most | 22.0% | 7.9% | own check-slvt |
+| partition utilization, cells over the core less the macros | 62% | 62.5% | | flow report, floorplan check |
 | channels | 12 um at most | | 11.77 to 11.88 um | own check-channels |
 | routing layers | M1-M6; M1-M7, M8 and M9 for power | met | met | sign-off routing |
-| static IR drop at the workload's power | 0.4%; 2.0% | 0.33% | 1.03% VDD, 1.22% VSS | PART2, TOP3 |
-| skew at the port registers across the hierarchy | | | within 18.9 ps of the mean | own check-skew |
+| static IR drop at the workload's power | 0.4%; 2.0% | 0.37% VDD, 0.30% VSS | 1.14% VDD, 1.18% VSS | PART3, TOP4 |
+| power at the workload, TT | | 68.3 mW | 299.6 mW | PART3, TOP4 |
+| DRC deck, LVS | no violation | 0, clean | 82 markers of M4.S.2 (open); LVS clean | PART3, TOP4 |
+| skew at the port registers across the hierarchy | | | within 20.3 ps (SS) and 17.8 ps (FF) of the mean | own check-skew |
 | symbol time, secure eight-stream 320 MHz | 5,516 cycles at most | | 5,466 | bench figure symbol_cycles |
 | memory BIST of all 71 macros | 20,000 cycles at most | | 5,128 | bench figure bist_cycles |
 | scan chains | 64; a partition's within 2%; no top chain longer | 12 of 523-524 flops | 16 of at most 424 flops | own check-scan, scan shift simulation |
 
 ## State
 
-The design is **not signed off**. Closed at both levels: the testbench (eight runs, about 36 s), coverage, mutants (26 of 30 over all modules, 16 of 20 in control logic), gate-level runs from random starts, equivalence and the RTL check, placement, grid, routing with no DRC violation, LVS, macros, parasitics, clock checks, the constraint checks and power. The partition also meets slack in every mode and corner, the electrical rules, its IR drop, the DRC deck and gate-level runs on its final layout (PART2), and the top meets its IR drop (TOP3).
+The design is **not signed off**. The top's whole run TOP4 passed 28 checks, timing in every mode and corner, IR, power, LVS, crossings, gate-level runs, coverage, mutants and levels among them, and failed the DRC deck alone: 82 markers of one M4 spacing rule inside the partitions, where a power via at the SRAMs' pin edge comes 37 nm from a pin wire (runs/closure.rst gives the diagnosis and the fix, not yet made).
 
-Open, each in signoff/pending with its figure: the top's last 1.4 ps of setup and two slews 7 ps over their limit, the reset crossing of the rebuilt top, the top's DRC deck (not finished), the partition's utilization of 60.3%, flat timing across the hierarchy, and the record and levels checks, which need a whole passing run of each level.
+The partition has SIGNOFF PASS in PART3, every check passing; its deck output lists markers of the same M4 rule at its SRAM pin edges, which that run did not count, so its layout carries the fault that the top's run fails.
 
-The RTL is frozen at commit 9166ff4; the plan under doc/ gives the rule for later changes.
+Open, each in signoff/pending with its figure: the top's DRC markers (tyr_snd:drc), and flat timing across the hierarchy on two held scan inputs, whose bound of one core period (the specification's cap on a maximum delay) the top-level routes to the far partition's first scan flops cannot meet; the scan inputs are only taken in shift, where they have 4 ns.
+
+Own checks run on the final layouts: hold buffers, SLVT share, channels, scan chains and their map, flat timing, port skew, the routed-database check, the scan shift simulation through all 64 chains, the four-state run from reset (RTL and both synthesized netlists), and equivalence of both final netlists with the RTL.
+
+The RTL was frozen at commit 9166ff4. One change followed, with the reason that the plan under doc/ records: the reset synchronizer's test-mode choice (commit 84d94a9), for the crossing check.
 
 ## Building and testing
 
