@@ -102,23 +102,29 @@ flow figures are its routed report at SS (setup) and FF (hold).
    * - no port margin, partition of 44ec6ee
      - setup -28 ps
      - setup -14.9 ps on four IFFT ready endpoints, hold +9.9 ps, slew met
-     - the partitions' clock pins lie 300 ps early at SS but only 83 ps at
-       FF: their trunks are long wires, whose delay falls 1.4 times from SS
-       to FF, against 2.0 times for the buffered trees, so at FF the
-       partitions' registers are clocked 57 ps after the top's
+     - the IFFT ready inputs carry about 140 ps of hold cells at SS
+       ahead of the partitions' pins; at SS the partitions' clock pins
+       lie 300 ps before the top's registers, at FF only 83 ps
    * - tree buffers at most 50 um apart
      - setup -30.6 ps, TNS -549 ps
      - not run
      - the whole tree grew longer
-   * - partitions' clock pins built 40 ps early (beb2897)
+   * - partitions' clock pins given the SRAMs' negative latency (beb2897)
      - setup -0.5 ps; IFFT ready inputs +20 to +60 ps setup, +26 to +38 ps
        hold
      - setup -2.4 ps on desc_data[50]; slew 0.331 ns at rebuffer3891/A;
        hold +7.8 ps
-     - two delay cells padded that descriptor input's hold past its setup;
-       the slew again at the end of 199 um of M7, where both extractions
-       agree on R and C (2.7 kohm, 51 fF) and sign-off's delay calculation
-       reads 1.74 times the flow's slew
+     - the tree builder read the latency against the views' insertion
+       delay and built the partitions' pins later (444 ps at SS against
+       304, the top's registers at 708 against 604), so the partitions'
+       registers are clocked about 37 ps later relative to the top's,
+       which the IFFT ready inputs needed for setup. The change was meant
+       to make them earlier; the reasoning about the trunks' delay at FF
+       that led to it was not borne out. The descriptor input had two
+       delay cells that padded its hold past its setup; the slew lies at
+       the end of 199 um of M7, where both extractions agree on R and C
+       (2.7 kohm, 51 fF) and sign-off's delay calculation reads 1.74 times
+       the flow's slew
    * - ECO stage (89b6a5e)
      - one delay cell smaller (desc_held[45] +13.9 ps setup, +10.2 ps hold),
        seven buffers before long wires made BUFx16f; no router violation

@@ -69,14 +69,16 @@ set place_density 0.60
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root BUFx16f_ASAP7_75t_L
 set cts_max_skew 30
-# the partitions' clock pins are built 40 ps early as well. the tree is
-# balanced at SS, and the trunks to the partitions, long wires, lose only 1.4
-# times their delay from SS to FF against 2.0 times for the buffered tree of
-# the registers, here and inside the partitions: at FF the partitions'
-# registers were clocked 57 ps after the top's, and the hold buffers that
-# inputs into the partitions then needed cost them 15 ps of setup at SS. 40
-# ps early at SS are 28 ps at FF, which saves about 70 ps of hold buffers at
-# SS on such a path.
+# the partitions' clock pins take the same negative latency as the SRAMs'.
+# the tree builder reads it against the insertion delay of the partitions'
+# views, and the pins came out later, not earlier: at SS at 444 ps against
+# 304 before, with the top's registers at 708 against 604 ps, so that the
+# partitions' registers are clocked about 37 ps later than before relative
+# to the top's (macro_clock.rpt). that gave the IFFT ready inputs into the
+# partitions, which had missed setup at SS by 15 ps behind their hold
+# buffers, 20 to 60 ps of setup, with 26 to 38 ps of hold at FF in the flow
+# and hold met in sign-off. the top's SRAMs, meant to be early, come about
+# 10 ps after the registers' mean, as before; their hold is met.
 set macro_clock_masters {fakeram_256x64 tyr_part}
 set macro_clock_method latency
 set macro_clock_lead 40
