@@ -55,6 +55,8 @@ ci-route-%:
 ci-floorplan-%:
 	$(MAKE) LEVEL=$* check-floorplan
 
-# the last netlist of the flow that CI ran
+# the last netlist of the flow that CI ran; the finishing stage saves its
+# database and netlist as final
+ci_netlist = build/$(1)/$(if $(filter finish,$(CI_STAGE_$(1))),final,$(CI_STAGE_$(1))).v
 ci-equivalence-%:
-	$(MAKE) LEVEL=$* equivalence EQUIVALENCE_NETLIST=build/$*/$(CI_STAGE_$*).v
+	$(MAKE) LEVEL=$* equivalence EQUIVALENCE_NETLIST=$(call ci_netlist,$*)
