@@ -198,3 +198,94 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/$stage.hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/$stage.limits.rpt
 }
+
+# power vias onto an SRAM's M4 rails
+# the SRAMs' signal pins stop 24 nm short of their M4 rails, and a VIA45
+# where an M5 strap crosses a rail next to the pin edge brings its M4
+# enclosure within the 40 nm line-end spacing of the router's wire into the
+# pin (M4.S.2). those vias are removed; the rail keeps the vias of the other
+# straps that cross it.
+proc clear_sram_pin_vias {masters {spacing 0.040}} {
+  set block [ord::get_db_block]
+  set m4 [[[ord::get_db] getTech] findLayer M4]
+  set reach [expr {round($spacing * [$block getDbUnitsPerMicron])}]
+
+  # pin rectangles on M4 of each SRAM, with the x band that they span
+  set edges {}
+  set pin_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set transform [odb::dbTransform]
+    $transform setOrient [$inst getOrient]
+    $transform setOffset [$inst getOrigin]
+    set pins {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] ne $m4} {
+            continue
+          }
+          set rect [$geometry getBox]
+          $transform apply $rect
+          lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set band_x0 [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 0}]]
+    set band_x1 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]]
+    lappend edges [list [expr {$band_x0 - $reach}] [expr {$band_x1 + $reach}] $pins]
+    incr pin_count [llength $pins]
+  }
+
+  set removed 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[$via getBottomLayer] ne $m4} {
+          continue
+        }
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        set near 0
+        foreach edge $edges {
+          lassign $edge band_x0 band_x1 pins
+          if {$x1 <= $band_x0 || $x0 >= $band_x1} {
+            continue
+          }
+          foreach pin $pins {
+            lassign $pin px0 py0 px1 py1
+            if {$py1 > $y0 && $py0 < $y1 && $x0 - $px1 < $reach && $px0 - $x1 < $reach} {
+              set near 1
+              break
+            }
+          }
+          if {$near} {
+            break
+          }
+        }
+        if {$near} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  puts "clear_sram_pin_vias: removed $removed M4 power vias within [expr {round($spacing * 1000)}] nm of $pin_count SRAM pins"
+}

@@ -140,6 +140,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $grid_macro
   -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
+clear_sram_pin_vias [list $grid_macro_master $coef_macro_master]
 
 # pins
 # broadcast, configuration, BIST, clock, reset and scan enter from the south,

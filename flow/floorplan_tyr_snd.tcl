@@ -142,6 +142,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
   -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
+clear_sram_pin_vias [list $sram_master]
 
 # grid ports of P0 and P1 on the notch's south edge, straight above the
 # partitions' own pins
