@@ -113,8 +113,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -min 0 $scan_outputs
 } else {
   # outside shift the tester holds scan_in and does not strobe scan_out, so
-  # neither has a budget. both are bounded as asynchronous pins are.
-  set_max_delay 709 -ignore_clock_latency -from $scan_inputs
+  # neither has a budget. the specification bounds a held input by one core
+  # period from the top's port, of which the top's route to the far partition
+  # takes up to 409 ps and the partition 300.
+  set_max_delay 300 -ignore_clock_latency -from $scan_inputs
   # no hold check on a held input
   set_false_path -hold -from $scan_inputs
   # scan_out is read only after the last shift cycle

@@ -154,16 +154,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -min 0 $scan_outputs
 } else {
   # outside shift the tester holds scan_in, so it is bounded as an
-  # asynchronous input is. it reaches only the scan inputs of flops, taken in
-  # shift alone, where the port has its 4 ns; but the specification caps a
-  # maximum delay at one core period. the layout flow may ask the bound of
-  # shift instead (flow_scan_input_bound in its settings), so that repair
-  # spends nothing on these routes; sign-off reads one core period.
-  set scan_input_bound 709
-  if {[info exists ::flow_scan_input_bound]} {
-    set scan_input_bound $::flow_scan_input_bound
-  }
-  set_max_delay $scan_input_bound -ignore_clock_latency -from $scan_inputs
+  # asynchronous input is, by one core period to the first scan flop. the
+  # partitions' own constraints keep 300 ps of it for their side of the pin.
+  set_max_delay 709 -ignore_clock_latency -from $scan_inputs
   # no hold check on a held input
   set_false_path -hold -from $scan_inputs
 

@@ -396,11 +396,21 @@ Timing exceptions
 Crossings between the three clocks, and the asynchronous resets, are bounded
 by a maximum delay of one core period with latency ignored, and have no hold
 check. Outside shift, ``scan_in`` is held by the tester and is bounded the
-same way. It reaches only the scan inputs of flops, which take it in shift
-alone, where the port has its 4 ns budget, so one core period asks more than
-the design needs; but the specification caps every maximum delay at one core
-period. Flat timing misses that bound on the top-level route of 300 to 600 um
-from the ports to the partitions' first scan flops (listed as open). The
+same way, from the top's port to the first scan flop of the chain. It reaches
+only the scan inputs of flops, which take it in shift alone, where the port
+has its 4 ns budget, so one core period asks more than the design needs, but
+the specification caps every maximum delay at one core period. The period is
+split at the partition's pin, as the broadcast ports' budgets are. A
+partition's own constraints bound its scan inputs by 300 ps to the first
+flop, which covers the input buffer and a buffered route across the full
+193 um height of the partition (the first flop of a chain can lie at the
+far edge). The top's route to the farthest partition then has 409 ps, and it
+took 339 ps at SS on layout TOP4 without any repair aimed at it. Without a
+share of its own the partition's worst such path was 441 ps from the pin,
+and flat timing missed by 103 ps. The top's own timing cannot check the
+split, because a partition's view refers its scan input arcs to the
+partition's clock pin, so the flat timing check holds the sum to one core
+period. The
 lockup latches where a top chain changes clock domain feed only the scan
 input of a flop of another clock; outside shift, where the clocks are
 asynchronous, that hop is bounded by one core period as the other crossings

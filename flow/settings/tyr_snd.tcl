@@ -4,12 +4,6 @@
 set flow_free_ports {scan_en test_mode}
 set flow_free_pins {u_bist_ctrl?mode$*/Q*}
 set flow_scan_hold_ports {scan_in*}
-# outside shift the sign-off constraints bound scan_in by one core period,
-# which the routes to the partitions' first scan flops meet only with the
-# partitions' share left out; the flow keeps to the 4 ns of shift there. with
-# one core period in the flow as well, repair on those routes moved the
-# layout enough to cost the IFFT data outputs 21 ps of setup.
-set flow_scan_input_bound 4000
 # with scan free, the lockup latches between clock domains would be timed
 # against asynchronous clocks at their functional periods. shift, where they
 # matter, runs all clocks in phase at 10 ns.
