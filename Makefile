@@ -34,7 +34,7 @@ cts_inputs := $(BUILD)/place.odb $(COMMON) flow/cts.tcl
 route_inputs := $(BUILD)/cts.odb $(COMMON) flow/route.tcl
 # a level named here is finished by its ECO script, which repairs the routed
 # database before the finishing steps
-ECO_LEVELS := tyr_snd
+ECO_LEVELS := tyr_snd tyr_part
 FINISH_SCRIPT := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,finish)
 finish_inputs := $(BUILD)/route.odb $(COMMON) flow/$(FINISH_SCRIPT).tcl \
   $(if $(filter $(LEVEL),$(ECO_LEVELS)),flow/settings/$(LEVEL)_eco.tcl)
