@@ -129,7 +129,7 @@ signoff:
 	for level in $(LEVELS); do \
 	  $(MAKE) LEVEL=$$level check-floorplan || status=1; \
 	  signoff run signoff/$$level.toml || status=1; \
-	  $(MAKE) LEVEL=$$level scan-sim equivalence || status=1; \
+	  $(MAKE) LEVEL=$$level scan-sim scan-timing-negative equivalence || status=1; \
 	done; \
 	$(MAKE) xcheck checks || status=1; \
 	tests/run_random_start.sh || status=1; \

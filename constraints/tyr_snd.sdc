@@ -177,7 +177,9 @@ if {$mode eq "shift"} {
   # scan_out is read only in shift, 4 ns before the first shift edge, which
   # comes one shift period or more after the last core edge. the partitions'
   # chain ends lie 300 to 600 um from their ports and cannot meet one core
-  # period, so they are held to that window instead.
+  # period, so they are held to that window instead. the scan shift testbench
+  # asserts that no strobe of scan_out comes sooner than 14 core periods less
+  # the 4 ns budget (5.926 ns) after a capture edge.
   set_output_delay {*}$core -max 4000 $partition_scan_outputs
   set_output_delay {*}$core -min 0 $partition_scan_outputs
   # the 14th core edge (9.93 ns) is the last within one shift period

@@ -418,14 +418,21 @@ are, and in shift it keeps its half-period check with the clocks in phase.
 
 One exception lies inside one clock. Outside shift, the partitions' scan
 outputs are timed against the 14th core edge (a multicycle of 14 for setup
-and 13 for hold) with the 4 ns output budget of shift. The argument for it:
-the tester reads ``scan_out`` only while shifting, 4 ns before a shift edge,
-and the first shift edge after a capture follows the last core edge by at
-least one shift period (10 ns), while 14 core periods are 9.93 ns. A scan
-output therefore has at least 14 core periods to settle after the capture
-that set it, and nothing else reads it. In shift itself the outputs keep
-their ordinary budget against the 10 ns clock, which the scan shift
-simulation of every chain exercises.
+and 13 for hold) with the 4 ns output budget of shift. The tester reads
+``scan_out`` only while shifting, 4 ns before a shift edge, and the first
+shift edge after a capture follows the last core edge by at least one shift
+period (10 ns), while 14 core periods are 9.93 ns. A scan output therefore
+has at least 14 core periods, less the 4 ns budget, to settle after the
+capture that set it, and nothing else reads it. The scan shift testbench
+asserts this on its tester waveforms: every strobe of ``scan_out`` comes with
+``scan_en`` high, at least 5.926 ns after the last capture edge and at least
+6 ns after the last shift edge, a falling edge counting from the rising edge
+half a period before it because of the lockup latch at each chain end. With
+the first shift edge one shift period after the capture the strobe has 74 ps
+to spare, and a run with the first shift edge 13 core periods after the
+capture fails the assertion (``make scan-timing-negative``). In shift itself
+the outputs keep their ordinary budget against the 10 ns clock, which the
+scan shift simulation of every chain exercises.
 
 Test
 ----

@@ -14,17 +14,26 @@ module scan_tb;
   localparam int SPAN = LONGEST + 16;
   localparam int CYCLES = 4 * SPAN;
 
+  // tester timing in ns
+  localparam realtime CORE_PERIOD = 0.709;
+  localparam realtime CORE_HIGH = 0.354;
+  localparam realtime SHIFT_PERIOD = 10.0;
+  localparam realtime SCAN_BUDGET = 4.0;
+  localparam realtime DRIVE_DELAY = 2.0;
+  localparam int CAPTURE_EDGES = 2;
+
+  // every clock is driven from clk, so they stay in phase
   logic clk = 1'b0;
-  logic scan_en = 1'b1;
+  logic scan_en = 1'b0;
   logic test_mode = 1'b1;
+  logic strobe = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   wire [SCAN_CHAINS-1:0] scan_out;
 
   logic sent [SCAN_CHAINS][CYCLES];
   logic seen [SCAN_CHAINS][CYCLES];
 
-  // every clock at 100 MHz, in phase
-  always #5 clk = ~clk;
+  scan_timing_check timing (.clk(clk), .scan_en(scan_en), .strobe(strobe));
 
 `ifdef SCAN_TOP
   tyr_snd dut (
@@ -87,21 +96,69 @@ module scan_tb;
       end
   endfunction
 
+  task automatic wait_until(realtime moment);
+    if (moment < $realtime)
+      $fatal(1, "scan: tester event at %0.3f ns is already past at %0.3f ns", moment, $realtime);
+    #(moment - $realtime);
+  endtask
+
+  task automatic pulse_strobe();
+    strobe = 1'b1;
+    #0.1;
+    strobe = 1'b0;
+  endtask
+
   initial begin
     int failures;
+    int capture_gap_ps;
+    realtime capture_gap;
+    realtime capture_edge;
+    realtime first_shift;
+    realtime shift_edge;
     failures = 0;
     make_pattern();
 
-    // scan_in changes 2 ns after the rising edge, scan_out is read 1 ns before the next
+    // one shift period from the last capture edge to the first shift edge
+    capture_gap = SHIFT_PERIOD;
+    if ($value$plusargs("capture_gap_ps=%d", capture_gap_ps))
+      capture_gap = capture_gap_ps / 1000.0;
+
+    // capture at the core period with scan_en low
+    for (int pulse = 0; pulse < CAPTURE_EDGES; pulse++) begin
+      capture_edge = SHIFT_PERIOD + pulse * CORE_PERIOD;
+      wait_until(capture_edge);
+      clk = 1'b1;
+      wait_until(capture_edge + CORE_HIGH);
+      clk = 1'b0;
+    end
+    wait_until(capture_edge + DRIVE_DELAY);
+    scan_en = 1'b1;
+
+    // this strobe is the one that the multicycle on scan_out serves. the
+    // chains start unknown, so the tester masks its response.
+    first_shift = capture_edge + capture_gap;
+    wait_until(first_shift - SCAN_BUDGET);
+    pulse_strobe();
+
+    // scan_in is driven after each shift edge, scan_out is strobed 4 ns before the next
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      @(posedge clk);
-      #2;
+      shift_edge = first_shift + cycle * SHIFT_PERIOD;
+      wait_until(shift_edge);
+      clk = 1'b1;
+      wait_until(shift_edge + DRIVE_DELAY);
       for (int chain = 0; chain < SCAN_CHAINS; chain++)
         scan_in[chain] = sent[chain][cycle];
-      #7;
+      wait_until(shift_edge + SHIFT_PERIOD / 2);
+      clk = 1'b0;
+      wait_until(shift_edge + SHIFT_PERIOD - SCAN_BUDGET);
       for (int chain = 0; chain < SCAN_CHAINS; chain++)
         seen[chain][cycle] = scan_out[chain];
+      pulse_strobe();
     end
+
+    timing.report();
+    if (timing.capture_strobes == 0)
+      $error("scan timing: no strobe follows a capture edge");
 
     $display("chain flops delay_expected delay_seen invert_expected invert_seen result");
     for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
