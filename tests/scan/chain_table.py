@@ -24,7 +24,7 @@ def read_report(path):
 
 # A change is kept as the index of the clock edge just before it: even for a
 # rising edge, odd for a falling one. The bench drives scan_in just after a
-# rising edge and samples scan_out just before the next one.
+# rising edge and strobes scan_out 4 ns before the next one.
 def shift_delay(elements):
     edge = 0
     for kind, edge_kind in elements:
