@@ -139,6 +139,7 @@ clean:
 	rm -rf $(BUILD)
 
 include ci.mk checks.mk verify.mk
+include pictures.mk
 
 # layout picture, about 700 pixels across at either level
 PICTURE_RESOLUTION_tyr_part := 0.5
