@@ -17,7 +17,7 @@ signoff_spef = build/signoff/$(1)/parasitics/slow.spef
 check_netlist = $(if $(wildcard $(call signoff_spef,$(1))),build/signoff/$(1)/layout/final.v,build/$(1)/final.v)
 check_parasitics = $(if $(wildcard $(call signoff_spef,$(1))),build/signoff/$(1)/parasitics,build/$(1)/parasitics)
 
-CHECKS := check-hold check-slvt check-channels check-timing check-skew check-scan check-ir
+CHECKS := check-hold check-slvt check-channels check-timing check-skew check-scan check-ir clock-report
 .PHONY: checks $(CHECKS) check-parasitics check-flat check-scan-trace
 
 checks:
@@ -94,3 +94,49 @@ check-ir:
 	$(PYTHON_EXE) scripts/check_ir.py --total 2.4 \
 	  --level $(CHECK_PARTITION)=build/signoff/$(CHECK_PARTITION)/report.json=0.4 \
 	  --level $(CHECK_TOP)=build/signoff/$(CHECK_TOP)/report.json=2.0
+
+# clock insertion and skew of each level's final layout, one session for each
+# level and corner. the sign-off extraction is read when sign-off ran on this
+# very layout, else the project's own.
+CLOCK_CORNERS ?= slow fast
+CLOCK_DIR ?= build
+clock_db = $(or $(CLOCK_DB_$(1)),build/$(1)/final.odb)
+
+define clock_report_level
+	@spef_dir=$(CLOCK_SPEF_DIR_$(1)); \
+	if [ -n "$(CLOCK_DB_$(1))" ] && [ -z "$$spef_dir" ]; then \
+	  echo "clock_report: CLOCK_DB_$(1) needs CLOCK_SPEF_DIR_$(1)"; exit 1; \
+	fi; \
+	if [ -z "$$spef_dir" ]; then \
+	  if cmp -s build/signoff/$(1)/layout/final.def build/$(1)/final.def; then \
+	    spef_dir=build/signoff/$(1)/parasitics; \
+	  else \
+	    spef_dir=build/$(1)/parasitics; \
+	    if [ ! -f $$spef_dir/slow.spef ] || [ build/$(1)/final.odb -nt $$spef_dir/slow.spef ]; then \
+	      $(CHECK_MAKE) LEVEL=$(1) check-parasitics-level || exit 1; \
+	    fi; \
+	  fi; \
+	fi; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(call clock_db,$(1)) CLOCK_SPEF_DIR=$$spef_dir \
+	    CLOCK_TABLE=$(CLOCK_DIR)/$(1)/clock_$$corner.tsv \
+	    $(CHECK_MAKE) LEVEL=$(1) BUILD=$(CLOCK_DIR)/$(1) clock-report-session || exit 1; \
+	  $(if $(filter $(1),$(CHECK_PARTITION)),CLOCK_CORNER=$$corner CLOCK_DB=$(call clock_db,$(1)) CLOCK_SPEF_DIR=$$spef_dir \
+	    CLOCK_TABLE=$(CLOCK_DIR)/$(1)/clock_$${corner}_in_top.tsv CLOCK_TOP_TABLE=$(CLOCK_DIR)/$(CHECK_TOP)/clock_$$corner.tsv \
+	    $(CHECK_MAKE) LEVEL=$(1) BUILD=$(CLOCK_DIR)/$(1) clock-report-session || exit 1;) \
+	done
+
+endef
+
+.PHONY: clock-report clock-report-session
+# the top first, whose clock pin slew the partition's second session takes
+clock-report:
+	$(foreach level,$(CHECK_TOP) $(CHECK_PARTITION),$(call clock_report_level,$(level)))
+	$(PYTHON_EXE) scripts/clock_report.py --dir $(CLOCK_DIR) --partition $(CHECK_PARTITION) --top $(CHECK_TOP) \
+	  --corners $(CLOCK_CORNERS)
+
+clock-report-session:
+	@mkdir -p $(BUILD)
+	@rm -f $(CLOCK_TABLE)
+	@( $(call run_check,clock_report) ) > $(basename $(CLOCK_TABLE)).log \
+	  || { tail -5 $(basename $(CLOCK_TABLE)).log; exit 1; }
