@@ -19,6 +19,10 @@ proc rc_extract {} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
 
+proc endpoint_slacks {pin} {
+  list [get_property $pin slack_max] [get_property $pin slack_min]
+}
+
 proc port_slacks {port} {
   list [get_property $port slack_max] [get_property $port slack_min]
 }
@@ -133,14 +137,25 @@ if {[info exists eco_hold_ports]} {
 }
 puts $report "inserted [llength $inserted]"
 
+# setup: paths still short of the sign-off margin get one more round of the
+# router-aware repair, aiming higher than the route stage did
+if {[info exists eco_repair_margin]} {
+  repair_routed_timing -setup_margin $eco_repair_margin -hold_margin $hold_margin \
+    -design_args [list -slew_margin $slew_margin] \
+    -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+  rc_extract
+  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_repair_margin -group_path_count 10 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    lassign [endpoint_slacks $endpoint] setup hold
+    puts $report [format "%s repaired: setup %.1f hold %.1f" [get_full_name $endpoint] $setup $hold]
+  }
+}
+
 # setup: the flow's repair pads hold on descriptor inputs with several delay
 # cells, and leaves some a few ps short of setup, where sign-off reads about
 # 2 ps less. on each path under eco_setup_target each delay cell is tried at
 # the smaller sizes of eco_hold_cells, kept where setup gains and the
 # endpoint's hold stays at eco_hold_keep or more.
-proc endpoint_slacks {pin} {
-  list [get_property $pin slack_max] [get_property $pin slack_min]
-}
 set resized {}
 if {[info exists eco_setup_target]} {
   rc_extract
@@ -171,6 +186,71 @@ if {[info exists eco_setup_target]} {
           set best $candidate
           set setup $new_setup
           set hold $new_hold
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $original} {
+        puts $report [format "%s: %s %s to %s, setup %.1f hold %.1f" $endpoint_name $name $original $best $setup $hold]
+        lappend resized $inst
+      }
+    }
+
+    # then the path's gates at larger drive strengths of the same function
+    # and Vt, the largest gain kept where hold stays at eco_hold_keep
+    if {![info exists eco_upsize] || !$eco_upsize || $setup >= $eco_setup_target} {
+      continue
+    }
+    set gates {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {[lsearch -exact $gates $name] < 0 && [lsearch -exact $cells $name] < 0} {
+        lappend gates $name
+      }
+    }
+    foreach name [lreverse $gates] {
+      if {$setup >= $eco_setup_target} {
+        break
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      set original [[$inst getMaster] getName]
+      if {![regexp {^([A-Z][A-Z0-9]*?)x([0-9p]+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $original -> family size vt]} {
+        continue
+      }
+      if {[string match -nocase "*DFF*" $family] || $family in {SDFH SDFL DLL DHL ICG HB1 HB2 HB3 HB4}} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set best $original
+      foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+          set candidate [$master getName]
+          if {![regexp "^${family}x\\d+\[a-z\]*_${vt}\$" $candidate] || [$master getWidth] <= $width} {
+            continue
+          }
+          set barred 0
+          foreach pattern $dont_use_cells {
+            if {[string match $pattern $candidate]} {
+              set barred 1
+            }
+          }
+          if {$barred} {
+            continue
+          }
+          $inst swapMaster $master
+          lassign [endpoint_slacks $endpoint] new_setup new_hold
+          if {$new_hold >= $eco_hold_keep && $new_setup > $setup + 0.5} {
+            set best $candidate
+            set setup $new_setup
+            set hold $new_hold
+          }
         }
       }
       $inst swapMaster [[ord::get_db] findMaster $best]
@@ -257,6 +337,7 @@ if {[llength $resized] || [llength $upsized]} {
     puts $report [format "%s routed: setup %.1f hold %.1f" [get_full_name $endpoint] $setup $hold]
   }
 }
+
 close $report
 
 # as finish.tcl
