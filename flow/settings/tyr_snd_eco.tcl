@@ -15,7 +15,13 @@ set eco_delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L H
 # sign-off read -2.4 ps where the flow read -0.5
 set eco_setup_target 6
 set eco_hold_keep 10
+# the path's gates may also take a larger drive strength
+set eco_upsize 1
 set eco_hold_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL}
+
+# one more round of the router-aware repair, aiming at the margin that
+# sign-off's reading of the top's flops left (+1.6 ps on layout TOP4)
+set eco_repair_margin 12
 
 # slew at the far end of long wires
 set eco_wire_slew 150
