@@ -220,6 +220,9 @@ if {[info exists eco_setup_target]} {
         break
       }
       set inst [[ord::get_db_block] findInst $name]
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
       set original [[$inst getMaster] getName]
       if {![regexp {^([A-Z][A-Z0-9]*?)x([0-9p]+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $original -> family size vt]} {
         continue
@@ -263,51 +266,13 @@ if {[info exists eco_setup_target]} {
 }
 puts $report "resized for setup [llength $resized]"
 
-# slew: at the far end of a long wire sign-off read up to 1.74 times the
-# flow's slew (0.331 ns against 0.190 ns on 199 um of M7, whose R and C the
-# two extractions agree on). a buffer that drives a load pin with over
-# eco_wire_slew at the slow corner through over eco_wire_length um of wire
-# becomes eco_wire_driver.
-set upsized {}
-if {[info exists eco_wire_slew]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-    if {[get_property $pin slew_max] <= $eco_wire_slew} {
-      continue
-    }
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    if {[[$net getWire] getLength] <= $eco_wire_length * $dbu} {
-      continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      continue
-    }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]] || [lsearch -exact $upsized $inst] >= 0} {
-      continue
-    }
-    set before [get_property $pin slew_max]
-    set original [[$inst getMaster] getName]
-    $inst swapMaster [[ord::get_db] findMaster $eco_wire_driver]
-    puts $report [format "%s: %s %s to %s, slew %.1f to %.1f ps over %.0f um" [get_full_name $pin] [$inst getName] \
-      $original $eco_wire_driver $before [get_property $pin slew_max] [expr {double([[$net getWire] getLength]) / $dbu}]]
-    lappend upsized $inst
-  }
-}
-puts $report "upsized for slew [llength $upsized]"
-
 # resized cells are legalized where they stand, and their nets routed again
-if {[llength $resized] || [llength $upsized]} {
+if {[llength $resized]} {
   set block [ord::get_db_block]
   global_route -start_incremental
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact [concat $resized $upsized] $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -317,7 +282,7 @@ if {[llength $resized] || [llength $upsized]} {
     $inst setPlacementStatus PLACED
   }
   check_placement
-  foreach inst [concat $resized $upsized] {
+  foreach inst $resized {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {

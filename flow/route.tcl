@@ -4,6 +4,40 @@ load_stage cts
 set_dont_use $dont_use_cells
 set_hold_only [get_lib_cells $hold_only_cells]
 
+# sign-off's extraction keeps a straight wire as one resistor with all of its
+# coupling at the far end, and read up to 1.74 times the flow's slew on M7
+# wires over a partition, where no buffer can stand. nets whose pins lie
+# further apart than spaced_span get double spacing, which keeps that
+# coupling small.
+if {[info exists spaced_span]} {
+  create_ndr -name double_spacing -spacing *2
+  set block [ord::get_db_block]
+  set span [expr {$spaced_span * [$block getDbUnitsPerMicron]}]
+  set spaced 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set box ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      if {$box eq ""} {
+        set box [odb::Rect $x $y $x $y]
+      } else {
+        $box merge [odb::Rect $x $y $x $y]
+      }
+    }
+    if {$box ne "" && ([$box dx] > $span || [$box dy] > $span)} {
+      assign_ndr -ndr double_spacing -net [$net getName]
+      incr spaced
+    }
+  }
+  puts "route: $spaced nets spanning over $spaced_span um get double spacing"
+}
+
 dict for {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -166,8 +166,7 @@ what = "unread_input"
 names = ["apb_pprot", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]"]
 reason = "the interface ignores PPROT and the reserved descriptor bits 15:11"
 
-# each partition draws the power that its own checks measured on its final
-# layout (PART2, 67.85 mW), until a whole run of the partition on that GDS
-# gives it
+# each partition draws the power that its own whole sign-off run measured on
+# its final layout (PART4, 68.21 mW)
 [power]
-macro_mw.tyr_part = 67.85
+macro_mw.tyr_part = 68.21

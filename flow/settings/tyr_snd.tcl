@@ -48,6 +48,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set grt_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set top_routing_layer M7
+# pins further apart than this (um) put a net's wire over a partition
+set spaced_span 150
 
 # scan
 set scan_chains 16
@@ -58,6 +60,7 @@ set scan_lockup DLLx1_ASAP7_75t_L
 
 # placement
 set place_density 0.60
+set keep_port_buffers 1
 
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

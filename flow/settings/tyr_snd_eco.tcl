@@ -23,7 +23,3 @@ set eco_hold_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R 
 # sign-off's reading of the top's flops left (+1.6 ps on layout TOP4)
 set eco_repair_margin 12
 
-# slew at the far end of long wires
-set eco_wire_slew 150
-set eco_wire_length 150
-set eco_wire_driver BUFx16f_ASAP7_75t_R
