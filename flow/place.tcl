@@ -12,20 +12,20 @@ read_constraints
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
-# at the top, repair took the buffers of four APB inputs away and left the
-# ports on logic, which sign-off fails; there they are kept from the start
+# at the top, repair hung logic straight on four APB input ports, beside
+# their buffers, which sign-off fails. there the nets between the ports and
+# their buffers are kept as buffer_ports left them; the buffers may still
+# be resized.
 if {[info exists keep_port_buffers] && $keep_port_buffers} {
   set kept 0
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-        incr kept
-      }
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr kept
     }
   }
-  puts "place: $kept port buffers kept"
+  puts "place: $kept port nets kept"
 }
 repair_design -slew_margin $slew_margin
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
