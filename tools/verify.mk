@@ -19,6 +19,18 @@ define simulate
 	$(SIMULATOR) sim -f $(1) $(2) --top $(3) --threads $(VERIFY_THREADS) $(5) > $(4) 2>&1
 endef
 
+# the same, with time and peak memory in the log's .time file, ended with
+# exit 124 after SIM_TIME_LIMIT seconds
+SIM_TIME_LIMIT ?= 2700
+define simulate_timed
+	/usr/bin/time -v -o $(basename $(4)).time timeout $(SIM_TIME_LIMIT) \
+	  $(SIMULATOR) sim -f $(1) $(2) --top $(3) --threads $(VERIFY_THREADS) $(5) > $(4) 2>&1
+endef
+
+# random two-state start of every instance of a module: seed, module.
+# The simulator runs such a part at its plain pace, on one thread.
+random_start = --two-state=random:$(1) --two-state-module $(2)
+
 # equivalence of one level's netlist with its RTL, in the real folder $(1):
 # level, netlist, folder. The top's synthesis stages name tyr_part without
 # defining it, so the box is appended to each, or the checker reads none.
