@@ -132,6 +132,7 @@ signoff:
 	  $(MAKE) LEVEL=$$level scan-sim scan-timing-negative equivalence || status=1; \
 	done; \
 	$(MAKE) xcheck checks || status=1; \
+	$(MAKE) bist-sim || status=1; \
 	tests/run_random_start.sh || status=1; \
 	exit $$status
 

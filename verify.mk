@@ -91,6 +91,50 @@ xcheck: verify-cells
 	done; \
 	exit $$status
 
+# memory BIST on the final netlists of both levels, started and read through
+# the TAP and then through APB
+BIST_DIR ?= build/verify/bist
+BIST_TOP_NETLIST ?= build/$(VERIFY_TOP)/final.v
+BIST_PARTITION_NETLIST ?= build/$(VERIFY_PARTITION)/final.v
+BIST_SEED ?= 1
+BIST_RUNS := clean grid_fault top_fault random_start
+
+# A stuck bit in partition 3, chain 1, buffer 0, bank 2 is fail bit
+# 3 + 17 x 3 + 8 + 2 = 64, and one in the mask table is fail bit 1.
+BIST_GRID_FAULT := u_part3.g_chain[1].g_buffer[0].g_bank[2].u_grid.u_mem.u_mem
+BIST_EXPECT_grid_fault := 64
+BIST_TOP_FAULT := u_builder.u_mask.u_mem
+BIST_EXPECT_top_fault := 1
+BIST_OPTIONS_grid_fault := '+sram_stuck=$(BIST_GRID_FAULT)'
+BIST_OPTIONS_top_fault := '+sram_stuck=$(BIST_TOP_FAULT)'
+# A random start is simulated on one thread, over a hundred times slower, so
+# that run takes BIST through APB alone and reads only IDCODE at the TAP.
+BIST_APB_ONLY := random_start
+BIST_OPTIONS_random_start := +apb_only $(call random_start,$(BIST_SEED),$(VERIFY_TOP))
+BIST_RUN_TARGETS := $(addprefix bist-run-,$(BIST_RUNS))
+
+bist-inputs: verify-cells
+	rm -rf $(BIST_DIR)
+	mkdir -p $(BIST_DIR)
+	printf '%s\n' "-f $(VERIFY_CELLS)/cells.f" $(SRAM_MODELS) $(BIST_PARTITION_NETLIST) $(BIST_TOP_NETLIST) > $(BIST_DIR)/files.f
+	python3 tests/bist/check_netlists.py --files $(BIST_DIR)/files.f \
+	  --top $(BIST_TOP_NETLIST) --partition $(BIST_PARTITION_NETLIST) > $(BIST_DIR)/netlists.txt; \
+	  status=$$?; cat $(BIST_DIR)/netlists.txt; exit $$status
+
+# every run ends and leaves its exit status, and the report judges them all
+$(BIST_RUN_TARGETS): bist-run-%: bist-inputs
+	$(call simulate_timed,$(BIST_DIR)/files.f,tests/bist/bist_tb.sv,bist_tb,$(BIST_DIR)/$*.log,$(NETLIST_SIM_OPTIONS) \
+	  +expect_fail=$(or $(BIST_EXPECT_$*),none) $(BIST_OPTIONS_$*)); \
+	  echo $$? > $(BIST_DIR)/$*.status; \
+	  echo "bist $*: exit $$(cat $(BIST_DIR)/$*.status), $$(grep -h '^bist:' $(BIST_DIR)/$*.log || echo 'no result')"
+
+bist-sim: $(BIST_RUN_TARGETS)
+	python3 tests/bist/bist_report.py --dir $(BIST_DIR) --top $(BIST_TOP_NETLIST) --partition $(BIST_PARTITION_NETLIST) \
+	  $(foreach run,$(BIST_RUNS),$(if $(BIST_EXPECT_$(run)),--expect $(run)=$(BIST_EXPECT_$(run)))) \
+	  $(addprefix --apb-only ,$(BIST_APB_ONLY)) --seed $(BIST_SEED) --report $(BIST_DIR)/bist.rpt
+
+.PHONY: bist-inputs $(BIST_RUN_TARGETS)
+
 # equivalence of the last netlist of the flow with the RTL
 EQUIVALENCE_NETLIST ?= build/$(LEVEL)/final.v
 EQUIVALENCE_DIR = $(realpath build/$(LEVEL))/equivalence
