@@ -34,9 +34,33 @@ foreach instance $instances {
   read_spef -path $instance $::env(PARTITION_PARASITICS)/$corner.spef
 }
 
+# the top's port budgets count from the mean clock arrival of the top's own
+# registers, as sign-off reads them with the partitions as macros, so the
+# partitions' registers are left out of that mean while the constraints are
+# read
+rename all_registers flat_all_registers
+proc all_registers {args} {
+  set kept {}
+  foreach object [flat_all_registers {*}$args] {
+    set inside 0
+    foreach instance $::instances {
+      if {[string match "$instance/*" [get_full_name $object]]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
+
 set ::tyr_mode $mode
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+rename all_registers {}
+rename flat_all_registers all_registers
 set_propagated_clock [all_clocks]
 
 # the partition's own constraints derate its typical-only macros, which the
