@@ -142,16 +142,6 @@ clean:
 include ci.mk checks.mk verify.mk
 include pictures.mk
 
-# layout picture, about 700 pixels across at either level
-PICTURE_RESOLUTION_tyr_part := 0.5
-PICTURE_RESOLUTION_tyr_snd := 0.8
-picture: $(BUILD)/final.def
-	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/final.def PICTURE=runs/$(LEVEL).png \
-	  RESOLUTION=$(PICTURE_RESOLUTION_$(LEVEL)) PARTITION_LEF=$(filter %.lef,$(PARTITION_VIEWS)) \
-	  openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
-.PHONY: picture
-
 # supply feed points of the top, from its routed straps
 bumps: build/tyr_snd/final.def scripts/bump_sources.py
 	$(PYTHON_EXE) scripts/bump_sources.py build/tyr_snd/final.def signoff/tyr_snd.bumps.toml
