@@ -16,17 +16,17 @@ tyr_part,timed_endpoints,60051
 tyr_part,wire_length_um,568003
 tyr_snd,bench_bist_cycles,5128
 tyr_snd,bench_symbol_cycles,5466
-tyr_snd,cell_area_um2,6167.44
+tyr_snd,cell_area_um2,6241.1
 tyr_snd,core_area_um2,344865
 tyr_snd,die_area_um2,346138
 tyr_snd,excepted_endpoints,11865
 tyr_snd,exceptions,24
-tyr_snd,hold_slack_ns,0.007816
+tyr_snd,hold_slack_ns,0.004291
 tyr_snd,max_delays_ns,0.709
 tyr_snd,multicycles,27
 tyr_snd,period_ns,0.709
-tyr_snd,power_mw,299.625
+tyr_snd,power_mw,300.765
 tyr_snd,setup_slack_ns,0
-tyr_snd,synth_cells,39349
-tyr_snd,timed_endpoints,62637
-tyr_snd,wire_length_um,524878
+tyr_snd,synth_cells,39522
+tyr_snd,timed_endpoints,62640
+tyr_snd,wire_length_um,535452
