@@ -123,12 +123,15 @@ check-route:
 	$(call run_check,check_route)
 .PHONY: check-route
 
+# sign-off's cores, pinned so that a run repeats; a partition's run takes
+# about 25 GB at 10
+SIGNOFF_CORES ?= 10
 signoff:
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level finish || exit 1; done
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(MAKE) LEVEL=$$level check-floorplan || status=1; \
-	  signoff run signoff/$$level.toml || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) LEVEL=$$level scan-sim scan-timing-negative equivalence || status=1; \
 	done; \
 	$(MAKE) xcheck checks || status=1; \

@@ -171,3 +171,63 @@ Second review
        expansion runs or any grid is unread, and ``desc_ready`` is low while
        BIST runs. Software reloads the tables and coefficients after BIST.
      - ``bist``, ``bist_fault``
+
+Clocking review
+---------------
+
+The plan's clocking was reviewed again once the top's tree had been built
+and measured, by a reviewer working from the requirements and the plan
+alone. Items that the plan now answers name the layout or check that shows
+it; items that stay open say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The port budgets give no clock reference. Taken from the clock port
+       with propagated clocks, ``desc_ready`` launches at about 763 ps at SS
+       against a required time of 319 ps.
+     - serious
+     - The plan states that every budget counts from the mean clock arrival
+       of the level's own registers at each corner, with the port registers'
+       offset (4.6 ps at SS) and minimum delays of 0; the integration notes
+       give that arrival for each corner.
+     - sign-off slack in every mode and corner (TOP5), flat timing check
+   * - C2
+     - The worst pair of a partition register and a top register lies
+       62.9 ps apart at SS, beyond the 40 ps that the target gave.
+     - moderate
+     - The target is stated on the partitions' mean (34.0 ps at SS, 9.6 ps
+       at FF), and the worst pair is reported beside it. Rebalancing the tree
+       is open.
+     - clock report (open)
+   * - C3
+     - The insertion target is exceeded at the maximum (729.6 ps against
+       720 at SS) and undefined as mean or maximum; there is no skew target
+       at FF.
+     - moderate
+     - The insertion has no target; the skew targets are 40 ps at SS and
+       25 ps at FF among the top's registers (33.1 and 20.2 measured).
+     - clock report
+   * - C4
+     - The variation figure counts one branch: a path from a corner register
+       into a partition loses about 70 ps at SS and 42 ps of hold at FF.
+     - moderate
+     - The plan gives 0.05 x (launch + capture) for branches that part at
+       the root, which sign-off charges on every boundary path. A trunk with
+       taps at the partitions' pins, which would lower it, is open.
+     - sign-off slack and hold (TOP5); trunk open
+   * - C5
+     - The withdrawn top lead is still set, and the top's SRAMs lead by only
+       27.7 ps at SS and 16.8 ps at FF, so their read paths have 12 ps less
+       than the period budget assumes.
+     - minor
+     - The plan gives the measured leads as the figures the design relies
+       on, and the settings stay; the SRAM read paths meet in sign-off.
+     - sign-off slack (TOP5), clock report

@@ -382,6 +382,15 @@ Port budgets
      - TDO changes on the falling edge, which leaves 20 / 2 - 8 = 2 ns for
        clock to TDO
 
+Each budget counts from the mean clock arrival of the level's own registers
+at the corner being timed. The constraints refer the port delays to the
+clock pin of the register whose arrival lies nearest that mean, so that the
+insertion delay is common to the port and its register, and a port register
+off the mean pays only its offset (within 4.6 ps at SS and 3.7 ps at FF on
+layout TOP5). The minimum delay at every port is 0, and hold is repaired at
+FF. The chip must launch and capture at the block's ports at that mean
+arrival, which the integration notes give for each corner.
+
 Descriptor and IFFT ports meet a register with at most a few gates between,
 so these budgets hold without special placement. The descriptor is registered
 at the port (a transfer only loads the input register and a pending flag), and
@@ -690,20 +699,80 @@ cycles in which a macro is accessed.
 Clocks
 ------
 
-``clk`` enters at the corner. The top's tree drives the corner's logic and
-one clock pin on each partition's south edge, balanced against the
-partitions' own insertion delay from their timing models. ``pclk`` and
-``tck`` reach only the APB slave and the TAP at the corner.
+``clk`` enters at the corner. The top's tree drives the corner's logic, the
+top's three SRAMs and one clock pin on each partition's south edge.
+``pclk`` and ``tck`` reach only the APB slave and the TAP at the corner.
 
-Inside the partition the macros' clock arrives about 40 ps before the clock
-of the flops that drive them. Their inputs need 50 ps of hold plus 8 ps of
-uncertainty, against a flop's clock to output of about 26 ps at FF. At the
-same arrival every one of the 16 x 138 + 73 = 2,281 macro inputs would need
-about 32 ps of delay, three to five buffers of 0.073 um2 (BUFx2). That is 500
-to 830 um2, or 5.4% to 8.9% of the 9,300 um2 of cells, against the limit of
-7% for all hold buffers. With the early clock the need falls to 18 ps, which
-the flop covers by itself. The write path pays the 40 ps out of its 550 ps,
-and the read path gains it.
+The tree builder balances the partitions' pins against the clock tree paths
+of their timing views (225 to 310 ps at SS), so that a partition's registers
+and the top's registers are clocked together. A single tree of that kind has
+its insertion near the period at SS. With 5% of variation late on the launch
+branch and early on the capture branch, a path whose branches part at the
+root, such as one from a corner register into a partition, loses about
+0.05 x (715 + 680) = 70 ps at SS and 0.05 x (422 + 412) = 42 ps of hold at
+FF, which sign-off charges in full on every boundary path (the broadcast,
+credit, configuration and BIST status ports). The targets for the top are a
+skew of at most 40 ps at SS and 25 ps at FF among the top's registers, 10 ps
+among its port registers, and a mean of the partitions' registers within
+40 ps of the top's mean at both corners. The insertion itself has no target:
+a trunk along each arm with taps at the partitions' pins, which would lower
+it and the variation with it, is not built.
+
+Inside the partition the macros' clock is meant to arrive about 40 ps before
+the clock of the flops that drive them. Their inputs need 50 ps of hold plus
+8 ps of uncertainty, against a flop's clock to output of about 26 ps at FF.
+At the same arrival every one of the 16 x 138 + 73 = 2,281 macro inputs would
+need about 32 ps of delay, three to five buffers of 0.073 um2 (BUFx2). That
+is 500 to 830 um2, or 5.4% to 8.9% of the 9,300 um2 of cells, against the
+limit of 7% for all hold buffers. The tree builder takes the lead as a
+negative latency on the macros' clock pins. The lead is built of tree delay,
+so it shrinks with the corner: on layout PART4 it is 36 ps at SS and 19 ps
+at FF for the grid SRAMs. At FF, where hold is decided, the remaining need
+is covered by hold repair, whose cells take 1.4% of the partition's cell
+area. The write path pays the lead out of its 550 ps, and the read path
+gains it.
+
+The same negative latency on the top's SRAMs and on the partitions' clock
+pins was meant to clock both 40 ps early. The tree builder reads a
+partition's latency against its view's insertion, and the lead that it built
+is smaller than asked and shrinks at FF: the top's SRAMs lead the top's
+registers by 27.7 ps at SS and 16.8 ps at FF, and the partitions' registers
+lead them by 34.0 ps and 9.6 ps on average. The top's SRAM read paths
+therefore have 12 ps less than the period budget assumes at SS, which
+sign-off finds met. The lead of 40 ps at the top is withdrawn as a design
+figure; the settings stay, and the measured arrivals below are what the
+design relies on. They come from the project's own clock report on the
+final layouts of PART4 and TOP5 (``make clock-report``, extracted
+parasitics, late arrivals). The worst pair of a partition's register and a
+top register lies 62.9 ps apart at SS, beyond the 40 ps that the mean keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS
+     - FF
+   * - top's registers, insertion mean (min to max)
+     - 714.7 (696.5 to 729.6)
+     - 421.7 (411.6 to 431.7)
+   * - top's registers, skew; port registers, skew
+     - 33.1; 4.6
+     - 20.2; 3.7
+   * - partitions' clock pins
+     - 381.5 to 390.1
+     - 228.7 to 236.0
+   * - partition's own insertion, registers mean
+     - 295.5
+     - 179.1
+   * - partitions' registers less the top's, mean; worst pair
+     - -34.0; 62.9
+     - -9.6; 36.9
+   * - top's SRAMs, lead over the top's registers
+     - 27.7
+     - 16.8
+   * - partition's grid SRAMs, lead over its registers
+     - 36.4
+     - 18.6
 
 Flow
 ----
