@@ -202,3 +202,47 @@ adjusted capacity; none was short of real tracks.
 
 Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst.
+   * - scan share, grid vias, ECO stage (PART4 layout)
+     - 53f55aa
+     - tyr_part
+     - routed, ECO, GDS, views
+     - +4.3
+     - 0
+     - +10.1
+     - 105 (adjusted)
+     - 0
+     - 6,563
+     - 54,122
+   * - PART4, whole sign-off
+     - 53f55aa
+     - tyr_part
+     - sign-off, PASS
+     - +2.6 (sign-off)
+     - 0
+     - +9.7
+     -
+     - 0
+     - 6,563
+     - 48,475 placed (sign-off)
+   * - port nets kept, long nets double-spaced (TOP5 layout)
+     - bb322db
+     - tyr_snd
+     - routed, ECO, GDS
+     - +6.3 on flops, 0.0 at a lockup latch
+     - 0
+     - +5.1
+     -
+     - 0
+     - 6,542
+     - 58,250
+   * - TOP5, whole sign-off
+     - bb322db
+     - tyr_snd
+     - sign-off, FAIL on a stale pending row alone
+     - +0.9 on flops, 0.0 at a lockup latch (sign-off)
+     - 0
+     - +4.3 (FF)
+     -
+     - 0 (router); 0 (deck, outside the stock classes)
+     - 6,241
+     - 47,921 placed (sign-off)
