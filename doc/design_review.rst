@@ -196,24 +196,24 @@ it; items that stay open say so.
      - serious
      - The plan states that every budget counts from the mean clock arrival
        of the level's own registers at each corner, with the port registers'
-       offset (4.6 ps at SS) and minimum delays of 0; the integration notes
+       offset (4.4 ps at SS) and minimum delays of 0; the integration notes
        give that arrival for each corner.
      - sign-off slack in every mode and corner (TOP5), flat timing check
    * - C2
      - The worst pair of a partition register and a top register lies
-       62.9 ps apart at SS, beyond the 40 ps that the target gave.
+       64.5 ps apart at SS, beyond the 40 ps that the target gave.
      - moderate
-     - The target is stated on the partitions' mean (34.0 ps at SS, 9.6 ps
+     - The target is stated on the partitions' mean (33.0 ps at SS, 10.1 ps
        at FF), and the worst pair is reported beside it. Rebalancing the tree
        is open.
      - clock report (open)
    * - C3
-     - The insertion target is exceeded at the maximum (729.6 ps against
+     - The insertion target is exceeded at the maximum (735.5 ps against
        720 at SS) and undefined as mean or maximum; there is no skew target
        at FF.
      - moderate
      - The insertion has no target; the skew targets are 40 ps at SS and
-       25 ps at FF among the top's registers (33.1 and 20.2 measured).
+       25 ps at FF among the top's registers (35.2 and 21.3 measured).
      - clock report
    * - C4
      - The variation figure counts one branch: a path from a corner register
@@ -225,7 +225,7 @@ it; items that stay open say so.
      - sign-off slack and hold (TOP5); trunk open
    * - C5
      - The withdrawn top lead is still set, and the top's SRAMs lead by only
-       27.7 ps at SS and 16.8 ps at FF, so their read paths have 12 ps less
+       28.1 ps at SS and 17.3 ps at FF, so their read paths have 12 ps less
        than the period budget assumes.
      - minor
      - The plan gives the measured leads as the figures the design relies

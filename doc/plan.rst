@@ -40,7 +40,15 @@ Levels and names
 
 With 4 x 62,000 + 36,000 = 284,000 cells and 3 + 4 x 17 = 71 macros the block
 is too large for one sign-off run, so the partition is hardened once and
-placed four times. It is placed in orientation N or FN and never rotated by 90
+placed four times. The estimate counted every placed cell. On the final
+layouts a partition holds 54,122 placed cells and the top 58,250 of its own,
+tap cells and repair included (PART4, TOP5, the flow's count), which makes
+4 x 54,122 + 58,250 = 274,738, 3.3% under the estimate. Sign-off counts
+48,475 and 47,921 without tap cells, 241,821 in all. The corrected estimate
+is therefore about 275,000 placed cells, of which 204,046 come from
+synthesis (4 x 41,131 in the partitions and 39,522 at the top).
+
+The partition is placed in orientation N or FN and never rotated by 90
 degrees, because that would turn the direction of its M1 to M6 pins and
 straps against the top's tracks.
 
@@ -386,7 +394,7 @@ Each budget counts from the mean clock arrival of the level's own registers
 at the corner being timed. The constraints refer the port delays to the
 clock pin of the register whose arrival lies nearest that mean, so that the
 insertion delay is common to the port and its register, and a port register
-off the mean pays only its offset (within 4.6 ps at SS and 3.7 ps at FF on
+off the mean pays only its offset (within 4.4 ps at SS and 3.6 ps at FF on
 layout TOP5). The minimum delay at every port is 0, and hold is repaired at
 FF. The chip must launch and capture at the block's ports at that mean
 arrival, which the integration notes give for each corner.
@@ -709,7 +717,7 @@ and the top's registers are clocked together. A single tree of that kind has
 its insertion near the period at SS. With 5% of variation late on the launch
 branch and early on the capture branch, a path whose branches part at the
 root, such as one from a corner register into a partition, loses about
-0.05 x (715 + 680) = 70 ps at SS and 0.05 x (422 + 412) = 42 ps of hold at
+0.05 x (720 + 687) = 70 ps at SS and 0.05 x (427 + 417) = 42 ps of hold at
 FF, which sign-off charges in full on every boundary path (the broadcast,
 credit, configuration and BIST status ports). The targets for the top are a
 skew of at most 40 ps at SS and 25 ps at FF among the top's registers, 10 ps
@@ -736,15 +744,19 @@ The same negative latency on the top's SRAMs and on the partitions' clock
 pins was meant to clock both 40 ps early. The tree builder reads a
 partition's latency against its view's insertion, and the lead that it built
 is smaller than asked and shrinks at FF: the top's SRAMs lead the top's
-registers by 27.7 ps at SS and 16.8 ps at FF, and the partitions' registers
-lead them by 34.0 ps and 9.6 ps on average. The top's SRAM read paths
+registers by 28.1 ps at SS and 17.3 ps at FF, and the partitions' registers
+lead them by 33.0 ps and 10.1 ps on average. The top's SRAM read paths
 therefore have 12 ps less than the period budget assumes at SS, which
 sign-off finds met. The lead of 40 ps at the top is withdrawn as a design
 figure; the settings stay, and the measured arrivals below are what the
 design relies on. They come from the project's own clock report on the
 final layouts of PART4 and TOP5 (``make clock-report``, extracted
-parasitics, late arrivals). The worst pair of a partition's register and a
-top register lies 62.9 ps apart at SS, beyond the 40 ps that the mean keeps.
+parasitics of sign-off's extraction, late arrivals). The worst pair of a partition's register and a
+top register lies 64.5 ps apart at SS, beyond the 40 ps that the mean keeps,
+and the port registers on both sides of the partitions' pins spread 37.1 ps
+from their common mean at SS, over the 35.5 ps that the project's skew check
+allows (listed as open). Delay in front of each partition's clock pin, sized
+from the measured arrivals, would align the two; it is not built.
 
 .. list-table::
    :header-rows: 1
@@ -753,23 +765,23 @@ top register lies 62.9 ps apart at SS, beyond the 40 ps that the mean keeps.
      - SS
      - FF
    * - top's registers, insertion mean (min to max)
-     - 714.7 (696.5 to 729.6)
-     - 421.7 (411.6 to 431.7)
+     - 719.6 (700.3 to 735.5)
+     - 427.3 (416.9 to 438.2)
    * - top's registers, skew; port registers, skew
-     - 33.1; 4.6
-     - 20.2; 3.7
+     - 35.2; 4.4
+     - 21.3; 3.6
    * - partitions' clock pins
-     - 381.5 to 390.1
-     - 228.7 to 236.0
+     - 385.8 to 399.2
+     - 234.7 to 242.6
    * - partition's own insertion, registers mean
      - 295.5
-     - 179.1
+     - 179.2
    * - partitions' registers less the top's, mean; worst pair
-     - -34.0; 62.9
-     - -9.6; 36.9
+     - -33.0; 64.5
+     - -10.1; 37.3
    * - top's SRAMs, lead over the top's registers
-     - 27.7
-     - 16.8
+     - 28.1
+     - 17.3
    * - partition's grid SRAMs, lead over its registers
      - 36.4
      - 18.6

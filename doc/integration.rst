@@ -1,0 +1,451 @@
+Tyrannulet-SND integration
+==========================
+
+``tyr_snd`` is a hard block of the access point chip. It contains the top-level
+logic, three SRAMs and four placements (``u_part0`` to ``u_part3``) of the
+hardened partition ``tyr_part``, which is delivered with it and needs no separate
+work at the chip. The chip connects the block's clocks, resets, ports
+and supply bumps, feeds its 64 scan chains from the compressor, and starts
+memory BIST through the TAP or APB. The ports and registers are specified in
+the interface specification, and the structure and budgets behind them in
+the plan.
+
+Outline and placement
+---------------------
+
+The top is an L with its outer corner at the origin. The east arm holds the
+feed channel with P0 and P1 above it, the north arm holds P2 and P3, and the
+notch at the north-east is left for the IFFT cluster. The corner holds the
+AES engines, the tone builder, the APB slave, the TAP, the BIST controller
+and the three SRAMs. Every channel between partitions is at most 12 um wide.
+
+.. figure-from: PART4, TOP5
+
+============  ====================================  ================  =======  =====
+level         outline (um)                          area (um2)        signal   run
+                                                                      pins
+============  ====================================  ================  =======  =====
+``tyr_part``  rectangle of 174.852 x 194.130        33,944            502      PART4
+``tyr_snd``   L in a box of 549.504 x 629.910, the  194,334 (box      1,345    TOP4
+              notch from (187.704, 210.330) to the  346,138)
+              north-east corner
+============  ====================================  ================  =======  =====
+
+Inside the top the partitions and SRAMs are placed as follows (lower-left
+corner, layout TOP5):
+
+============  ==================  ==============================  ===========
+instance      master              origin (um)                     orientation
+============  ==================  ==============================  ===========
+``u_part0``   ``tyr_part``        (187.488, 11.880)               N
+``u_part1``   ``tyr_part``        (374.112, 11.880)               N
+``u_part2``   ``tyr_part``        (0.864, 217.890)                N
+``u_part3``   ``tyr_part``        (0.864, 423.900)                N
+three SRAMs   ``fakeram_256x64``  x = 7.992, y = 160.128 (base    FN
+                                  LTF), 113.712 (mask) and
+                                  67.248 (generator buffer)
+============  ==================  ==============================  ===========
+
+The top is delivered in orientation N and has been checked only so. Rotating
+it by 90 degrees would turn its pins and supply straps against the chip's
+preferred directions, as the plan explains for the partition, and a mirrored
+placement moves the notch and the bump pattern with it. The partition may be
+placed N or FN but never rotated. Its grid SRAMs stand in mirrored pairs (N
+and FN) whose pin edges face a channel.
+
+Pins
+~~~~
+
+.. figure-from: TOP5
+
+============  ==========================  =====  ================================
+edge          ports                       layer  position (um, layout TOP5)
+============  ==========================  =====  ================================
+corner west   ``desc_*``, ``apb_*``       M4     x = 0, y = 2.0 to 208.2
+corner south  clocks, resets, ``tap_*``,  M5     y = 0, x = 2.0 to 172.8
+              ``test_mode``, ``scan_*``
+notch south   ``ifft0_*`` to ``ifft3_*``  M5     y = 210.030, x = 205.6 to 531.2,
+              (P0, P1)                           each chain above its partition's
+                                                 own pins
+notch west    ``ifft4_*`` to ``ifft7_*``  M4     x = 187.404, y = 405.4 to 430.4
+              (P2, P3)                           and 603.2 to 628.3, at the
+                                                 mouths of the channels above P2
+                                                 and P3
+whole L       ``VDD``, ``VSS``            M9     87 straps a rail
+============  ==========================  =====  ================================
+
+The grid pins end 0.1 um inside the notch edges, because the router treats
+the notch as an obstruction and keeps its spacing rules. Inside the partition
+the clock, reset, broadcast, configuration, BIST and scan pins are on the
+south edge and the grid pins on the north edge (``ifft0_*`` in the west
+half, ``ifft1_*`` in the east half), all on M5.
+
+Layers
+~~~~~~
+
+============  ==========  ==========  ========================  ==================
+level         signal      clock       supply                    pin layers
+              routing     routing
+============  ==========  ==========  ========================  ==================
+``tyr_part``  M2 to M6    M4 to M6    M1 and M2 rails, M5 and   M5 signals, M6
+                                      M6 straps                 supply
+``tyr_snd``   M2 to M7    M4 to M7    M1 and M2 rails, M5 to    M4 and M5 signals,
+                                      M7 straps, M8 and M9      M9 supply
+                                      mesh
+============  ==========  ==========  ========================  ==================
+
+M8 and M9 carry supply only. The SRAMs block M1 to M4, so routes over them
+use M5 and M6. The partition's abstract obstructs M1 to M6, so the top
+crosses a partition on M7 alone, between its M7 supply straps. The top's
+abstract obstructs every layer up to M9, so the chip routes around the block.
+
+Clocks and resets
+-----------------
+
+========  ====================  ==========  ======================================
+clock     period in func,       period in   reaches
+          capture and bist      shift
+========  ====================  ==========  ======================================
+``clk``   0.709 ns              10 ns       the top's core and all four partitions
+``pclk``  5.0 ns                10 ns       the APB slave at the corner
+``tck``   20.0 ns               10 ns       the TAP at the corner
+========  ====================  ==========  ======================================
+
+The three clocks are asynchronous to each other in func, capture and bist.
+In shift the tester runs them at 100 MHz in phase, because they are timed
+together there so that the lockup latches between domains keep their checks.
+Setup uncertainty is 21 ps and hold uncertainty 8 ps on all clocks, with 5%
+on-chip variation.
+
+The port budgets are those of the plan, section Port budgets, and each port
+has 4 ns in shift (3 ns on the TAP, whose TDO is launched on the falling edge
+of ``tck``). Each budget counts from the mean arrival of its clock at the
+block's registers, not from the clock port, with a BUFx4_ASAP7_75t_L driving
+the inputs and 5 fF on the outputs. The chip must therefore bring ``clk``
+to the port ahead of its reference for these interfaces by the block's
+insertion delay.
+
+.. figure-from: TOP5
+
+The top's registers are clocked 719.6 ps after the ``clk`` port at SS and
+427.3 ps after it at FF (mean, late arrival, the project's clock report on
+layout TOP5 with sign-off's extraction), with a skew of 35.2 ps and 21.3 ps.
+The partitions' clock pins are reached 385.8 to 399.2 ps after the port at
+SS and 234.7 to 242.6 ps at FF, and the partitions' registers 33.0 ps (SS)
+and 10.1 ps (FF) before the top's on average.
+
+===========  ====================  ================  ==============================
+reset        domain                minimum length    synchronizer
+===========  ====================  ================  ==============================
+``rst_n``    ``clk``, with copies  64 ``clk``        two flops in each of the three
+             in ``pclk`` and       cycles            domains
+             ``tck``
+``presetn``  ``pclk``              4 ``pclk``        two flops in ``pclk``
+                                   cycles
+``trst_n``   ``tck``               20 ns, with or    two flops in ``tck``, and a
+                                   without ``tck``   direct clear of the TAP
+                                   running           controller, its instruction
+                                                     and the TAP-to-core request
+===========  ====================  ================  ==============================
+
+All resets are active low, asserted asynchronously and released through their
+synchronizers. Inside the block each reset port reaches its synchronizers
+within one core period. ``trst_n`` must be released with ``tap_tms`` high,
+so that the TAP controller stays in Test-Logic-Reset whichever ``tck`` edge
+sees the release. The partitions take the synchronized core reset on their
+synchronous ``rst_n`` pin through the same register stages as the broadcast,
+so all four leave reset in the same cycle. What a reset of one domain alone
+does is given in the interface specification, section Clocks and resets.
+
+Modes
+-----
+
+=======  ===========  =============  ====================  ========================
+mode     ``scan_en``  ``test_mode``  clocks                memory inputs
+=======  ===========  =============  ====================  ========================
+func     0            0              functional periods    datapath
+bist     0            0              functional periods    BIST engines
+shift    1            1              10 ns each, in phase  from the scanned-in BIST
+                                                           mode register
+capture  0            1              functional periods    from the scanned-in BIST
+                                                           mode register
+=======  ===========  =============  ====================  ========================
+
+The block is in func after reset. The bist mode has no pin. A
+taken BIST start from BIST_CTRL or MBIST_CTRL sets the BIST controller's mode
+register, which switches every macro's inputs to the BIST engines (the
+partitions' ``bist_mode`` pin), and done clears it. The shift and capture
+modes are entered by the tester with ``test_mode`` high, which blocks the
+asynchronous clears and passes each reset straight to its domain, so that
+the reset synchronizers and TAP flops stay in the chains. The tester holds
+all three resets high in shift and drives them as synchronous inputs in
+capture. ``scan_en`` also holds every clock gate open in shift.
+
+Scan
+----
+
+The block has 64 scan chains for the chip's compressor, each inside one
+partition or the top, and chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. The chains are inserted and stitched by placement in the
+layout flow, so they exist in the final netlist alone. The RTL drives
+``scan_out`` low.
+
+.. figure-from: PART4, TOP5
+
+================  ============================  =============  ========================
+scan ports        chains                        flops a chain  lockup latches
+                                                (PART4, TOP5)
+================  ============================  =============  ========================
+0 to 47           chain i (0 to 11) of          523 or 524     one at the chain end
+                  ``u_partk`` (k = 0 to 3) on
+                  port 12k + i
+48 to 63          the top's own                 423 or 424     one at the chain end,
+                                                               and three where chains
+                                                               62 and 63 change clock
+                                                               domain or edge
+================  ============================  =============  ========================
+
+Every lockup latch is a DLLx1_ASAP7_75t_L on the clock of the flop before it.
+It is transparent while that clock is low, so the value that the last flop
+launches on a rising edge reaches ``scan_out`` at the falling edge. The
+chains are stitched through the flops' inverting outputs, so the chain map of
+each level gives the polarity of every cell and of each ``scan_out`` (see
+Hand-off views).
+
+In shift all clocks run at 10 ns. ``scan_in`` may change up to 4 ns after a
+shift edge and ``scan_out`` is strobed 4 ns before the next one, both counted
+from the mean arrival of ``clk`` in the block, whichever domain a chain begins
+or ends in. The partition's constraints give its scan pins 4.5 ns, the top's
+4 ns and up to 0.5 ns of route between the top's ports and the partition.
+
+Outside shift the partitions' scan outputs (``scan_out[0]`` to
+``scan_out[47]``) are timed as a multicycle of 14 core periods with the 4 ns
+scan output budget. A value that a capture edge sends to ``scan_out`` is
+therefore settled at the port only 5.926 ns (8.36 core periods) after that
+edge, and the tester must not strobe ``scan_out`` sooner. The tester must
+also strobe only while ``scan_en`` is high. With the strobe 4 ns before each
+shift edge, the first shift edge must follow the last capture edge by at
+least 9.926 ns (14 core periods). ``scan_en`` must rise after the last
+capture edge and at least 4 ns before the first shift edge. A first shift
+edge one shift period (10 ns) after the last capture edge leaves 74 ps.
+Within shift, every strobe must come at least 6 ns after the shift edge
+before it. The last capture pulse may be high for no more than half a core
+period, because the lockup latch at each chain end passes the captured value
+on the falling edge. All times are taken at the mean clock arrival in the
+block, as the port budgets are. The scan shift testbench asserts these
+conditions on its tester waveforms. Chains 48 to 63 end at the top's ports
+and meet one core period outside shift.
+
+Outside shift the tester holds ``scan_in``. The inputs are still bounded by
+one core period from the top's port to the first scan flop, because the
+specification caps every maximum delay at one core period. The period is
+split at the partition's pin, 409 ps for the top's route to the farthest
+partition and 300 ps inside the partition (the plan, section Timing
+exceptions). On layout TOP4 the top's route took 339 ps at SS.
+
+Memory BIST
+-----------
+
+BIST tests all 71 macros at once with March C- on a solid and then a
+checkerboard background, and overwrites all of them. A start is taken
+only while no NDP or key expansion runs and every grid has been read by the
+IFFT. Otherwise it is refused, and BIST_STATUS bit 2 is set. A start that
+arrives during a run joins that run. ``desc_ready`` stays low while BIST
+runs.
+
+Through APB:
+
+#. Wait until the resets are released. Core-side accesses end with PSLVERR
+   until 2 ``pclk`` cycles after ``rst_n`` rises.
+#. Write 1 to BIST_CTRL (0x0060).
+#. Read BIST_STATUS (0x0064) until done (bit 1) or refused (bit 2) is set.
+#. Read BIST_FAIL0 to BIST_FAIL2 (0x0068 to 0x0070) and BIST_CYCLES (0x0074).
+#. Load the LTF and mask tables and the coefficients again.
+
+Through the TAP:
+
+#. Reset the TAP with ``trst_n`` or five ``tck`` cycles with ``tap_tms``
+   high. IDCODE (0x1000_5A53) is then selected.
+#. Shift the instruction MBIST_CTRL (1000), then a 1 into its one-bit data
+   register. Update-DR starts BIST.
+#. Shift the instruction MBIST_STATUS (1001), then capture and shift its
+   register until done or refused is set. The first four bits are enough
+   while polling.
+#. Shift all 75 bits for the fail bits.
+#. Load the tables and coefficients again through APB.
+
+The instruction register captures 0101, and data registers shift from TDI
+towards bit 0, least significant bit first. The TAP status is at most 8
+``tck`` cycles old when it is captured.
+
+==========================  ==========================  ======================
+field                       APB                         TAP
+==========================  ==========================  ======================
+running                     BIST_STATUS bit 0           MBIST_STATUS bit 0
+done                        BIST_STATUS bit 1           MBIST_STATUS bit 1
+last start refused          BIST_STATUS bit 2           MBIST_STATUS bit 2
+any fail                    BIST_STATUS bit 3           MBIST_STATUS bit 3
+fail bit n (0 to 70)        BIST_FAILm bit n - 32m,     MBIST_STATUS bit n + 4
+                            where m is n / 32 rounded
+                            down
+cycles from start to done   BIST_CYCLES bits 15:0
+==========================  ==========================  ======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - fail bit
+     - macro
+     - instance
+   * - 0
+     - base LTF table
+     - ``u_builder.u_ltf.u_mem``
+   * - 1
+     - mask table
+     - ``u_builder.u_mask.u_mem``
+   * - 2
+     - generator buffer
+     - ``u_keystream.u_buffer.u_mem``
+   * - 3 + 17k + 8c + 4b + j
+     - partition k, chain c, buffer b, bank j
+     - ``u_partk/g_chain[c].g_buffer[b].g_bank[j].u_grid.u_mem.u_mem``
+   * - 3 + 17k + 16
+     - partition k, coefficients
+     - ``u_partk/u_coef.u_mem.u_mem``
+
+The BIST map of the hand-off gives one row for each fail bit, traced from the
+final databases: the macro's path and master, its BIST engine and collar, its
+place in its level and on the top's die, and the APB and TAP fields that
+start it and report it. It is written only when every macro's address comes
+from its level's engine and every fail bit reaches one macro and no other.
+
+.. figure-from: TOP5
+
+A run takes 5,128 core cycles from the synchronized start to done, as
+BIST_CYCLES reads it (bench figure ``bist_cycles``, TOP5). March C- on the
+256-word macros needs 2 x 10 x 256 = 5,120 cycles plus set-up, against a
+limit of 20,000. The gate-level run of the BIST testbench on the final
+netlists starts BIST through the TAP and then through APB, and counts the
+core cycles from each start to done as seen at that port: at most 5,445
+through the TAP, polled every 254 core cycles, and 5,233 through APB on the
+netlists of PART4 and TOP5 (``make bist-sim``).
+
+Supply
+------
+
+The block has one supply domain (VDD and VSS). The partition's supply pins
+are its M6 straps (0.16 um every 5.4 um, 36 a rail). The top crosses each
+partition with M7 straps on a 10.8 um pitch, a VSS and a VDD strap standing
+either side of the middle of the partition's pin shapes. Its M8 and M9 straps
+are 1.8 um wide and 6.25 um apart on each rail, and the M9 straps are the
+top's supply pins.
+
+.. figure-from: TOP5
+
+The bumps are 16 um pads on a 50 um pitch for each rail, 80 of VDD and 80 of
+VSS (layout TOP4). In the top's coordinates VDD bumps are centred at
+x = 27.415 + 50i and y = 25 + 50j um, and VSS bumps at x = 5.54 + 50i (with a
+last column at 543.04) and y = 50 + 50j um, wherever the L has straps under
+the pad. Each pad is centred on an M9 strap of its net and feeds all straps
+of its net under it. The IR analysis of the top takes this pattern from the
+bumps file of the sign-off configuration, which is written from the routed
+DEF. The chip's bump map must place a bump of the same net at each of these
+positions, or the drop below does not hold.
+
+The static drop is limited to 3% a rail at 1.25 times the workload's power.
+It is divided as 0.5% in the partition and 2.5% at the top, which at the
+workload's power are 0.4% and 2.0%. The drops of the two levels add.
+
+.. figure-from: PART4, TOP5
+
+================  ==========  ========  ========  ===========  =====
+level             drop limit  VDD drop  VSS drop  power at TT  run
+================  ==========  ========  ========  ===========  =====
+``tyr_part``      0.4%        0.34%     0.29%     68.2 mW      PART4
+``tyr_snd``       2.0%        1.15%     1.19%     300.8 mW     TOP5
+================  ==========  ========  ========  ===========  =====
+
+The workload is a secure, eight-stream, 320 MHz NDP with the grids written
+and read at once. The top's figures include its four partitions, each
+counted at 68.21 mW (the partition's figure in PART4). The
+SRAMs' power is added as 2.5 mW for each 256x128 macro and 1.5 mW for each
+other one, and their timing views are typical only, so power and drop are
+estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels under build/handoff/LEVEL/,
+and the BIST map and a SHA256SUMS file under build/handoff/. It reads the
+finished builds and never starts the flow.
+
+==========================  ====================================================
+file                        contents
+==========================  ====================================================
+``LEVEL.gds``               layout, the top's with the partition's in it. The
+                            SRAMs are empty cells named after their masters,
+                            because the kit has abstracts of them alone.
+``LEVEL.lef``               abstract with the outline, signal and supply pins
+                            and an obstruction on every layer
+``LEVEL_CORNER.lib``        timing model of each corner (slow, typical and fast
+                            for SS, TT and FF)
+``LEVEL.v``                 final netlist, with the scan chains, lockup latches,
+                            clock tree and hold buffers
+``LEVEL_CORNER.spef``       parasitics of each corner
+``LEVEL_MODE.sdc``          constraints of each mode (func, shift, capture and
+                            bist), in ps and fF
+``chain_map.tsv``           each chain with its ports, length, lockup latches,
+                            domains and ``scan_out`` polarity, and every cell in
+                            shift order from ``scan_in``
+``bist_map.tsv``            one for the whole block, see Memory BIST
+==========================  ====================================================
+
+The partition's abstract and Liberty views are the ones that the top was
+built and checked on, and the top's are written at hand-off. At both levels
+each corner is written by a timer that has that corner alone loaded, because
+a view written with several corners loaded takes the slow corner's clock to
+output. No driving cell is set on the clock ports while a view is written,
+because the view would count it into every arc. Parasitics are extracted
+with the kit's extraction rules and the via resistances that sign-off uses,
+since the kit's technology LEF gives the cut layers none. Each SDC is written
+from the level's constraints on the routed database, with each port budget
+referred to the register clock pin nearest the mean clock arrival at both
+corners, so one file serves all corners.
+
+Sign-off reads none of these files. It checks each level's DEF, GDS and
+netlist and the partition's views from its build. ``make check-handoff``
+checks the hand-off itself: the LEF outline against the GDS boundary, the LEF
+and Liberty pins and their directions against the netlist's ports, the supply
+pins, each GDS pin label within its LEF shape, and the arcs of the top's
+slow view against the routed database (within 10 ps or 3%). It does not
+compare the SDC or SPEF files with sign-off.
+
+Note that the top's abstract is the rectangle around the L, obstructed on
+every layer, so it covers the notch. The chip's floorplan must take the L
+from the GDS boundary, or cut the notch out of the abstract, before it places
+the IFFT cluster there.
+
+Open items
+----------
+
+.. figure-from: final
+
+The design is not signed off. These items stand in the sign-off command's
+pending list (signoff/pending) with their figures.
+
+DRC of the top (``tyr_snd:drc``)
+  82 markers of M4.S.2 (M4 spacing 37 nm against 40) inside the partitions,
+  all at x = 157.6 um of the partition, the west pin edge of its easternmost
+  grid SRAMs (TOP4). There the M4 enclosure of a power via onto an M5 strap
+  ends 37 nm from a signal wire into an SRAM pin. PART3's deck output listed
+  such markers but did not count them. The power grid of both levels now
+  removes every M4 power via within 40 nm of an SRAM signal pin, which PART4
+  and TOP5 will check.
+
+Flat timing across the hierarchy (``tyr_flat_timing``)
+  Setup reads -103.2 ps from ``scan_in[47]`` and -21.0 ps from
+  ``scan_in[44]`` into ``u_part3`` in func, capture and bist, against the
+  one-core-period bound on a held input (the project's flat timing check on layout
+  TOP4). Every other path meets, the worst by +7.7 ps, and hold by +6.95 ps.
+  The partition's constraints now keep 300 ps of the core period for its side
+  of the pin, which PART4 and TOP5 will check.
