@@ -559,7 +559,10 @@ macro rows, so the floorplan takes the height from the two macro rows and the
 south band and the width from the utilization target. The synthesized
 partition has 41,131 cells, two thirds of the estimate, so the core is
 175.5 x 193.05 um. Cell area grew 1.16 times from synthesis to the routed
-layout, a little less than the 1.2 assumed, and utilization ended at 60.1%.
+layout of that first core, a little less than the 1.2 assumed, and
+utilization ended at 60.1%. The floorplan now sizes the core by a growth of
+1.165, which gives 173.77 x 193.05 um, and the final layout (PART4) holds
+62.8% with its ECO stage.
 
 Broadcast, configuration, BIST, clock, reset and scan pins are on the south
 edge and the grid pins on the north edge, so data flows north through the
