@@ -44,11 +44,11 @@ Clock insertion and skew (own clock report, sign-off's extraction, late arrival,
 
 ## State
 
-Both levels pass every check of the sign-off command on their final layouts. PART4, the partition's whole run with --record, gives **SIGNOFF PASS**. TOP5, the top's whole run with --record, passed every check, the DRC deck included, and failed only on a pending row (the DRC markers of the earlier layout), under which nothing failed any more; the row was removed after the run. CLEAN_RUN_STATE
+Both levels pass every check of the sign-off command on their final layouts. PART4, the partition's whole run with --record, gives **SIGNOFF PASS**. TOP5, the top's whole run with --record, passed every check, the DRC deck included, and failed only on a pending row (the DRC markers of the earlier layout), under which nothing failed any more; the row was removed after the run.
 
 The project's own checks on the final layouts all pass but one: the port-register skew across the partitions' pins is 37.1 ps from its mean at SS against 35.5 ps, because the tree builder clocks the partitions' registers 33 ps before the top's. It stands in signoff/pending.
 
-Open, beyond that item: the top's clock tree is the tree builder's, balanced against the partitions' views, with its insertion near the period at SS; the designed trunk with taps at the partitions' clock pins, and the delay that would align the two levels' registers, are not built. The 40 ps macro clock lead holds inside the partition at SS (36 ps) and shrinks at FF (19 ps); at the top it is withdrawn as a design figure (plan, Clocks). The top's abstract LEF is a rectangle that covers the notch, and its Liberty views cannot carry the scan multicycle and the held-input bounds (integration notes, Hand-off views). The random-start BIST run starts BIST through APB only. CI_STATE
+Open, beyond that item: the top's clock tree is the tree builder's, balanced against the partitions' views, with its insertion near the period at SS; the designed trunk with taps at the partitions' clock pins, and the delay that would align the two levels' registers, are not built. The 40 ps macro clock lead holds inside the partition at SS (36 ps) and shrinks at FF (19 ps); at the top it is withdrawn as a design figure (plan, Clocks). The top's abstract LEF is a rectangle that covers the notch, and its Liberty views cannot carry the scan multicycle and the held-input bounds (integration notes, Hand-off views). The random-start BIST run starts BIST through APB only.
 
 The RTL was frozen at commit 9166ff4. One change followed, with the reason that the plan records: the reset synchronizer's test-mode choice (commit 84d94a9), for the crossing check.
 
