@@ -19,14 +19,12 @@ notch at the north-east is left for the IFFT cluster. The corner holds the
 AES engines, the tone builder, the APB slave, the TAP, the BIST controller
 and the three SRAMs. Every channel between partitions is at most 12 um wide.
 
-.. figure-from: PART4, TOP5
-
 ============  ====================================  ================  =======  =====
 level         outline (um)                          area (um2)        signal   run
                                                                       pins
 ============  ====================================  ================  =======  =====
 ``tyr_part``  rectangle of 174.852 x 194.130        33,944            502      PART4
-``tyr_snd``   L in a box of 549.504 x 629.910, the  194,334 (box      1,345    TOP4
+``tyr_snd``   L in a box of 549.504 x 629.910, the  194,334 (box      1,345    TOP5
               notch from (187.704, 210.330) to the  346,138)
               north-east corner
 ============  ====================================  ================  =======  =====
@@ -55,8 +53,6 @@ and FN) whose pin edges face a channel.
 
 Pins
 ~~~~
-
-.. figure-from: TOP5
 
 ============  ==========================  =====  ================================
 edge          ports                       layer  position (um, layout TOP5)
@@ -125,8 +121,6 @@ the inputs and 5 fF on the outputs. The chip must therefore bring ``clk``
 to the port ahead of its reference for these interfaces by the block's
 insertion delay.
 
-.. figure-from: TOP5
-
 The top's registers are clocked 719.6 ps after the ``clk`` port at SS and
 427.3 ps after it at FF (mean, late arrival, the project's clock report on
 layout TOP5 with sign-off's extraction), with a skew of 35.2 ps and 21.3 ps.
@@ -189,8 +183,6 @@ partition or the top, and chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. The chains are inserted and stitched by placement in the
 layout flow, so they exist in the final netlist alone. The RTL drives
 ``scan_out`` low.
-
-.. figure-from: PART4, TOP5
 
 ================  ============================  =============  ========================
 scan ports        chains                        flops a chain  lockup latches
@@ -319,8 +311,6 @@ place in its level and on the top's die, and the APB and TAP fields that
 start it and report it. It is written only when every macro's address comes
 from its level's engine and every fail bit reaches one macro and no other.
 
-.. figure-from: TOP5
-
 A run takes 5,128 core cycles from the synchronized start to done, as
 BIST_CYCLES reads it (bench figure ``bist_cycles``, TOP5). March C- on the
 256-word macros needs 2 x 10 x 256 = 5,120 cycles plus set-up, against a
@@ -340,10 +330,8 @@ either side of the middle of the partition's pin shapes. Its M8 and M9 straps
 are 1.8 um wide and 6.25 um apart on each rail, and the M9 straps are the
 top's supply pins.
 
-.. figure-from: TOP5
-
 The bumps are 16 um pads on a 50 um pitch for each rail, 80 of VDD and 80 of
-VSS (layout TOP4). In the top's coordinates VDD bumps are centred at
+VSS (layouts TOP4 and TOP5, whose straps are the same). In the top's coordinates VDD bumps are centred at
 x = 27.415 + 50i and y = 25 + 50j um, and VSS bumps at x = 5.54 + 50i (with a
 last column at 543.04) and y = 50 + 50j um, wherever the L has straps under
 the pad. Each pad is centred on an M9 strap of its net and feeds all straps
@@ -355,8 +343,6 @@ positions, or the drop below does not hold.
 The static drop is limited to 3% a rail at 1.25 times the workload's power.
 It is divided as 0.5% in the partition and 2.5% at the top, which at the
 workload's power are 0.4% and 2.0%. The drops of the two levels add.
-
-.. figure-from: PART4, TOP5
 
 ================  ==========  ========  ========  ===========  =====
 level             drop limit  VDD drop  VSS drop  power at TT  run
@@ -428,24 +414,22 @@ the IFFT cluster there.
 Open items
 ----------
 
-.. figure-from: final
+Both levels pass every check of the sign-off command on the layouts of
+PART4 and TOP5. These items stay open.
 
-The design is not signed off. These items stand in the sign-off command's
-pending list (signoff/pending) with their figures.
+Port-register skew across the partitions' pins (``tyr_port_skew``)
+  The port registers on both sides of the partitions' clock boundary lie
+  up to 37.1 ps from their common mean at SS, against 35.5 ps (5% of the
+  period), and 18.7 ps at FF (the project's skew check on the layouts of
+  PART4 and TOP5). The partitions' registers are clocked 33.0 ps before the
+  top's on average at SS and 10.1 ps at FF. Within each level the port
+  registers keep 4.4 ps (top) and 24.7 ps (partition) at SS.
 
-DRC of the top (``tyr_snd:drc``)
-  82 markers of M4.S.2 (M4 spacing 37 nm against 40) inside the partitions,
-  all at x = 157.6 um of the partition, the west pin edge of its easternmost
-  grid SRAMs (TOP4). There the M4 enclosure of a power via onto an M5 strap
-  ends 37 nm from a signal wire into an SRAM pin. PART3's deck output listed
-  such markers but did not count them. The power grid of both levels now
-  removes every M4 power via within 40 nm of an SRAM signal pin, which PART4
-  and TOP5 will check.
+Clock tree of the top
+  The tree is the tree builder's, with its insertion near the period at SS
+  (719.6 ps). A trunk with taps at the partitions' clock pins is not built.
 
-Flat timing across the hierarchy (``tyr_flat_timing``)
-  Setup reads -103.2 ps from ``scan_in[47]`` and -21.0 ps from
-  ``scan_in[44]`` into ``u_part3`` in func, capture and bist, against the
-  one-core-period bound on a held input (the project's flat timing check on layout
-  TOP4). Every other path meets, the worst by +7.7 ps, and hold by +6.95 ps.
-  The partition's constraints now keep 300 ps of the core period for its side
-  of the pin, which PART4 and TOP5 will check.
+Top-level views
+  The abstract LEF covers the notch, and the Liberty views leave out the
+  scan multicycle and the held-input bounds, which the chip takes from the
+  SDC of each mode.
