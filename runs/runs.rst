@@ -246,3 +246,14 @@ top_first_layout.rst, partition_signoff.rst, top_signoff.rst.
      - 0 (router); 0 (deck, outside the stock classes)
      - 6,241
      - 47,921 placed (sign-off)
+   * - CI from a fresh clone, three lanes
+     - 0f5a8e6
+     - both
+     - 16 of 16 steps passed in 17 min 54 s; both final DEFs equal PART4's and TOP5's
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -

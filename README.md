@@ -50,6 +50,8 @@ The project's own checks on the final layouts all pass but one: the port-registe
 
 Open, beyond that item: the top's clock tree is the tree builder's, balanced against the partitions' views, with its insertion near the period at SS; the designed trunk with taps at the partitions' clock pins, and the delay that would align the two levels' registers, are not built. The 40 ps macro clock lead holds inside the partition at SS (36 ps) and shrinks at FF (19 ps); at the top it is withdrawn as a design figure (plan, Clocks). The top's abstract LEF is a rectangle that covers the notch, and its Liberty views cannot carry the scan multicycle and the held-input bounds (integration notes, Hand-off views). The random-start BIST run starts BIST through APB only.
 
+CI (`make ci`) from a fresh clone of commit 0f5a8e6, with an empty build folder, passed all 16 steps in 17 min 54 s, while a clean `make signoff` ran beside it. The layouts that it built equal those of PART4 and TOP5 byte for byte (final DEF of each level).
+
 The RTL was frozen at commit 9166ff4. One change followed, with the reason that the plan records: the reset synchronizer's test-mode choice (commit 84d94a9), for the crossing check.
 
 ## Building and testing
