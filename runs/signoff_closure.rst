@@ -120,3 +120,34 @@ Not checked here: the deck ran on 693 of the top's 3,465 windows, as the
 command draws them. The flow's setup figure at the top (+6.3 ps) read
 5.4 ps more than sign-off's (+0.9 ps) on the boundary path into
 ``u_part3``.
+
+Clock alignment of the two levels
+---------------------------------
+
+The project's skew check failed on TOP5: the port registers on both sides
+of the partitions' clock pins lay up to 37.1 ps from their common mean at
+SS, against 35.5 ps. The tree builder balances a partition's clock pin
+against the clock tree paths of its view (225 to 310 ps at SS), and the
+partitions' registers came 33.0 ps before the top's at SS and 10.1 ps at FF.
+The ECO stage now puts one clock buffer before each partition's clock pin,
+sized so that the pin reaches the top's mean register arrival less the
+partition's own insertion (295.5 ps at SS, clock report on PART4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TOP5
+     - with the clock buffers
+   * - partitions' clock pins at SS (ECO's extraction)
+     - 381.4 to 390.0 ps
+     - 417.8 to 420.2 ps (BUFx2 and BUFx4)
+   * - port registers from their mean, SS and FF (own check-skew)
+     - 37.1 and 18.7 ps
+     - 21.2 and 23.2 ps
+   * - flat timing, hold at FF
+     - +4.81 ps
+     - +4.78 ps
+   * - sign-off setup on flops, hold (slack and electrical only)
+     - +0.9 ps, +4.3 ps
+     - +6.7 ps, +4.2 ps
