@@ -124,9 +124,11 @@ check-route:
 .PHONY: check-route
 
 # sign-off's cores, pinned so that a run repeats; a partition's run takes
-# about 25 GB at 10
+# about 25 GB at 10. the partition's views come first, since the top's
+# synthesis reads them only if they exist when its make starts.
 SIGNOFF_CORES ?= 10
 signoff:
+	$(MAKE) LEVEL=$(PARTITION) finish views
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level finish || exit 1; done
 	status=0; \
 	for level in $(LEVELS); do \
