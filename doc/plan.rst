@@ -41,10 +41,10 @@ Levels and names
 With 4 x 62,000 + 36,000 = 284,000 cells and 3 + 4 x 17 = 71 macros the block
 is too large for one sign-off run, so the partition is hardened once and
 placed four times. The estimate counted every placed cell. On the final
-layouts a partition holds 54,122 placed cells and the top 58,250 of its own,
-tap cells and repair included (PART4, TOP5, the flow's count), which makes
-4 x 54,122 + 58,250 = 274,738, 3.3% under the estimate. Sign-off counts
-48,475 and 47,921 without tap cells, 241,821 in all. The corrected estimate
+layouts a partition holds 54,122 placed cells and the top 58,262 of its own,
+tap cells and repair included (PART4, TOP6, the flow's count), which makes
+4 x 54,122 + 58,262 = 274,750, 3.3% under the estimate. Sign-off counts
+48,475 and 47,921 (TOP5) without tap cells, 241,821 in all. The corrected estimate
 is therefore about 275,000 placed cells, of which 204,046 come from
 synthesis (4 x 41,131 in the partitions and 39,522 at the top).
 

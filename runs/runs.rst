@@ -257,3 +257,25 @@ top_first_layout.rst, partition_signoff.rst, top_signoff.rst.
      - 0
      -
      -
+   * - CLEAN, make signoff from a fresh clone
+     - 0f5a8e6
+     - both
+     - sign-off PASS at both levels, record compared; every own script passes
+     - +2.6; +14.2 on flops (sign-off)
+     - 0
+     - +9.7; +3.7
+     -
+     - 0
+     - 6,563; 6,255
+     - 48,475; 47,949 placed (sign-off)
+   * - TOP6, whole sign-off of the final top
+     - 9e9c607
+     - tyr_snd
+     - 25 of 30 checks passed, drc, mutants, levels, goals and record not finished when recorded
+     - +6.7 on flops (sign-off)
+     - 0
+     - +4.2
+     -
+     - 0 (router)
+     -
+     - 58,262 (flow)

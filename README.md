@@ -4,36 +4,44 @@ Tyrannulet-SND is the NDP sounding transmit engine of an eight-chain Wi-Fi 7 acc
 
 ![Placement of tyr_snd](runs/tyr_snd_placement.png)
 
+## Release
+
+Release 1.0 is commit 0f5a8e6 (tag v1.0). `make signoff` from a fresh clone of that commit, with an empty build folder (run CLEAN), gave **SIGNOFF PASS at both levels**, with the recorded figures compared (check record), and every one of the project's own scripts passed: the scan shift through all 64 chains and its negative timing run, equivalence of both final netlists, the four-state runs, flat timing, port skew, hold, SLVT, channels, scan chains, IR across the levels, the clock report, memory BIST on the final netlists and the random-start runs (exit 0 after 7,807 s; runs/make_signoff_0f5a8e6.txt). CI from a fresh clone of that commit passed all 16 steps in 17 min 54 s.
+
+CLEAN synthesized the top without the partition's timing views, because the recipe built them only when the top asked for them, so its top layout differs from the incremental build of the same commit (TOP5), which missed the project's port-skew check by 1.6 ps. Two later changes are not part of the release: the recipe now builds the partition's views first (245cd3f), and the top's ECO stage puts a clock buffer before each partition's clock pin (9e9c607), which aligns the partitions' registers with the top's. TOP6, the whole run of that top, passed every check that had finished when this commit was made (25 of 30, slack, hold, electrical, crossings, IR, power, LVS and gate-level runs among them; drc, mutants, levels, goals and record had not finished), and CI from a fresh clone of 9e9c607 passed all 16 steps in 21 min 37 s. A clean `make signoff` of the final commit has not been run.
+
+The integration notes under doc/ describe the block for the chip team, and `make handoff` writes its views.
+
 ## Targets and results
 
-Figures are from the sign-off command unless the source names one of the project's own checks. PART4 is the whole sign-off run of the partition on its final layout (built from the files of commit 53f55aa), TOP5 the whole run of the top on its final layout (commit bb322db) with PART4's partition. Later commits change neither layout. runs/runs.rst lists every run, runs/signoff_closure.rst the runs that closed both levels, and runs/signoff.csv the figures that the command recorded.
+Figures are from the sign-off command unless the source names one of the project's own checks. PART4 is the whole run of the partition (layout of 53f55aa, unchanged since, equal byte for byte to CLEAN's partition), CLEAN the release's run, TOP6 the run of the final top. runs/runs.rst lists every run, runs/signoff_closure.rst the runs that closed both levels, and runs/signoff.csv the figures that the command recorded.
 
-| target | limit | tyr_part | tyr_snd | source |
-|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, every mode and corner | slack >= 0 at 709 ps | +2.6 ps (shift +342 ps) | +0.9 ps on flops; 0.0 at a lockup latch that borrows 91 ps, whose next stage keeps 567 ps | PART4, TOP5 |
-| hold at FF, TT and SS, every mode | slack >= 0 | +9.7 ps | +4.3 ps | PART4, TOP5 |
-| flat timing of the hierarchy | slack >= 0 | | setup met in every mode at SS and FF, hold +4.81 ps | own check-timing, TOP5 layout |
-| clock uncertainty, setup and hold | 21 ps, 8 ps | applied | applied | sign-off sdc |
-| APB and TAP clocks, asynchronous | 5.0 ns, 20.0 ns | | crossings bounded by 709 ps | sign-off sdc, constrained |
-| port budgets: descriptor, IFFT, APB, TAP, scan | 390 ps, 250 ps, 2.25 ns, 8 ns, 4 ns | partition share written | written from the mean clock arrival | sign-off sdc |
-| port registers within 5% of the period of their mean | 35.5 ps | 24.7 ps (SS) | 4.4 ps within the top (SS); 37.1 ps across the partitions' pins (open) | sign-off clocks; own check-skew |
-| synthesized cells | 124,000 and 72,000 at most | 41,131 | 39,522 of its own | sign-off size |
-| hold buffers | under 7% of cell area | 1.44% | 3.08% | own check-hold |
-| SLVT cells | 35% at most | 20.0% | 8.0% | own check-slvt |
-| partition utilization, cells over the core less the macros | 62% | 62.8% | | flow report, floorplan check |
-| die area | 34,100 um2 and 348,000 um2 at most | 33,944 um2 | 346,138 um2 | sign-off goals |
-| channels | 12 um at most | | 11.77 to 11.88 um | own check-channels |
-| routing layers | M1-M6; M1-M7, M8 and M9 for power | met | met | sign-off routing |
-| static IR drop at the workload's power | 0.4%; 2.0% | 0.34% VDD, 0.29% VSS | 1.15% VDD, 1.19% VSS | PART4, TOP5 |
-| power at the workload, TT | | 68.2 mW | 300.8 mW | PART4, TOP5 |
-| DRC deck, LVS | no class beyond a stock block's | clean | clean (693 of 3,465 windows, as the command draws them) | PART4, TOP5 |
-| symbol time, secure eight-stream 320 MHz | 5,516 cycles at most | | 5,466 | bench figure symbol_cycles |
-| memory BIST of all 71 macros | 20,000 cycles at most | | 5,128 (BIST_CYCLES); 5,445 through the TAP and 5,233 through APB on the final netlists | bench figure bist_cycles; own bist-sim |
-| scan chains | 64; a partition's within 2%; no top chain longer | 12 of 523-524 flops | 16 of at most 424 flops | own check-scan, scan shift simulation |
+| target | limit | tyr_part (PART4, CLEAN) | tyr_snd, release (CLEAN) | tyr_snd, final (TOP6) | source |
+|---|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, every mode and corner | slack >= 0 at 709 ps | +2.6 ps (shift +342 ps) | +14.2 ps on flops | +6.7 ps on flops | sign-off slack |
+| hold at FF, TT and SS, every mode | slack >= 0 | +9.7 ps | +3.7 ps | +4.2 ps | sign-off slack |
+| lockup latch that borrows (scan_lockup_63_3) | | | 0.0, the next stage keeps over 500 ps | 0.0, likewise | sign-off slack |
+| flat timing of the hierarchy | slack >= 0 | | met | setup met, hold +4.78 ps | own check-timing |
+| port registers across the partitions' pins within 5% of the period of their mean | 35.5 ps | | met | 21.2 ps (SS), 23.2 ps (FF) | own check-skew |
+| clock uncertainty, setup and hold | 21 ps, 8 ps | applied | applied | applied | sign-off sdc |
+| port budgets: descriptor, IFFT, APB, TAP, scan | 390 ps, 250 ps, 2.25 ns, 8 ns, 4 ns | partition share written | from the mean clock arrival | likewise | sign-off sdc |
+| synthesized cells | 124,000 and 72,000 at most | 41,131 | 39,522 of its own | 39,522 | sign-off size |
+| hold buffers | under 7% of cell area | 1.44% | 3.26% | 3.08% on TOP5 | own check-hold |
+| SLVT cells | 35% at most | 20.0% | 7.3% | 8.0% on TOP5 | own check-slvt |
+| partition utilization, cells over the core less the macros | 62% | 62.8% | | | flow report, floorplan check |
+| die area | 34,100 um2 and 348,000 um2 at most | 33,944 um2 | 346,138 um2 | 346,138 um2 | sign-off goals |
+| channels | 12 um at most | | 11.77 to 11.88 um | likewise | own check-channels |
+| routing layers | M1-M6; M1-M7, M8 and M9 for power | met | met | met | sign-off routing |
+| static IR drop at the workload's power | 0.4%; 2.0% | 0.34% VDD, 0.29% VSS | 1.15% VDD, 1.19% VSS | 1.15% VDD, 1.19% VSS | sign-off ir |
+| power at the workload, TT | | 68.2 mW | 301.2 mW | passed, figure not yet written | sign-off power |
+| DRC deck (693 of 3,465 windows at the top, as drawn), LVS | no class beyond a stock block's | clean | clean | LVS clean; DRC not finished | sign-off drc, lvs |
+| symbol time, secure eight-stream 320 MHz | 5,516 cycles at most | | 5,466 | 5,466 | bench figure symbol_cycles |
+| memory BIST of all 71 macros | 20,000 cycles at most | | 5,128 (BIST_CYCLES) | 5,445 through the TAP and 5,233 through APB on the final netlists | bench figure bist_cycles; own bist-sim |
+| scan chains | 64; a partition's within 2%; no top chain longer | 12 of 523-524 flops | 16 of at most 424 flops | likewise | own check-scan, scan shift simulation |
 
-Placed cells, the flow's count with tap cells and repair: 54,122 in each partition and 58,250 in the top's own logic, 4 x 54,122 + 58,250 = 274,738 in all, 3.3% under the plan's estimate of 284,000 (sign-off counts 48,475 and 47,921 without tap cells, 241,821 in all).
+Placed cells, the flow's count with tap cells and repair: 54,122 in each partition and 58,262 in the final top's own logic, 4 x 54,122 + 58,262 = 274,750 in all, 3.3% under the plan's estimate of 284,000 (sign-off counts 48,475 a partition and 47,921 at the top on TOP5 without tap cells, 241,821 in all).
 
-Clock insertion and skew (own clock report, sign-off's extraction, late arrival, PART4 and TOP5):
+Clock insertion and skew (own clock report with sign-off's extraction, late arrival; PART4, and TOP5 before the clock buffers):
 
 | | SS | FF |
 |---|---|---|
@@ -42,15 +50,11 @@ Clock insertion and skew (own clock report, sign-off's extraction, late arrival,
 | partitions' registers seen from the top's clock port, less the top's | -33.0 ps | -10.1 ps |
 | SRAMs' lead over their level's registers, partition and top | 36.4 and 28.1 ps | 18.6 and 17.3 ps |
 
-## State
+On TOP6 the clock buffers moved the partitions' clock pins from 381-390 ps to 418-420 ps at SS (the ECO's extraction). In CLEAN the partitions' registers came 15.1 ps (SS) and 5.6 ps (FF) before the top's.
 
-Both levels pass every check of the sign-off command on their final layouts. PART4, the partition's whole run with --record, gives **SIGNOFF PASS**. TOP5, the top's whole run with --record, passed every check, the DRC deck included, and failed only on a pending row (the DRC markers of the earlier layout), under which nothing failed any more; the row was removed after the run.
+## Open items
 
-The project's own checks on the final layouts all pass but one: the port-register skew across the partitions' pins is 37.1 ps from its mean at SS against 35.5 ps, because the tree builder clocks the partitions' registers 33 ps before the top's. It stands in signoff/pending.
-
-Open, beyond that item: the top's clock tree is the tree builder's, balanced against the partitions' views, with its insertion near the period at SS; the designed trunk with taps at the partitions' clock pins, and the delay that would align the two levels' registers, are not built. The 40 ps macro clock lead holds inside the partition at SS (36 ps) and shrinks at FF (19 ps); at the top it is withdrawn as a design figure (plan, Clocks). The top's abstract LEF is a rectangle that covers the notch, and its Liberty views cannot carry the scan multicycle and the held-input bounds (integration notes, Hand-off views). The random-start BIST run starts BIST through APB only.
-
-CI (`make ci`) from a fresh clone of commit 0f5a8e6, with an empty build folder, passed all 16 steps in 17 min 54 s, while a clean `make signoff` ran beside it. The layouts that it built equal those of PART4 and TOP5 byte for byte (final DEF of each level).
+The top's clock tree is the tree builder's, with its insertion near the period at SS (about 720 ps); the designed trunk with taps at the partitions' clock pins is not built, and the partitions are aligned by one buffer each in the ECO stage instead. The 40 ps macro clock lead holds inside the partition at SS (36 ps) and shrinks at FF (19 ps); at the top it is withdrawn as a design figure (plan, Clocks). The top's abstract LEF is a rectangle that covers the notch, and its Liberty views cannot carry the scan multicycle and the held-input bounds (integration notes, Hand-off views). The random-start BIST run starts BIST through APB only. The DRC deck of the top runs on 693 of 3,465 windows, as the command draws them. TOP6 and a clean `make signoff` of the final commit are not complete.
 
 The RTL was frozen at commit 9166ff4. One change followed, with the reason that the plan records: the reset synchronizer's test-mode choice (commit 84d94a9), for the crossing check.
 
