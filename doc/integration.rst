@@ -414,16 +414,18 @@ the IFFT cluster there.
 Open items
 ----------
 
-Both levels pass every check of the sign-off command on the layouts of
-PART4 and TOP5. These items stay open.
+Release 1.0 (commit 0f5a8e6) passes every check of the sign-off command at
+both levels and every project script in a clean make signoff. These items
+stay open.
 
-Port-register skew across the partitions' pins (``tyr_port_skew``)
-  The port registers on both sides of the partitions' clock boundary lie
-  up to 37.1 ps from their common mean at SS, against 35.5 ps (5% of the
-  period), and 18.7 ps at FF (the project's skew check on the layouts of
-  PART4 and TOP5). The partitions' registers are clocked 33.0 ps before the
-  top's on average at SS and 10.1 ps at FF. Within each level the port
-  registers keep 4.4 ps (top) and 24.7 ps (partition) at SS.
+Clock alignment of the partitions
+  On the final top (TOP6) one clock buffer before each partition's clock
+  pin brings the partitions' registers level with the top's; the port
+  registers on both sides of the pins lie within 21.2 ps (SS) and 23.2 ps
+  (FF) of their mean. TOP6's DRC, mutants and record checks had not finished
+  when these notes were written, so the release (commit 0f5a8e6) is the
+  layout without those buffers, in which the partitions' registers came
+  15.1 ps (SS) and 5.6 ps (FF) before the top's.
 
 Clock tree of the top
   The tree is the tree builder's, with its insertion near the period at SS

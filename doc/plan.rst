@@ -758,8 +758,11 @@ parasitics of sign-off's extraction, late arrivals). The worst pair of a partiti
 top register lies 64.5 ps apart at SS, beyond the 40 ps that the mean keeps,
 and the port registers on both sides of the partitions' pins spread 37.1 ps
 from their common mean at SS, over the 35.5 ps that the project's skew check
-allows (listed as open). Delay in front of each partition's clock pin, sized
-from the measured arrivals, would align the two; it is not built.
+allows. The top's ECO stage therefore puts one clock buffer before each
+partition's clock pin, sized so that the pin reaches the top's mean register
+arrival less the partition's own insertion (295.5 ps at SS). On layout TOP6
+that moved the pins to 418 to 420 ps at SS, and the port registers lie
+within 21.2 ps (SS) and 23.2 ps (FF) of their mean.
 
 .. list-table::
    :header-rows: 1

@@ -200,8 +200,6 @@ adjusted capacity; none was short of real tracks.
      -
      -
 
-Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
-top_first_layout.rst, partition_signoff.rst, top_signoff.rst.
    * - scan share, grid vias, ECO stage (PART4 layout)
      - 53f55aa
      - tyr_part
@@ -279,3 +277,8 @@ top_first_layout.rst, partition_signoff.rst, top_signoff.rst.
      - 0 (router)
      -
      - 58,262 (flow)
+
+Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
+top_first_layout.rst, partition_signoff.rst, top_signoff.rst,
+signoff_closure.rst, slew_diagnosis.rst, latch_path.txt,
+make_signoff_0f5a8e6.txt.
