@@ -8,7 +8,7 @@ Tyrannulet-SND is the NDP sounding transmit engine of an eight-chain Wi-Fi 7 acc
 
 Release 1.0 is commit 0f5a8e6 (tag v1.0). `make signoff` from a fresh clone of that commit, with an empty build folder (run CLEAN), gave **SIGNOFF PASS at both levels**, with the recorded figures compared (check record), and every one of the project's own scripts passed: the scan shift through all 64 chains and its negative timing run, equivalence of both final netlists, the four-state runs, flat timing, port skew, hold, SLVT, channels, scan chains, IR across the levels, the clock report, memory BIST on the final netlists and the random-start runs (exit 0 after 7,807 s; runs/make_signoff_0f5a8e6.txt). CI from a fresh clone of that commit passed all 16 steps in 17 min 54 s.
 
-CLEAN synthesized the top without the partition's timing views, because the recipe built them only when the top asked for them, so its top layout differs from the incremental build of the same commit (TOP5), which missed the project's port-skew check by 1.6 ps. Two later changes are not part of the release: the recipe now builds the partition's views first (245cd3f), and the top's ECO stage puts a clock buffer before each partition's clock pin (9e9c607), which aligns the partitions' registers with the top's. TOP6, the whole run of that top, passed every check that had finished when this commit was made (25 of 30, slack, hold, electrical, crossings, IR, power, LVS and gate-level runs among them; drc, mutants, levels, goals and record had not finished), and CI from a fresh clone of 9e9c607 passed all 16 steps in 21 min 37 s. A clean `make signoff` of the final commit has not been run.
+CLEAN synthesized the top without the partition's timing views, because the recipe built them only when the top asked for them, so its top layout differs from the incremental build of the same commit (TOP5), which missed the project's port-skew check by 1.6 ps. Two later changes are not part of the release: the recipe now builds the partition's views first (245cd3f), and the top's ECO stage puts a clock buffer before each partition's clock pin (9e9c607), which aligns the partitions' registers with the top's. TOP6, the whole run of that top, passed every check that had finished when this commit was made (25 of 30, slack, hold, electrical, crossings, IR, power, LVS and gate-level runs among them; drc, mutants, levels, goals and record had not finished; runs/signoff_tyr_snd_top6.txt), and CI from a fresh clone of 9e9c607 passed all 16 steps in 21 min 37 s. A clean `make signoff` of the final commit has not been run.
 
 The integration notes under doc/ describe the block for the chip team, and `make handoff` writes its views.
 
