@@ -11,7 +11,8 @@ handoff_level = $(HANDOFF_MAKE) LEVEL=$(1) BUILD=$(HANDOFF_SOURCE)/$(1) PARTITIO
 HANDOFF_VIEWS = $(if $(filter $(LEVEL),$(PARTITION)),0,1)
 HANDOFF_FLOW_VIEWS = $(if $(filter $(LEVEL),$(PARTITION)),$(BUILD)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib))
 
-.PHONY: handoff handoff-level handoff-excerpts check-handoff check-handoff-timing
+.PHONY: handoff handoff-level handoff-excerpts check-handoff check-handoff-timing check-abstract-fit \
+  check-abstract-fit-level
 
 handoff:
 	@start=$$(date +%s); \
@@ -33,7 +34,7 @@ handoff:
 handoff-level: export HANDOFF_OUT := $(abspath $(HANDOFF_LEVEL_DIR))
 handoff-level: export HANDOFF_TRACE := $(abspath $(HANDOFF_WORK))
 handoff-level:
-	@for file in $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(PARTITION_VIEWS) $(HANDOFF_FLOW_VIEWS); do \
+	@for file in $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(PARTITION_VIEWS) $(HANDOFF_FLOW_VIEWS); do \
 	  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 	rm -rf $(HANDOFF_LEVEL_DIR)
 	mkdir -p $(HANDOFF_LEVEL_DIR) $(HANDOFF_WORK)
@@ -41,6 +42,8 @@ handoff-level:
 	cp $(BUILD)/final.v $(HANDOFF_LEVEL_DIR)/$(LEVEL).v
 	$(if $(HANDOFF_FLOW_VIEWS),cp $(HANDOFF_FLOW_VIEWS) $(HANDOFF_LEVEL_DIR)/)
 	$(call run_layout,handoff_slow,handoff,HANDOFF_STEP=corner HANDOFF_CORNER=slow HANDOFF_VIEWS=$(HANDOFF_VIEWS))
+	$(if $(filter 1,$(HANDOFF_VIEWS)),$(PYTHON_EXE) scripts/abstract_outline.py --lef $(HANDOFF_WORK)/$(LEVEL)_box.lef \
+	  --def $(BUILD)/final.def --out $(HANDOFF_LEVEL_DIR)/$(LEVEL).lef && rm $(HANDOFF_WORK)/$(LEVEL)_box.lef)
 	$(call run_layout,handoff_typical,handoff,HANDOFF_STEP=corner HANDOFF_CORNER=typical HANDOFF_VIEWS=$(HANDOFF_VIEWS))
 	$(call run_layout,handoff_fast,handoff,HANDOFF_STEP=corner HANDOFF_CORNER=fast HANDOFF_VIEWS=$(HANDOFF_VIEWS))
 	$(call run_layout,handoff_func,handoff,HANDOFF_STEP=sdc HANDOFF_MODE=func)
@@ -55,14 +58,17 @@ handoff-excerpts:
 	cp $(HANDOFF_WORK)/chain_map_excerpt.txt $(HANDOFF_WORK)/bist_map_excerpt.txt runs/
 
 # outlines, pins and ports of every level against its layout and netlist,
-# and each level's slow view against its routed database
+# the top's outline against its die, each level's slow view against its
+# routed database, and the top's abstract beside a block in its notch
 check-handoff:
 	@for level in $(HANDOFF_LEVELS); do \
 	  test -d $(HANDOFF_DIR)/$$level || { echo "check-handoff: no hand-off of $$level in $(HANDOFF_DIR)"; exit 1; }; \
 	  $(call handoff_level,$$level,check-handoff-timing) || exit 1; \
 	done
 	$(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF_DIR) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --die $(HANDOFF_TOP)=$(HANDOFF_SOURCE)/$(HANDOFF_TOP)/final.def \
 	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) --timing $(level)=$(HANDOFF_WORK)/timing_$(level).json)
+	@$(HANDOFF_MAKE) check-abstract-fit
 
 check-handoff-timing: export HANDOFF_OUT := $(abspath $(HANDOFF_LEVEL_DIR))
 check-handoff-timing: export HANDOFF_TIMING := $(abspath $(HANDOFF_WORK))/timing_$(LEVEL).json
@@ -70,3 +76,21 @@ check-handoff-timing:
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_TIMING)
 	$(call run_check,check_handoff_timing)
+
+# the top's abstract as the chip reads it, with a stand-in block in the notch.
+# ABSTRACT_FIT_SHIFT moves the stand-in (x y in um) and ABSTRACT_FIT_LEF
+# takes another abstract of the top.
+ABSTRACT_FIT_LEF ?= $(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef
+ABSTRACT_FIT_SHIFT ?= 0 0
+
+check-abstract-fit:
+	@$(call handoff_level,$(HANDOFF_TOP),check-abstract-fit-level)
+
+check-abstract-fit-level: export FIT_TOP_LEF := $(abspath $(ABSTRACT_FIT_LEF))
+check-abstract-fit-level: export FIT_PARTITION_LEF := $(abspath $(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).lef)
+check-abstract-fit-level: export FIT_DEF := $(abspath $(BUILD)/final.def)
+check-abstract-fit-level: export FIT_SHIFT := $(ABSTRACT_FIT_SHIFT)
+check-abstract-fit-level: export FIT_DIR := $(abspath $(HANDOFF_WORK))
+check-abstract-fit-level:
+	mkdir -p $(HANDOFF_WORK)
+	$(call run_check,check_abstract_fit)

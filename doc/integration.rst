@@ -93,7 +93,8 @@ level         signal      clock       supply                    pin layers
 M8 and M9 carry supply only. The SRAMs block M1 to M4, so routes over them
 use M5 and M6. The partition's abstract obstructs M1 to M6, so the top
 crosses a partition on M7 alone, between its M7 supply straps. The top's
-abstract obstructs every layer up to M9, so the chip routes around the block.
+abstract obstructs every layer up to M9 over the L alone, so the chip routes
+around the block and has every layer free in the notch.
 
 Clocks and resets
 -----------------
@@ -318,7 +319,9 @@ limit of 20,000. The gate-level run of the BIST testbench on the final
 netlists starts BIST through the TAP and then through APB, and counts the
 core cycles from each start to done as seen at that port: at most 5,445
 through the TAP, polled every 254 core cycles, and 5,233 through APB on the
-netlists of PART4 and TOP5 (``make bist-sim``).
+netlists of PART4 and TOP5 (``make bist-sim``). Two more runs start from
+random two-state states with the resets at their minimum lengths, one taking
+BIST through APB alone and the other through the TAP alone.
 
 Supply
 ------
@@ -372,7 +375,8 @@ file                        contents
                             SRAMs are empty cells named after their masters,
                             because the kit has abstracts of them alone.
 ``LEVEL.lef``               abstract with the outline, signal and supply pins
-                            and an obstruction on every layer
+                            and an obstruction on every layer, cut to the L at
+                            the top (see Abstract of the top)
 ``LEVEL_CORNER.lib``        timing model of each corner (slow, typical and fast
                             for SS, TT and FF)
 ``LEVEL.v``                 final netlist, with the scan chains, lockup latches,
@@ -400,16 +404,71 @@ corners, so one file serves all corners.
 
 Sign-off reads none of these files. It checks each level's DEF, GDS and
 netlist and the partition's views from its build. ``make check-handoff``
-checks the hand-off itself: the LEF outline against the GDS boundary, the LEF
+checks the hand-off itself: the LEF outline against the GDS boundary, the
+top's outline and notch against the die area of its routed DEF, the LEF
 and Liberty pins and their directions against the netlist's ports, the supply
-pins, each GDS pin label within its LEF shape, and the arcs of the top's
-slow view against the routed database (within 10 ps or 3%). It does not
-compare the SDC or SPEF files with sign-off.
+pins, each GDS pin label within its LEF shape, the arcs of the top's
+slow view against the routed database (within 10 ps or 3%), and the top's
+abstract beside a block in its notch. It does not compare the SDC or SPEF
+files with sign-off.
 
-Note that the top's abstract is the rectangle around the L, obstructed on
-every layer, so it covers the notch. The chip's floorplan must take the L
-from the GDS boundary, or cut the notch out of the abstract, before it places
-the IFFT cluster there.
+Abstract of the top
+~~~~~~~~~~~~~~~~~~~
+
+The top's abstract describes the L. Its SIZE is the bounding box, and the
+outline is a polygon on the OVERLAP layer equal to the die area of the routed
+DEF. Every layer that the block uses (the implant and well layers, Gate,
+Active, M1 to M9 and Pad) is obstructed over the L alone, so the notch is
+free on every layer. The pins and supply straps are those of the layout. The
+grid ports stand on the notch's south edge (M5) and west edge (M4) and end
+0.1 um inside the die, and no M9 strap enters the notch. The abstract
+writer draws the bounding box, and the hand-off cuts its draft to the die
+area before the abstract is delivered.
+
+The outline is the last layer of the obstruction section, because a reader
+whose technology has no OVERLAP layer drops the obstructions that follow
+it. The kit's technology LEF has that layer commented out, so the router
+reads the obstructions with a warning and without the outline. A macro
+placer that compares bounding boxes refuses a block in the notch (the
+router's ``place_macro`` does), so the chip places the IFFT cluster there by
+its coordinates.
+
+``make check-handoff`` fails when the OVERLAP outline differs from the die
+area, when any obstruction, outline or pin shape enters the notch, or when an
+obstruction follows the outline. It then runs ``make check-abstract-fit``,
+which reads the technology LEF (with the OVERLAP layer), the cell LEFs and
+both abstracts into the router, places the top and a stand-in block that
+fills the notch less 1 um on each side, and fails on any overlap of the two
+on any layer. ``ABSTRACT_FIT_SHIFT`` (x and y in um) moves the stand-in,
+and ``ABSTRACT_FIT_LEF`` replaces the top's abstract.
+
+Timing views and the SDC
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's Liberty views are written in the func mode, one corner each. They
+time ``scan_in``, ``scan_out`` and the resets as ordinary ports of their
+clocks, because Liberty cannot carry a multicycle or a delay bound that
+ignores clock latency. The chip must take these exceptions from the SDC of
+the mode that it times, or it times these ports as single-cycle paths.
+
+===========================  ===================  ==========================================
+ports                        modes                exception in the SDC
+===========================  ===================  ==========================================
+``scan_out[0]`` to           func, capture, bist  setup multicycle of 14 core periods with
+``scan_out[47]``                                  the 4 ns scan output budget, hold at the
+                                                  launching edge (see Scan)
+``scan_out[48]`` to          func, capture, bist  at most 709 ps to the port, clock latency
+``scan_out[63]``                                  ignored
+``scan_in``                  func, capture, bist  held by the tester, at most 709 ps to the
+                                                  first scan flop, clock latency ignored,
+                                                  no hold check
+``rst_n``, ``presetn``,      func, capture, bist  release settles within 709 ps, clock
+``trst_n``                                        latency ignored, no hold or removal
+                                                  check
+===========================  ===================  ==========================================
+
+In shift every scan port has the 4 ns budget of the SDC and the resets are
+held inactive.
 
 Open items
 ----------
@@ -432,6 +491,6 @@ Clock tree of the top
   (719.6 ps). A trunk with taps at the partitions' clock pins is not built.
 
 Top-level views
-  The abstract LEF covers the notch, and the Liberty views leave out the
-  scan multicycle and the held-input bounds, which the chip takes from the
-  SDC of each mode.
+  The Liberty views leave out the scan multicycle and the held-input bounds,
+  which the chip takes from the SDC of each mode (see Timing views and the
+  SDC).

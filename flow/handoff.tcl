@@ -42,8 +42,10 @@ if {$step eq "corner"} {
   if {$views} {
     read_spef $spef
     write_timing_model -corner $corner -library_name ${level}_$corner $handoff_dir/${level}_$corner.lib
+    # the writer draws the die's bounding box, notch included, so this draft
+    # is cut to the die's outline before it enters the hand-off
     if {$corner eq "slow"} {
-      write_abstract_lef -bloat_occupied_layers $handoff_dir/$level.lef
+      write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_TRACE)/${level}_box.lef
     }
   }
 }

@@ -52,6 +52,7 @@ def read_lef(path):
     pin = None
     layer = None
     section = None
+    obstructions = []
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.replace(";", " ; ").split()
         if not words or words[0].startswith("#"):
@@ -69,7 +70,7 @@ def read_lef(path):
             elif keyword == "ORIGIN":
                 macro["origin"] = (float(words[1]), float(words[2]))
             elif keyword == "PIN":
-                pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+                pin = {"direction": None, "use": "SIGNAL", "shapes": [], "outlines": []}
                 pins[words[1]] = pin
                 section = "pin"
             elif keyword == "OBS":
@@ -84,6 +85,15 @@ def read_lef(path):
                 values = [float(word) for word in words[1:5]]
                 pin["shapes"].append((layer, min(values[0], values[2]), min(values[1], values[3]),
                                       max(values[0], values[2]), max(values[1], values[3])))
+                pin["outlines"].append((layer, rectangle_points(values)))
+            elif keyword == "POLYGON" and section == "pin":
+                pin["outlines"].append((layer, polygon_points(words[1:words.index(";")])))
+            elif keyword == "RECT" and section == "obs":
+                obstructions.append((layer, rectangle_points([float(word) for word in words[1:5]])))
+            elif keyword == "POLYGON" and section == "obs":
+                obstructions.append((layer, polygon_points(words[1:words.index(";")])))
+            elif keyword in ("VIA", "PATH") and section in ("pin", "obs"):
+                stop(f"{path}:{number}: {keyword} shapes are not checked")
             elif keyword == "END" and len(words) > 1 and pin is not None and words[1] in pins:
                 section = None
         except (IndexError, ValueError):
@@ -91,7 +101,55 @@ def read_lef(path):
     if macro is None or macro["size"] is None:
         stop(f"{path}: no MACRO with a SIZE")
     macro["pins"] = pins
+    macro["obstructions"] = obstructions
     return macro
+
+
+def rectangle_points(values):
+    x1, y1, x2, y2 = values
+    return [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+
+
+def polygon_points(words):
+    values = [float(word) for word in words]
+    if len(values) < 8 or len(values) % 2:
+        raise ValueError
+    return list(zip(values[0::2], values[1::2]))
+
+
+# die polygon of a DEF in microns, from its header
+def read_die(path):
+    units = None
+    statement = None
+    try:
+        with open(path) as source:
+            for line in source:
+                words = line.split()
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = float(words[3])
+                elif words[:1] == ["DIEAREA"] or statement is not None:
+                    statement = (statement or "") + line
+                    if ";" in line:
+                        break
+                elif words[:1] in (["COMPONENTS"], ["ROW"], ["TRACKS"], ["PINS"]):
+                    break
+    except OSError as error:
+        stop(f"cannot read {path}: {error}")
+    if units is None or statement is None:
+        stop(f"{path}: no UNITS or DIEAREA before the rows")
+    points = [(float(x) / units, float(y) / units)
+              for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)]
+    if len(points) == 2:
+        (x1, y1), (x2, y2) = points
+        points = rectangle_points([x1, y1, x2, y2])
+    if len(points) < 4:
+        stop(f"{path}: cannot parse '{statement.strip()}'")
+    return points
+
+
+# shapes in nm, where klayout's regions take integers
+def region(points, left=0.0, bottom=0.0):
+    return db.Region(db.Polygon([db.Point(round((x - left) * 1000), round((y - bottom) * 1000)) for x, y in points]))
 
 
 # Verilog ports of one module, one name a bit
@@ -269,8 +327,11 @@ def read_gds(path, level, layer_map):
         return [] if index is None else list(cell.shapes(index).each())
 
     boundary = db.Box()
+    die = db.Region()
     for shape in shapes("DIEAREA"):
         boundary += shape.bbox()
+        if shape.is_box() or shape.is_polygon() or shape.is_path():
+            die.insert(shape.polygon.to_dtype(layout.dbu).to_itype(0.001))
     labels = {}
     pins = {}
     for name in layer_map:
@@ -286,14 +347,61 @@ def read_gds(path, level, layer_map):
     if boundary.empty():
         fail(f"{path}: {level} has no boundary on DIEAREA")
         return None
-    return {"boundary": boundary.to_dtype(layout.dbu), "labels": labels, "pins": pins}
+    return {"boundary": boundary.to_dtype(layout.dbu), "die": die.merged(), "labels": labels, "pins": pins}
 
 
 def near(a, b):
     return abs(a - b) <= PIN_TOLERANCE
 
 
-def check_level(level, handoff, layer_map):
+# an abstract that must follow a die polygon: the OVERLAP outline equals
+# the die, and no obstruction, outline or pin shape enters the area between
+# the die and its bounding box
+def check_outline(level, lef, points, gds):
+    left = min(x for x, _ in points)
+    bottom = min(y for _, y in points)
+    die = region(points, left, bottom).merged()
+    box = die.bbox()
+    notch = db.Region(box) - die
+    if (box.width(), box.height()) != tuple(round(value * 1000) for value in lef["size"]):
+        fail(f"{level}: LEF SIZE {lef['size'][0]} BY {lef['size'][1]}, the DEF's die box "
+             f"{box.width() / 1000} BY {box.height() / 1000}")
+    if gds is not None and not (gds["die"].moved(-round(left * 1000), -round(bottom * 1000)) ^ die).is_empty():
+        fail(f"{level}: the GDS boundary is not the DEF's die area")
+
+    layers = {}
+    for layer, shape in lef["obstructions"]:
+        layers.setdefault(layer, db.Region()).insert(region(shape))
+    outline = layers.get("OVERLAP", db.Region()).merged()
+    if outline.is_empty():
+        fail(f"{level}: the LEF has no outline on the OVERLAP layer")
+    else:
+        # a reader whose technology lacks OVERLAP drops the obstructions after it
+        order = [layer for layer, _ in lef["obstructions"]]
+        if any(layer != "OVERLAP" for layer in order[order.index("OVERLAP"):]):
+            fail(f"{level}: obstructions follow the OVERLAP outline")
+        difference = outline ^ die
+        if not difference.is_empty():
+            where = difference.bbox()
+            fail(f"{level}: the OVERLAP outline differs from the DEF's die area over "
+                 f"{difference.area() / 1e6:.3f} um2 within ({where.left / 1000}, {where.bottom / 1000}) "
+                 f"to ({where.right / 1000}, {where.top / 1000})")
+    if not notch.is_empty():
+        for layer, shapes in layers.items():
+            inside = shapes & notch
+            if not inside.is_empty():
+                what = "the outline on OVERLAP enters" if layer == "OVERLAP" else f"obstructions on {layer} enter"
+                fail(f"{level}: {what} the notch over {inside.area() / 1e6:.3f} um2")
+        entering = [name for name, pin in lef["pins"].items()
+                    if any(not (region(shape) & notch).is_empty() for _, shape in pin["outlines"])]
+        if entering:
+            fail(f"{level}: pins enter the notch: {listed(entering)}")
+    print(f"{level}: die of {len(points)} vertices from the DEF, notch of {notch.area() / 1e6:.0f} um2 "
+          f"checked against {len(layers)} obstructed layers and "
+          f"{sum(len(pin['outlines']) for pin in lef['pins'].values())} pin shapes")
+
+
+def check_level(level, handoff, layer_map, die=None):
     names = [f"{level}.{kind}" for kind in ("gds", "lef", "v")] + ["chain_map.tsv"] \
         + [f"{level}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")] \
         + [f"{level}_{mode}.sdc" for mode in MODES]
@@ -367,6 +475,8 @@ def check_level(level, handoff, layer_map):
                 checked += 1
     print(f"{level}: outline {width} x {height} um, {len(signals)} signal and {len(supplies)} supply pins, "
           f"{checked} pin labels placed on their LEF shapes")
+    if die is not None:
+        check_outline(level, lef, read_die(die), gds)
     return liberty["slow"]
 
 
@@ -481,18 +591,22 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology with the layer map")
     parser.add_argument("--level", action="append", required=True)
     parser.add_argument("--timing", action="append", default=[], help="LEVEL=REPORT of routed timing")
+    parser.add_argument("--die", action="append", default=[], help="LEVEL=DEF whose die area the abstract follows")
     options = parser.parse_args()
 
     if not os.path.isfile(f"{options.dir}/bist_map.tsv"):
         fail(f"no bist_map.tsv in {options.dir}")
     layer_map = read_layer_map(options.tech)
     timing = dict(entry.split("=", 1) for entry in options.timing)
+    dies = dict(entry.split("=", 1) for entry in options.die)
     for level in options.level:
-        pins = check_level(level, f"{options.dir}/{level}", layer_map)
+        pins = check_level(level, f"{options.dir}/{level}", layer_map, dies.get(level))
         if level in timing:
             check_timing(level, pins, timing[level])
     for level in set(timing) - set(options.level):
         stop(f"timing given for {level}, which is not checked")
+    for level in set(dies) - set(options.level):
+        stop(f"a die area given for {level}, which is not checked")
 
     for message in failures:
         print(f"check_handoff: {message}")
