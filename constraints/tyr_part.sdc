@@ -33,15 +33,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # test pins
 switch $mode {
   shift {
-    # shift: the tester holds scan enable high
+    # shift: the tester holds scan enable high, which also opens the clock gates
     set_case_analysis 1 [get_ports scan_en]
-    # shift: clock gates open
+    # shift: test mode as the top drives it, unused here
     set_case_analysis 1 [get_ports test_mode]
   }
   capture {
-    # capture: chains hold while the functional paths run at speed
+    # capture: chains hold while the functional paths run at speed, and the
+    # clock gates follow their enables, since scan enable drives their test input
     set_case_analysis 0 [get_ports scan_en]
-    # capture: clock gates open
+    # capture: test mode as the top drives it, unused here
     set_case_analysis 1 [get_ports test_mode]
   }
   default {
@@ -53,14 +54,14 @@ switch $mode {
 }
 
 # memory input multiplexers
-# bist_mode selects the inputs of every macro, the datapath in func and the
-# BIST engine in bist. shift and capture leave it free.
-if {$mode eq "func"} {
-  # memory inputs from the lanes, coefficient port and grid readers
-  set_case_analysis 0 [get_ports bist_mode]
-} elseif {$mode eq "bist"} {
-  # memory inputs from the BIST engine
-  set_case_analysis 1 [get_ports bist_mode]
+# the registered bist_mode selects the inputs of every macro, the datapath in
+# func and the BIST engine in bist. shift and capture leave it free.
+if {$mode in {func bist}} {
+  set bist_mode [expr {$mode eq "bist"}]
+  set_case_analysis $bist_mode [get_ports bist_mode]
+  foreach pin [get_pins -of_objects [get_cells {bist_mode_stage$*}] -filter "direction == output"] {
+    set_case_analysis [expr {[get_name $pin] eq "QN" ? !$bist_mode : $bist_mode}] $pin
+  }
 }
 
 # drivers and loads

@@ -42,9 +42,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # test pins
 switch $mode {
   shift {
-    # shift: the tester holds scan enable high
+    # shift: the tester holds scan enable high, which also opens the clock gates
     set_case_analysis 1 [get_ports scan_en]
-    # shift: clock gates open, asynchronous clears blocked
+    # shift: asynchronous clears blocked
     set_case_analysis 1 [get_ports test_mode]
     # shift: the tester holds every reset inactive. test mode passes the raw
     # resets to the synchronous reset logic, whose far flops would otherwise
@@ -52,9 +52,10 @@ switch $mode {
     set_case_analysis 1 [get_ports {rst_n presetn trst_n}]
   }
   capture {
-    # capture: chains hold while the functional paths run at speed
+    # capture: chains hold while the functional paths run at speed, and the
+    # clock gates follow their enables, since scan enable drives their test input
     set_case_analysis 0 [get_ports scan_en]
-    # capture: clock gates open, asynchronous clears blocked
+    # capture: asynchronous clears blocked
     set_case_analysis 1 [get_ports test_mode]
   }
   default {

@@ -71,6 +71,8 @@ module tyr_part
   bist_bus_t engine_bus;
   bist_bus_t bist_bus;
   logic      bist_busy;
+  logic      bist_mode_stage;
+  logic      bist_start_stage;
 
   // input register, cycle 2
   always_ff @(posedge clk) begin
@@ -216,13 +218,27 @@ module tyr_part
   assign ifft1_data = ifft_data[1];
   assign ifft1_last = ifft_last[1];
 
-  // memory bist; the mode select comes straight from the port for case analysis
+  // bist controls at the pins
+  // the mode selects the inputs of every macro, so it is registered here and
+  // its fan-out gets a whole cycle. the start takes the same stage, so that
+  // it still follows the mode by a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_mode_stage <= 1'b0;
+      bist_start_stage <= 1'b0;
+    end else begin
+      bist_mode_stage <= bist_mode;
+      bist_start_stage <= bist_start;
+    end
+  end
+
+  // memory bist
   tyr_bist_engine #(
     .DEPTH (256)
   ) u_bist (
     .clk   (clk),
     .rst_n (rst_n),
-    .start (bist_start),
+    .start (bist_start_stage),
     .bus   (engine_bus),
     .busy  (bist_busy),
     .done  (bist_done)
@@ -230,7 +246,7 @@ module tyr_part
 
   always_comb begin
     bist_bus = engine_bus;
-    bist_bus.mode = bist_mode;
+    bist_bus.mode = bist_mode_stage;
   end
 
   // scan chains are stitched after synthesis

@@ -2,6 +2,7 @@
 # the flow times the functional and BIST modes at once and leaves scan free,
 # so that shift paths get hold repair.
 set flow_free_ports {scan_en test_mode bist_mode}
+set flow_free_pins {bist_mode_stage$*/Q*}
 set flow_scan_hold_ports {scan_in*}
 
 
