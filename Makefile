@@ -127,7 +127,13 @@ check-route:
 # about 25 GB at 10. the partition's views come first, since the top's
 # synthesis reads them only if they exist when its make starts.
 SIGNOFF_CORES ?= 10
+SIGNOFF_CONSOLE := build/signoff_console.log
 signoff:
+	@mkdir -p $(dir $(SIGNOFF_CONSOLE))
+	$(MAKE) signoff-steps 2>&1 | tee $(SIGNOFF_CONSOLE); exit $${PIPESTATUS[0]}
+
+.PHONY: signoff-steps
+signoff-steps:
 	$(MAKE) LEVEL=$(PARTITION) finish views
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level finish || exit 1; done
 	status=0; \
@@ -140,6 +146,20 @@ signoff:
 	$(MAKE) bist-sim || status=1; \
 	tests/run_random_start.sh || status=1; \
 	exit $$status
+
+# a console log made into an excerpt for runs/, with the checkout's and the
+# build folder's paths written relative to the repository
+EXCERPT_LOG ?= $(SIGNOFF_CONSOLE)
+EXCERPT_COMMAND ?= make signoff
+EXCERPT_OUT ?= runs/make_signoff_$(shell git rev-parse --short=7 HEAD).txt
+excerpt:
+	@test -n "$(EXCERPT_RUN)" || { echo "excerpt: name the run with EXCERPT_RUN"; exit 1; }
+	$(PYTHON_EXE) scripts/console_excerpt.py write $(EXCERPT_LOG) --command '$(EXCERPT_COMMAND)' --run $(EXCERPT_RUN) \
+	  -o $(EXCERPT_OUT) $(EXCERPT_OPTIONS)
+
+check-records:
+	$(PYTHON_EXE) scripts/console_excerpt.py check $(wildcard runs/*.txt runs/*.csv runs/*.rst)
+.PHONY: excerpt check-records
 
 clean:
 	rm -rf $(BUILD)

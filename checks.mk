@@ -4,7 +4,7 @@ CHECK_LEVELS := $(CHECK_PARTITION) $(CHECK_TOP)
 CHECK_MODES := func shift capture bist
 CHECK_CORNERS := slow fast
 CHECK_PERIOD_PS := 709
-FLAT_DIR := build/flat
+FLAT_DIR ?= build/flat
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -12,10 +12,11 @@ CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22
   build/$(CHECK_PARTITION)/$(CHECK_PARTITION).lef
 
 # a level's netlist and parasitics: the sign-off command's own once it has
-# run the level, else the level's final netlist and our own extraction
-signoff_spef = build/signoff/$(1)/parasitics/slow.spef
-check_netlist = $(if $(wildcard $(call signoff_spef,$(1))),build/signoff/$(1)/layout/final.v,build/$(1)/final.v)
-check_parasitics = $(if $(wildcard $(call signoff_spef,$(1))),build/signoff/$(1)/parasitics,build/$(1)/parasitics)
+# run this very layout, else the level's final netlist and our own extraction
+signoff_current = $(shell test -f build/signoff/$(1)/parasitics/SS.spef && \
+  cmp -s build/signoff/$(1)/layout/final.def build/$(1)/final.def && echo yes)
+check_netlist = $(if $(call signoff_current,$(1)),build/signoff/$(1)/layout/final.v,build/$(1)/final.v)
+check_parasitics = $(if $(call signoff_current,$(1)),build/signoff/$(1)/parasitics,build/$(1)/parasitics)
 
 CHECKS := check-hold check-slvt check-channels check-timing check-skew check-scan check-ir clock-report
 .PHONY: checks $(CHECKS) check-parasitics check-flat check-scan-trace
@@ -52,17 +53,26 @@ check-parasitics:
 check-parasitics-level:
 	$(call run_check,check_parasitics)
 
+# inputs of the flat timing, which a run can point at a saved layout
+FLAT_TOP_NETLIST ?= $(call check_netlist,$(CHECK_TOP))
+FLAT_PARTITION_NETLIST ?= $(call check_netlist,$(CHECK_PARTITION))
+FLAT_TOP_PARASITICS ?= $(call check_parasitics,$(CHECK_TOP))
+FLAT_PARTITION_PARASITICS ?= $(call check_parasitics,$(CHECK_PARTITION))
+FLAT_SDC ?= constraints/$(CHECK_TOP).sdc
+flat_own_parasitics = $(filter $(foreach level,$(CHECK_LEVELS),build/$(level)/parasitics), \
+  $(FLAT_TOP_PARASITICS) $(FLAT_PARTITION_PARASITICS))
+
 # flat timing: one session for each mode and corner, since the timer would
 # mix the corners' clock latencies in one
-check-flat: $(if $(wildcard $(call signoff_spef,$(CHECK_PARTITION))),,check-parasitics)
+check-flat: $(if $(flat_own_parasitics),check-parasitics)
 	@mkdir -p $(FLAT_DIR)
 	@for mode in $(CHECK_MODES); do \
 	  for corner in $(CHECK_CORNERS); do \
 	    rm -f $(FLAT_DIR)/$${mode}_$$corner.tsv; \
 	    ( CHECK_MODE=$$mode CHECK_CORNER=$$corner TOP_LEVEL=$(CHECK_TOP) PARTITION_LEVEL=$(CHECK_PARTITION) \
-	      TOP_NETLIST=$(call check_netlist,$(CHECK_TOP)) PARTITION_NETLIST=$(call check_netlist,$(CHECK_PARTITION)) \
-	      TOP_PARASITICS=$(call check_parasitics,$(CHECK_TOP)) PARTITION_PARASITICS=$(call check_parasitics,$(CHECK_PARTITION)) \
-	      TOP_SDC=constraints/$(CHECK_TOP).sdc FLAT_DIR=$(FLAT_DIR) \
+	      TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	      TOP_PARASITICS=$(FLAT_TOP_PARASITICS) PARTITION_PARASITICS=$(FLAT_PARTITION_PARASITICS) \
+	      TOP_SDC=$(FLAT_SDC) FLAT_DIR=$(FLAT_DIR) \
 	      $(call run_check,check_flat) ) > $(FLAT_DIR)/$${mode}_$$corner.log || { tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done

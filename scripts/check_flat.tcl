@@ -29,9 +29,21 @@ if {[llength $instances] == 0} {
   puts "check_flat: no instance of $partition in $top"
   exit 1
 }
-read_spef $::env(TOP_PARASITICS)/$corner.spef
+# the sign-off command names its extractions by corner tag (SS.spef), the
+# project's own by corner (slow.spef)
+proc parasitics_file {dir} {
+  foreach name [list $::corner $::tag] {
+    if {[file exists $dir/$name.spef]} {
+      return $dir/$name.spef
+    }
+  }
+  puts "check_flat: neither $::corner.spef nor $::tag.spef in $dir"
+  exit 1
+}
+read_spef [parasitics_file $::env(TOP_PARASITICS)]
+set partition_spef [parasitics_file $::env(PARTITION_PARASITICS)]
 foreach instance $instances {
-  read_spef -path $instance $::env(PARTITION_PARASITICS)/$corner.spef
+  read_spef -path $instance $partition_spef
 }
 
 # the top's port budgets count from the mean clock arrival of the top's own
@@ -107,6 +119,47 @@ foreach {check flag} {setup -max hold -min} {
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $out_dir/${mode}_$corner.setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/${mode}_$corner.hold.rpt
+
+# setup at flops and latches apart
+# a lockup latch that borrows reports zero slack, which is then the worst
+# setup figure of every mode and corner and hides the flops' own. the SRAMs'
+# Liberty models are edge-triggered registers, so they count among the flops.
+# recovery checks (the asynchronous group) are left out.
+proc worst_setup_paths {pins count} {
+  set kept {}
+  foreach path [find_timing_paths -path_delay max -to $pins -group_path_count $count \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    if {[$path path_group_name] ne "asynchronous"} {
+      lappend kept $path
+    }
+  }
+  return [lrange $kept 0 [expr {$count - 1}]]
+}
+
+set latch_pins [all_registers -level_sensitive -data_pins]
+if {[llength $latch_pins]} {
+  set latch_paths [worst_setup_paths $latch_pins 1]
+  if {[llength $latch_paths]} {
+    puts $figures [format "latch_setup_wns_ps\t%.2f" [get_property [lindex $latch_paths 0] slack]]
+  }
+}
+
+set flop_paths [worst_setup_paths [all_registers -edge_triggered -data_pins] 5]
+if {[llength $flop_paths] == 0} {
+  puts "check_flat: no timed setup path ends at a flop or macro in $mode at $corner"
+  exit 1
+}
+set worst_path [lindex $flop_paths 0]
+set flop_slack [get_property $worst_path slack]
+set flop_start [get_full_name [get_property $worst_path startpoint]]
+set flop_end [get_full_name [get_property $worst_path endpoint]]
+puts $figures [format "flop_setup_wns_ps\t%.2f" $flop_slack]
+puts $figures "flop_setup_start\t$flop_start"
+puts $figures "flop_setup_end\t$flop_end"
+puts [format "check_flat: %s at %s, worst flop setup %.2f ps from %s to %s" $mode $corner $flop_slack $flop_start $flop_end]
+sta::redirect_file_begin $out_dir/${mode}_$corner.flop_setup.rpt
+sta::report_path_ends $flop_paths
+sta::redirect_file_end
 
 # fan-in and fan-out by whichever command the timer has
 proc startpoints {pin} {
