@@ -30,13 +30,16 @@ COMMON := flow/common.tcl $(SETTINGS) $(SDC)
 synth_inputs := $(RTL) $(SDC) $(SETTINGS) $(SYNTH_SCRIPT) $(filter %.lib,$(SYNTH_OPTIONS))
 floorplan_inputs := $(BUILD)/synth.v $(COMMON) flow/floorplan_$(LEVEL).tcl flow/scan_replace.tcl $(PARTITION_VIEWS)
 place_inputs := $(BUILD)/floorplan.odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl
-cts_inputs := $(BUILD)/place.odb $(COMMON) flow/cts.tcl
-route_inputs := $(BUILD)/cts.odb $(COMMON) flow/route.tcl
+# the top's clock trunk
+TRUNK_LEVELS := tyr_snd
+TRUNK_SCRIPTS = $(if $(filter $(LEVEL),$(TRUNK_LEVELS)),flow/clock_align.tcl)
+cts_inputs := $(BUILD)/place.odb $(COMMON) flow/cts.tcl $(TRUNK_SCRIPTS) $(if $(filter $(LEVEL),$(TRUNK_LEVELS)),flow/clock_trunk.tcl)
+route_inputs := $(BUILD)/cts.odb $(COMMON) flow/route.tcl $(TRUNK_SCRIPTS)
 # a level named here is finished by its ECO script, which repairs the routed
 # database before the finishing steps
 ECO_LEVELS := tyr_snd tyr_part
 FINISH_SCRIPT := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,finish)
-finish_inputs := $(BUILD)/route.odb $(COMMON) flow/$(FINISH_SCRIPT).tcl \
+finish_inputs := $(BUILD)/route.odb $(COMMON) flow/$(FINISH_SCRIPT).tcl $(TRUNK_SCRIPTS) \
   $(if $(filter $(LEVEL),$(ECO_LEVELS)),flow/settings/$(LEVEL)_eco.tcl)
 views_inputs := $(BUILD)/final.odb $(COMMON) flow/views.tcl
 STAGES := synth floorplan place cts route finish views

@@ -150,3 +150,31 @@ clock-report-session:
 	@rm -f $(CLOCK_TABLE)
 	@( $(call run_check,clock_report) ) > $(basename $(CLOCK_TABLE)).log \
 	  || { tail -5 $(basename $(CLOCK_TABLE)).log; exit 1; }
+
+# worst paths across the partitions' edges and the scan ports, by kind, in
+# every mode: setup at SS and hold at FF, on the sign-off extraction of the
+# top. BOUNDARY_LAYOUT, BOUNDARY_SPEF_DIR and BOUNDARY_PARTITION name another
+# layout, its extraction and the partition views that it was built against,
+# for a comparison.
+BOUNDARY_DIR ?= build/boundary
+BOUNDARY_LAYOUT ?= build/$(CHECK_TOP)
+BOUNDARY_SPEF_DIR ?= build/signoff/$(CHECK_TOP)/parasitics
+BOUNDARY_PARTITION ?= build/$(CHECK_PARTITION)
+.PHONY: boundary-paths boundary-paths-session
+boundary-paths:
+	@for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    BOUNDARY_MODE=$$mode BOUNDARY_CORNER=$$corner BOUNDARY_DB=$(BOUNDARY_LAYOUT)/final.odb \
+	      BOUNDARY_SPEF_DIR=$(BOUNDARY_SPEF_DIR) BOUNDARY_TABLE=$(BOUNDARY_DIR)/$${mode}_$$corner.tsv \
+	      $(CHECK_MAKE) LEVEL=$(CHECK_TOP) BUILD=$(BOUNDARY_DIR) PARTITION_BUILD=$(BOUNDARY_PARTITION) \
+	      boundary-paths-session || exit 1; \
+	  done; \
+	done
+	cat $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(BOUNDARY_DIR)/$(mode)_$(corner).tsv)) \
+	  > $(BOUNDARY_DIR)/boundary_paths.tsv
+
+boundary-paths-session:
+	@mkdir -p $(BUILD)
+	@rm -f $(BOUNDARY_TABLE)
+	@( $(call run_check,boundary_paths) ) > $(basename $(BOUNDARY_TABLE)).log \
+	  || { tail -5 $(basename $(BOUNDARY_TABLE)).log; exit 1; }

@@ -19,6 +19,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# partitions on the trunk, off the tree
+set held_partition_pins {}
+if {[info exists clock_trunk_master]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_trunk_master} {
+      set pin [$inst findITerm clk]
+      lappend held_partition_pins [list $pin $inst]
+      $pin disconnect
+    }
+  }
+}
+
 # the 25 fF clock pin of an SRAM takes a strong gate
 foreach pin $macro_pins {
   foreach iterm [[$pin getNet] getITerms] {
@@ -146,6 +158,10 @@ if {$macro_clock_method eq "latency"} {
     }
     estimate_parasitics -placement
   }
+}
+
+if {[llength $held_partition_pins]} {
+  source $::env(FLOW_DIR)/clock_trunk.tcl
 }
 
 set report [open $build_dir/macro_clock.rpt w]

@@ -47,6 +47,45 @@ proc partition_load {port} {
 }
 
 set report [open $build_dir/eco.rpt w]
+
+# clock trunk
+# aligned once more on the extraction of the routed database. only the new
+# cells are placed, and only the nets that they cut are routed again.
+if {[info exists clock_trunk_master]} {
+  source $::env(FLOW_DIR)/clock_align.tcl
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  rc_extract
+  lassign [clock_align extracted eco $report] trunk_cells trunk_nets
+  if {[llength $trunk_cells]} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $trunk_cells $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+    foreach net $trunk_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/eco.congestion.rpt
+  if {[llength $trunk_cells]} {
+    detailed_route -output_drc $build_dir/eco.drc.rpt -verbose 1
+  }
+  rc_extract
+  dict for {name head} [align_heads] {
+    puts $report [format "clock align at eco, %s routed: %.1f" $name [align_arrival $name extracted]]
+  }
+}
+
 set inserted {}
 set touched_nets {}
 if {[info exists eco_hold_ports]} {
@@ -136,88 +175,6 @@ if {[info exists eco_hold_ports]} {
   }
 }
 puts $report "inserted [llength $inserted]"
-
-# partitions' clock pins
-# the tree builder balanced the partitions' clock pins against their views,
-# which left their registers about 33 ps before the top's at SS. each pin
-# gets one clock buffer in front of it, of the size whose delay brings the
-# pin nearest the top's mean register arrival less the partition's own
-# insertion (eco_partition_insertion, from the clock report).
-if {[info exists eco_partition_insertion]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  global_route -start_incremental
-  rc_extract
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
-    if {[string match *SDF* [get_property [get_property $pin instance] ref_name]]} {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  set target [expr {$sum / max(1, $count) - $eco_partition_insertion}]
-  puts $report [format "partition clock pins: top registers %.1f, target %.1f" [expr {$sum / max(1, $count)}] $target]
-  set clock_buffers {}
-  set clock_pins {}
-  set clock_nets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $partition_master} {
-      continue
-    }
-    set iterm [$inst findITerm clk]
-    set pin [sta::find_pin [$iterm getName]]
-    set before [get_property $pin arrival_max_rise]
-    if {$target - $before < 5} {
-      puts $report [format "%s: %.1f, left as it is" [$inst getName] $before]
-      continue
-    }
-    set old_net [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell [lindex $eco_clock_cells 0] -load_pins [list $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_clock -net_name eco_clock]
-    set buffer_inst [$block findInst [get_full_name $buffer]]
-    set best ""
-    set best_gap 1e9
-    foreach cell $eco_clock_cells {
-      $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
-      set gap [expr {abs([get_property $pin arrival_max_rise] - $target)}]
-      if {$gap < $best_gap} {
-        set best $cell
-        set best_gap $gap
-      }
-    }
-    $buffer_inst swapMaster [[ord::get_db] findMaster $best]
-    puts $report [format "%s: %.1f to %.1f with %s" [$inst getName] $before [get_property $pin arrival_max_rise] $best]
-    lappend clock_buffers $buffer_inst
-    lappend clock_pins [$iterm getName]
-    lappend clock_nets $old_net [[$buffer_inst findITerm Y] getNet]
-  }
-
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $clock_buffers $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  foreach net [lsort -unique $clock_nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $build_dir/eco.congestion.rpt
-  detailed_route -output_drc $build_dir/eco.drc.rpt -verbose 1
-  rc_extract
-  foreach name $clock_pins {
-    puts $report [format "%s routed: %.1f" $name [get_property [sta::find_pin $name] arrival_max_rise]]
-  }
-}
 
 # setup: paths still short of the sign-off margin get one more round of the
 # router-aware repair, aiming higher than the route stage did

@@ -44,6 +44,14 @@ dict for {layer adjustment} $grt_adjustments {
 global_route -congestion_report_file $build_dir/route.congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
+# the top's clock trunk, aligned again on the global routes before repair
+if {[info exists clock_trunk_master]} {
+  source $::env(FLOW_DIR)/clock_align.tcl
+  set report [open $build_dir/route.clock.rpt w]
+  clock_align global_routing route $report
+  close $report
+  estimate_parasitics -global_routing
+}
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -18,7 +18,7 @@ def read_session(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    session = {"clocks": {}, "registers": [], "macros": [], "lead_masters": []}
+    session = {"clocks": {}, "registers": [], "macros": [], "lead_masters": [], "splits": []}
     ended = False
     for line in lines:
         fields = line.split("\t")
@@ -46,6 +46,10 @@ def read_session(path):
                 session["macros"].append({
                     "clock": fields[1], "pin": fields[2], "master": fields[3],
                     "late": float(fields[4]), "early": float(fields[5]), "slew": float(fields[6])})
+            elif kind == "split" and len(fields) == 6:
+                session["splits"].append({
+                    "clock": fields[1], "stages": int(fields[2]), "cell": float(fields[3]),
+                    "wire": float(fields[4]), "y": float(fields[5])})
             elif kind == "end" and len(fields) == 1:
                 ended = True
             else:
@@ -107,6 +111,30 @@ def level_report(session, clock, partition):
     if clock not in means:
         fail(f"{report.level} at {report.corner}: no clock {clock}")
 
+    # the insertion split into cells and wires, and by thirds of the height
+    splits = [split for split in session["splits"] if split["clock"] == clock]
+    if not splits:
+        fail(f"{report.level} at {report.corner}: no clock path traced on {clock}")
+    count = len(splits)
+    report.split = {
+        "stages": sum(split["stages"] for split in splits) / count,
+        "cell": sum(split["cell"] for split in splits) / count,
+        "wire": sum(split["wire"] for split in splits) / count}
+    for name, value in report.split.items():
+        report.figure(f"register_path_{name}_mean", value)
+    low = min(split["y"] for split in splits)
+    high = max(split["y"] for split in splits)
+    report.thirds = []
+    for third, label in enumerate(("south", "middle", "north")):
+        bottom = low + third * (high - low) / 3
+        top = low + (third + 1) * (high - low) / 3
+        chosen = [split for split in splits if bottom <= split["y"] <= top]
+        if chosen:
+            insertion = sum(split["cell"] + split["wire"] for split in chosen) / len(chosen)
+            stages = sum(split["stages"] for split in chosen) / len(chosen)
+            report.thirds.append((label, bottom, top, len(chosen), stages, insertion))
+            report.figure(f"register_insertion_{label}_mean_ps", insertion)
+
     # macro clock pins against the registers' mean, positive when early
     masters = sorted({macro["master"] for macro in session["macros"]})
     for master in session["lead_masters"]:
@@ -150,7 +178,8 @@ def hierarchy_report(report, top, inside, partition, clock):
     report.figure("partition_internal_port_slew_ps", inside["top_slew"])
 
     top_low, top_mean, top_high = report.register_spread
-    asked = top["lead_asked"]
+    # partitions on a trunk of their own are aligned with the top's registers
+    asked = top["lead_asked"] if partition in top["lead_masters"] else 0.0
     for pin in pins:
         instance = pin["pin"].rsplit("/", 1)[0]
         seen = [pin["late"] + value for value in internal_spread]
@@ -203,6 +232,13 @@ def write_level(path, reports, clock):
         text.append(f"  {'group':40} {'count':>6} {'min':>8} {'mean':>8} {'max':>8} {'skew':>8}")
         for label, count, low, mean, high, skew in report.rows:
             text.append(f"  {label:40} {count:6d} {low:8.1f} {mean:8.1f} {high:8.1f} {skew:8.1f}")
+        text.append("")
+        split = report.split
+        text.append(f"  {clock} register clock paths: {split['stages']:.1f} cells on average, "
+                    f"{split['cell']:.1f} ps in the cells and {split['wire']:.1f} ps in the wires")
+        text.append(f"  {'third':8} {'from um':>8} {'to um':>8} {'count':>6} {'cells':>6} {'mean':>8}")
+        for label, bottom, top, count, stages, insertion in report.thirds:
+            text.append(f"  {label:8} {bottom:8.1f} {top:8.1f} {count:6d} {stages:6.1f} {insertion:8.1f}")
         text.append("")
         text.append(f"  {clock} macro clock lead on the registers' mean of {report.register_mean:.1f} ps "
                     f"(asked {report.asked:.0f} ps)")

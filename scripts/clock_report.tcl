@@ -184,6 +184,59 @@ foreach clock [all_clocks] {
   }
 }
 
+# where the insertion goes
+# each register's clock path is walked back to the port, its delay split
+# into the cells' own and the wires' between them
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set pin [get_pins -quiet [get_full_name $inst]/$name]
+    if {[llength $pin]} {
+      return $pin
+    }
+  }
+  return ""
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[dict exists $block_masters [get_property $cell ref_name]]} {
+      continue
+    }
+    set cell_delay 0.0
+    set wire_delay 0.0
+    set stages 0
+    set current $pin
+    while {1} {
+      set net [get_nets -quiet -of_objects $current]
+      set port [get_ports -quiet -of_objects $net]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $port]} {
+        set wire_delay [expr {$wire_delay + [get_property $current arrival_max_rise] - [get_property $port arrival_max_rise]}]
+        break
+      }
+      if {[llength $driver] != 1 || $stages > 64} {
+        puts "clock_report: the clock path of [get_full_name $pin] cannot be traced at [get_full_name $current]"
+        exit 1
+      }
+      set wire_delay [expr {$wire_delay + [get_property $current arrival_max_rise] - [get_property $driver arrival_max_rise]}]
+      set input [clock_input [get_property $driver instance]]
+      if {$input eq ""} {
+        puts "clock_report: no clock input on [get_full_name [get_property $driver instance]]"
+        exit 1
+      }
+      set cell_delay [expr {$cell_delay + [get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
+      incr stages
+      set current $input
+    }
+    set location [[$block findInst [get_full_name $cell]] getLocation]
+    puts $figures [format "split\t%s\t%d\t%.2f\t%.2f\t%.2f" $name $stages $cell_delay $wire_delay \
+      [expr {double([lindex $location 1]) / $dbu}]]
+  }
+}
+
 # macro clock pins
 set macro_count [dict create]
 foreach inst $macros {

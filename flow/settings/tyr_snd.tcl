@@ -66,20 +66,31 @@ set keep_port_buffers 1
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root BUFx16f_ASAP7_75t_L
 set cts_max_skew 30
-# the partitions' clock pins take the same negative latency as the SRAMs'.
-# the tree builder reads it against the insertion delay of the partitions'
-# views, and the pins came out later, not earlier: at SS at 444 ps against
-# 304 before, with the top's registers at 708 against 604 ps, so that the
-# partitions' registers are clocked about 37 ps later than before relative
-# to the top's (macro_clock.rpt). that gave the IFFT ready inputs into the
-# partitions, which had missed setup at SS by 15 ps behind their hold
-# buffers, 20 to 60 ps of setup, with 26 to 38 ps of hold at FF in the flow
-# and hold met in sign-off. the top's SRAMs, meant to be early, come about
-# 10 ps after the registers' mean, as before; their hold is met.
-set macro_clock_masters {fakeram_256x64 tyr_part}
+set macro_clock_masters {fakeram_256x64}
 set macro_clock_method latency
 set macro_clock_lead 40
 set macro_clock_gate ICGx4_ASAP7_75t_L
+
+# clock trunk
+# repeaters every clock_trunk_step um from the root at the clk port to a tap
+# clock_trunk_tap_offset um below each partition's clock pin. the partition's
+# registers are clocked clock_trunk_partition_insertion ps after its pin at
+# SS (clock report of the partition's final layout), and the branches are
+# aligned to clock_trunk_tolerance ps by delay cells at SS.
+set clock_trunk_master tyr_part
+set clock_trunk_root BUFx16f_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_strong_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_step 180
+# M7 at double width: half the resistance a micron, a tenth more capacitance
+set clock_trunk_wire_rc {0.00627 0.162}
+set clock_trunk_least_step 20
+set clock_trunk_port_offset 2.0
+set clock_trunk_tap_offset 6.0
+set clock_trunk_partition_insertion 295.5
+set clock_trunk_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_trunk_tolerance 4
+set clock_trunk_rounds 12
 
 # repair
 # sign-off's extraction reads a few ps more delay and slew than the flow's

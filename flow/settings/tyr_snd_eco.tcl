@@ -22,9 +22,3 @@ set eco_hold_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R 
 # one more round of the router-aware repair, aiming at the margin that
 # sign-off's reading of the top's flops left (+1.6 ps on layout TOP4)
 set eco_repair_margin 12
-
-
-# partitions' clock pins, aligned with the top's registers: the partition's
-# own mean register insertion at SS seen from its pin (clock report, PART4)
-set eco_partition_insertion 295.5
-set eco_clock_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
