@@ -1,8 +1,8 @@
 # alignment of the clock trunk's branches
 #
 # the latest branch sets the target: a partition's branch arrives at its pin
-# plus the partition's own insertion (clock_trunk_partition_insertion), the
-# top's branch at its registers' mean. each other branch takes delay cells
+# plus the partition's own insertion (clock_trunk_partition_insertion) and
+# clock_trunk_partition_offset, the top's branch at its registers' mean. each other branch takes delay cells
 # in front of its tap, or of the local tree's first cell, until it lies
 # within clock_trunk_tolerance of the target, and its last two cells are
 # sized to the nearest arrival. cts.tcl aligns on estimated wires, route.tcl
@@ -39,7 +39,7 @@ proc align_arrival {name parasitics} {
     return [align_register_mean]
   }
   set pin [sta::find_pin $name/clk]
-  return [expr {[get_property $pin arrival_max_rise] + $::clock_trunk_partition_insertion}]
+  return [expr {[get_property $pin arrival_max_rise] + $::clock_trunk_partition_insertion + $::clock_trunk_partition_offset}]
 }
 
 # the head of each branch: a partition's tap, or the first cell of the local

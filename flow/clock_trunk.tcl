@@ -2,8 +2,9 @@
 #
 # the clk port drives one root buffer. the root feeds the local tree of the
 # top's own registers through a delay chain, and one chain of repeaters to
-# each partition's clock pin. a chain runs along the rows from the root to a
-# tap just below its pin and keeps a repeater every clock_trunk_step um
+# each partition's clock pin. a chain starts with a head beside the root,
+# runs along the rows to a tap just below its pin and keeps a repeater every
+# clock_trunk_step um
 # where rows allow. over a partition no cell can stand, so the wire crosses
 # it unbuffered, on M7 between the straps, from the last free point before
 # it to the first after it. each partition's registers are clocked at its pin
@@ -95,10 +96,6 @@ proc trunk_points {waypoints step} {
   return $points
 }
 
-proc trunk_pin_arrival {iterm} {
-  return [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
-}
-
 # the root
 set trunk_port [$trunk_block findBTerm clk]
 set trunk_port_box [$trunk_port getBBox]
@@ -115,7 +112,8 @@ if {[llength [$port_net getITerms]] != 1 || $local_root eq ""} {
   error "clock trunk: the clk port should drive the local tree's root alone"
 }
 set root [trunk_place clk_trunk_root $clock_trunk_root $root_x $root_y]
-set root_net [trunk_net clk_trunk_root]
+# a net named as its driver would make the extraction's node names ambiguous
+set root_net [trunk_net clk_trunk_root_out]
 $local_root disconnect
 trunk_connect $root A $port_net
 trunk_connect $root Y $root_net
@@ -157,6 +155,8 @@ foreach entry $held_partition_pins {
     set points [lrange $points 0 end-1]
   }
   lappend points [list $pin_x $tap_y 0]
+  # a head at the root, so that the root drives short stubs alone
+  set points [linsert $points 0 [list $root_x $root_y 0]]
 
   set driver_net $root_net
   set index 0

@@ -75,21 +75,25 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 # repeaters every clock_trunk_step um from the root at the clk port to a tap
 # clock_trunk_tap_offset um below each partition's clock pin. the partition's
 # registers are clocked clock_trunk_partition_insertion ps after its pin at
-# SS (clock report of the partition's final layout), and the branches are
-# aligned to clock_trunk_tolerance ps by delay cells at SS.
+# SS (clock report of PART5, seen from the top), and the branches are
+# aligned to clock_trunk_tolerance ps by delay cells at SS. the trunk's
+# wires scale less than gates between SS and FF, so the partitions' registers
+# are aimed clock_trunk_partition_offset ps before the top's at SS, about as
+# far as they come after them at FF.
 set clock_trunk_master tyr_part
 set clock_trunk_root BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_strong_buffer BUFx16f_ASAP7_75t_L
-set clock_trunk_step 180
+set clock_trunk_step 100
 # M7 at double width: half the resistance a micron, a tenth more capacitance
 set clock_trunk_wire_rc {0.00627 0.162}
 set clock_trunk_least_step 20
 set clock_trunk_port_offset 2.0
 set clock_trunk_tap_offset 6.0
-set clock_trunk_partition_insertion 295.5
+set clock_trunk_partition_insertion 264.4
+set clock_trunk_partition_offset 15
 set clock_trunk_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set clock_trunk_tolerance 4
+set clock_trunk_tolerance 6
 set clock_trunk_rounds 12
 
 # repair
