@@ -1,19 +1,19 @@
 name,figure,value
-tyr_part,bench_bist_cycles,5128
+tyr_part,bench_bist_cycles,5129
 tyr_part,bench_symbol_cycles,5466
-tyr_part,cell_area_um2,6562.78
-tyr_part,core_area_um2,33546.7
-tyr_part,die_area_um2,33944
+tyr_part,cell_area_um2,6471.19
+tyr_part,core_area_um2,33505
+tyr_part,die_area_um2,33902.1
 tyr_part,excepted_endpoints,108
 tyr_part,exceptions,11
-tyr_part,hold_slack_ns,0.009742
+tyr_part,hold_slack_ns,0.009525
 tyr_part,max_delays_ns,1.009
 tyr_part,period_ns,0.709
-tyr_part,power_mw,68.2137
-tyr_part,setup_slack_ns,0.00263
-tyr_part,synth_cells,41131
-tyr_part,timed_endpoints,60051
-tyr_part,wire_length_um,568003
+tyr_part,power_mw,68.55
+tyr_part,setup_slack_ns,0.011888
+tyr_part,synth_cells,40890
+tyr_part,timed_endpoints,60064
+tyr_part,wire_length_um,580911
 tyr_snd,bench_bist_cycles,5128
 tyr_snd,bench_symbol_cycles,5466
 tyr_snd,cell_area_um2,6241.1
