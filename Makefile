@@ -130,6 +130,8 @@ check-route:
 # about 25 GB at 10. the partition's views come first, since the top's
 # synthesis reads them only if they exist when its make starts.
 SIGNOFF_CORES ?= 10
+# the BIST runs are single-threaded simulations, side by side
+BIST_JOBS ?= 5
 SIGNOFF_CONSOLE := build/signoff_console.log
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_CONSOLE))
@@ -146,7 +148,7 @@ signoff-steps:
 	  $(MAKE) LEVEL=$$level scan-sim scan-timing-negative equivalence || status=1; \
 	done; \
 	$(MAKE) xcheck checks || status=1; \
-	$(MAKE) bist-sim || status=1; \
+	$(MAKE) -j $(BIST_JOBS) bist-sim || status=1; \
 	tests/run_random_start.sh || status=1; \
 	exit $$status
 

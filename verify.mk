@@ -97,7 +97,8 @@ BIST_DIR ?= build/verify/bist
 BIST_TOP_NETLIST ?= build/$(VERIFY_TOP)/final.v
 BIST_PARTITION_NETLIST ?= build/$(VERIFY_PARTITION)/final.v
 BIST_SEED ?= 1
-BIST_RUNS := clean grid_fault top_fault random_start
+BIST_TAP_SEED ?= 2
+BIST_RUNS := clean grid_fault top_fault random_start random_start_tap
 
 # A stuck bit in partition 3, chain 1, buffer 0, bank 2 is fail bit
 # 3 + 17 x 3 + 8 + 2 = 64, and one in the mask table is fail bit 1.
@@ -108,9 +109,14 @@ BIST_EXPECT_top_fault := 1
 BIST_OPTIONS_grid_fault := '+sram_stuck=$(BIST_GRID_FAULT)'
 BIST_OPTIONS_top_fault := '+sram_stuck=$(BIST_TOP_FAULT)'
 # A random start is simulated on one thread, over a hundred times slower, so
-# that run takes BIST through APB alone and reads only IDCODE at the TAP.
+# each port has a run of its own from one. random_start takes BIST through APB
+# alone after an IDCODE read at the TAP (about 18 minutes), and random_start_tap
+# starts and reads it through the TAP alone with APB idle (about 27 minutes,
+# with tck at its specified 20 ns).
 BIST_APB_ONLY := random_start
+BIST_TAP_ONLY := random_start_tap
 BIST_OPTIONS_random_start := +apb_only $(call random_start,$(BIST_SEED),$(VERIFY_TOP))
+BIST_OPTIONS_random_start_tap := +tap_only $(call random_start,$(BIST_TAP_SEED),$(VERIFY_TOP))
 BIST_RUN_TARGETS := $(addprefix bist-run-,$(BIST_RUNS))
 
 bist-inputs: verify-cells
@@ -131,7 +137,8 @@ $(BIST_RUN_TARGETS): bist-run-%: bist-inputs
 bist-sim: $(BIST_RUN_TARGETS)
 	python3 tests/bist/bist_report.py --dir $(BIST_DIR) --top $(BIST_TOP_NETLIST) --partition $(BIST_PARTITION_NETLIST) \
 	  $(foreach run,$(BIST_RUNS),$(if $(BIST_EXPECT_$(run)),--expect $(run)=$(BIST_EXPECT_$(run)))) \
-	  $(addprefix --apb-only ,$(BIST_APB_ONLY)) --seed $(BIST_SEED) --report $(BIST_DIR)/bist.rpt
+	  $(addprefix --apb-only ,$(BIST_APB_ONLY)) $(addprefix --tap-only ,$(BIST_TAP_ONLY)) \
+	  --seed random_start=$(BIST_SEED) --seed random_start_tap=$(BIST_TAP_SEED) --report $(BIST_DIR)/bist.rpt
 
 .PHONY: bist-inputs $(BIST_RUN_TARGETS)
 

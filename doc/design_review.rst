@@ -231,3 +231,59 @@ it; items that stay open say so.
      - The plan gives the measured leads as the figures the design relies
        on, and the settings stay; the SRAM read paths meet in sign-off.
      - sign-off slack (TOP5), clock report
+
+Mutant survivors
+----------------
+
+The sign-off command's mutant check on ``tyr_snd`` left the four control
+mutants below, each drawn in one instance. Each was applied to a copy of the
+RTL and every case of the testbench was run on it, and every case passed. None
+of them changes a port of the top, for the reason given in the table, so
+they are listed here instead of being answered by a test. A partition-level
+testbench that drives ``bc_data`` directly could show M4, and nothing at the
+ports can show M1 to M3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - item
+     - mutant
+     - effect
+     - why no port shows it
+   * - M1
+     - ``u_part3.u_writer``: the lane comparison of ``second_done`` inverted
+       for one lane. Inverted for lane 0, 1, 2, 3 or 5 it fails the ``ndps``
+       run, so the survivor is lane 4's.
+     - A group that starts at slot 0 also writes its second word early, with
+       lanes 4 and 5 in slots 0 and 1 and zeros in slots 2 and 3.
+     - At six lanes a group starts at slot 0 or 2. Where lane 4 of a group at
+       slot 0 is in the band, lane 1 of the next group is in the band too, so
+       that group completes the same word and writes it again. The symbol
+       ends later, and the buffer is read only after it ends.
+   * - M2
+     - ``u_part1``, chain 0, buffer 0, bank 1: the term ``read_req &&
+       read_buffer == b`` of the macro's read request stuck at 1
+     - The bank is read in every cycle in which the reader's bank is 1, also
+       while the reader reads buffer 1 or waits.
+     - A read changes nothing in the macro, and a write in the same cycle
+       takes the macro's port first. The reader takes the macro's output in
+       the cycle after its own read, before any later read can change it, so
+       only the macro's enable and power change.
+   * - M3
+     - ``u_part2``, chain 0, buffer 0, bank 0: ``read_buffer`` taken as 0 in
+       the macro's read request
+     - The bank is also read whenever the reader reads bank 0 of buffer 1.
+     - As for M2.
+   * - M4
+     - ``u_part3.u_control``: the first-word flag of the coefficient stage's
+       tag (bit 24) stuck at 1
+     - Every data word, not only the first of a symbol, writes the
+       bandwidth into the buffer being built.
+     - The value written differs only when a header changes the bandwidth
+       while a data word of the last NDP is still in the four tag stages,
+       that is within 3 cycles of that word. The sequencer takes the next
+       descriptor only once the tone builder is empty, so a header reaches
+       the partitions at least 11 cycles after the last data word (the
+       shortest gap in the ``ndps`` run, whose descriptors follow each other
+       at once).

@@ -13,6 +13,8 @@ RUNS = {
     "top_fault": "the same with that bit stuck in the mask table SRAM of the top",
     "random_start": "from a random two-state start with the resets at their minimum lengths, "
                     "IDCODE at the TAP, then BIST through APB alone",
+    "random_start_tap": "from a random two-state start with the resets at their minimum lengths, "
+                        "IDCODE, then BIST started and read through the TAP alone, with APB idle",
 }
 NOT_SIMULATED = [
     "cell and wire delays: the cells run at zero delay (specify blocks off), flops and latches "
@@ -20,8 +22,7 @@ NOT_SIMULATED = [
     "scan shift and capture, which scan-sim covers",
     "a start from the TAP and APB at once, a refused start, and a reset during a BIST run",
     "stuck bits other than bit 0 of address 5, and faults in more than one SRAM at a time",
-    "random start states other than the one seed named above, and BIST through the TAP from a "
-    "random start, where the TAP reads IDCODE alone",
+    "random start states other than the two seeds named above",
 ]
 
 
@@ -52,7 +53,7 @@ def read_time(path):
     return seconds, memory
 
 
-def judge(folder, run, expected, ports):
+def judge(folder, run, expected, ports, drawn):
     problems = []
     log = os.path.join(folder, f"{run}.log")
     status_file = os.path.join(folder, f"{run}.status")
@@ -91,10 +92,16 @@ def judge(folder, run, expected, ports):
         if found:
             figures[f"BIST_CYCLES of the {label}"] = int(found.group(1))
 
+    # a run for one port must not reach the other
+    if ports == ("tap",) and re.search(r"^.*BIST through APB$", text, re.M):
+        problems.append("BIST through APB in a run for the TAP alone")
+    if ports == ("apb",) and re.search(r"^.*BIST through the TAP$", text, re.M):
+        problems.append("BIST through the TAP in a run for APB alone")
+
     start = re.search(r"^start state: (.*)$", text, re.M)
     if not start:
         problems.append("no start state line")
-    elif run == "random_start":
+    elif drawn:
         values = re.findall(r"\w+ (\S+)", start.group(1))
         if not values or any(re.search(r"[^01]", value) for value in values):
             problems.append(f"start state not drawn: {start.group(1)}")
@@ -108,10 +115,15 @@ def main():
     parser.add_argument("--partition", required=True)
     parser.add_argument("--expect", action="append", default=[], metavar="RUN=BIT")
     parser.add_argument("--apb-only", action="append", default=[], metavar="RUN")
-    parser.add_argument("--seed", required=True)
+    parser.add_argument("--tap-only", action="append", default=[], metavar="RUN")
+    parser.add_argument("--seed", action="append", required=True, metavar="RUN=SEED")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     expected = {run: [bit] for run, bit in (item.split("=", 1) for item in args.expect)}
+    seeds = dict(item.split("=", 1) for item in args.seed)
+    unknown = sorted((set(seeds) | set(args.apb_only) | set(args.tap_only)) - set(RUNS))
+    if unknown:
+        raise SystemExit(f"bist report: no run named {' '.join(unknown)}")
 
     commit = git("rev-parse", "HEAD")
     changed = git("status", "--porcelain", "--untracked-files=no")
@@ -128,13 +140,13 @@ def main():
         failed += 1
     failed_runs = 0
     worst = {}
-    lines.append(f"{'run':<14} {'result':<6} {'tap':>6} {'apb':>6} {'seconds':>8} {'GB':>5}  description")
+    lines.append(f"{'run':<16} {'result':<6} {'tap':>6} {'apb':>6} {'seconds':>8} {'GB':>5}  description")
     details = []
     for run, description in RUNS.items():
-        if run == "random_start":
-            description += f" (seed {args.seed})"
-        problems, figures, start = judge(args.dir, run, expected.get(run, []),
-                                          ("apb",) if run in args.apb_only else ("tap", "apb"))
+        if run in seeds:
+            description += f" (seed {seeds[run]})"
+        ports = ("apb",) if run in args.apb_only else ("tap",) if run in args.tap_only else ("tap", "apb")
+        problems, figures, start = judge(args.dir, run, expected.get(run, []), ports, run in seeds)
         seconds, memory = read_time(os.path.join(args.dir, f"{run}.time"))
         failed += bool(problems)
         failed_runs += bool(problems)
@@ -144,7 +156,7 @@ def main():
         registers = [f"{value} ({name})" for name, value in figures.items() if name.startswith("BIST_CYCLES")]
         if registers:
             details.append(f"{run}: " + ", ".join(registers))
-        lines.append(f"{run:<14} {'FAIL' if problems else 'pass':<6} {figures.get('tap', '-'):>6} "
+        lines.append(f"{run:<16} {'FAIL' if problems else 'pass':<6} {figures.get('tap', '-'):>6} "
                      f"{figures.get('apb', '-'):>6} {seconds or 0:>8.0f} {memory or 0:>5.1f}  {description}")
         details += [f"{run}: {problem}" for problem in problems]
         if start:

@@ -350,13 +350,17 @@ module bist_tb;
     $finish;
   end
 
-  // +apb_only runs BIST through APB alone, after an IDCODE read at the TAP
-  bit apb_only;
+  // +apb_only runs BIST through APB alone, after an IDCODE read at the TAP,
+  // and +tap_only runs it through the TAP alone, with APB idle throughout
+  bit apb_only, tap_only;
 
   initial begin
     string text;
     $timeformat(-9, 1, " ns", 12);
     apb_only = $test$plusargs("apb_only");
+    tap_only = $test$plusargs("tap_only");
+    if (apb_only && tap_only)
+      $fatal(1, "bist: +apb_only and +tap_only exclude each other");
     if ($value$plusargs("expect_fail=%s", text) && text != "none") begin
       expected = text.atoi();
       if (text != $sformatf("%0d", expected) || expected >= MACROS)
@@ -377,10 +381,12 @@ module bist_tb;
     end
 
     // tck stays low
-    @(negedge tck);
-    tck_running = 1'b0;
-    $display("%t: BIST through APB", $realtime);
-    apb_run(apb_only);
+    if (!tap_only) begin
+      @(negedge tck);
+      tck_running = 1'b0;
+      $display("%t: BIST through APB", $realtime);
+      apb_run(apb_only);
+    end
 
     if (errors)
       $display("bist: FAIL, %0d errors", errors);
