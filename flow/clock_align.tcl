@@ -2,12 +2,16 @@
 #
 # the latest branch sets the target: a partition's branch arrives at its pin
 # plus the partition's own insertion (clock_trunk_partition_insertion) and
-# clock_trunk_partition_offset, the top's branch at its registers' mean. each other branch takes delay cells
-# in front of its tap, or of the local tree's first cell, until it lies
-# within clock_trunk_tolerance of the target, and its last two cells are
-# sized to the nearest arrival. cts.tcl aligns on estimated wires, route.tcl
-# again on the global routes and eco.tcl on the extraction of the routed
-# database, since each step reads the trunk's long wires differently.
+# clock_trunk_partition_offset, the top's branch at its registers' mean.
+# each other branch takes delay cells in front of its tap, or of the local
+# tree's first cell, until it lies within clock_trunk_tolerance of the
+# target. each cell is sized to the nearest arrival, and a cell that would
+# take the branch further from the target is not kept. the top's delay cells
+# are SLVT, whose delay falls less from SS to FF, and the partitions' RVT,
+# whose delay falls more, which offsets at FF the wire in the partitions'
+# branches. cts.tcl aligns on estimated wires, route.tcl again on the global
+# routes and eco.tcl on the extraction of the routed database, since each
+# step reads the trunk's long wires differently.
 
 proc align_register_mean {} {
   set sum 0.0
@@ -90,29 +94,26 @@ proc clock_align {parasitics stage report} {
   dict for {name head} $heads {
     set arrival [dict get $before $name]
     set added {}
+    set delay_cells [expr {$name eq "top" ? $::clock_trunk_top_delay_cells : $::clock_trunk_partition_delay_cells}]
     while {$target - $arrival > $::clock_trunk_tolerance && [llength $added] < $::clock_trunk_rounds} {
-      lappend nets [$head getNet]
+      set old_net [$head getNet]
       lassign [$head getAvgXY] found x y
       # the trunk's cells are dont_touch, which insert_buffer heeds at the load
       set head_cell [$head getInst]
       set kept [$head_cell isDoNotTouch]
       $head_cell setDoNotTouch 0
-      set buffer [insert_buffer -buffer_cell [lindex $::clock_trunk_delay_cells 0] \
+      set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] \
         -load_pins [list [sta::find_pin [$head getName]]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clk_delay_${name}_$stage -net_name clk_delay_${name}_$stage]
       $head_cell setDoNotTouch $kept
       set inst [$block findInst [get_full_name $buffer]]
       $inst setDoNotTouch 0
-      lappend added $inst
-      lappend nets [[$inst findITerm Y] getNet]
-      set head [$inst findITerm A]
-      set arrival [align_arrival $name $parasitics]
-    }
-    foreach inst [lrange [lreverse $added] 0 1] {
+
+      # the size nearest the target
       set best ""
       set best_error 1e9
-      foreach cell $::clock_trunk_delay_cells {
+      foreach cell $delay_cells {
         $inst swapMaster [[ord::get_db] findMaster $cell]
         set error [expr {abs($target - [align_arrival $name $parasitics])}]
         if {$error < $best_error} {
@@ -121,6 +122,28 @@ proc clock_align {parasitics stage report} {
         }
       }
       $inst swapMaster [[ord::get_db] findMaster $best]
+
+      # a cell that takes the branch further from the target than it was goes again
+      if {$best_error >= $target - $arrival} {
+        set new_net [[$inst findITerm Y] getNet]
+        $head_cell setDoNotTouch 0
+        $head disconnect
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+          }
+        }
+        $head connect $old_net
+        $head_cell setDoNotTouch $kept
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $new_net
+        set arrival [align_arrival $name $parasitics]
+        break
+      }
+      lappend added $inst
+      lappend nets $old_net [[$inst findITerm Y] getNet]
+      set head [$inst findITerm A]
+      set arrival [align_arrival $name $parasitics]
     }
     set after [expr {[llength $added] ? [align_arrival $name $parasitics] : $arrival}]
     puts $report [format "clock align at %s, %s: %.1f to %.1f with %s" $stage $name [dict get $before $name] \

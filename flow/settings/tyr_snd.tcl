@@ -91,8 +91,11 @@ set clock_trunk_least_step 20
 set clock_trunk_port_offset 2.0
 set clock_trunk_tap_offset 6.0
 set clock_trunk_partition_insertion 264.4
-set clock_trunk_partition_offset 15
-set clock_trunk_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_trunk_partition_offset 8
+# delay falls 1.6 times from SS to FF in SLVT buffers, 1.75 in LVT and 1.85
+# in RVT (BUFx2 to BUFx6f, Liberty at light load)
+set clock_trunk_top_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set clock_trunk_partition_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_trunk_tolerance 6
 set clock_trunk_rounds 12
 
