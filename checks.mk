@@ -110,6 +110,8 @@ check-ir:
 # very layout, else the project's own.
 CLOCK_CORNERS ?= slow fast
 CLOCK_DIR ?= build
+CLOCK_MODE ?= func
+export CLOCK_MODE
 clock_db = $(or $(CLOCK_DB_$(1)),build/$(1)/final.odb)
 
 define clock_report_level
@@ -138,7 +140,14 @@ define clock_report_level
 
 endef
 
-.PHONY: clock-report clock-report-session
+.PHONY: clock-report clock-report-session clock-report-modes
+# the same report in every mode, whose case analysis sets the clock gates
+clock-report-modes:
+	@for mode in $(CHECK_MODES); do \
+	  $(CHECK_MAKE) clock-report CLOCK_MODE=$$mode CLOCK_DIR=build/clock_modes/$$mode > build/clock_modes_$$mode.log 2>&1 \
+	    || { tail -5 build/clock_modes_$$mode.log; exit 1; }; \
+	  echo "== $$mode"; sed -n '/^level /,/^$$/p;/^corner /,/^$$/p' build/clock_modes/$$mode/clock_report.txt; \
+	done
 # the top first, whose clock pin slew the partition's second session takes
 clock-report:
 	$(foreach level,$(CHECK_TOP) $(CHECK_PARTITION),$(call clock_report_level,$(level)))

@@ -56,7 +56,7 @@ if {$spef eq ""} {
 }
 read_spef $spef
 
-set ::tyr_mode func
+set ::tyr_mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
