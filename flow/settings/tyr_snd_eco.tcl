@@ -11,9 +11,11 @@ set eco_hold_target 16
 set eco_setup_floor 5
 set eco_delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# setup: the descriptor inputs' delay cells, smaller where hold keeps enough;
-# sign-off read -2.4 ps where the flow read -0.5
-set eco_setup_target 6
+# setup: the descriptor inputs' delay cells, smaller where hold keeps enough.
+# sign-off read -2.4 ps where the flow read -0.5 (TOP4), and -7.0 ps where it
+# read +12.5 on desc_data[18] (TOP10), whose port buffer is a delay cell
+# driving a long wire at a slew of 140 ps
+set eco_setup_target 25
 set eco_hold_keep 10
 # the path's gates may also take a larger drive strength
 set eco_upsize 1
