@@ -130,7 +130,8 @@ check-route:
 # about 25 GB at 10. the partition's views come first, since the top's
 # synthesis reads them only if they exist when its make starts.
 SIGNOFF_CORES ?= 10
-# the BIST runs are single-threaded simulations, side by side
+# the BIST runs are single-threaded simulations, side by side with each
+# other and with the random-start runs
 BIST_JOBS ?= 5
 SIGNOFF_CONSOLE := build/signoff_console.log
 signoff:
@@ -148,8 +149,10 @@ signoff-steps:
 	  $(MAKE) LEVEL=$$level scan-sim scan-timing-negative equivalence || status=1; \
 	done; \
 	$(MAKE) xcheck checks || status=1; \
+	tests/run_random_start.sh > build/random_start.log 2>&1 & random=$$!; \
 	$(MAKE) -j $(BIST_JOBS) bist-sim || status=1; \
-	tests/run_random_start.sh || status=1; \
+	wait $$random || status=1; \
+	cat build/random_start.log; \
 	exit $$status
 
 # a console log made into an excerpt for runs/, with the checkout's and the

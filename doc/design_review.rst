@@ -203,10 +203,11 @@ it; items that stay open say so.
      - The worst pair of a partition register and a top register lies
        64.5 ps apart at SS, beyond the 40 ps that the target gave.
      - moderate
-     - The target is stated on the partitions' mean (33.0 ps at SS, 10.1 ps
-       at FF), and the worst pair is reported beside it. Rebalancing the tree
-       is open.
-     - clock report (open)
+     - The target is stated on the partitions' mean, and the worst pair is
+       reported beside it. The clock trunk of release 1.1 aligns the means
+       to -6.3 ps at SS and +6.2 ps at FF; the worst pair is 28.3 ps and
+       37.0 ps.
+     - clock report (TOP11)
    * - C3
      - The insertion target is exceeded at the maximum (735.5 ps against
        720 at SS) and undefined as mean or maximum; there is no skew target
@@ -220,9 +221,10 @@ it; items that stay open say so.
        into a partition loses about 70 ps at SS and 42 ps of hold at FF.
      - moderate
      - The plan gives 0.05 x (launch + capture) for branches that part at
-       the root, which sign-off charges on every boundary path. A trunk with
-       taps at the partitions' pins, which would lower it, is open.
-     - sign-off slack and hold (TOP5); trunk open
+       the root, which sign-off charges on every boundary path. The trunk of
+       release 1.1 lowers the insertion from 720 ps to 510 ps at SS, and the
+       loss with it to about 50 ps.
+     - sign-off slack and hold (TOP11), boundary-paths
    * - C5
      - The withdrawn top lead is still set, and the top's SRAMs lead by only
        28.1 ps at SS and 17.3 ps at FF, so their read paths have 12 ps less
@@ -231,6 +233,100 @@ it; items that stay open say so.
      - The plan gives the measured leads as the figures the design relies
        on, and the settings stay; the SRAM read paths meet in sign-off.
      - sign-off slack (TOP5), clock report
+
+Clock distribution review
+-------------------------
+
+Release 1.1 replaced the single tree of the top with a clock trunk to the
+partitions' pins and a local tree for the top's registers. The new clocking
+section of the plan was reviewed by a reviewer working from the
+requirements and the plan alone, before the final figures were in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C6
+     - The plan aimed the partitions 15 ps before the top at SS and expected
+       them as far after it at FF, which breaks its own target of 10 ps at
+       both corners, and gave no corner at which the delay cells are sized.
+     - serious
+     - The flow aligns at SS, and the delay cells are chosen by threshold
+       flavor so that each branch scales with the corner as the others do:
+       SLVT in the top's branch, RVT in the partitions'. The aim is 8 ps
+       before the top at SS. TOP11 reads -6.3 ps at SS and +6.2 ps at FF;
+       the worst pair (28.3 and 37.0 ps) and the spread of the pins are
+       reported, without a limit of their own.
+     - clock report (TOP11)
+   * - C7
+     - The insertion moves to the chip: the port budgets count from the
+       top's mean register arrival (about 500 ps at SS, 300 ps at FF), so
+       the chip must bring ``clk`` early by that much, with a 200 ps spread
+       between corners and its own variation uncounted. The reviewer also
+       read the requirements as asking for lockup latches at the partitions'
+       scan inputs.
+     - serious
+     - The integration notes give the insertion at SS and FF and its spread,
+       and the top's timing views carry the clock tree path as a minimum and
+       maximum at each corner. Counting the budgets from the registers is the
+       plan's interface (review item C1). A partition's chain starts at a top
+       port that the chip's compressor drives, so the chain changes no clock
+       domain there and the latch stands at each partition scan output, as
+       the plan says; this reading is left as it is.
+     - integration notes, hand-off views, check-handoff
+   * - C8
+     - The IFFT ports are registered inside the partitions, so their paths
+       carry the partitions' branch, its offset and the variation on both
+       branches, which the 250 ps budget does not show.
+     - moderate
+     - Sign-off times the IFFT ports through the partitions' views with the
+       offset and the 5% variation in place, and boundary-paths lists their
+       worst paths by kind.
+     - sign-off slack (TOP11), boundary-paths
+   * - C9
+     - Hold at FF on paths from the top into a partition loses about 30 ps
+       to variation on the two branches, and neither level's split budget
+       holds it; the fan-out registers at the channel mouths lie close to
+       the pins of P0 and P2.
+     - moderate
+     - The hold is repaired at the top, where the flat check and sign-off
+       see it; the top's hold buffers stay under the 7% limit.
+     - sign-off hold (TOP11), check-timing, check-hold
+   * - C10
+     - The SRAM clock lead has no FF target, and it shrinks with the corner
+       because it is built of tree delay.
+     - moderate
+     - The lead is reported at both corners (partition grid SRAMs 36.6 ps at
+       SS and 21.4 ps at FF, the top's 47.3 and 24.2 ps), and hold repair
+       covers what it leaves at FF.
+     - clock report, sign-off hold
+   * - C11
+     - No clock slew limit is stated, and P3's trunk crosses P2 unbuffered
+       on about 200 um of M7, so P3's branch holds more wire than the
+       others.
+     - moderate
+     - The Liberty limits hold on every clock pin, which sign-off checks.
+       The span keeps its strong driver and the double width and spacing,
+       and its branch is aligned with the others like any other.
+     - sign-off electrical (TOP11), clock report
+   * - C12
+     - The trunks and delay cells add clock power and sit at the corner,
+       where the drop is largest.
+     - minor
+     - Sign-off's power and IR checks run on the layout with the trunk in
+       place.
+     - sign-off power and ir (TOP11)
+   * - C13
+     - Figures in the plan came from different layouts.
+     - minor
+     - The plan's clock table comes from one clock report on the final
+       layouts (PART5, TOP11).
+     - clock report
 
 Mutant survivors
 ----------------

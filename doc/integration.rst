@@ -122,12 +122,17 @@ the inputs and 5 fF on the outputs. The chip must therefore bring ``clk``
 to the port ahead of its reference for these interfaces by the block's
 insertion delay.
 
-The top's registers are clocked 719.6 ps after the ``clk`` port at SS and
-427.3 ps after it at FF (mean, late arrival, the project's clock report on
-layout TOP5 with sign-off's extraction), with a skew of 35.2 ps and 21.3 ps.
-The partitions' clock pins are reached 385.8 to 399.2 ps after the port at
-SS and 234.7 to 242.6 ps at FF, and the partitions' registers 33.0 ps (SS)
-and 10.1 ps (FF) before the top's on average.
+The ``clk`` port drives a root buffer beside it, which feeds the local tree
+of the top's registers and a trunk of repeaters to each partition's clock
+pin (plan, Clocks). The top's registers are clocked 509.5 ps after the
+``clk`` port at SS and 311.7 ps after it at FF (mean, late arrival, the
+project's clock report on layout TOP11 with sign-off's extraction), a spread
+of 197.8 ps between the corners, with a skew of 19.8 ps and 27.6 ps. The
+partitions' clock pins are reached 229.9 to 243.1 ps after the port at SS
+and 142.3 to 165.6 ps at FF, and the partitions' registers come 6.3 ps
+before the top's at SS and 6.2 ps after them at FF on average. The top's
+timing views give the same insertion as the minimum and maximum clock tree
+path of ``clk`` at each corner.
 
 ===========  ====================  ================  ==============================
 reset        domain                minimum length    synchronizer

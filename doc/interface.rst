@@ -556,11 +556,13 @@ top through the same number of register stages as the broadcast.
    * - ``bist_mode``
      - in
      - 1
-     - memory inputs taken by the BIST engine (static while BIST runs)
+     - memory inputs taken by the BIST engine (static while BIST runs),
+       registered at the pin
    * - ``bist_start``
      - in
      - 1
-     - one-cycle start of the partition's BIST engine
+     - one-cycle start of the partition's BIST engine, registered at the
+       pin like ``bist_mode``
    * - ``bist_done``, ``bist_fail``
      - out
      - 1, 17

@@ -41,12 +41,12 @@ Levels and names
 With 4 x 62,000 + 36,000 = 284,000 cells and 3 + 4 x 17 = 71 macros the block
 is too large for one sign-off run, so the partition is hardened once and
 placed four times. The estimate counted every placed cell. On the final
-layouts a partition holds 54,122 placed cells and the top 58,262 of its own,
-tap cells and repair included (PART4, TOP6, the flow's count), which makes
-4 x 54,122 + 58,262 = 274,750, 3.3% under the estimate. Sign-off counts
-48,475 and 47,921 (TOP5) without tap cells, 241,821 in all. The corrected estimate
-is therefore about 275,000 placed cells, of which 204,046 come from
-synthesis (4 x 41,131 in the partitions and 39,522 at the top).
+layouts a partition holds 52,670 placed cells and the top 56,803 of its own,
+tap cells and repair included (PART5, TOP11, the flow's count), which makes
+4 x 52,670 + 56,803 = 267,483, 5.8% under the estimate, at the largest
+LANES of six. The corrected estimate is therefore about 267,000 placed
+cells, of which 203,082 come from synthesis (4 x 40,890 in the partitions
+and 39,522 at the top).
 
 The partition is placed in orientation N or FN and never rotated by 90
 degrees, because that would turn the direction of its M1 to M6 pins and
@@ -710,24 +710,57 @@ cycles in which a macro is accessed.
 Clocks
 ------
 
-``clk`` enters at the corner. The top's tree drives the corner's logic, the
-top's three SRAMs and one clock pin on each partition's south edge.
-``pclk`` and ``tck`` reach only the APB slave and the TAP at the corner.
+``clk`` enters at the corner, on its south edge. It drives one root buffer
+beside the port, and the root feeds two kinds of branch: a trunk of
+repeaters to the clock pin on each partition's south edge, and the local
+tree of the top's own registers and SRAMs. ``pclk`` and ``tck`` reach only
+the APB slave and the TAP at the corner.
 
-The tree builder balances the partitions' pins against the clock tree paths
-of their timing views (225 to 310 ps at SS), so that a partition's registers
-and the top's registers are clocked together. A single tree of that kind has
-its insertion near the period at SS. With 5% of variation late on the launch
-branch and early on the capture branch, a path whose branches part at the
-root, such as one from a corner register into a partition, loses about
-0.05 x (720 + 687) = 70 ps at SS and 0.05 x (427 + 417) = 42 ps of hold at
-FF, which sign-off charges in full on every boundary path (the broadcast,
-credit, configuration and BIST status ports). The targets for the top are a
-skew of at most 40 ps at SS and 25 ps at FF among the top's registers, 10 ps
-among its port registers, and a mean of the partitions' registers within
-40 ps of the top's mean at both corners. The insertion itself has no target:
-a trunk along each arm with taps at the partitions' pins, which would lower
-it and the variation with it, is not built.
+Each trunk starts with a head beside the root and runs along the rows, with
+a BUFx16f repeater every 100 um, to a tap 6 um below its partition's pin.
+The trunks of P0 and P1 run east along the feed channel under them, those
+of P2 and P3 north through the corner. No cell can stand over a partition,
+so P3's trunk crosses P2 unbuffered on M7, between P2's supply straps, from
+the last row below P2 to the tap in the channel between P2 and P3. Trunk
+wires have twice the width and spacing of the layer. The pins are found
+from the partitions' abstracts, not from coordinates.
+
+A partition's registers are clocked at its pin plus its own insertion, which
+the partition's clock report gives as 264.5 ps at SS and 163.9 ps at FF
+(layout PART5, seen from the top). The trunks to P1 and P3, the farthest at
+about 400 um and 420 um of wire, take about 230 ps at SS, so the
+partitions' registers come about 500 ps after the port at SS. The top's
+local tree covers 6,800 registers over the corner and the feed channel and
+takes about 330 ps from its root. Delay cells at the local tree's root make
+up the difference once for all of the top's registers, and delay cells in
+front of a tap align the nearer partitions with the farthest. The flow aligns the
+branches three times, on estimated wires after the tree, on the global
+routes and on the extraction of the routed layout, because each step reads
+the trunks' long wires differently.
+
+Wire delay hardly changes between the corners while cell delay falls by a
+factor of about 1.75 from SS to FF. A partition's branch holds more wire
+(the trunk and the partition's own tree, 61 ps of its 285 ps) than the
+top's (47 ps of 510 ps), so a branch that is aligned at SS comes late at
+FF. Two measures offset this. The delay cells differ by threshold: the
+top's are SLVT buffers, whose delay falls 1.6 times from SS to FF, and the
+partitions' RVT buffers, 1.85 times. The partitions' registers are aimed
+8 ps before the top's at SS, so that they come about as far after them at
+FF.
+
+The targets are: insertion of the top's registers of about 500 ps at SS and
+300 ps at FF, from the farthest trunk and the partition's insertion, a skew
+of at most 40 ps at SS and 25 ps at FF among the top's registers and 10 ps
+among its port registers, and the mean of the partitions' registers within
+10 ps of the top's mean at both corners, with the worst pair reported. With
+5% of variation late on the launch branch and early on the capture branch,
+a path whose branches part at the root, such as one from a top register
+into a partition, loses about 0.05 x (510 + 510) = 51 ps at SS, against
+70 ps with the single tree of release 1.0, whose insertion was 720 ps. On
+TOP11 every target is met but the skew of the top's registers at FF,
+27.6 ps, which one register sets: the reset register of the vertical arm
+(``u_fanout.arm_b_rst_n``), which placement put in the channel between P2
+and P3, 84 ps of wire from the local tree. Without it the skew is 19.6 ps.
 
 Inside the partition the macros' clock is meant to arrive about 40 ps before
 the clock of the flops that drive them. Their inputs need 50 ps of hold plus
@@ -737,32 +770,22 @@ need about 32 ps of delay, three to five buffers of 0.073 um2 (BUFx2). That
 is 500 to 830 um2, or 5.4% to 8.9% of the 9,300 um2 of cells, against the
 limit of 7% for all hold buffers. The tree builder takes the lead as a
 negative latency on the macros' clock pins. The lead is built of tree delay,
-so it shrinks with the corner: on layout PART4 it is 36 ps at SS and 19 ps
-at FF for the grid SRAMs. At FF, where hold is decided, the remaining need
-is covered by hold repair, whose cells take 1.4% of the partition's cell
-area. The write path pays the lead out of its 550 ps, and the read path
-gains it.
+so it shrinks with the corner. At FF, where hold is decided, the remaining
+need is covered by hold repair. The write path pays the lead out of its
+550 ps, and the read path gains it. The top's three SRAMs take the same
+negative latency on the local tree.
 
-The same negative latency on the top's SRAMs and on the partitions' clock
-pins was meant to clock both 40 ps early. The tree builder reads a
-partition's latency against its view's insertion, and the lead that it built
-is smaller than asked and shrinks at FF: the top's SRAMs lead the top's
-registers by 28.1 ps at SS and 17.3 ps at FF, and the partitions' registers
-lead them by 33.0 ps and 10.1 ps on average. The top's SRAM read paths
-therefore have 12 ps less than the period budget assumes at SS, which
-sign-off finds met. The lead of 40 ps at the top is withdrawn as a design
-figure; the settings stay, and the measured arrivals below are what the
-design relies on. They come from the project's own clock report on the
-final layouts of PART4 and TOP5 (``make clock-report``, extracted
-parasitics of sign-off's extraction, late arrivals). The worst pair of a partition's register and a
-top register lies 64.5 ps apart at SS, beyond the 40 ps that the mean keeps,
-and the port registers on both sides of the partitions' pins spread 37.1 ps
-from their common mean at SS, over the 35.5 ps that the project's skew check
-allows. The top's ECO stage therefore puts one clock buffer before each
-partition's clock pin, sized so that the pin reaches the top's mean register
-arrival less the partition's own insertion (295.5 ps at SS). On layout TOP6
-that moved the pins to 418 to 420 ps at SS, and the port registers lie
-within 21.2 ps (SS) and 23.2 ps (FF) of their mean.
+The partition's own tree has six levels of buffers from its pin on the south
+edge. Of its 285 ps at SS from the partition's port, 224 ps lie in the
+cells and 61 ps in the wires, and the registers in the north third of the
+block are clocked within 3 ps of those in the south third, so the run past
+the SRAM rows costs no extra level. PART4's tree had eight levels and
+312 ps. The insertion is set by the number of levels that 6,300 registers
+and 17 SRAMs need, and no shorter tree was found.
+
+The figures below come from the project's clock report on the final layouts
+PART5 and TOP11 (``make clock-report``, sign-off's extraction, late
+arrivals).
 
 .. list-table::
    :header-rows: 1
@@ -771,26 +794,26 @@ within 21.2 ps (SS) and 23.2 ps (FF) of their mean.
      - SS
      - FF
    * - top's registers, insertion mean (min to max)
-     - 719.6 (700.3 to 735.5)
-     - 427.3 (416.9 to 438.2)
+     - 509.5 (497.2 to 517.0)
+     - 311.7 (302.3 to 329.9)
    * - top's registers, skew; port registers, skew
-     - 35.2; 4.4
-     - 21.3; 3.6
+     - 19.8; 7.1
+     - 27.6; 6.2
    * - partitions' clock pins
-     - 385.8 to 399.2
-     - 234.7 to 242.6
+     - 229.9 to 243.1
+     - 142.3 to 165.6
    * - partition's own insertion, registers mean
-     - 295.5
-     - 179.2
+     - 264.5
+     - 163.9
    * - partitions' registers less the top's, mean; worst pair
-     - -33.0; 64.5
-     - -10.1; 37.3
+     - -6.3; 28.3
+     - +6.2; 37.0
    * - top's SRAMs, lead over the top's registers
-     - 28.1
-     - 17.3
+     - 47.3
+     - 24.2
    * - partition's grid SRAMs, lead over its registers
-     - 36.4
-     - 18.6
+     - 36.6
+     - 21.4
 
 Flow
 ----

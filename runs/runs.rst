@@ -277,8 +277,52 @@ adjusted capacity; none was short of real tracks.
      - 0 (router)
      -
      - 58,262 (flow)
+   * - PART5, sign-off
+     - 93e128f
+     - tyr_part
+     - SIGNOFF PASS, 28 checks
+     - +11.9 (sign-off)
+     - 0
+     - +9.5
+     -
+     - 0 (router)
+     - 6,471
+     - 52,670 (flow)
+   * - TOP7, quick sign-off
+     - b687979
+     - tyr_snd
+     - slack and electrical only; setup failed on the IFFT ready inputs
+     - -27.1 (sign-off)
+     - -200.9
+     - +9.9
+     -
+     - 0 (router)
+     -
+     - 58,307 (flow)
+   * - TOP8, sign-off
+     - fc44c3a
+     - tyr_snd
+     - 29 checks passed, stopped before drc
+     - +9.9 on flops (sign-off)
+     - 0
+     - +7.5
+     -
+     - 0 (router)
+     -
+     -
+   * - TOP10, sign-off
+     - 58cbe84
+     - tyr_snd
+     - slack failed on desc_data[18], stopped
+     - -7.0 (sign-off)
+     - -7.0
+     -
+     -
+     - 0 (router)
+     -
+     -
 
 Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst,
-signoff_closure.rst, slew_diagnosis.rst, latch_path.txt,
+signoff_closure.rst, slew_diagnosis.rst, latch_path.txt, clock_trunk.rst,
 make_signoff_0f5a8e6.txt.

@@ -1,0 +1,80 @@
+Clock trunk of the top
+======================
+
+Release 1.0 clocked the top's registers 719.6 ps after the ``clk`` port at
+SS (TOP5, clock report), because the tree builder balanced them against the
+partitions' clock pins plus the clock tree paths of the partitions' views.
+Every path whose branches part at the root, such as one from a top register
+into a partition, lost about 70 ps of setup at SS to the 5% variation on
+both branches. Release 1.1 builds a trunk of repeaters from a root buffer at
+the port to each partition's clock pin, gives the top's registers their own
+tree from the same root, and aligns the branches with delay cells (plan,
+Clocks). The partition was rebuilt first (PART5) with its ``bist_mode`` and
+``bist_start`` registered at the pins, and its tree came out with six levels
+and 264.5 ps of insertion from its pin at SS, against eight levels and
+295.5 ps on PART4.
+
+Runs
+----
+
+TOP7 put a repeater every 180 um, aligned at SS with PART4's insertion, and
+the flow read the top's registers at 529.6 ps. Its quick sign-off
+(``--only slack,electrical``) failed setup at SS by 27.1 ps on the IFFT
+ready inputs into the partitions, where the flow had read +13 ps. The
+timer's log named the cause::
+
+    [WARNING STA-1652] .../SS.spef line 321894, pin clk_trunk_root:119 not found.
+
+The root's net bore the root instance's name, so the timer read the net's
+internal nodes as pins of the instance and took the net without its wires.
+With the same extraction read into the flow's timer, the partitions' pins
+came 70 ps later than sign-off had them. The net was renamed
+``clk_trunk_root_out``.
+
+TOP8 added a head beside the root for each trunk, so that the root drives
+short stubs alone, and a repeater every 100 um, and took PART5's insertion.
+Sign-off passed 29 of the 30 checks that had finished (setup +9.9 ps at SS,
+hold +7.5 ps at FF) and was stopped before DRC for the next layout. The
+clock report read the partitions' registers 9.8 ps before the top's at SS
+and 15.0 ps after them at FF. A partition's branch holds more wire, whose
+delay hardly falls from SS to FF, so no delay of one kind of cell could
+bring both corners within 10 ps.
+
+TOP9 and TOP10 took the delay cells by threshold flavor, SLVT in the top's
+branch and RVT in the partitions', and aimed the partitions 8 ps before the
+top at SS. TOP9 added a 26 ps cell for a 7.7 ps shortfall at the global
+route, and every branch followed it by 18 ps at the ECO; from TOP10 on, a
+cell that would take its branch further from the target is taken out again.
+Sign-off of TOP10 failed setup on one descriptor input, desc_data[18], by
+7.0 ps, where the flow read +12.5 ps: its port buffer was a delay cell
+driving a long wire at a slew of 140 ps. The ECO now treats descriptor
+paths under 25 ps of setup, and TOP11, the same layout after that ECO,
+reads +44.1 ps on that path in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps, clock report, sign-off's extraction)
+     - TOP5 (1.0)
+     - TOP8
+     - TOP11
+   * - top's registers, mean insertion at SS; at FF
+     - 719.6; 427.3
+     - 531.5; 314.6
+     - 509.5; 311.7
+   * - partitions' registers less the top's at SS; at FF
+     - -33.0; -10.1
+     - -9.8; +15.0
+     - -6.3; +6.2
+   * - worst pair at SS; at FF
+     - 64.5; 37.3
+     - 31.9; 41.6
+     - 28.3; 37.0
+   * - top's registers, skew at SS; at FF
+     - 35.2; 21.3
+     - 25.3; 32.3
+     - 19.8; 27.6
+
+What stays open: the skew of the top's registers at FF is 27.6 ps against
+the plan's 25 ps, set by one register (``u_fanout.arm_b_rst_n``) that
+placement put in the channel between P2 and P3.
