@@ -45,8 +45,8 @@ layouts a partition holds 52,670 placed cells and the top 56,803 of its own,
 tap cells and repair included (PART5, TOP11, the flow's count), which makes
 4 x 52,670 + 56,803 = 267,483, 5.8% under the estimate, at the largest
 LANES of six. The corrected estimate is therefore about 267,000 placed
-cells, of which 203,082 come from synthesis (4 x 40,890 in the partitions
-and 39,522 at the top).
+cells, of which 203,361 come from synthesis (4 x 40,890 in the partitions
+and 39,801 at the top).
 
 The partition is placed in orientation N or FN and never rotated by 90
 degrees, because that would turn the direction of its M1 to M6 pins and
