@@ -91,10 +91,17 @@ proc next_element {net} {
         return [list latch $inst [$inst findITerm Q]]
       }
       if {$pin eq "B1" && [string match AO22* $master]} {
-        foreach load [[[$inst findITerm Y] getNet] getITerms] {
-          set flop [$load getInst]
-          if {[[$load getMTerm] getName] eq "D" && [string match DFFASR* [master_of $flop]]} {
-            return [list flop $flop [$flop findITerm QN]]
+        # hold repair may stand between the mux and its flop
+        set loads [list [[$inst findITerm Y] getNet]]
+        for {set step 0} {$step < [llength $loads] && $step < 16} {incr step} {
+          foreach load [[lindex $loads $step] getITerms] {
+            set flop [$load getInst]
+            if {[[$load getMTerm] getName] eq "D" && [string match DFFASR* [master_of $flop]]} {
+              return [list flop $flop [$flop findITerm QN]]
+            }
+            if {[$load isInputSignal] && [regexp {^(BUF|HB)} [master_of $flop]]} {
+              lappend loads {*}[outputs_of $flop]
+            }
           }
         }
       }
