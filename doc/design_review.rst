@@ -383,3 +383,12 @@ ports can show M1 to M3.
        the partitions at least 11 cycles after the last data word (the
        shortest gap in the ``ndps`` run, whose descriptors follow each other
        at once).
+
+The run of TOP11 drew the same four among its survivors, and four more that
+this release did not analyse, which stay open: the collar's macro enable
+``m_ce`` stuck at 1 (``tyr_bist_collar.sv``, line 36), a grid macro's
+clock-gate enable stuck at 1 (``tyr_clock_gate.sv``, line 8), the second
+stage of the TAP's acknowledge synchronizer stuck at 1 (``tyr_sync.sv``,
+line 12), and the lane control's reset term stuck at 1 in ``tag_sum``
+(``tyr_lane_control.sv``, line 119). The check passed with 26 of 30 caught
+over all mutants and 16 of 20 control mutants.
