@@ -75,6 +75,136 @@ reads +44.1 ps on that path in the flow.
      - 25.3; 32.3
      - 19.8; 27.6
 
+Boundary paths
+--------------
+
+The worst path of each kind across the partitions' edges and the scan ports
+(``make boundary-paths`` on sign-off's extraction of each layout; capture and
+bist read as func), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - mode
+     - TOP6 setup SS
+     - TOP6 hold FF
+     - TOP11 setup SS
+     - TOP11 hold FF
+   * - broadcast
+     - func
+     - 29.0
+     - 52.4
+     - 52.3
+     - 52.4
+   * - broadcast
+     - shift
+     - 9320.0
+     - 52.4
+     - 9343.3
+     - 52.4
+   * - credit
+     - func
+     - 49.6
+     - 128.1
+     - 61.5
+     - 170.7
+   * - credit
+     - shift
+     - 9340.7
+     - 128.1
+     - 9352.5
+     - 170.8
+   * - configuration
+     - func
+     - 11.1
+     - 78.6
+     - 50.9
+     - 66.3
+   * - configuration
+     - shift
+     - 9302.0
+     - 78.6
+     - 9341.9
+     - 66.3
+   * - bist control
+     - func
+     - 15.5
+     - 55.9
+     - 106.8
+     - 75.1
+   * - bist control
+     - shift
+     - 9306.5
+     - 55.9
+     - 9397.8
+     - 75.1
+   * - bist status
+     - func
+     - 15.3
+     - 72.8
+     - 67.8
+     - 68.6
+   * - bist status
+     - shift
+     - 9306.6
+     - 72.8
+     - 9359.0
+     - 68.7
+   * - reset
+     - func
+     - 46.1
+     - 53.7
+     - 85.1
+     - 60.2
+   * - reset
+     - shift
+     - 9337.1
+     - 53.7
+     - 9376.1
+     - 60.2
+   * - ifft
+     - func
+     - 1.1
+     - 18.7
+     - 41.5
+     - 16.3
+   * - ifft
+     - shift
+     - 5542.1
+     - 18.7
+     - 5582.5
+     - 16.3
+   * - scan in
+     - func
+     - 329.6
+     - -
+     - 329.2
+     - -
+   * - scan in
+     - shift
+     - 5259.7
+     - 25.3
+     - 5298.7
+     - 14.4
+   * - scan out
+     - func
+     - 534.5
+     - 435.6
+     - 523.7
+     - 429.4
+   * - scan out
+     - shift
+     - 144.6
+     - 4677.4
+     - 147.8
+     - 4800.6
+
+The clock report in every mode (``make clock-report-modes``) gives the same
+insertion and skew in func, capture, bist and shift. Only the port registers
+differ in shift, where the scan ports count among them: 11.6 ps (SS) and
+13.8 ps (FF) at the top, against 7.1 and 6.2 ps in func.
+
 What stays open: the skew of the top's registers at FF is 27.6 ps against
 the plan's 25 ps, set by one register (``u_fanout.arm_b_rst_n``) that
 placement put in the channel between P2 and P3.
