@@ -6,6 +6,60 @@ set_hold_only [get_lib_cells $hold_only_cells]
 
 global_placement -timing_driven -density $place_density
 
+# registers that must stay in the corner (plan, Top and Clocks): the north
+# arm's fan-out stage belongs at the arm's mouth, and the top's local clock
+# tree covers only the corner and the feed channel. a listed register that
+# global placement put further north or east is moved to the nearest point
+# of the corner, before the chains are stitched by location and the cells
+# legalized.
+if {[info exists corner_kept_cells]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x_limit [$core xMax]
+  set y_limit [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if {[$box xMin] > $width / 2} {
+      set x_limit [expr {min($x_limit, [$box xMin])}]
+    }
+    if {[$box yMin] > $height / 2} {
+      set y_limit [expr {min($y_limit, [$box yMin])}]
+    }
+  }
+  set margin [expr {round(2.0 * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set listed 0
+    foreach pattern $corner_kept_cells {
+      if {[string match $pattern $name]} {
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set x_max [expr {$x_limit - $margin - ([$box xMax] - $x)}]
+    set y_max [expr {$y_limit - $margin - ([$box yMax] - $y)}]
+    if {$x > $x_max || $y > $y_max} {
+      puts [format "place: %s moved from (%.2f, %.2f) into the corner" $name \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      $inst setLocation [expr {min($x, $x_max)}] [expr {min($y, $y_max)}]
+      incr moved
+    }
+  }
+  puts "place: $moved listed registers moved into the corner"
+}
+
 source $flow_dir/scan_stitch.tcl
 # again, for the exceptions that name the new lockup latches
 read_constraints

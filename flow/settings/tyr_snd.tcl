@@ -26,6 +26,10 @@ set partition_halo {2.16 1.08}
 set macro_orientations {R0 MY}
 set sram_master fakeram_256x64
 set sram_spacing 4.32
+# registers kept in the corner after global placement: the north arm's
+# fan-out stage, whose reset register had gone to the channel between P2 and
+# P3, 84 ps of clock wire beyond the local tree (TOP11's clock report)
+set corner_kept_cells {u_fanout.arm_b_*}
 set corner_pins {clk rst_n pclk presetn tck trst_n desc_* apb_* tap_* scan_* test_mode}
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
