@@ -384,11 +384,55 @@ ports can show M1 to M3.
        shortest gap in the ``ndps`` run, whose descriptors follow each other
        at once).
 
-The run of TOP11 drew the same four among its survivors, and four more that
-this release did not analyse, which stay open: the collar's macro enable
-``m_ce`` stuck at 1 (``tyr_bist_collar.sv``, line 36), a grid macro's
-clock-gate enable stuck at 1 (``tyr_clock_gate.sv``, line 8), the second
-stage of the TAP's acknowledge synchronizer stuck at 1 (``tyr_sync.sv``,
-line 12), and the lane control's reset term stuck at 1 in ``tag_sum``
-(``tyr_lane_control.sv``, line 119). The check passed with 26 of 30 caught
-over all mutants and 16 of 20 control mutants.
+The runs of TOP11 and of the release drew the same four among their
+survivors, and four more, below. Each of those was read against the RTL and
+the requirements' clocks and resets; none was applied to a copy of the RTL and
+run. The check passed with 26 of 30 caught over all mutants and 16 of 20
+control mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - item
+     - mutant
+     - effect
+     - why no port shows it
+   * - M5
+     - ``u_part2``, chain 1, buffer 0, bank 3: the collar's macro enable
+       ``m_ce`` stuck at 1 (``tyr_bist_collar.sv``, line 36)
+     - The macro is enabled in every cycle. It reads at the port register's
+       address whenever the port's write enable is low; writes still need the
+       bank's own write enable, in functional mode and in BIST.
+     - The port register takes the reader's address in every cycle in which
+       no write is due, so the extra reads return the word that the reader
+       asked for in the cycle in which it takes the output, as for M2. BIST
+       compares only in its check cycles, whose reads it issues itself.
+   * - M6
+     - ``u_part0``, chain 0, buffer 0, bank 2: the enable of the macro's
+       clock gate stuck at 1 (``tyr_clock_gate.sv``, line 8)
+     - The macro's clock runs in every cycle.
+     - The macro acts on an edge only with its own enable high, so only its
+       clock power changes.
+   * - M7
+     - the second stage of the TAP's acknowledge synchronizer stuck at 1
+       (``tyr_sync.sv``, line 12, in ``u_tap.u_ack_sync``)
+     - The TAP drops its BIST request at the first ``tck`` edge after
+       Update-DR instead of holding it until the core acknowledges.
+     - At the requirements' clocks (TCK 50 MHz at most, the core at
+       1.41 GHz) one ``tck`` period holds 28 core cycles, and the core takes
+       the request through its two-flop synchronizer within three. A core
+       reset clears the request in both cases, and with ``tck`` stopped after
+       Update-DR the request stays in both. Only a ``tck`` faster than about
+       a third of the core clock, outside the requirements, would show it;
+       the bench has no such run.
+   * - M8
+     - ``u_part0.u_control``: the reset of the last tag stage's valid bit
+       (``tag_sum``) taken away (``tyr_lane_control.sv``, line 119)
+     - After reset begins, ``tag_sum`` takes the previous stage's valid bit
+       for one more cycle instead of clearing at once.
+     - The previous stage clears on the first edge of reset, and the reset
+       synchronizer holds the core reset for at least two edges, so the bit
+       is clear from the second edge on, as without the mutant. During that
+       one cycle the grid writer's port registers are held in reset, so no
+       write reaches a macro.
