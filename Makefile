@@ -160,10 +160,15 @@ signoff-steps:
 EXCERPT_LOG ?= $(SIGNOFF_CONSOLE)
 EXCERPT_COMMAND ?= make signoff
 EXCERPT_OUT ?= runs/make_signoff_$(shell git rev-parse --short=7 HEAD).txt
+# the lines kept: the sign-off command's verdicts and figures, and the results
+# and figures of the project's own checks
+EXCERPT_KEEP := '^signoff\s[0-9]' '^(PASS|FAIL|N/A)\s' '^figures:' '^SIGNOFF' '^check_[a-z]+(\s[a-z_]+)?:\s' \
+  '^(scan-sim|scan-timing-negative|equivalence)\s' '^xcheck\s' '^FIGURE\s' '^bist[\s-]' '^random\sstart' \
+  '^(tyr_part|tyr_snd)\s+(slow|fast)\s' '^(slow|fast)\s+[0-9]' '^(level|corner)\s'
 excerpt:
 	@test -n "$(EXCERPT_RUN)" || { echo "excerpt: name the run with EXCERPT_RUN"; exit 1; }
 	$(PYTHON_EXE) scripts/console_excerpt.py write $(EXCERPT_LOG) --command '$(EXCERPT_COMMAND)' --run $(EXCERPT_RUN) \
-	  -o $(EXCERPT_OUT) $(EXCERPT_OPTIONS)
+	  -o $(EXCERPT_OUT) $(foreach pattern,$(EXCERPT_KEEP),--keep $(pattern)) $(EXCERPT_OPTIONS)
 
 check-records:
 	$(PYTHON_EXE) scripts/console_excerpt.py check $(wildcard runs/*.txt runs/*.csv runs/*.rst)

@@ -321,8 +321,41 @@ adjusted capacity; none was short of real tracks.
      - 0 (router)
      -
      -
+   * - TOP11, whole sign-off with the record
+     - 56f2e41
+     - tyr_snd
+     - SIGNOFF PASS, 29 checks, DRC and LVS clean
+     - +23.6 on flops, 0.0 at a lockup latch (sign-off)
+     - 0
+     - +6.4
+     -
+     - 0 (router)
+     - 6,165
+     - 56,803 (flow)
+   * - CI from a fresh clone, three lanes
+     - 289726b
+     - both
+     - 17 of 17 steps passed in 13 min 46 s; both final DEFs equal CLEAN12's
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - CLEAN12, make signoff from a fresh clone, 12 sign-off cores
+     - 67dc934
+     - both
+     - SIGNOFF PASS at both levels, record compared; every own script passes; exit 0 after 5,680 s
+     - +11.9; +23.6 on flops (sign-off)
+     - 0
+     - +9.5; +6.4
+     -
+     - 0
+     - 6,471; 6,165
+     - 52,670; 56,803 (flow)
 
 Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst,
 signoff_closure.rst, slew_diagnosis.rst, latch_path.txt, clock_trunk.rst,
-make_signoff_0f5a8e6.txt.
+make_signoff_0f5a8e6.txt, make_signoff_67dc934.txt.
