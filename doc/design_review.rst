@@ -205,9 +205,9 @@ it; items that stay open say so.
      - moderate
      - The target is stated on the partitions' mean, and the worst pair is
        reported beside it. The clock trunk of release 1.1 aligns the means
-       to -6.3 ps at SS and +6.2 ps at FF; the worst pair is 28.3 ps and
-       37.0 ps.
-     - clock report (TOP11)
+       to -3.4 ps at SS and +4.5 ps at FF; the worst pair is 26.0 ps and
+       32.7 ps.
+     - clock report (TOP12)
    * - C3
      - The insertion target is exceeded at the maximum (735.5 ps against
        720 at SS) and undefined as mean or maximum; there is no skew target
@@ -224,7 +224,7 @@ it; items that stay open say so.
        the root, which sign-off charges on every boundary path. The trunk of
        release 1.1 lowers the insertion from 720 ps to 510 ps at SS, and the
        loss with it to about 50 ps.
-     - sign-off slack and hold (TOP11), boundary-paths
+     - sign-off slack and hold (TOP12), boundary-paths
    * - C5
      - The withdrawn top lead is still set, and the top's SRAMs lead by only
        28.1 ps at SS and 17.3 ps at FF, so their read paths have 12 ps less
@@ -259,10 +259,10 @@ requirements and the plan alone, before the final figures were in it.
      - The flow aligns at SS, and the delay cells are chosen by threshold
        flavor so that each branch scales with the corner as the others do:
        SLVT in the top's branch, RVT in the partitions'. The aim is 8 ps
-       before the top at SS. TOP11 reads -6.3 ps at SS and +6.2 ps at FF;
-       the worst pair (28.3 and 37.0 ps) and the spread of the pins are
+       before the top at SS. TOP12 reads -3.4 ps at SS and +4.5 ps at FF;
+       the worst pair (26.0 and 32.7 ps) and the spread of the pins are
        reported, without a limit of their own.
-     - clock report (TOP11)
+     - clock report (TOP12)
    * - C7
      - The insertion moves to the chip: the port budgets count from the
        top's mean register arrival (about 500 ps at SS, 300 ps at FF), so
@@ -287,7 +287,7 @@ requirements and the plan alone, before the final figures were in it.
      - Sign-off times the IFFT ports through the partitions' views with the
        offset and the 5% variation in place, and boundary-paths lists their
        worst paths by kind.
-     - sign-off slack (TOP11), boundary-paths
+     - sign-off slack (TOP12), boundary-paths
    * - C9
      - Hold at FF on paths from the top into a partition loses about 30 ps
        to variation on the two branches, and neither level's split budget
@@ -296,13 +296,13 @@ requirements and the plan alone, before the final figures were in it.
      - moderate
      - The hold is repaired at the top, where the flat check and sign-off
        see it; the top's hold buffers stay under the 7% limit.
-     - sign-off hold (TOP11), check-timing, check-hold
+     - sign-off hold (TOP12), check-timing, check-hold
    * - C10
      - The SRAM clock lead has no FF target, and it shrinks with the corner
        because it is built of tree delay.
      - moderate
      - The lead is reported at both corners (partition grid SRAMs 36.6 ps at
-       SS and 21.4 ps at FF, the top's 47.3 and 24.2 ps), and hold repair
+       SS and 21.4 ps at FF, the top's 32.6 and 15.1 ps), and hold repair
        covers what it leaves at FF.
      - clock report, sign-off hold
    * - C11
@@ -313,19 +313,19 @@ requirements and the plan alone, before the final figures were in it.
      - The Liberty limits hold on every clock pin, which sign-off checks.
        The span keeps its strong driver and the double width and spacing,
        and its branch is aligned with the others like any other.
-     - sign-off electrical (TOP11), clock report
+     - sign-off electrical (TOP12), clock report
    * - C12
      - The trunks and delay cells add clock power and sit at the corner,
        where the drop is largest.
      - minor
      - Sign-off's power and IR checks run on the layout with the trunk in
        place.
-     - sign-off power and ir (TOP11)
+     - sign-off power and ir (TOP12)
    * - C13
      - Figures in the plan came from different layouts.
      - minor
      - The plan's clock table comes from one clock report on the final
-       layouts (PART5, TOP11).
+       layouts (PART5, TOP12).
      - clock report
 
 Mutant survivors
@@ -384,7 +384,7 @@ ports can show M1 to M3.
        shortest gap in the ``ndps`` run, whose descriptors follow each other
        at once).
 
-The runs of TOP11 and of the release drew the same four among their
+The runs of TOP11 and CLEAN12 drew the same four among their
 survivors, and four more, below. Each of those was read against the RTL and
 the requirements' clocks and resets; none was applied to a copy of the RTL and
 run. The check passed with 26 of 30 caught over all mutants and 16 of 20

@@ -124,13 +124,13 @@ insertion delay.
 
 The ``clk`` port drives a root buffer beside it, which feeds the local tree
 of the top's registers and a trunk of repeaters to each partition's clock
-pin (plan, Clocks). The top's registers are clocked 509.5 ps after the
-``clk`` port at SS and 311.7 ps after it at FF (mean, late arrival, the
-project's clock report on layout TOP11 with sign-off's extraction), a spread
-of 197.8 ps between the corners, with a skew of 19.8 ps and 27.6 ps. The
-partitions' clock pins are reached 229.9 to 243.1 ps after the port at SS
-and 142.3 to 165.6 ps at FF, and the partitions' registers come 6.3 ps
-before the top's at SS and 6.2 ps after them at FF on average. The top's
+pin (plan, Clocks). The top's registers are clocked 513.9 ps after the
+``clk`` port at SS and 316.8 ps after it at FF (mean, late arrival, the
+project's clock report on layout TOP12 with sign-off's extraction), a spread
+of 197.1 ps between the corners, with a skew of 18.0 ps and 16.6 ps. The
+partitions' clock pins are reached 236.4 to 254.4 ps after the port at SS
+and 145.3 to 169.1 ps at FF, and the partitions' registers come 3.4 ps
+before the top's at SS and 4.5 ps after them at FF on average. The top's
 timing views give the same insertion as the minimum and maximum clock tree
 path of ``clk`` at each corner.
 
@@ -478,22 +478,15 @@ held inactive.
 Open items
 ----------
 
-Release 1.0 (commit 0f5a8e6) passes every check of the sign-off command at
-both levels and every project script in a clean make signoff. These items
-stay open.
+The README names the commit of release 1.1, the clean make signoff that
+signs it off and its verdict. These items stay open.
 
-Clock alignment of the partitions
-  On the final top (TOP6) one clock buffer before each partition's clock
-  pin brings the partitions' registers level with the top's; the port
-  registers on both sides of the pins lie within 21.2 ps (SS) and 23.2 ps
-  (FF) of their mean. TOP6's DRC, mutants and record checks had not finished
-  when these notes were written, so the release (commit 0f5a8e6) is the
-  layout without those buffers, in which the partitions' registers came
-  15.1 ps (SS) and 5.6 ps (FF) before the top's.
-
-Clock tree of the top
-  The tree is the tree builder's, with its insertion near the period at SS
-  (719.6 ps). A trunk with taps at the partitions' clock pins is not built.
+Clock skew between the levels
+  The worst pair of a partition register and a top register lies 26.0 ps
+  (SS) and 32.7 ps (FF) apart on TOP12, with no limit of its own; the means
+  lie within 4.5 ps. In shift mode, where the scan ports count among the
+  port registers, the port registers' skew is reported by
+  ``make clock-report-modes`` beside the functional figure.
 
 Top-level views
   The Liberty views leave out the scan multicycle and the held-input bounds,

@@ -41,9 +41,9 @@ Levels and names
 With 4 x 62,000 + 36,000 = 284,000 cells and 3 + 4 x 17 = 71 macros the block
 is too large for one sign-off run, so the partition is hardened once and
 placed four times. The estimate counted every placed cell. On the final
-layouts a partition holds 52,670 placed cells and the top 56,803 of its own,
-tap cells and repair included (PART5, TOP11, the flow's count), which makes
-4 x 52,670 + 56,803 = 267,483, 5.8% under the estimate, at the largest
+layouts a partition holds 52,670 placed cells and the top 57,054 of its own,
+tap cells and repair included (PART5, TOP12, the flow's count), which makes
+4 x 52,670 + 57,054 = 267,734, 5.7% under the estimate, at the largest
 LANES of six. The corrected estimate is therefore about 267,000 placed
 cells, of which 203,361 come from synthesis (4 x 40,890 in the partitions
 and 39,801 at the top).
@@ -757,10 +757,12 @@ among its port registers, and the mean of the partitions' registers within
 a path whose branches part at the root, such as one from a top register
 into a partition, loses about 0.05 x (510 + 510) = 51 ps at SS, against
 70 ps with the single tree of release 1.0, whose insertion was 720 ps. On
-TOP11 every target is met but the skew of the top's registers at FF,
-27.6 ps, which one register sets: the reset register of the vertical arm
-(``u_fanout.arm_b_rst_n``), which placement put in the channel between P2
-and P3, 84 ps of wire from the local tree. Without it the skew is 19.6 ps.
+TOP11 every target was met but the skew of the top's registers at FF,
+27.6 ps, which one register set: the reset register of the north arm's
+fan-out (``u_fanout.arm_b_rst_n``), which global placement had put in the
+channel between P2 and P3, 84 ps of wire beyond the local tree. The
+placement step now moves the north arm's fan-out registers into the corner,
+where the table under Top puts them, and on TOP12 every target is met.
 
 Inside the partition the macros' clock is meant to arrive about 40 ps before
 the clock of the flops that drive them. Their inputs need 50 ps of hold plus
@@ -784,7 +786,7 @@ the SRAM rows costs no extra level. PART4's tree had eight levels and
 and 17 SRAMs need, and no shorter tree was found.
 
 The figures below come from the project's clock report on the final layouts
-PART5 and TOP11 (``make clock-report``, sign-off's extraction, late
+PART5 and TOP12 (``make clock-report``, sign-off's extraction, late
 arrivals).
 
 .. list-table::
@@ -794,23 +796,23 @@ arrivals).
      - SS
      - FF
    * - top's registers, insertion mean (min to max)
-     - 509.5 (497.2 to 517.0)
-     - 311.7 (302.3 to 329.9)
+     - 513.9 (503.2 to 521.2)
+     - 316.8 (310.1 to 326.8)
    * - top's registers, skew; port registers, skew
-     - 19.8; 7.1
-     - 27.6; 6.2
+     - 18.0; 5.4
+     - 16.6; 9.2
    * - partitions' clock pins
-     - 229.9 to 243.1
-     - 142.3 to 165.6
+     - 236.4 to 254.4
+     - 145.3 to 169.1
    * - partition's own insertion, registers mean
      - 264.5
      - 163.9
    * - partitions' registers less the top's, mean; worst pair
-     - -6.3; 28.3
-     - +6.2; 37.0
+     - -3.4; 26.0
+     - +4.5; 32.7
    * - top's SRAMs, lead over the top's registers
-     - 47.3
-     - 24.2
+     - 32.6
+     - 15.1
    * - partition's grid SRAMs, lead over its registers
      - 36.6
      - 21.4

@@ -205,6 +205,94 @@ insertion and skew in func, capture, bist and shift. Only the port registers
 differ in shift, where the scan ports count among them: 11.6 ps (SS) and
 13.8 ps (FF) at the top, against 7.1 and 6.2 ps in func.
 
-What stays open: the skew of the top's registers at FF is 27.6 ps against
-the plan's 25 ps, set by one register (``u_fanout.arm_b_rst_n``) that
-placement put in the channel between P2 and P3.
+TOP12 moves the north arm's fan-out registers into the corner (placement
+step); its reset register had set the top's register skew at FF. The same
+report on TOP12 (``make boundary-paths``, sign-off's extraction), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - mode
+     - TOP12 setup SS
+     - TOP12 hold FF
+   * - broadcast
+     - func
+     - 54.5
+     - 61.3
+   * - broadcast
+     - shift
+     - 9345.5
+     - 61.3
+   * - credit
+     - func
+     - 56.6
+     - 162.6
+   * - credit
+     - shift
+     - 9347.6
+     - 162.7
+   * - configuration
+     - func
+     - 73.1
+     - 62.1
+   * - configuration
+     - shift
+     - 9364.1
+     - 62.1
+   * - bist control
+     - func
+     - 104.1
+     - 81.5
+   * - bist control
+     - shift
+     - 9395.1
+     - 81.5
+   * - bist status
+     - func
+     - 50.9
+     - 63.6
+   * - bist status
+     - shift
+     - 9341.9
+     - 63.7
+   * - reset
+     - func
+     - 20.4
+     - 77.2
+   * - reset
+     - shift
+     - 9311.4
+     - 77.2
+   * - ifft
+     - func
+     - 16.2
+     - 10.6
+   * - ifft
+     - shift
+     - 5557.2
+     - 10.6
+   * - scan in
+     - func
+     - 326.8
+     - -
+   * - scan in
+     - shift
+     - 5298.5
+     - 18.9
+   * - scan out
+     - func
+     - 543.4
+     - 417.1
+   * - scan out
+     - shift
+     - 205.1
+     - 4778.1
+
+The reset into P2 and P3 now starts in the corner and keeps 20.4 ps of
+setup (85.1 ps on TOP11). The worst IFFT output path, from P3, keeps
+16.2 ps (41.5 ps on TOP11); what moved it between the two layouts was not
+traced. Both stay above the 5 ps of margin. On TOP12 the top's
+registers have a skew of 18.0 ps (SS) and 16.6 ps (FF), within the plan's
+40 and 25 ps. In shift the top's port registers spread 9.4 ps (SS) and
+13.1 ps (FF), against 5.4 and 9.2 ps in func (``make clock-report-modes``).

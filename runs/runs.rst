@@ -354,6 +354,17 @@ adjusted capacity; none was short of real tracks.
      - 0
      - 6,471; 6,165
      - 52,670; 56,803 (flow)
+   * - TOP12, whole sign-off with the record
+     - 17efb9a
+     - tyr_snd
+     - 28 checks passed; levels failed on this build's partition GDS, rebuilt after the copied partition run had judged a byte-different copy; figures recorded
+     - +16.7 on flops, 0.0 at a lockup latch (sign-off)
+     - 0
+     - +7.5
+     -
+     - 0 (router)
+     - 6,171
+     - 57,054 (flow)
 
 Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst,

@@ -16,17 +16,17 @@ tyr_part,timed_endpoints,60064
 tyr_part,wire_length_um,580911
 tyr_snd,bench_bist_cycles,5129
 tyr_snd,bench_symbol_cycles,5466
-tyr_snd,cell_area_um2,6164.85
+tyr_snd,cell_area_um2,6171.44
 tyr_snd,core_area_um2,344730
 tyr_snd,die_area_um2,346002
 tyr_snd,excepted_endpoints,11865
 tyr_snd,exceptions,24
-tyr_snd,hold_slack_ns,0.006449
+tyr_snd,hold_slack_ns,0.007496
 tyr_snd,max_delays_ns,0.709
 tyr_snd,multicycles,27
 tyr_snd,period_ns,0.709
-tyr_snd,power_mw,301.253
+tyr_snd,power_mw,301.009
 tyr_snd,setup_slack_ns,0
 tyr_snd,synth_cells,39801
 tyr_snd,timed_endpoints,62637
-tyr_snd,wire_length_um,546213
+tyr_snd,wire_length_um,542770
