@@ -762,7 +762,9 @@ TOP11 every target was met but the skew of the top's registers at FF,
 fan-out (``u_fanout.arm_b_rst_n``), which global placement had put in the
 channel between P2 and P3, 84 ps of wire beyond the local tree. The
 placement step now moves the north arm's fan-out registers into the corner,
-where the table under Top puts them, and on TOP12 every target is met.
+where the table under Top puts them, and on TOP12 every target is met in
+the functional mode. In shift, where the scan ports count among the port
+registers, those spread 9.4 ps (SS) and 13.1 ps (FF), over the 10 ps target.
 
 Inside the partition the macros' clock is meant to arrive about 40 ps before
 the clock of the flops that drive them. Their inputs need 50 ps of hold plus

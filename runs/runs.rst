@@ -365,8 +365,31 @@ adjusted capacity; none was short of real tracks.
      - 0 (router)
      - 6,171
      - 57,054 (flow)
+   * - CI from a fresh clone of the release, three lanes
+     - 5d01dd0
+     - both
+     - 17 of 17 steps passed in 12 min 50 s; both final DEFs equal TOP12's and PART5's
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - CLEAN13, make signoff from a fresh clone of release 1.1, 12 sign-off cores
+     - 5d01dd0
+     - both
+     - SIGNOFF PASS at both levels, record compared; every own script passes; exit 0 after 3,965 s; final DEFs equal PART5's and TOP12's
+     - +11.9; +16.7 on flops (sign-off)
+     - 0
+     - +9.5; +7.5
+     -
+     - 0
+     - 6,471; 6,171
+     - 52,670; 57,054 (flow)
 
 Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst,
 signoff_closure.rst, slew_diagnosis.rst, latch_path.txt, clock_trunk.rst,
-make_signoff_0f5a8e6.txt, make_signoff_67dc934.txt.
+make_signoff_0f5a8e6.txt, make_signoff_67dc934.txt,
+make_signoff_5d01dd0.txt.
