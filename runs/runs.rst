@@ -387,6 +387,17 @@ adjusted capacity; none was short of real tracks.
      - 0
      - 6,471; 6,171
      - 52,670; 57,054 (flow)
+   * - hand-off of the release's layouts (make handoff check-handoff)
+     - c9bb5f0
+     - both
+     - check-handoff PASS with 0 faults, abstract fit PASS with the stand-in in the notch; map excerpts from PART5 and TOP12
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst,
