@@ -80,7 +80,7 @@ XCHECK_NETLISTS ?= build/$(VERIFY_PARTITION)/synth.v build/$(VERIFY_TOP)/synth.v
 
 xcheck: verify-cells
 	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(VERIFY_RTL) $(SRAM_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv > $(XCHECK_DIR)/rtl.f
+	printf '%s\n' $(VERIFY_RTL) $(SRAM_MODELS) tb/cells/*.sv > $(XCHECK_DIR)/rtl.f
 	printf '%s\n' "-f $(VERIFY_CELLS)/cells.f" $(SRAM_MODELS) $(XCHECK_NETLISTS) > $(XCHECK_DIR)/synth.f
 	status=0; \
 	for view in rtl synth; do \

@@ -43,6 +43,7 @@
       "rtl/tyr_builder.sv",
       "rtl/tyr_sequencer.sv",
       "rtl/tyr_fanout.sv",
+      "rtl/tyr_revision.sv",
       "rtl/tyr_apb.sv",
       "rtl/tyr_tap.sv",
       "rtl/tyr_core_regs.sv",

@@ -320,6 +320,10 @@ Core-side accesses end with PSLVERR, with no effect and read data 0, when
   running, a key is being expanded or BIST is running;
 * they read a table or a coefficient while an NDP or BIST is running.
 
+The ID register's low byte R is the layout revision. It is 1 in releases 1.0
+and 1.1 and 2 in release 1.2. Each of its bits is driven by a tie cell of
+its own, so that a later revision can be set by a change of metal alone.
+
 A refused write changes nothing. Memories read through APB take a
 read-modify-write for writes, because the macros have no write mask.
 
@@ -335,7 +339,7 @@ read-modify-write for writes, because the macros have no write mask.
      - ID
      - R
      - apb
-     - 0x5459_0000 + 256 x L + 1
+     - 0x5459_0000 + 256 x L + R, with R the layout revision
    * - 0x0004
      - STATUS
      - R

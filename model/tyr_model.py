@@ -29,8 +29,11 @@ ERROR_BANDWIDTH = 1
 ERROR_NO_KEY = 2
 
 
-def id_value(lanes=LANES):
-    return 0x54590000 + 256 * lanes + 1
+REVISION = 2
+
+
+def id_value(lanes=LANES, revision=REVISION):
+    return 0x54590000 + 256 * lanes + revision
 
 
 # aes-256

@@ -25,7 +25,8 @@ module tyr_apb (
   output logic [95:0]  nonce
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5459_0000 + 32'(256 * tyr_pkg::LANES + 1);
+  localparam logic [7:0] REVISION = 8'd2;
+  localparam logic [31:0] ID_BASE = 32'h5459_0000 + 32'(256 * tyr_pkg::LANES);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -49,6 +50,7 @@ module tyr_apb (
   logic        is_core;
   logic        bad_access;
   logic [31:0] local_rdata;
+  logic [7:0]  revision;
 
   logic        finish;
   logic        finish_error;
@@ -58,6 +60,12 @@ module tyr_apb (
     .clk (pclk),
     .d   (core_ack),
     .q   (ack_sync)
+  );
+
+  tyr_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
   );
 
   // address map
@@ -83,7 +91,7 @@ module tyr_apb (
   always_comb begin
     local_rdata = '0;
     if (is_id)
-      local_rdata = ID_VALUE;
+      local_rdata = {ID_BASE[31:8], revision};
     for (int i = 0; i < 3; i++)
       if (is_nonce && word[1:0] == 2'(i))
         local_rdata = nonce[95 - 32 * i -: 32];

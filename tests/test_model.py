@@ -263,8 +263,9 @@ def test_descriptor_errors():
 
 
 def test_id_value():
-    assert model.id_value(6) == 0x54590601
-    assert model.id_value(3) == 0x54590301
+    assert model.id_value(6) == 0x54590602
+    assert model.id_value(3) == 0x54590302
+    assert model.id_value(4, revision=1) == 0x54590401
 
 
 def test_cases_current():
