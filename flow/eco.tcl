@@ -258,7 +258,18 @@ if {[info exists eco_setup_target]} {
       if {$setup >= $eco_setup_target} {
         break
       }
+      # the timer's names escape bus indices, the database's may not
       set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {"\\\[" "[" "\\\]" "]"} $name]]
+      }
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {"[" "\\[" "]" "\\]"} $name]]
+      }
+      if {$inst eq "NULL"} {
+        puts $report "$endpoint_name: $name not found in the database"
+        continue
+      }
       if {[$inst isDoNotTouch]} {
         continue
       }
