@@ -29,7 +29,7 @@ COMMON := flow/common.tcl $(SETTINGS) $(SDC)
 
 synth_inputs := $(RTL) $(SDC) $(SETTINGS) $(SYNTH_SCRIPT) $(filter %.lib,$(SYNTH_OPTIONS))
 floorplan_inputs := $(BUILD)/synth.v $(COMMON) flow/floorplan_$(LEVEL).tcl flow/scan_replace.tcl $(PARTITION_VIEWS)
-place_inputs := $(BUILD)/floorplan.odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl
+place_inputs := $(BUILD)/floorplan.odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl scripts/spare_sites.py
 # the top's clock trunk
 TRUNK_LEVELS := tyr_snd
 TRUNK_SCRIPTS = $(if $(filter $(LEVEL),$(TRUNK_LEVELS)),flow/clock_align.tcl)
@@ -148,7 +148,7 @@ signoff-steps:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) LEVEL=$$level scan-sim scan-timing-negative equivalence || status=1; \
 	done; \
-	$(MAKE) xcheck checks || status=1; \
+	$(MAKE) xcheck checks check-spares-negative || status=1; \
 	tests/run_random_start.sh > build/random_start.log 2>&1 & random=$$!; \
 	$(MAKE) -j $(BIST_JOBS) bist-sim || status=1; \
 	wait $$random || status=1; \

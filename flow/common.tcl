@@ -9,6 +9,23 @@ set lib_dir $platform/lib/NLDM
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 set corner_tags {slow SS fast FF typical TT}
 
+# a spare group: function, cell and count. two groups build a 3-bit magnitude
+# comparison with a write-one-to-clear status bit and its read path.
+set spare_mix {
+  nand2 NAND2xp33_ASAP7_75t_L 3
+  nor2 NOR2xp33_ASAP7_75t_L 3
+  inv INVx1_ASAP7_75t_L 3
+  aoi21 AOI21xp33_ASAP7_75t_L 1
+  aoi22 AOI22xp33_ASAP7_75t_L 1
+  oai21 OAI21xp33_ASAP7_75t_L 1
+  oai22 OAI22xp33_ASAP7_75t_L 1
+  xnor2 XNOR2xp5_ASAP7_75t_L 2
+  xor2 XOR2xp5_ASAP7_75t_L 1
+  ao22 AO22x1_ASAP7_75t_L 2
+  dff DFFHQNx1_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 1
+}
+
 # the delay cells pad hold alone; repair took them for slow buffers.
 set hold_only_cells {HB*_ASAP7*}
 

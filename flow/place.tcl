@@ -6,6 +6,43 @@ set_hold_only [get_lib_cells $hold_only_cells]
 
 global_placement -timing_driven -density $place_density
 
+# revision ties: each bit's pair side by side where placement put the one in
+# use, and kept from repair, which merges ties and gives each load its own
+if {[info exists revision_ties]} {
+  set block [ord::get_db_block]
+  set pairs [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match $revision_ties [$inst getName]]} {
+      dict lappend pairs [regsub {\.[^.]*$} [$inst getName] {}] $inst
+    }
+  }
+  dict for {bit insts} $pairs {
+    set used {}
+    set open {}
+    foreach inst $insts {
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        lappend used $inst
+        $net setDoNotTouch 1
+      } else {
+        lappend open $inst
+      }
+      $inst setDoNotTouch 1
+    }
+    if {[llength $used] != 1 || [llength $open] != 1} {
+      error "place: revision bit $bit has [llength $used] ties in use and [llength $open] open"
+    }
+    set box [$used getBBox]
+    $open setLocation [$box xMax] [$box yMin]
+  }
+  puts "place: [dict size $pairs] revision tie pairs"
+}
+
 # registers that must stay in the corner (plan, Top and Clocks): the north
 # arm's fan-out stage belongs at the arm's mouth, and the top's local clock
 # tree covers only the corner and the feed channel. a listed register that
@@ -82,8 +119,11 @@ if {[info exists keep_port_buffers] && $keep_port_buffers} {
   puts "place: $kept port nets kept"
 }
 repair_design -slew_margin $slew_margin
+
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+source $flow_dir/spares.tcl
 detailed_placement
 
 estimate_parasitics -placement

@@ -57,6 +57,21 @@ set scan_lockup DLLx1_ASAP7_75t_L
 # placement
 set place_density 0.70
 
+# spares
+# the spread check allows 30 um from any logic cell to a group; legalization
+# and the cells added by the tree and repair take up the rest
+set spare_reach 24
+# the depth of the port registers and buffers along a pin edge (um)
+set spare_edge_band 8
+# odb keeps the escapes of bus indices in names
+set spare_focus {
+  {^(u_control)\.}
+  {^(u_writer)\.}
+  {^(g_chain\\?\[\d+\\?\]\.u_reader)\.}
+  {^(g_chain\\?\[\d+\\?\]\.g_buffer\\?\[\d+\\?\]\.g_bank\\?\[\d+\\?\])\.u_grid\.u_collar\.}
+  {^(u_coef)\.u_collar\.}
+}
+
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root BUFx16f_ASAP7_75t_L

@@ -66,6 +66,24 @@ set scan_lockup DLLx1_ASAP7_75t_L
 set place_density 0.60
 set keep_port_buffers 1
 
+# spares
+# the spread check allows 40 um from any logic cell of the corner to a group.
+# port buffers along the corner's edges moved up to 8 um after the spares
+# were placed at a reach of 32 um.
+set spare_reach 30
+set spare_corner_only 1
+# the depth of the port registers and buffers along a pin edge (um)
+set spare_edge_band 8
+set spare_focus {
+  {^(u_apb)\.}
+  {^(u_core_regs)\.}
+  {^(u_sequencer)\.}
+  {^(u_bist_ctrl)\.}
+  {^(u_tap)\.}
+}
+# the revision field's tie cells, one pair a bit
+set revision_ties {u_apb.u_revision.*}
+
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root BUFx16f_ASAP7_75t_L

@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+import numpy
+
+
+def fail(message):
+    print(f"spare_sites: {message}")
+    sys.exit(1)
+
+
+def read_points(path, columns):
+    points = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != columns:
+            fail(f"{path}:{number}: expected {columns} fields, got {len(fields)}")
+        try:
+            points.append((fields[0], float(fields[-2]), float(fields[-1])))
+        except ValueError:
+            fail(f"{path}:{number}: unreadable coordinates")
+    return points
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--cells", required=True, help="name, x, y of each cell to cover (um)")
+parser.add_argument("--focus", required=True, help="cluster, x, y of the cells where a fix is likeliest")
+parser.add_argument("--forced", required=True, help="reason, x, y of sites taken as they are")
+parser.add_argument("--reach", type=float, required=True, help="Manhattan distance a group covers (um)")
+parser.add_argument("--merge", type=float, default=12.0, help="clusters closer than this share a site (um)")
+parser.add_argument("--bin", type=float, default=3.0, help="um")
+parser.add_argument("--keepout", action="append", default=[], metavar="X0,Y0,X1,Y1",
+                    help="a band where no group may stand, such as the port registers along a pin edge (um)")
+parser.add_argument("--shift", type=float, default=4.0, help="how far a group may move to a sparser spot (um)")
+parser.add_argument("-o", dest="output", required=True)
+arguments = parser.parse_args()
+
+cells = read_points(arguments.cells, 3)
+if not cells:
+    fail("no cells to cover")
+positions = numpy.array([(x, y) for _, x, y in cells])
+
+# one site at the centroid of each cluster of the likeliest fixes
+clusters = {}
+for name, x, y in read_points(arguments.focus, 3):
+    clusters.setdefault(name, []).append((x, y))
+focus = [[name, len(points), *numpy.mean(points, axis=0)] for name, points in sorted(clusters.items())]
+while len(focus) > 1:
+    pairs = [(abs(a[2] - b[2]) + abs(a[3] - b[3]), i, j)
+             for i, a in enumerate(focus) for j, b in enumerate(focus) if i < j]
+    distance, i, j = min(pairs)
+    if distance >= arguments.merge:
+        break
+    a, b = focus[i], focus[j]
+    count = a[1] + b[1]
+    merged = [f"{a[0]}+{b[0]}", count, (a[2] * a[1] + b[2] * b[1]) / count, (a[3] * a[1] + b[3] * b[1]) / count]
+    focus = [item for k, item in enumerate(focus) if k not in (i, j)] + [merged]
+sites = [(f"focus {name}", x, y) for name, _, x, y in focus]
+sites += [(f"channel {name}", x, y) for name, x, y in read_points(arguments.forced, 3)]
+
+# candidates: the centroids of the occupied bins, which lie on rows
+keys = numpy.floor(positions / arguments.bin).astype(int)
+unique, inverse, weights = numpy.unique(keys, axis=0, return_inverse=True, return_counts=True)
+inverse = inverse.reshape(-1)
+centroids = numpy.zeros((len(unique), 2))
+numpy.add.at(centroids, inverse, positions)
+centroids /= weights[:, None]
+
+
+keepouts = []
+for text in arguments.keepout:
+    try:
+        keepouts.append([float(value) for value in text.split(",")])
+    except ValueError:
+        fail(f"unreadable keep-out {text}")
+    if len(keepouts[-1]) != 4:
+        fail(f"a keep-out has four coordinates, not {text}")
+
+
+def kept_out(x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in keepouts)
+
+
+# a bin inside a keep-out also offers the nearest point just outside it
+def outside(x, y):
+    for x0, y0, x1, y1 in keepouts:
+        if x0 <= x <= x1 and y0 <= y <= y1:
+            moves = [(x0 - 0.5 - x, 0.0), (x1 + 0.5 - x, 0.0), (0.0, y0 - 0.5 - y), (0.0, y1 + 0.5 - y)]
+            dx, dy = min(moves, key=lambda move: abs(move[0]) + abs(move[1]))
+            return outside(x + dx, y + dy)
+    return x, y
+
+
+projected = numpy.array([outside(x, y) for x, y in centroids if kept_out(x, y)]).reshape(-1, 2)
+cover_points = len(centroids)
+centroids = numpy.vstack([centroids, projected])
+allowed = numpy.array([not kept_out(x, y) for x, y in centroids])
+if not allowed.any():
+    fail("every candidate lies in a keep-out")
+
+
+def nearest_allowed(x, y):
+    distance = numpy.abs(centroids[:, 0] - x) + numpy.abs(centroids[:, 1] - y)
+    distance[~allowed] = numpy.inf
+    return centroids[int(numpy.argmin(distance))]
+
+
+# a focus or channel site inside a keep-out moves to the nearest candidate outside it
+sites = [(reason, *(nearest_allowed(x, y) if kept_out(x, y) else (x, y))) for reason, x, y in sites]
+
+
+def reach_of(points):
+    points = numpy.asarray(points, dtype=float).reshape(-1, 2)
+    distance = numpy.abs(centroids[None, :, 0] - points[:, None, 0]) + numpy.abs(centroids[None, :, 1] - points[:, None, 1])
+    return distance <= arguments.reach
+
+
+weights = numpy.concatenate([weights, numpy.zeros(len(projected), dtype=weights.dtype)])
+covered = numpy.zeros(len(centroids), dtype=bool)
+covered[cover_points:] = True
+if sites:
+    covered |= reach_of([(x, y) for _, x, y in sites]).any(axis=0)
+# each further group covers the most cells left, from the sparsest spot
+# nearby that covers nearly as many, so that legalization moves little
+candidates = reach_of(centroids)
+while not covered.all():
+    gain = candidates[:, ~covered] @ weights[~covered]
+    gain[~allowed] = 0
+    best = int(numpy.argmax(gain))
+    if gain[best] == 0:
+        fail("a bin is out of reach of every candidate")
+    near = (numpy.abs(centroids[:, 0] - centroids[best, 0]) + numpy.abs(centroids[:, 1] - centroids[best, 1])
+            <= arguments.shift) & allowed & (gain >= 0.9 * gain[best])
+    choice = int(numpy.flatnonzero(near)[numpy.argmin(weights[near])])
+    sites.append(("cover", *centroids[choice]))
+    covered |= candidates[choice]
+
+with open(arguments.output, "w") as output:
+    for reason, x, y in sites:
+        output.write(f"{reason}\t{x:.3f}\t{y:.3f}\n")
+print(f"spare_sites: {len(sites)} sites for {len(cells)} cells at a reach of {arguments.reach} um")
