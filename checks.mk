@@ -18,8 +18,8 @@ signoff_current = $(shell test -f build/signoff/$(1)/parasitics/SS.spef && \
 check_netlist = $(if $(call signoff_current,$(1)),build/signoff/$(1)/layout/final.v,build/$(1)/final.v)
 check_parasitics = $(if $(call signoff_current,$(1)),build/signoff/$(1)/parasitics,build/$(1)/parasitics)
 
-CHECKS := check-hold check-slvt check-channels check-timing check-skew check-scan check-ir clock-report
-.PHONY: checks $(CHECKS) check-parasitics check-flat check-scan-trace
+CHECKS := check-hold check-slvt check-spares check-channels check-timing check-skew check-scan check-ir clock-report
+.PHONY: checks $(CHECKS) check-parasitics check-flat check-scan-trace check-spares-negative
 
 checks:
 	@status=0; \
@@ -36,6 +36,42 @@ check-hold check-slvt: check-%:
 	    --limit $(if $(filter hold,$*),7,35) $(addprefix --lef ,$(CHECK_LEFS)) || status=1; \
 	done; \
 	exit $$status
+
+# spare groups, whose reach at the top is checked in the corner alone
+SPARE_MIX := nand2=NAND2xp33_ASAP7_75t_L:3 nor2=NOR2xp33_ASAP7_75t_L:3 inv=INVx1_ASAP7_75t_L:3 \
+  aoi21=AOI21xp33_ASAP7_75t_L:1 aoi22=AOI22xp33_ASAP7_75t_L:1 oai21=OAI21xp33_ASAP7_75t_L:1 \
+  oai22=OAI22xp33_ASAP7_75t_L:1 xnor2=XNOR2xp5_ASAP7_75t_L:2 xor2=XOR2xp5_ASAP7_75t_L:1 \
+  ao22=AO22x1_ASAP7_75t_L:2 dff=DFFHQNx1_ASAP7_75t_L:2 buf=BUFx2_ASAP7_75t_L:1 \
+  tielo=TIELOx1_ASAP7_75t_L tiehi=TIEHIx1_ASAP7_75t_L
+SPARE_TIED_HIGH := nor2 oai21 oai22 ao22
+SPARE_REACH_$(CHECK_PARTITION) := 30
+SPARE_REACH_$(CHECK_TOP) := 40
+SPARE_AREA_LIMIT := 2
+spare_check = $(PYTHON_EXE) scripts/check_spares.py check --level $(1) --def $(2) --reach $(SPARE_REACH_$(1)) \
+  --area-limit $(SPARE_AREA_LIMIT) --mix $(SPARE_MIX) --tied-high $(SPARE_TIED_HIGH) \
+  $(if $(filter $(1),$(CHECK_TOP)),--corner $(CHECK_PARTITION)) $(addprefix --lef ,$(CHECK_LEFS))
+
+check-spares:
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(call spare_check,$(level),build/$(level)/final.def) || status=1;) \
+	exit $$status
+
+# The groups within 60 um of the partition's centre are taken out of a copy
+# of its layout, which leaves logic out of reach, so the check must fail on
+# distance. Any other ending fails here.
+SPARE_NEGATIVE_RADIUS := 60
+SPARE_NEGATIVE_DIR := build/verify/spares_negative
+check-spares-negative:
+	@mkdir -p $(SPARE_NEGATIVE_DIR)
+	$(PYTHON_EXE) scripts/check_spares.py remove --def build/$(CHECK_PARTITION)/final.def \
+	  --radius $(SPARE_NEGATIVE_RADIUS) --out $(SPARE_NEGATIVE_DIR)/final.def $(addprefix --lef ,$(CHECK_LEFS))
+	@$(call spare_check,$(CHECK_PARTITION),$(SPARE_NEGATIVE_DIR)/final.def) > $(SPARE_NEGATIVE_DIR)/check.log; \
+	status=$$?; \
+	cat $(SPARE_NEGATIVE_DIR)/check.log; \
+	echo "check-spares-negative: exit $$status"; \
+	grep -q '^check_spares $(CHECK_PARTITION): FAIL (.*distance.*)' $(SPARE_NEGATIVE_DIR)/check.log \
+	  || { echo "check-spares-negative: no failure on distance"; exit 1; }; \
+	[ $$status -eq 1 ] || { echo "check-spares-negative: the check ended with exit $$status"; exit 1; }
 
 check-channels:
 	$(PYTHON_EXE) scripts/check_channels.py --def build/$(CHECK_TOP)/place.def \

@@ -25,7 +25,9 @@ handoff:
 	$(PYTHON_EXE) scripts/bist_map.py --partition $(PARTITION)=$(HANDOFF_WORK)/bist_$(PARTITION).tsv \
 	  --top $(HANDOFF_TOP)=$(HANDOFF_WORK)/bist_$(HANDOFF_TOP).tsv --out $(HANDOFF_DIR)/bist_map.tsv \
 	  --excerpt $(HANDOFF_WORK)/bist_map_excerpt.txt || exit 1; \
-	( cd $(HANDOFF_DIR) && sha256sum bist_map.tsv $(addsuffix /*,$(HANDOFF_LEVELS)) > SHA256SUMS ) || exit 1; \
+	$(PYTHON_EXE) scripts/check_spares.py map $(foreach level,$(HANDOFF_LEVELS),--def $(level)=$(HANDOFF_SOURCE)/$(level)/final.def) \
+	  --out $(HANDOFF_DIR)/spare_map.tsv || exit 1; \
+	( cd $(HANDOFF_DIR) && sha256sum bist_map.tsv spare_map.tsv $(addsuffix /*,$(HANDOFF_LEVELS)) > SHA256SUMS ) || exit 1; \
 	echo "handoff: $(HANDOFF_DIR) written in $$(( $$(date +%s) - start )) s"
 
 # one level: layout, netlist, views, parasitics, the constraints of each mode
@@ -59,7 +61,8 @@ handoff-excerpts:
 
 # outlines, pins and ports of every level against its layout and netlist,
 # the top's outline against its die, each level's slow view against its
-# routed database, and the top's abstract beside a block in its notch
+# routed database, the spare map against the netlists, and the top's
+# abstract beside a block in its notch
 check-handoff:
 	@for level in $(HANDOFF_LEVELS); do \
 	  test -d $(HANDOFF_DIR)/$$level || { echo "check-handoff: no hand-off of $$level in $(HANDOFF_DIR)"; exit 1; }; \

@@ -480,6 +480,68 @@ def check_level(level, handoff, layer_map, die=None):
     return liberty["slow"]
 
 
+# spares of the map against a level's netlist
+SPARE_COLUMNS = ["level", "group", "instance", "cell", "x", "y", "orient"]
+SPARE_NAME = re.compile(r"spare_\d{3}_\w+")
+
+
+def read_spare_map(path):
+    spares = {}
+    header = None
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if header != SPARE_COLUMNS:
+                stop(f"{path}:{number}: columns {' '.join(header)}, not {' '.join(SPARE_COLUMNS)}")
+            continue
+        if len(fields) != len(SPARE_COLUMNS):
+            stop(f"{path}:{number}: {len(fields)} fields, not {len(SPARE_COLUMNS)}")
+        level, _, instance, cell, x, y, _ = fields
+        try:
+            float(x), float(y)
+        except ValueError:
+            stop(f"{path}:{number}: unreadable place {x} {y}")
+        if instance in spares.setdefault(level, {}):
+            fail(f"the spare map lists {level} {instance} twice")
+        spares[level][instance] = cell
+    if header is None:
+        stop(f"{path} has no column line")
+    return spares
+
+
+def netlist_cells(path, module):
+    text = read_text(path)
+    start = re.search(rf"^\s*module\s+{re.escape(module)}\s*\(", text, re.M)
+    if start is None:
+        stop(f"{path}: no module {module}")
+    end = text.find("endmodule", start.end())
+    cells = {}
+    for cell, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text[start.end():end], re.M):
+        cells[name.lstrip("\\")] = cell
+    return cells
+
+
+def check_spares(level, listed_spares, handoff):
+    cells = netlist_cells(f"{handoff}/{level}.v", level)
+    spares = {name: cell for name, cell in cells.items() if SPARE_NAME.fullmatch(name)}
+    if not listed_spares:
+        fail(f"{level}: the spare map lists no spares")
+    missing = set(listed_spares) - set(cells)
+    unlisted = set(spares) - set(listed_spares)
+    if missing:
+        fail(f"{level}: spares of the map missing from the netlist: {listed(missing)}")
+    if unlisted:
+        fail(f"{level}: spares of the netlist missing from the map: {listed(unlisted)}")
+    differing = [name for name in set(listed_spares) & set(cells) if cells[name] != listed_spares[name]]
+    if differing:
+        fail(f"{level}: spares whose cell differs between the map and the netlist: "
+             + ", ".join(f"{name} {listed_spares[name]} against {cells[name]}" for name in bits(differing)[:5]))
+    print(f"{level}: {len(listed_spares)} spares of the map and {len(spares)} of the netlist compared")
+
+
 # routed timing against the slow view
 def read_reports(path):
     text = read_text(path)
@@ -596,11 +658,17 @@ def main():
 
     if not os.path.isfile(f"{options.dir}/bist_map.tsv"):
         fail(f"no bist_map.tsv in {options.dir}")
+    spares = read_spare_map(f"{options.dir}/spare_map.tsv")
+    if not spares:
+        fail("the spare map is empty")
+    for level in set(spares) - set(options.level):
+        fail(f"the spare map lists {level}, which is not checked")
     layer_map = read_layer_map(options.tech)
     timing = dict(entry.split("=", 1) for entry in options.timing)
     dies = dict(entry.split("=", 1) for entry in options.die)
     for level in options.level:
         pins = check_level(level, f"{options.dir}/{level}", layer_map, dies.get(level))
+        check_spares(level, spares.get(level, {}), f"{options.dir}/{level}")
         if level in timing:
             check_timing(level, pins, timing[level])
     for level in set(timing) - set(options.level):
