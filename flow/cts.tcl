@@ -164,6 +164,53 @@ if {[llength $held_partition_pins]} {
   source $::env(FLOW_DIR)/clock_trunk.tcl
 }
 
+# clock buffers off the ends of rows. the drop builds up along the rails
+# from the last via stack to a row's end, and two clock buffers there at a
+# channel's edge took the partition over its limit.
+if {[info exists clock_row_end_clearance]} {
+  set block [ord::get_db_block]
+  set clearance [expr {round($clock_row_end_clearance * $dbu)}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set moved 0
+  foreach net [tree_nets] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach row $rows {
+        lassign $row x0 y0 x1 y1
+        if {[$box yMin] < $y0 || [$box yMin] >= $y1 || [$box xMin] < $x0 || [$box xMax] > $x1} {
+          continue
+        }
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set x [$box xMin]
+        if {$x - $x0 < $clearance} {
+          set x [expr {min($x0 + $clearance, $x1 - $width)}]
+        } elseif {$x1 - [$box xMax] < $clearance} {
+          set x [expr {max($x1 - $clearance - $width, $x0)}]
+        }
+        if {$x != [$box xMin]} {
+          $inst setLocation $x [$box yMin]
+          incr moved
+        }
+        break
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "clock: $moved tree cells moved off the ends of rows"
+}
+
 set report [open $build_dir/macro_clock.rpt w]
 puts $report [format "register_arrival %.1f" [register_arrival]]
 foreach pin $macro_pins {

@@ -80,6 +80,8 @@ set macro_clock_masters {fakeram_256x128 fakeram7_128x64}
 set macro_clock_method latency
 set macro_clock_lead 40
 set macro_clock_gate ICGx4_ASAP7_75t_L
+# one M5 strap pitch between a clock buffer and the end of its row
+set clock_row_end_clearance 1.8
 
 # repair
 # sign-off's extraction reads a few ps more delay and slew than the flow's
