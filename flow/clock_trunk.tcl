@@ -192,5 +192,262 @@ foreach inst $trunk_insts {
 source $::env(FLOW_DIR)/clock_align.tcl
 set report [open $build_dir/clock_trunk.rpt w]
 lassign [clock_align placement cts $report] delay_cells delay_nets
-close $report
 puts "clock trunk: [llength $trunk_insts] cells, [llength $delay_cells] delay cells"
+
+# chain heads
+# in shift the scan inputs have budgets, so the first flop of each of the
+# top's chains counts among the port registers. the chains are cut by
+# location and their heads lie anywhere on the local tree, which is balanced
+# at SS, where the leaves with long wires, such as those at the far end of
+# the feed channel, come late at FF. each head that lies outside the band of
+# the other port registers at SS or FF is hung on a leaf within 20 um that
+# lies in the band. a head with no such leaf takes one or two delay cells of
+# its own from its leaf's input net, whose sizes and thresholds are tried for
+# the arrival nearest the band's middle. the registers are found on hold
+# paths, since outside shift the scan inputs keep only a -min delay.
+set registers [dict create]
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set inst [$trunk_block findInst [get_full_name [get_property $pin instance]]]
+  if {![[$inst getMaster] isBlock]} {
+    dict set registers $inst $pin
+  }
+}
+
+set heads {}
+set band_pins {}
+set path_limit 1000000
+foreach {paths side} [list \
+  [find_timing_paths -from [all_inputs] -path_delay min -group_path_count $path_limit -endpoint_path_count 1 \
+    -unique_paths_to_endpoint] endpoint \
+  [find_timing_paths -to [all_outputs] -path_delay min -group_path_count $path_limit -endpoint_path_count 1 \
+    -unique_paths_to_endpoint] startpoint] {
+  foreach path $paths {
+    set launch [get_property $path startpoint_clock]
+    set capture [get_property $path endpoint_clock]
+    if {$launch eq "" || $capture eq "" || [get_name $launch] ne "clk" || [get_name $capture] ne "clk"} {
+      continue
+    }
+    set inst [$trunk_block findInst [get_full_name [get_property [get_property $path $side] instance]]]
+    if {![dict exists $registers $inst]} {
+      continue
+    }
+    if {$side eq "endpoint" && [string match scan_in* [get_full_name [get_property $path startpoint]]]} {
+      lappend heads $inst
+    } else {
+      lappend band_pins [dict get $registers $inst]
+    }
+  }
+}
+set chain_heads {}
+foreach inst [lsort -unique $heads] {
+  if {[dict get $registers $inst] ni $band_pins} {
+    lappend chain_heads $inst
+  }
+}
+
+set leaves {}
+foreach net [tree_nets] {
+  foreach iterm [$net getITerms] {
+    if {[dict exists $registers [$iterm getInst]]} {
+      lappend leaves $net
+      break
+    }
+  }
+}
+
+estimate_parasitics -placement
+set lates [lmap pin $band_pins {get_property $pin arrival_max_rise}]
+set earlies [lmap pin $band_pins {get_property $pin arrival_min_rise}]
+set head_band [list [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] \
+  [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$earlies]]
+puts $report [format "port register band: late %.1f to %.1f, early %.1f to %.1f, %d chain heads" {*}$head_band \
+  [llength $chain_heads]]
+
+# how far an arrival lies outside the band, and its distance from the middle
+proc head_cost {late early} {
+  lassign $::head_band late_min late_max early_min early_max
+  set outside [expr {max(0, $late_min - $late, $late - $late_max) + max(0, $early_min - $early, $early - $early_max)}]
+  set middle [expr {abs($late - ($late_min + $late_max) / 2) + abs($early - ($early_min + $early_max) / 2)}]
+  return [list $outside [expr {$middle + 10 * $outside}]]
+}
+
+proc pin_cost {pin} {
+  return [head_cost [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+# nearby leaves
+# the three in the band nearest its middle are tried, since a leaf's own
+# registers lie closer to its driver than the head does
+set reach [expr {20 * $trunk_dbu}]
+set wire_price 0.05
+foreach inst $chain_heads {
+  set pin [dict get $registers $inst]
+  lassign [pin_cost $pin] outside best_cost
+  if {$outside == 0} {
+    continue
+  }
+  set iterm [$inst findITerm [get_property $pin name]]
+  set original [$iterm getNet]
+  if {$original ni $leaves} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set candidates {}
+  foreach net $leaves {
+    set distance [net_distance $net $x $y]
+    if {$net eq $original || $distance > $reach} {
+      continue
+    }
+    set leaf_pins {}
+    foreach term [$net getITerms] {
+      if {[dict exists $registers [$term getInst]]} {
+        lappend leaf_pins [dict get $registers [$term getInst]]
+      }
+    }
+    set late [expr {[tcl::mathop::+ {*}[lmap leaf_pin $leaf_pins {get_property $leaf_pin arrival_max_rise}]] / [llength $leaf_pins]}]
+    set early [expr {[tcl::mathop::+ {*}[lmap leaf_pin $leaf_pins {get_property $leaf_pin arrival_min_rise}]] / [llength $leaf_pins]}]
+    lassign [head_cost $late $early] leaf_outside leaf_cost
+    if {$leaf_outside == 0} {
+      lappend candidates [list $net [expr {$leaf_cost + $wire_price * $distance / $trunk_dbu}]]
+    }
+  }
+  set best $original
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 2] {
+    set net [lindex $candidate 0]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set cost [lindex [pin_cost $pin] 1]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  if {$best ne $original} {
+    puts $report [format "chain head %s: %.1f ps outside the band, from %s to %s" [$inst getName] $outside \
+      [$original getName] [$best getName]]
+  }
+}
+estimate_parasitics -placement
+
+# delay cells of a head's own
+# they stand beside the leaf's driver, so that its input net takes no more
+# wire, and are sized again in a second pass, once every head has moved
+proc size_head_cells {pin cells} {
+  set trials [lmap size $::head_cells {list $size}]
+  if {[llength $cells] == 2} {
+    set trials [concat {*}[lmap first $::head_cells {lmap second $::head_cells {list $first $second}}]]
+  }
+  set best {}
+  set best_cost 1e9
+  foreach trial $trials {
+    foreach cell $cells size $trial {
+      $cell swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    set cost [lindex [pin_cost $pin] 1]
+    if {$cost < $best_cost} {
+      set best $trial
+      set best_cost $cost
+    }
+  }
+  foreach cell $cells size $best {
+    $cell swapMaster [[ord::get_db] findMaster $size]
+  }
+  estimate_parasitics -placement
+  return [list $best_cost $best]
+}
+
+set head_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set own_cells [dict create]
+foreach pass {1 2} {
+  set lates [lmap pin $band_pins {get_property $pin arrival_max_rise}]
+  set earlies [lmap pin $band_pins {get_property $pin arrival_min_rise}]
+  set head_band [list [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] \
+    [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$earlies]]
+  foreach inst $chain_heads {
+    set pin [dict get $registers $inst]
+    lassign [pin_cost $pin] outside original_cost
+    if {$outside == 0} {
+      continue
+    }
+    if {[dict exists $own_cells $inst]} {
+      lassign [size_head_cells $pin [dict get $own_cells $inst]] cost sizes
+      puts $report [format "chain head %s: %.1f ps outside the band, cells of its own sized again (%s)" \
+        [$inst getName] $outside $sizes]
+      continue
+    }
+
+    set iterm [$inst findITerm [get_property $pin name]]
+    set leaf_net [$iterm getNet]
+    if {$leaf_net ni $leaves} {
+      continue
+    }
+    set leaf_driver ""
+    foreach term [$leaf_net getITerms] {
+      if {[$term isOutputSignal]} {
+        set leaf_driver [$term getInst]
+      }
+    }
+    if {$leaf_driver eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$leaf_driver findITerm A] getNet]
+    lassign [$leaf_driver getLocation] x y
+    set location [list [expr {double($x) / $trunk_dbu}] [expr {double($y) / $trunk_dbu}]]
+    set cells {}
+    set chains {}
+    foreach name {a b} {
+      set buffer [insert_buffer -buffer_cell [lindex $head_cells 0] -load_pins [list $pin] -location $location \
+        -buffer_name clk_head_$name -net_name clk_head_$name]
+      set cell [$trunk_block findInst [get_full_name $buffer]]
+      [[$cell findITerm Y] getNet] setSigType CLOCK
+      lappend cells $cell
+      lappend chains [size_head_cells $pin $cells]
+    }
+
+    # the second cell goes again where one alone comes nearer, and both
+    # where the head's own leaf was nearer still
+    lassign [lindex [lsort -real -index 0 $chains] 0] cost sizes
+    if {$cost >= $original_cost} {
+      set sizes {}
+    }
+    while {[llength $cells] > [llength $sizes]} {
+      set cell [lindex $cells end]
+      set cells [lrange $cells 0 end-1]
+      set input_net [[$cell findITerm A] getNet]
+      set output_net [[$cell findITerm Y] getNet]
+      $iterm disconnect
+      [$cell findITerm A] disconnect
+      [$cell findITerm Y] disconnect
+      $iterm connect $input_net
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output_net
+    }
+    if {[llength $cells]} {
+      foreach cell $cells size $sizes {
+        $cell swapMaster [[ord::get_db] findMaster $size]
+      }
+      dict set own_cells $inst $cells
+    } else {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    estimate_parasitics -placement
+    puts $report [format "chain head %s: %.1f ps outside the band, %s" [$inst getName] $outside \
+      [expr {[llength $cells] ? "on cells of its own ($sizes)" : "kept on [$leaf_net getName]"}]]
+  }
+}
+
+foreach cell [concat {*}[dict values $own_cells]] {
+  $cell setDoNotTouch 1
+}
+foreach inst $chain_heads {
+  set pin [dict get $registers $inst]
+  puts $report [format "chain head %s: %.1f ps late, %.1f ps early, %.1f ps outside the band" [$inst getName] \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [lindex [pin_cost $pin] 0]]
+}
+close $report
