@@ -152,9 +152,34 @@ foreach side $sides {
 }
 puts "spares: no groups within $spare_edge_band um of the [join $sides {, }] edges"
 
+# points on the rows, one a 3 um bin, where repair may add cells later
+set area {}
+if {[info exists spare_area_reach]} {
+  set step [expr {3 * $dbu}]
+  set points [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$corner_only && $y >= $y_limit} {
+      continue
+    }
+    set x_end [expr {$corner_only ? min([$box xMax], $x_limit) : [$box xMax]}]
+    for {set x [$box xMin]} {$x < $x_end} {incr x $step} {
+      dict set points [expr {$x / $step}],[expr {$y / $step}] 1
+    }
+  }
+  set area_file [open $build_dir/spare_area.tsv w]
+  foreach key [dict keys $points] {
+    lassign [split $key ,] i j
+    puts $area_file "row\t[expr {($i + 0.5) * 3.0}]\t[expr {($j + 0.5) * 3.0}]"
+  }
+  close $area_file
+  set area [list --area $build_dir/spare_area.tsv --area-reach $spare_area_reach]
+}
+
 exec python3 $flow_dir/../scripts/spare_sites.py --cells $build_dir/spare_cells.tsv \
   --focus $build_dir/spare_focus.tsv --forced $build_dir/spare_channels.tsv \
-  --reach $spare_reach {*}$keepouts -o $build_dir/spare_sites.tsv >@ stdout
+  --reach $spare_reach {*}$area {*}$keepouts -o $build_dir/spare_sites.tsv >@ stdout
 
 # one group a site, laid out over three rows and legalized with the rest.
 # inputs go to the group's own tie cells, outputs stay open; the flops are

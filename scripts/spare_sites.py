@@ -39,6 +39,8 @@ parser.add_argument("--bin", type=float, default=3.0, help="um")
 parser.add_argument("--keepout", action="append", default=[], metavar="X0,Y0,X1,Y1",
                     help="a band where no group may stand, such as the port registers along a pin edge (um)")
 parser.add_argument("--shift", type=float, default=4.0, help="how far a group may move to a sparser spot (um)")
+parser.add_argument("--area", help="name, x, y of points on the rows, where later cells may go")
+parser.add_argument("--area-reach", type=float, help="Manhattan distance a group covers of those points (um)")
 parser.add_argument("-o", dest="output", required=True)
 arguments = parser.parse_args()
 
@@ -65,14 +67,25 @@ while len(focus) > 1:
 sites = [(f"focus {name}", x, y) for name, _, x, y in focus]
 sites += [(f"channel {name}", x, y) for name, x, y in read_points(arguments.forced, 3)]
 
-# candidates: the centroids of the occupied bins, which lie on rows
+# bins of the cells, whose centroids lie on rows
 keys = numpy.floor(positions / arguments.bin).astype(int)
 unique, inverse, weights = numpy.unique(keys, axis=0, return_inverse=True, return_counts=True)
 inverse = inverse.reshape(-1)
 centroids = numpy.zeros((len(unique), 2))
 numpy.add.at(centroids, inverse, positions)
 centroids /= weights[:, None]
+weights = weights.astype(float)
+reaches = numpy.full(len(centroids), arguments.reach)
 
+# points on the rows, so that cells which repair adds later in empty parts
+# of the level are near a group too. they weigh little in the choice.
+if arguments.area:
+    if arguments.area_reach is None:
+        fail("--area needs --area-reach")
+    area = numpy.array([(x, y) for _, x, y in read_points(arguments.area, 3)]).reshape(-1, 2)
+    centroids = numpy.vstack([centroids, area])
+    weights = numpy.concatenate([weights, numpy.full(len(area), 0.2)])
+    reaches = numpy.concatenate([reaches, numpy.full(len(area), arguments.area_reach)])
 
 keepouts = []
 for text in arguments.keepout:
@@ -99,17 +112,17 @@ def outside(x, y):
 
 
 projected = numpy.array([outside(x, y) for x, y in centroids if kept_out(x, y)]).reshape(-1, 2)
-cover_points = len(centroids)
-centroids = numpy.vstack([centroids, projected])
-allowed = numpy.array([not kept_out(x, y) for x, y in centroids])
+targets = len(centroids)
+candidates_at = numpy.vstack([centroids, projected])
+allowed = numpy.array([not kept_out(x, y) for x, y in candidates_at])
 if not allowed.any():
     fail("every candidate lies in a keep-out")
 
 
 def nearest_allowed(x, y):
-    distance = numpy.abs(centroids[:, 0] - x) + numpy.abs(centroids[:, 1] - y)
+    distance = numpy.abs(candidates_at[:, 0] - x) + numpy.abs(candidates_at[:, 1] - y)
     distance[~allowed] = numpy.inf
-    return centroids[int(numpy.argmin(distance))]
+    return candidates_at[int(numpy.argmin(distance))]
 
 
 # a focus or channel site inside a keep-out moves to the nearest candidate outside it
@@ -119,30 +132,31 @@ sites = [(reason, *(nearest_allowed(x, y) if kept_out(x, y) else (x, y))) for re
 def reach_of(points):
     points = numpy.asarray(points, dtype=float).reshape(-1, 2)
     distance = numpy.abs(centroids[None, :, 0] - points[:, None, 0]) + numpy.abs(centroids[None, :, 1] - points[:, None, 1])
-    return distance <= arguments.reach
+    return distance <= reaches[None, :]
 
 
-weights = numpy.concatenate([weights, numpy.zeros(len(projected), dtype=weights.dtype)])
-covered = numpy.zeros(len(centroids), dtype=bool)
-covered[cover_points:] = True
+covered = numpy.zeros(targets, dtype=bool)
 if sites:
     covered |= reach_of([(x, y) for _, x, y in sites]).any(axis=0)
-# each further group covers the most cells left, from the sparsest spot
-# nearby that covers nearly as many, so that legalization moves little
-candidates = reach_of(centroids)
+
+# each further group covers the most left, from the sparsest spot nearby that
+# covers nearly as much, so that legalization moves little
+density = numpy.concatenate([weights, numpy.zeros(len(projected))])
+candidates = reach_of(candidates_at)
 while not covered.all():
     gain = candidates[:, ~covered] @ weights[~covered]
     gain[~allowed] = 0
     best = int(numpy.argmax(gain))
     if gain[best] == 0:
         fail("a bin is out of reach of every candidate")
-    near = (numpy.abs(centroids[:, 0] - centroids[best, 0]) + numpy.abs(centroids[:, 1] - centroids[best, 1])
+    near = (numpy.abs(candidates_at[:, 0] - candidates_at[best, 0]) + numpy.abs(candidates_at[:, 1] - candidates_at[best, 1])
             <= arguments.shift) & allowed & (gain >= 0.9 * gain[best])
-    choice = int(numpy.flatnonzero(near)[numpy.argmin(weights[near])])
-    sites.append(("cover", *centroids[choice]))
+    choice = int(numpy.flatnonzero(near)[numpy.argmin(density[near])])
+    sites.append(("cover", *candidates_at[choice]))
     covered |= candidates[choice]
 
 with open(arguments.output, "w") as output:
     for reason, x, y in sites:
         output.write(f"{reason}\t{x:.3f}\t{y:.3f}\n")
-print(f"spare_sites: {len(sites)} sites for {len(cells)} cells at a reach of {arguments.reach} um")
+print(f"spare_sites: {len(sites)} sites for {len(cells)} cells at a reach of {arguments.reach} um"
+      + (f" and {len(area)} points on the rows at {arguments.area_reach} um" if arguments.area else ""))

@@ -69,8 +69,11 @@ set keep_port_buffers 1
 # spares
 # the spread check allows 40 um from any logic cell of the corner to a group.
 # port buffers along the corner's edges moved up to 8 um after the spares
-# were placed at a reach of 32 um.
+# were placed at a reach of 32 um, and repair later put buffers up to 12 um
+# beyond the reach in the corner's empty north-east, so the rows are covered
+# as well as the cells.
 set spare_reach 30
+set spare_area_reach 34
 set spare_corner_only 1
 # the depth of the port registers and buffers along a pin edge (um)
 set spare_edge_band 8
