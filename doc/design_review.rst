@@ -331,108 +331,263 @@ requirements and the plan alone, before the final figures were in it.
 Mutant survivors
 ----------------
 
-The sign-off command's mutant check on ``tyr_snd`` left the four control
-mutants below, each drawn in one instance. Each was applied to a copy of the
-RTL and every case of the testbench was run on it, and every case passed. None
-of them changes a port of the top, for the reason given in the table, so
-they are listed here instead of being answered by a test. A partition-level
-testbench that drives ``bc_data`` directly could show M4, and nothing at the
-ports can show M1 to M3.
+The sign-off command's mutant check on ``tyr_snd`` left the mutants below,
+each drawn in one instance. Five of them (M1, M2, M3, M5 and M6)
+change no port and alter only how often a grid macro is enabled, written or
+clocked. The power and IR figures of the Tyrannulet-SND plan (section Power)
+assume that each grid macro is enabled, written and clocked only in the
+cycles of the access scheme of its section Grids, so the testbench now
+counts these accesses. The macro model counts the enables, the writes and
+the rising edges at the clock pin of each of the 64 grid macros, and the
+testbench compares them with what its own reference expects.
+
+* Once a chain has read the last word of a symbol of W words, each of its
+  four banks in that buffer has had W / 2 enables, W / 4 writes and W / 2
+  clock edges since its last check.
+* Each BIST run gives every grid macro 5,120 enables, 2,560 writes and 5,120
+  clock edges.
+* No grid macro is enabled or clocked while ``rst_n`` is held, from its 16th
+  cycle on. Over the cycles in which it falls, a macro does no more than the
+  symbols in its buffer and a BIST run that may have been cut short.
+* Nothing is left over at the end of a run.
+
+The counts are kept in the model, which every simulation of the design
+uses, so they work on the RTL and on the netlists of both levels.
+
+Each mutant below was applied to a copy of the RTL, in the one instance
+named, through a parameter that only that instance sets, and every case of
+the testbench was run on it. Without the counts every case passed on each
+of the five. With them, each is caught by the runs listed, and the message
+quoted is the first of the run named. M4, M7 and M8 keep the reasons
+given. The mutant check drew all three again once the counts were in place,
+and they survived. M4 had been applied to a copy of the RTL and run before
+the counts. M7 and M8 were read against the RTL and the requirements' clocks
+and resets, and not applied.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 30 35
+   :widths: 5 25 25 45
 
    * - item
      - mutant
      - effect
-     - why no port shows it
+     - outcome
    * - M1
      - ``u_part3.u_writer``: the lane comparison of ``second_done`` inverted
-       for one lane. Inverted for lane 0, 1, 2, 3 or 5 it fails the ``ndps``
-       run, so the survivor is lane 4's.
+       for lane 4 (``tyr_grid_writer.sv``, line 35)
      - A group that starts at slot 0 also writes its second word early, with
-       lanes 4 and 5 in slots 0 and 1 and zeros in slots 2 and 3.
-     - At six lanes a group starts at slot 0 or 2. Where lane 4 of a group at
-       slot 0 is in the band, lane 1 of the next group is in the band too, so
-       that group completes the same word and writes it again. The symbol
-       ends later, and the buffer is read only after it ends.
+       lanes 4 and 5 in slots 0 and 1 and zeros in slots 2 and 3. The next
+       group completes the same word and writes it again, so the data read
+       are right.
+     - Caught in ``workload``, ``ndps``, ``stalls``, ``apb``, ``bist`` and
+       ``resets``, at the first symbol that partition 3 builds. In
+       ``workload``: ``grid macro of partition 3 chain 0 buffer 0 bank 0,
+       NDP 0 symbol 0 read on chain 6: 597 enables, 341 writes and 597 clock
+       edges, expected 512, 256 and 512``. The two ``bist_fault`` runs build
+       no symbol.
    * - M2
      - ``u_part1``, chain 0, buffer 0, bank 1: the term ``read_req &&
        read_buffer == b`` of the macro's read request stuck at 1
+       (``tyr_part.sv``, line 187)
      - The bank is read in every cycle in which the reader's bank is 1, also
-       while the reader reads buffer 1 or waits.
-     - A read changes nothing in the macro, and a write in the same cycle
-       takes the macro's port first. The reader takes the macro's output in
-       the cycle after its own read, before any later read can change it, so
-       only the macro's enable and power change.
+       while the reader reads buffer 1 or waits. The reader takes only the
+       output of its own reads, so only the macro's enable and power change.
+     - Caught in ``workload``, ``ndps``, ``stalls``, ``apb``, ``bist`` and
+       ``resets``, at the first symbol of buffer 0 read after one of buffer
+       1. In ``workload``: ``grid macro of partition 1 chain 0 buffer 0 bank
+       1, NDP 0 symbol 2 read on chain 2: 720 enables, 256 writes and 720
+       clock edges, expected 512, 256 and 512``.
    * - M3
      - ``u_part2``, chain 0, buffer 0, bank 0: ``read_buffer`` taken as 0 in
-       the macro's read request
-     - The bank is also read whenever the reader reads bank 0 of buffer 1.
-     - As for M2.
+       the macro's read request (``tyr_part.sv``, line 187)
+     - The bank is also read whenever the reader reads bank 0 of buffer 1,
+       with the same effect as M2.
+     - Caught in ``workload``, ``ndps``, ``stalls``, ``apb``, ``bist`` and
+       ``resets``. In ``workload``: ``grid macro of partition 2 chain 0
+       buffer 0 bank 0, NDP 0 symbol 2 read on chain 4: 768 enables, 256
+       writes and 768 clock edges, expected 512, 256 and 512``.
    * - M4
      - ``u_part3.u_control``: the first-word flag of the coefficient stage's
        tag (bit 24) stuck at 1
      - Every data word, not only the first of a symbol, writes the
        bandwidth into the buffer being built.
-     - The value written differs only when a header changes the bandwidth
-       while a data word of the last NDP is still in the four tag stages,
-       that is within 3 cycles of that word. The sequencer takes the next
-       descriptor only once the tone builder is empty, so a header reaches
-       the partitions at least 11 cycles after the last data word (the
-       shortest gap in the ``ndps`` run, whose descriptors follow each other
-       at once).
-
-The runs of TOP11 and CLEAN12 drew the same four among their
-survivors, and four more, below. Each of those was read against the RTL and
-the requirements' clocks and resets; none was applied to a copy of the RTL and
-run. The check passed with 26 of 30 caught over all mutants and 16 of 20
-control mutants.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 30 30 35
-
-   * - item
-     - mutant
-     - effect
-     - why no port shows it
+     - Survives, and no port shows it. The value written differs only when
+       a header changes the bandwidth while a data word of the last NDP is
+       still in the four tag stages, that is within 3 cycles of that word.
+       The sequencer takes the next descriptor only once the tone builder is
+       empty, so a header reaches the partitions at least 11 cycles after
+       the last data word (the shortest gap in the ``ndps`` run, whose
+       descriptors follow each other at once).
    * - M5
      - ``u_part2``, chain 1, buffer 0, bank 3: the collar's macro enable
        ``m_ce`` stuck at 1 (``tyr_bist_collar.sv``, line 36)
      - The macro is enabled in every cycle. It reads at the port register's
-       address whenever the port's write enable is low; writes still need the
-       bank's own write enable, in functional mode and in BIST.
-     - The port register takes the reader's address in every cycle in which
-       no write is due, so the extra reads return the word that the reader
-       asked for in the cycle in which it takes the output, as for M2. BIST
-       compares only in its check cycles, whose reads it issues itself.
+       address whenever the port's write enable is low. The extra reads
+       return the word that the reader asks for, and BIST compares only in
+       the check cycles of its own reads.
+     - Caught in every run, in the first reset: ``grid macro of partition 2
+       chain 1 buffer 0 bank 3, while rst_n was low: 49 enables, 0 writes and
+       49 clock edges, expected 0, 0 and 0``.
    * - M6
      - ``u_part0``, chain 0, buffer 0, bank 2: the enable of the macro's
        clock gate stuck at 1 (``tyr_clock_gate.sv``, line 8)
-     - The macro's clock runs in every cycle.
-     - The macro acts on an edge only with its own enable high, so only its
-       clock power changes.
+     - The macro's clock runs in every cycle. The macro acts on an edge only
+       with its own enable high, so only its clock power changes.
+     - Caught in every run, in the first reset: ``grid macro of partition 0
+       chain 0 buffer 0 bank 2, while rst_n was low: 0 enables, 0 writes and
+       49 clock edges, expected 0, 0 and 0``.
    * - M7
      - the second stage of the TAP's acknowledge synchronizer stuck at 1
        (``tyr_sync.sv``, line 12, in ``u_tap.u_ack_sync``)
      - The TAP drops its BIST request at the first ``tck`` edge after
        Update-DR instead of holding it until the core acknowledges.
-     - At the requirements' clocks (TCK 50 MHz at most, the core at
-       1.41 GHz) one ``tck`` period holds 28 core cycles, and the core takes
-       the request through its two-flop synchronizer within three. A core
-       reset clears the request in both cases, and with ``tck`` stopped after
-       Update-DR the request stays in both. Only a ``tck`` faster than about
-       a third of the core clock, outside the requirements, would show it;
-       the bench has no such run.
+     - Survives, and no port shows it. At the requirements' clocks (TCK
+       50 MHz at most, the core at 1.41 GHz) one ``tck`` period holds 28
+       core cycles, and the core takes the request through its two-flop
+       synchronizer within three. A core reset clears the request in both
+       cases, and with ``tck`` stopped after Update-DR the request stays in
+       both. Only a ``tck`` faster than about a third of the core clock,
+       outside the requirements, would show it. The testbench has no such
+       run.
    * - M8
      - ``u_part0.u_control``: the reset of the last tag stage's valid bit
        (``tag_sum``) taken away (``tyr_lane_control.sv``, line 119)
      - After reset begins, ``tag_sum`` takes the previous stage's valid bit
        for one more cycle instead of clearing at once.
-     - The previous stage clears on the first edge of reset, and the reset
-       synchronizer holds the core reset for at least two edges, so the bit
-       is clear from the second edge on, as without the mutant. During that
-       one cycle the grid writer's port registers are held in reset, so no
-       write reaches a macro.
+     - Survives, and no port shows it. The previous stage clears on the
+       first edge of reset, and the reset synchronizer holds the core reset
+       for at least two edges, so the bit is clear from the second edge on,
+       as without the mutant. During that one cycle the grid writer's port
+       registers are held in reset, so no write reaches a macro.
+
+The mutant check was then run on the testbench with the counts, with its
+own draw and with seeds 2 and 3. Their survivors are M4, M7 and M8 above and
+M9 to M16 below. The draws with seeds 2 and 3 were run once more with the
+cases that answer M10 to M15. The own draw was not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - draw
+     - all mutants caught
+     - control mutants caught
+     - survivors
+   * - with the counts
+     - own
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - M4, M7, M8
+   * - with the counts
+     - seed 2
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - M9, M10, M11
+   * - with the counts
+     - seed 3
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - M12 to M16
+   * - with the added cases
+     - seed 2
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - M9
+   * - with the added cases
+     - seed 3
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+     - M16
+
+Each of M9 to M16 was applied to a copy of the RTL and run as above. Six of
+them are caught by cases added to the testbench:
+
+* Both ``bist_fault`` runs start a second BIST run, whose status and fail
+  bits they read while it runs, and a third with a stuck bit in every macro.
+* ``bist`` reads IDCODE through scans that pause in Pause-IR and Pause-DR,
+  and it starts BIST from the TAP against a table read that begins at each
+  ``pclk`` edge before the request, with a symbol unread so that each start
+  is refused.
+* ``workload`` reads SYMBOL_CYCLES again after an NDP of one symbol.
+
+M9 and M16 change no port, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 25 45
+
+   * - item
+     - mutant
+     - effect
+     - outcome
+   * - M9
+     - ``u_part2.u_coef``: ``cfg_done`` also set when the read of a
+       coefficient write's read-modify-write returns (``tyr_coef_store.sv``,
+       line 125)
+     - The partition answers a coefficient write twice, after its read and
+       again after its write, so the write ends in the register block one
+       cycle before the macro is written.
+     - Survives, and no port shows it. The acknowledge needs at least two
+       ``pclk`` edges (seven core cycles) to reach APB, by which time the
+       word has been written, so every later access finds it. The second
+       answer reaches the register block while it waits for the request to
+       fall, where it is ignored. A core reset that stops the write reaches
+       APB at once, before the acknowledge, so the transfer ends with
+       PSLVERR.
+   * - M10
+     - ``u_core_regs``: the match of state DECIDE inverted in the logic of
+       ``apb_rdata`` (``tyr_core_regs.sv``, line 194)
+     - The read data are loaded in every cycle outside DECIDE and MEMORY
+       instead of once in DECIDE. During the acknowledge they follow the
+       refusal term, which a BIST start request raises while it waits for
+       the access to end, so a table read that meets a TAP start returns 0
+       without PSLVERR.
+     - Caught in ``bist``, by the TAP starts against table reads: ``table
+       read 100 ns into a TAP start read 00000000, not 5a5aa5a5``.
+   * - M11
+     - ``u_bist_ctrl``: ``decide`` stuck at 0 in the logic of ``fail``
+       (``tyr_bist_ctrl.sv``, line 100)
+     - A taken start does not clear the fail bits, which keep the last
+       run's until the new run ends.
+     - Caught in both ``bist_fault`` runs, by the second BIST run:
+       ``APB read of 0064: expected 00000001, seen 00000009 (mask
+       0000000f)``.
+   * - M12
+     - ``u_tap``: bit 3 of ``state`` stuck at 1 in the match of EXIT2_DR
+       (``tyr_tap.sv``, line 69)
+     - The match never holds, so Exit2-DR leads to Select-DR-Scan or
+       Run-Test/Idle instead of Update-DR or Shift-DR.
+     - Caught in ``bist``: ``IDCODE read through Pause-DR 00001a53``.
+   * - M13
+     - ``u_bist_ctrl``: bit 0 of the code of LAUNCH inverted in the logic
+       of ``fail`` (``tyr_bist_ctrl.sv``, line 110)
+     - In the cycle after a taken start the fail bits take the engines'
+       bits, which still hold the last run's.
+     - Caught in both ``bist_fault`` runs, by the second BIST run, with the
+       message of M11.
+   * - M14
+     - ``u_part2.u_coef.u_collar``: ``mode_before`` inverted
+       (``tyr_bist_collar.sv``, line 45)
+     - The collar clears its fail flag in every cycle of a BIST run after
+       the first, so partition 2's coefficient memory is never reported.
+     - Caught in both ``bist_fault`` runs, by the third BIST run: ``BIST
+       fail bits 7fffdfffffffffffff, expected 7fffffffffffffffff``.
+   * - M15
+     - ``u_sequencer``: ``symbol != 0`` stuck at 1 where
+       ``symbol_cycles`` is loaded (``tyr_sequencer.sv``, line 271)
+     - SYMBOL_CYCLES is also loaded at the first symbol of an NDP, with the
+       cycles since the last symbol of the NDP before.
+     - Caught in ``workload``: ``APB read of 0078: expected 0000155a, seen
+       000019aa (mask 0000ffff)``.
+   * - M16
+     - ``u_sequencer``: bit 1 of the gap counter's increment stuck at 1
+       (``tyr_sequencer.sv``, line 205)
+     - The gap after a header word is 8 cycles instead of 16.
+     - Survives, and no top port shows it. The coefficient store fills the
+       current subchannel's words from the header on, one stream a cycle,
+       ahead of the data words of those streams, and the next subchannel's
+       words are needed only some 40 tone groups later, so every tone is
+       right. Only the NDP's timing moves, by 8 cycles, and the interface
+       fixes no latency at the top's ports. The gap is specified at the
+       partition's broadcast input, which a partition-level testbench that
+       watches ``bc_data`` could check, as for M4.
