@@ -393,6 +393,7 @@ file                        contents
                             domains and ``scan_out`` polarity, and every cell in
                             shift order from ``scan_in``
 ``bist_map.tsv``            one for the whole block, see Memory BIST
+``spare_map.tsv``           one for the whole block, see Spare cells
 ==========================  ====================================================
 
 The partition's abstract and Liberty views are the ones that the top was
@@ -474,6 +475,66 @@ ports                        modes                exception in the SDC
 
 In shift every scan port has the 4 ns budget of the SDC and the resets are
 held inactive.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a
+change of function can be made in metal alone. Each group holds three
+NAND2, three NOR2 and three inverters, an AOI21, an AOI22, an OAI21 and an
+OAI22, two XNOR2 and an XOR2, two AO22, two flops (DFFHQNx1), a buffer and a
+tie-high and a tie-low cell that hold every spare input. Outputs are open.
+One group, or two neighbouring ones, builds a change the size of a 3-bit
+comparison that sets a write-one-to-clear status bit, with its read path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - farthest logic cell from a group
+     - where
+   * - partition
+     - 49
+     - 1,127
+     - 26.4 um (limit 30 um)
+     - at the lane control, grid writer, readers and macro collars, and
+       spread over the logic
+   * - top
+     - 52
+     - 1,196
+     - 34.1 um (limit 40 um, over the corner)
+     - at the APB slave and registers, sequencer, BIST controller and TAP,
+       in the channel beside each partition edge with pins, and spread over
+       the corner
+
+``spare_map.tsv`` lists every spare with its level, group, instance, cell,
+location (lower left, um) and orientation, from the final DEF of each level.
+``make check-handoff`` holds the map to each level's hand-off netlist. The
+instances are named ``spare_NNN_FUNCTION_K``, and each group's tie nets
+``spare_NNN_low`` and ``spare_NNN_high``. The spare flops' clock pins are
+tied low, so they are on no clock tree and in no scan chain.
+
+A metal fix is made on the released routed database of the level that
+holds the change. The changed RTL is synthesized again, and the ECO stage
+copies the changed registers' fan-in cones onto the nearest free spares of
+each function, rewires the tie inputs and outputs, and routes only the
+changed nets, with every cell, fill and tap left in place. A spare flop that
+is used gets its clock pin joined to the nearest leaf net of the level's
+clock tree. A fix inside the partition changes all four instances, which
+share one layout. The result is signed off with the level's sign-off
+configuration for the ECO, whose frozen check holds the base layers, ports,
+pins and outline to the release.
+
+The ID register's low byte is the layout revision (2 in release 1.2). Each
+of its bits has a tie-high and a tie-low cell beside the ID read path, so a
+metal fix also sets the revision that software reads.
+
+Every stuck-at fault on a spare's pins and on its group's tie nets is
+untestable, since the inputs are constant and the outputs unobserved
+(142 a group, 35,216 over the 248 groups of the block, 49 in each partition and 52 at the top). ATPG must list
+them as untestable, not as undetected.
 
 Open items
 ----------

@@ -763,8 +763,21 @@ fan-out (``u_fanout.arm_b_rst_n``), which global placement had put in the
 channel between P2 and P3, 84 ps of wire beyond the local tree. The
 placement step now moves the north arm's fan-out registers into the corner,
 where the table under Top puts them, and on TOP12 every target is met in
-the functional mode. In shift, where the scan ports count among the port
-registers, those spread 9.4 ps (SS) and 13.1 ps (FF), over the 10 ps target.
+the functional mode.
+
+In shift, where the scan inputs have budgets, the first register of each of
+the top's chains counts among the port registers too, 77 registers instead
+of 62. The chains are cut by location, so their heads lie on any leaf of the
+local tree, which is balanced on late arrivals at SS. Leaves with long wires,
+such as those in the feed channel, come late at FF. On TOP12 the port
+registers spread 9.4 ps (SS) and 13.1 ps (FF) in shift, between
+``u_bist_ctrl.fail[4]`` early and ``u_fanout.arm_a_bc_data[58]``, a chain
+head in the feed channel, late. The clock tree stage now finds the chain
+heads on the hold paths from the scan inputs and moves each head that lies
+outside the band of the other port registers, at SS or FF, onto a leaf
+within 20 um whose registers lie in the band, or else onto one or two delay
+cells of its own, hung from its leaf's input net and sized for the middle
+of the band.
 
 Inside the partition the macros' clock is meant to arrive about 40 ps before
 the clock of the flops that drive them. Their inputs need 50 ps of hold plus
@@ -819,14 +832,158 @@ arrivals).
      - 36.6
      - 21.4
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells in their base layers, so that a change of
+function found after tape-out can be made in metal alone. The cells stand in
+groups of one mix, sized so that one group, or two neighbouring ones, can
+build a 3-bit magnitude comparison that sets a status bit with
+write-one-to-clear, together with its APB read path. The comparison takes
+about a dozen gates (an XNOR a bit for equality, inverters, and NAND, NOR,
+AOI and OAI gates to combine the bits), the status bit a flop with an AOI or
+OAI for set and clear, and the read path an AO22 into the read multiplexer
+behind a NAND or NOR of the address decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - count
+     - area (um2)
+   * - 2-input NAND
+     - NAND2xp33
+     - 3
+     - 0.175
+   * - 2-input NOR
+     - NOR2xp33
+     - 3
+     - 0.175
+   * - inverter
+     - INVx1
+     - 3
+     - 0.131
+   * - AOI21, AOI22
+     - AOI21xp33, AOI22xp33
+     - 1 each
+     - 0.160
+   * - OAI21, OAI22
+     - OAI21xp33, OAI22xp33
+     - 1 each
+     - 0.160
+   * - XNOR, XOR
+     - XNOR2xp5, XOR2xp5
+     - 2, 1
+     - 0.394
+   * - multiplexer as AND-OR
+     - AO22x1
+     - 2
+     - 0.262
+   * - flop
+     - DFFHQNx1
+     - 2
+     - 0.583
+   * - buffer
+     - BUFx2
+     - 1
+     - 0.073
+   * - tie-high, tie-low
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - 0.087
+   * - group
+     -
+     - 23
+     - 2.205
+
+All are LVT cells of the kind the flow already uses. The kit has no flop
+with a reset among the cells the flow may use, and every register of the
+design resets synchronously, so a spare flop takes its reset as a gate in
+its D path, as the design's own registers do. The tie-low cell holds the
+inputs of the NAND, inverter, AOI, XOR, XNOR, buffer and flop spares, and the
+tie-high cell those of the NOR, OAI and AO22 spares, 27 and 21 pins. Outputs
+are left open.
+
+Spares are placed by the placement step after global placement and tie
+repair, ahead of legalization. Sites come from the placed logic. A group
+stands at the centroid of each cluster of logic where a fix is likeliest
+(partition: lane control, grid writer, the two readers and the macro
+collars, with clusters closer than 12 um sharing a group; top: APB slave,
+core registers, sequencer with the descriptor input, BIST controller and
+TAP), and at the top one more stands in the channel beside each partition
+edge that has pins. Further groups are added, each where it reaches the most
+logic left, moved up to 4 um to a sparser spot, until every logic cell lies
+within 24 um (partition) or 30 um (top's corner) of a group. No group stands
+within 8 um of an edge with ports, where the port registers and buffers
+crowd. In a first partition layout, with a group among the output registers
+at the north-west corner, one IFFT output's clock to output grew by 118 ps,
+because its register's scan path took a hold buffer placed 48 um away. At
+the top the chooser also covers points on the rows every 3 um within 34 um,
+since repair later adds buffers in the corner's empty parts. The project's
+spread check then holds every logic cell of the final layout within 30 um of
+a group in the partition and within 40 um at the top's corner, and the
+spares to at most 2% of the level's standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area (um2)
+     - share of cell area
+     - farthest logic cell
+   * - partition
+     - 49
+     - 1,127
+     - 107.9
+     - 1.62%
+     - 26.4 um
+   * - top
+     - 52
+     - 1,196
+     - 114.5
+     - 1.79%
+     - 34.1 um
+
+Spares are named ``spare_NNN_FUNCTION_K`` by group, and their tie nets
+``spare_NNN_low`` and ``spare_NNN_high``. Gates and ties are marked
+dont_touch, so that repair, the clock tree and the ECO stage keep them. The
+flops are not, because the tree builder stops at a dont_touch flop. Their
+clock pin is tied low, so no clock tree reaches them and they are in no scan
+chain. A change that uses a spare flop joins its clock pin in metal to the
+nearest leaf net of the clock tree (a leaf buffer's output at the partition,
+the local tree at the top's corner). The leaf gains one sink of about
+0.6 fF. The sign-off command's timing then judges the new register like any
+other.
+
+Every stuck-at fault on a spare's pins and on its group's tie nets is
+untestable, since the inputs are constant and the outputs unobserved. The
+spares add 142 such faults a group, 71 pins each stuck at 0 and at 1, or
+35,216 over the block's 248 groups. The chain rules of the scan plan keep
+their figures, since no spare is in a chain.
+
+The ID register's low byte is the layout revision. Each of its bits has a
+tie-high and a tie-low cell of its own, placed side by side beside the ID
+read path and kept from repair, so that a change of metal alone sets any
+revision.
+
+The base layers of the kit's layer map are the well, fin, gate, dummy gate,
+gate cut, active, select, local interconnect (LIG and LISD), V0 and the
+threshold-voltage and SRAM marker layers. Metal and via layers are M1 to M9
+and V1 to V9. A metal-only change keeps every cell, fill and tap where it is
+and rewires M1 pins through V1 and above. The ECO stage and its rehearsal
+are described in the integration notes.
+
 Flow
 ----
 
 Each stage of each level is one script that saves a checkpoint: synthesis,
 floorplan (macros, pins, power grid, taps, scan flops), placement (global
-placement, chain stitching by location, repair), clock tree (then timing
-repair), routing (global, antennas, detailed), ECO and finishing (fill, GDS,
-DEF, abstract and one timing view per corner). The partition is built first
+placement, chain stitching by location, repair, spare cells), clock tree
+(then timing repair), routing (global, antennas, detailed), ECO and
+finishing (fill, GDS, DEF, abstract and one timing view per corner). The partition is built first
 and the top uses its views. Flops and clock buffers are LVT, SLVT is used on
 critical paths only (at most 35% of cells), and hold buffers stay under 7% of
 the cell area. Flat timing across the hierarchy, utilization, channel widths,
@@ -847,3 +1004,6 @@ Changes since the freeze:
   functional mode. Synthesis had built the choice with a consensus term
   (``arst_n | stage2``), which a constant ``test_mode`` does not block in the
   timer. The function is unchanged.
+- The ID register's low byte is the layout revision, driven by a tie-high
+  and tie-low pair a bit (release 1.2). Reason: a later revision must be
+  settable by a change of metal alone, together with the fix it marks.
