@@ -43,7 +43,9 @@ proc free_output {name} {
       odb::dbNet_destroy $old_net
     }
   }
-  set net [odb::dbNet_create [ord::get_db_block] "${name}_scan"]
+  # no bus index inside the name: flat timing read the partition's scan
+  # output nets, named scan_out[N]_scan, without their parasitics
+  set net [odb::dbNet_create [ord::get_db_block] "[string map {[ _ ] {}} $name]_scan"]
   $output connect $net
   return $net
 }
