@@ -539,15 +539,15 @@ them as untestable, not as undetected.
 Open items
 ----------
 
-The README names the commit of release 1.1, the clean make signoff that
+The README names the commit of release 1.2, the clean make signoff that
 signs it off and its verdict. These items stay open.
 
 Clock skew between the levels
-  The worst pair of a partition register and a top register lies 26.0 ps
-  (SS) and 32.7 ps (FF) apart on TOP12, with no limit of its own; the means
-  lie within 4.5 ps. In shift mode, where the scan ports count among the
-  port registers, the port registers' skew is reported by
-  ``make clock-report-modes`` beside the functional figure.
+  The worst pair of a partition register and a top register lies 38.9 ps
+  (SS) and 42.1 ps (FF) apart on TOP16, with no limit of its own; the means
+  lie within 7.9 ps. The partition's own registers spread 30.9 ps. In shift
+  mode, where the scan ports count among the port registers, the top's port
+  registers spread 9.6 ps at FF (``make clock-report-modes``).
 
 Top-level views
   The Liberty views leave out the scan multicycle and the held-input bounds,

@@ -801,8 +801,11 @@ the SRAM rows costs no extra level. PART4's tree had eight levels and
 and 17 SRAMs need, and no shorter tree was found.
 
 The figures below come from the project's clock report on the final layouts
-PART5 and TOP12 (``make clock-report``, sign-off's extraction, late
-arrivals).
+PART9 and TOP16 (``make clock-report-modes``, sign-off's extraction, late
+arrivals). With the chain heads moved, the top's port registers spread
+5.3 ps (SS) and 9.6 ps (FF) in shift. The partition's own registers spread
+30.9 ps on PART9, against 15.4 ps on PART5: on the placement with spares the
+tree builder gave one leaf registers up to 40 um away.
 
 .. list-table::
    :header-rows: 1
@@ -811,26 +814,26 @@ arrivals).
      - SS
      - FF
    * - top's registers, insertion mean (min to max)
-     - 513.9 (503.2 to 521.2)
-     - 316.8 (310.1 to 326.8)
-   * - top's registers, skew; port registers, skew
-     - 18.0; 5.4
-     - 16.6; 9.2
+     - 520.9 (513.8 to 527.8)
+     - 320.9 (314.9 to 331.6)
+   * - top's registers, skew; port registers, skew in func and shift
+     - 14.0; 3.5 and 5.3
+     - 16.6; 6.4 and 9.6
    * - partitions' clock pins
-     - 236.4 to 254.4
-     - 145.3 to 169.1
-   * - partition's own insertion, registers mean
-     - 264.5
-     - 163.9
+     - 241.9 to 256.1
+     - 145.4 to 170.7
+   * - partition's own insertion, registers mean; skew
+     - 275.3; 30.9
+     - 169.5; 30.9
    * - partitions' registers less the top's, mean; worst pair
-     - -3.4; 26.0
-     - +4.5; 32.7
+     - +4.8; 38.9
+     - +7.9; 42.1
    * - top's SRAMs, lead over the top's registers
-     - 32.6
-     - 15.1
+     - 37.3
+     - 21.8
    * - partition's grid SRAMs, lead over its registers
-     - 36.6
-     - 21.4
+     - 31.0
+     - 19.4
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -398,9 +398,75 @@ adjusted capacity; none was short of real tracks.
      -
      -
      -
+   * - PART6, first partition with spare cells
+     - (uncommitted step)
+     - tyr_part
+     - routed, views; IFFT clock to output up to 118 ps longer (runs/spares.rst)
+     - +13.5
+     - 0
+     - +10.1
+     -
+     - 0 (router)
+     - 6,815
+     - 54,987 (flow)
+   * - TOP13, first top with spares, on PART6's views
+     - (uncommitted step)
+     - tyr_snd
+     - ECO stage stopped on an unfound gate; after the fix -6.2 on ifft4_data[68]
+     - -6.2
+     - -6.2
+     - +10.2
+     -
+     - 0 (router)
+     - 6,553
+     - 57,210 (flow)
+   * - PART8, sign-off
+     - 04073e6
+     - tyr_part
+     - 27 checks passed; ir failed, 0.477% VDD at a clock buffer at a row's end (runs/spares.rst)
+     - +13.5 (flow)
+     - 0
+     - +10.0 (flow)
+     -
+     - 0 (router)
+     - 6,622
+     -
+   * - PART9, whole sign-off with the record
+     - e3694b6
+     - tyr_part
+     - SIGNOFF PASS, 28 checks; IR 0.26% VDD, 0.25% VSS
+     - +17.1 (sign-off)
+     - 0
+     - +9.7
+     -
+     - 0 (router)
+     - 6,643
+     - 54,839 (flow)
+   * - TOP15, chain heads moved, on PART9's views
+     - 935f922
+     - tyr_snd
+     - routed; spare check failed, two repair buffers 41.7 and 40.2 um from a group
+     - 0.0 at a lockup latch (flow)
+     - 0
+     -
+     -
+     - 0 (router)
+     -
+     -
+   * - TOP16, whole sign-off with the record
+     - 9bb1ecf
+     - tyr_snd
+     - SIGNOFF PASS, 29 checks, DRC and LVS clean; shift port skew 5.3 / 9.6 ps
+     - 0.0 at a lockup latch (sign-off)
+     - 0
+     - +7.7
+     -
+     - 0 (router)
+     - 6,402
+     - 57,589 (flow)
 
 Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst,
 signoff_closure.rst, slew_diagnosis.rst, latch_path.txt, clock_trunk.rst,
 make_signoff_0f5a8e6.txt, make_signoff_67dc934.txt,
-make_signoff_5d01dd0.txt.
+make_signoff_5d01dd0.txt, spares.rst.
