@@ -185,3 +185,4 @@ bumps: build/tyr_snd/final.def scripts/bump_sources.py
 	$(PYTHON_EXE) scripts/bump_sources.py build/tyr_snd/final.def signoff/tyr_snd.bumps.toml
 .PHONY: bumps
 include handoff.mk
+include eco.mk
