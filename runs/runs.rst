@@ -464,9 +464,43 @@ adjusted capacity; none was short of real tracks.
      - 0 (router)
      - 6,402
      - 57,589 (flow)
+   * - CLEAN14, make signoff from a fresh clone, 12 sign-off cores
+     - 86608a7
+     - both
+     - SIGNOFF PASS at both levels, record compared; own flat timing failed on 48 partition scan output nets without parasitics; exit 2 after 4,282 s
+     - +17.1; 0.0 at a lockup latch (sign-off)
+     - 0
+     - +9.7; +7.7
+     -
+     - 0
+     - 6,643; 6,402
+     - 54,839; 57,589 (flow)
+   * - CLEAN15, make signoff from a fresh clone of release 1.2, 12 sign-off cores
+     - b438b76
+     - both
+     - SIGNOFF PASS at both levels, record compared; every own script passes; exit 0 after 4,812 s; final DEFs equal PART9's and TOP16's but for the renamed scan output nets
+     - +17.1; +19.5 on flops (sign-off)
+     - 0
+     - +9.7; +7.7
+     -
+     - 0
+     - 6,643; 6,402
+     - 54,839; 57,589 (flow)
+   * - ECO rehearsal, revision 3 on TOP16 (scratch)
+     - 037dd60
+     - tyr_snd
+     - logic, timing and decks: 16 checks passed; frozen 0 cells added or moved, 1 net rerouted (eco_revision_3.rst)
+     - 0.0 at a lockup latch (sign-off)
+     - 0
+     - +7.7
+     -
+     - 0
+     -
+     -
 
 Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst,
 signoff_closure.rst, slew_diagnosis.rst, latch_path.txt, clock_trunk.rst,
 make_signoff_0f5a8e6.txt, make_signoff_67dc934.txt,
-make_signoff_5d01dd0.txt, spares.rst.
+make_signoff_5d01dd0.txt, spares.rst, review_draws.rst,
+eco_revision_3.rst, make_signoff_b438b76.txt.
