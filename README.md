@@ -6,7 +6,7 @@ Tyrannulet-SND is the NDP sounding transmit engine of an eight-chain Wi-Fi 7 acc
 
 ## Release
 
-Release 1.2 is commit b438b76. It is the base change that makes later fixes metal-only. Both levels carry spare cells in their base layers, 49 groups in each partition and 52 at the top, placed by the placement step by query and held within 30 um of every logic cell of the partition and 40 um of every logic cell of the top's corner by the project's spread check (`make check-spares`). The ID register's low byte is now the layout revision (2), each bit driven by a tie-cell pair of its own. A metal-only ECO stage (`make eco ECO=NAME`) maps a resynthesized change onto the spares and routes only the changed nets; it was rehearsed on a scratch build, not released, by setting the revision to 3 (frozen check: 0 cells added, moved or resized and 1 net rerouted; the logic, timing and decks groups pass; runs/eco_revision_3.rst). The testbench counts each grid macro's enables, writes and clock edges, which kills five former mutant survivors, and the top's chain heads are moved into the port registers' clock band, which brings the shift-mode port skew at FF from 13.1 to 9.6 ps. A `make signoff SIGNOFF_CORES=12` of the release from a fresh clone with an empty build folder (run CLEAN15) gave SIGNOFF PASS at both levels with the recorded figures compared, and every project script passed, the spare spread check and its negative test included: exit 0 after 4,812 s (runs/make_signoff_b438b76.txt). Its final DEFs equal those of PART9 and TOP16 but for the renamed scan output nets. The run before it, CLEAN14 of 86608a7, passed the sign-off command at both levels but failed the project's flat timing check on 48 of the partitions' scan output nets, whose names the flat timer could not match to their parasitics; b438b76 renamed them.  CI from a fresh clone of 21f4918, the commit after the release with the ECO stage and records, passed 17 of 17 steps in 13 min 6 s. make handoff and check-handoff on the release's layouts pass with 0 faults, the spare map included.
+Release 1.2 is commit b438b76. It is the base change that makes later fixes metal-only. Both levels carry spare cells in their base layers, 49 groups in each partition and 52 at the top, placed by the placement step by query and held within 30 um of every logic cell of the partition and 40 um of every logic cell of the top's corner by the project's spread check (`make check-spares`). The ID register's low byte is now the layout revision (2), each bit driven by a tie-cell pair of its own. A metal-only ECO stage (`make eco ECO=NAME`) maps a resynthesized change onto the spares and routes only the changed nets; it was rehearsed on a scratch build, not released, by setting the revision to 3 (frozen check: 0 cells added, moved or resized and 1 net rerouted; the logic, timing and decks groups pass; runs/eco_revision_3.rst). The testbench counts each grid macro's enables, writes and clock edges, which kills five former mutant survivors, and the top's chain heads are moved into the port registers' clock band, which brings the shift-mode port skew at FF from 13.1 to 9.6 ps. A `make signoff SIGNOFF_CORES=12` of the release from a fresh clone with an empty build folder (run CLEAN15) gave SIGNOFF PASS at both levels with the recorded figures compared, and every project script passed, the spare spread check and its negative test included: exit 0 after 4,812 s (runs/make_signoff_b438b76.txt). Its final DEFs equal those of PART9 and TOP16 but for the renamed scan output nets. The run before it, CLEAN14 of 86608a7, passed the sign-off command at both levels but failed the project's flat timing check on 48 of the partitions' scan output nets, whose names the flat timer could not match to their parasitics; b438b76 renamed them. CI from a fresh clone of 21f4918, which adds the ECO stage, the records and this README to the release, passed 17 of 17 steps in 13 min 6 s. make handoff and check-handoff on the release's layouts pass with 0 faults, the spare map included.
 
 | release | commit | run | verdict |
 |---|---|---|---|
