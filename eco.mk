@@ -1,6 +1,4 @@
-# metal-only ECOs of the top: the frozen RTL, copied and patched, is
-# synthesized as the top's synth stage does, and the change is mapped onto
-# the top's routed database. The frozen design's own build stays as it is.
+# metal-only ECOs of the top, ECO=NAME for eco/NAME.patch
 ECO ?=
 ECO_LEVEL := tyr_snd
 ECO_BASE := build/$(ECO_LEVEL)

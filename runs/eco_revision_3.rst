@@ -2,7 +2,9 @@ Rehearsal of the metal-only ECO stage: revision 3
 =================================================
 
 The ECO stage (``make eco ECO=revision_3``) was rehearsed on a scratch build
-of release 1.2's top, TOP16 (build/eco_revision_3), and not released. The
+of release 1.2's top (build/eco_revision_3), and not released. The run
+recorded here took as its base the top built from b438b76, the release's
+commit; an earlier full rehearsal on TOP16 gave the same results. The
 patch sets the revision field of the ID register to 3 in a copy of the RTL;
 the copy was synthesized as the top's synth stage does, and the stage ran on
 TOP16's routed database.
@@ -11,10 +13,11 @@ What the change touched
 -----------------------
 
 The stage compared the 15,648 end points of the resynthesized netlist with
-the base's and found one changed, ``u_apb.prdata[0]$_DFFE_PP_/D``. Its cone
-differs only in the tie cell of revision bit 0, so the stage swapped that
-net's driver from the bit's tie-low cell to its tie-high cell and used no
-spare. After the edit no end point differed (3,374 solver calls).
+the base's. Resynthesis reshaped the netlist, so 3,374 pairs were proved by
+the SAT solver, and one end point changed, ``u_apb.prdata[0]$_DFFE_PP_/D``.
+Its cone differs only in the tie cell of revision bit 0, so the stage
+swapped that net's driver from the bit's tie-low cell to its tie-high cell
+and used no spare.
 
 ::
 
@@ -59,5 +62,15 @@ kept in the scratch build and not committed, read ID through APB on the
 ECO's final netlist as 0x5459_0603 (revision 3) and failed, as it should, on
 the base netlist, which reads 0x5459_0602.
 
-The rehearsal's base was TOP16 before the scan output nets were renamed
-(b438b76); the release's top differs from it in those 16 net names alone.
+Limits seen in scratch runs, not recorded as rehearsals: a revision 5 build
+made three tie swaps and read 0x5459_0605; a scratch change put a NAND2, an
+XOR2 and a new flop onto spares of one group, the flop clocked from the
+nearest leaf of its clock's tree, with 9 nets rerouted. The stage copies the
+changed cone down to nets the base already has, one gate onto one spare,
+and stops on a gate that no spare function covers (on an older base it
+stopped at an AO21), so a read-path change through complex gates will
+usually need its cone resynthesized from the spare functions first. The
+testbench still expects revision 2, so a bench or gatesim run on the ECO
+would need a test patch of its own in eco/. The configuration's frozen start
+is the live base's final DEF, so every rebuild of the base needs the ECO and
+its sign-off run again.

@@ -486,7 +486,7 @@ adjusted capacity; none was short of real tracks.
      - 0
      - 6,643; 6,402
      - 54,839; 57,589 (flow)
-   * - ECO rehearsal, revision 3 on TOP16 (scratch)
+   * - ECO rehearsal, revision 3 on the release's top (scratch)
      - 037dd60
      - tyr_snd
      - logic, timing and decks: 16 checks passed; frozen 0 cells added or moved, 1 net rerouted (eco_revision_3.rst)

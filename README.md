@@ -77,7 +77,7 @@ Every check of the sign-off command passes at both levels and every one of the p
 - The mutant check's default draw leaves M4, M7 and M8 of the design review, and the draws of seeds 2 and 3 leave M9 (an early cfg_done on a coefficient write) and M16 (a header gap of 8 cycles instead of 16). None changes a port; the design review gives each reason. The grid access counts kill M1, M2, M3, M5 and M6, and new cases kill six more survivors of the extra draws. The counts cover the 64 grid macros, not the coefficient memories or the top's SRAMs, and hold totals per symbol, not cycles.
 - DRC runs on the windows that the deck draws: 72 of 360 in the partition and 693 of 3,465 at the top. Two more draws of each (`--only drc --seed 2`, `--seed 3`) passed. The partition's draw of seed 2 showed 11 markers of GATE.S.1 at one abutment of a FILLERxp5 fill cell and an AO332x1, a rule that stock blocks break too and that sign-off does not judge; the fill list was not changed.
 - The partition's own mutant draw leaves three survivors (the BIST engine's `running` inverted in the logic of `issue_last`, `u_control.tag_lane[24]` stuck at 1, lane 0's `product_valid` stuck at 1), with 28 of 30 and 19 of 20 control mutants caught; they were not analysed in this release.
-- The ECO stage was rehearsed with the revision alone, a tie swap that maps no gate onto a spare; its mapping of new gates is written but not exercised by a rehearsal. The rehearsal's readback of ID (0x5459_0603 on the ECO's netlist) came from a short gate-level testbench kept in the scratch build, not committed.
+- The ECO stage was rehearsed with the revision alone, a tie swap that maps no gate onto a spare. Its mapping of new gates was tried only on a scratch change (a NAND2, an XOR2 and a flop onto one group's spares); it maps one gate onto one spare and stops on a gate that no spare function covers, so a change through complex gates will usually need its cone resynthesized from the spare functions first. The rehearsal's readback of ID (0x5459_0603 on the ECO's netlist) came from a short gate-level testbench kept in the scratch build, not committed, and the testbench still expects revision 2 (runs/eco_revision_3.rst).
 - The RTL refuses an APB table read while a BIST start requested through the TAP is pending, where the interface specification refuses it while BIST runs; the bench's sweep saw no read refused (28 of 28 completed). Left as is and listed.
 - The clocking review's reading of the requirements' lockup latches at partition scan ports is left as the plan has it (design review, C7). The top's timing views cannot carry the scan multicycle and the held-input bounds, which the chip takes from the hand-off SDC (integration notes).
 
