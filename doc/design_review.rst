@@ -328,6 +328,78 @@ requirements and the plan alone, before the final figures were in it.
        layouts (PART5, TOP12).
      - clock report
 
+Descriptor rule of release 1.3
+------------------------------
+
+Release 1.3 discards a descriptor with fewer LTF symbols than streams. The
+cases below fail without the rule, or without the details that the
+interface specification now gives for it. Row T1 records a difference
+between the specification and the RTL on table reads that meet a TAP BIST
+start, which was settled by bringing the specification to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A descriptor with four streams and two LTF symbols (``nss`` = 3,
+       ``nltf`` = 1) is sent as an NDP. Each tone then gives a receiver two
+       equations for four stream channels, so the sounding cannot be used,
+       and its air time is lost without any sign to software.
+     - serious
+     - The descriptor is taken and discarded like the other faulty ones. It
+       starts nothing and sets ERROR bit 2, which a write of one clears.
+       ``nltf`` = ``nss`` is the least that runs.
+     - ``apb`` (bit 2 set, read, kept by writes of zero and cleared by a
+       write of one), ``workload`` (each stream count from 1 to 8 run with
+       ``nltf`` = ``nss``, each after a discarded ``nltf`` = ``nss`` - 1, and
+       one stream with eight symbols), ``ndps`` (discarded descriptors
+       between NDPs)
+   * - D2
+     - A descriptor with bw 5, the secure flag with no key loaded and
+       ``nltf`` below ``nss`` sets three ERROR bits if each check records its
+       own, so software cannot tell how many descriptors were lost.
+     - minor
+     - One bit per discarded descriptor, that of its first fault: bw above
+       4, then a missing key, then ``nltf`` below ``nss``.
+     - ``apb`` (all eight combinations of the three faults, with
+       ``desc_ready`` high again in the second cycle and no grid access
+       after each discarded one)
+   * - D3
+     - Software writes one to ERROR bit 2 while a faulty descriptor is taken.
+       If the write's mask is applied after the new fault is merged, a fault
+       recorded at the edge of the write is lost.
+     - moderate
+     - The fault is merged after the mask, so it stays set. Otherwise the
+       order of the two is free, as the specification states.
+     - ``apb`` (a faulty descriptor swept over 60 cycles against a clearing
+       write, both orders seen). The edge itself cannot be seen at APB.
+   * - D4
+     - A core reset in the cycle after a faulty descriptor is taken lets the
+       fault set ERROR after the reset, from a flag still in flight.
+     - minor
+     - The fault flags are reset with the core, and ERROR reads 0 after any
+       ``rst_n``.
+     - ``resets`` (``rst_n`` 0 to 3 cycles after a faulty descriptor, then an
+       NDP)
+   * - T1
+     - A table read that reaches the core while a TAP BIST start waits there
+       ends with PSLVERR, even when the start is then refused (a symbol
+       unread) and no run follows. The specification refused table reads only
+       while BIST runs.
+     - minor
+     - The specification states that a TAP start counts as running for the
+       refusals from the cycle in which it reaches the core until it is taken
+       or refused. Software retries as after any refusal.
+     - ``bist`` (table reads against TAP starts refused with a symbol unread,
+       at each of 20 phases of ``tck`` against ``pclk``, and table and
+       coefficient reads as soon as BIST_STATUS shows a run done)
+
 Mutant survivors
 ----------------
 
@@ -590,4 +662,50 @@ M9 and M16 change no port, for the reasons given.
        right. Only the NDP's timing moves, by 8 cycles, and the interface
        fixes no latency at the top's ports. The gap is specified at the
        partition's broadcast input, which a partition-level testbench that
-       watches ``bc_data`` could check, as for M4.
+       watches ``bc_data`` could check, as for M4. The top's testbench
+       reaches nothing inside the top, as the sign-off command requires of
+       it, so it cannot.
+
+The partition's own mutant check, whose testbench runs with the mutant in
+``u_part0``, left the three survivors below. Each was applied to a copy of
+the RTL in ``u_part0`` alone, and every case of the testbench passed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 25 45
+
+   * - item
+     - mutant
+     - effect
+     - outcome
+   * - P1
+     - ``u_part0.u_bist``: ``running`` inverted in the logic of
+       ``issue_last`` (``tyr_bist_engine.sv``)
+     - After a finished run the engine's last-operation flag stays set. The
+       first run after a reset reports done one cycle late. After every
+       later start its done falls for one cycle only, while its run goes
+       on.
+     - Survives, and no specified behaviour shows it. The controller waits
+       for all five engines, and the other four end every run at the same
+       cycle, so the fail bits and the end of the run are unchanged.
+       BIST_CYCLES reads 5,130 for the first run after a reset and 5,129 for
+       the others, against 5,129 for all without the mutant. The interface
+       fixes no exact run length. If it stated that every run takes the same
+       number of cycles, the testbench could compare BIST_CYCLES between
+       runs and catch it.
+   * - P2
+     - ``u_part0.u_control``: the first-word flag of the lane stage's tag
+       (``tag_lane``, bit 24) stuck at 1 (``tyr_lane_control.sv``)
+     - As M4, one stage earlier: every data word writes the bandwidth into
+       the buffer being built.
+     - Survives, and no port shows it, for the reason given for M4.
+   * - P3
+     - ``u_part0``, lane 0: ``product_valid`` stuck at 1 (``tyr_lane.sv``)
+     - The lane's sums also take the products of idle words. An idle word
+       carries stream 0, so one inside a tone group would restart the sum.
+     - Survives, and no top port shows it. The top sends the streams of a
+       group in consecutive cycles, because the keystream buffer is filled
+       before the first data word of a secure NDP, and the first stream of
+       each group restarts the sum after any idle words between groups. The
+       interface allows idle words inside a group at the partition's input,
+       so a partition-level testbench could catch it.

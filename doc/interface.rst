@@ -192,14 +192,79 @@ Descriptor
 reset, no NDP is running, no key load or key expansion is in progress, no
 BIST run is in progress, and no core-side APB or TAP request is waiting. A
 descriptor is taken in the cycle in which ``desc_valid`` and ``desc_ready``
-are both high, and ``desc_ready`` is low in the next cycle. A descriptor with
-``bw`` above 4, or a secure descriptor while no key is loaded, is taken and
-discarded: it sets its bit in ERROR and starts nothing. A descriptor with both
-faults sets bit 0 alone.
+are both high, and ``desc_ready`` is low in the next cycle.
 
 An NDP runs from the cycle after its descriptor is taken until the builder
 has sent the last broadcast word of its last symbol. Its last symbols may
 still be in the grids, waiting for the IFFT, when the next NDP starts.
+
+Faulty descriptors
+~~~~~~~~~~~~~~~~~~
+
+A descriptor is faulty when its ``bw`` is above 4, when it is secure while no
+key is loaded, or when it has fewer LTF symbols than streams (``nltf`` below
+``nss``). A receiver cannot separate more streams than there are LTF symbols,
+so ``nltf`` = ``nss`` is the least that runs. A faulty descriptor is taken and
+discarded. It starts no NDP, so no broadcast word, grid access or IFFT word
+follows from it, and ``desc_ready`` is high again in the second cycle after it
+was taken unless something else holds it low. The next descriptor runs as if
+the faulty one had never been sent.
+
+Each faulty descriptor sets exactly one ERROR bit, that of its first fault in
+the order of the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bw`` above 4
+     - secure without a key
+     - ``nltf`` below ``nss``
+     - outcome
+   * - no
+     - no
+     - no
+     - the NDP runs, ERROR is unchanged
+   * - no
+     - no
+     - yes
+     - discarded, bit 2
+   * - no
+     - yes
+     - no
+     - discarded, bit 1
+   * - no
+     - yes
+     - yes
+     - discarded, bit 1
+   * - yes
+     - no
+     - no
+     - discarded, bit 0
+   * - yes
+     - no
+     - yes
+     - discarded, bit 0
+   * - yes
+     - yes
+     - no
+     - discarded, bit 0
+   * - yes
+     - yes
+     - yes
+     - discarded, bit 0
+
+The bit is set at the second rising edge of ``clk`` after the one at which
+the descriptor was taken. A read of ERROR that starts after ``desc_ready``
+has risen again returns it.
+
+A write of one clears an ERROR bit at the edge at which the write takes
+effect in the core. Where a faulty descriptor sets the same bit at that edge,
+the bit is set afterwards, so a fault is never lost to a write that clears
+ERROR at the same time. That edge cannot be seen at the ports, so a faulty
+descriptor taken while a write of one to its bit is in progress leaves the
+bit set or clear, and clear only if the write took effect after the fault was
+recorded. After a ``rst_n`` asserted at any time after a faulty descriptor was
+taken, ERROR reads 0, and the fault is never recorded later.
 
 Tone values
 -----------
@@ -320,8 +385,18 @@ Core-side accesses end with PSLVERR, with no effect and read data 0, when
   running, a key is being expanded or BIST is running;
 * they read a table or a coefficient while an NDP or BIST is running.
 
+For these refusals a BIST start from the TAP counts as running while it
+waits in the core. It reaches the core within three ``clk`` cycles of the
+rising ``tck`` edge that leaves Update-DR, and it is taken or refused as soon
+as no core-side APB access is in the core. A table or coefficient access, a
+CSD write or a KEY_LOAD that reaches the core in that time is refused, even
+when the start is then refused itself (BIST_STATUS bit 2) and no run follows.
+An access that the core has already taken up when the start arrives is
+served, and the start waits for it to end. Once BIST_STATUS shows a run done,
+tables and coefficients are served again.
+
 The ID register's low byte R is the layout revision. It is 1 in releases 1.0
-and 1.1 and 2 in release 1.2. Each of its bits is driven by a tie cell of
+and 1.1, 2 in release 1.2 and 3 in release 1.3. Each of its bits is driven by a tie cell of
 its own, so that a later revision can be set by a change of metal alone.
 
 A refused write changes nothing. Memories read through APB take a
@@ -349,7 +424,8 @@ read-modify-write for writes, because the macros have no write mask.
      - ERROR
      - R, W1C
      - core
-     - [0] descriptor with bw above 4, [1] secure descriptor without key
+     - [0] descriptor with bw above 4, [1] secure descriptor without key,
+       [2] descriptor with fewer LTF symbols than streams
    * - 0x0010 to 0x002C
      - KEY0 to KEY7
      - W
@@ -506,6 +582,12 @@ Requests that meet
    * - APB and core on one memory
      - APB accesses to tables and coefficients are refused while an NDP or
        BIST runs; the core has the memories to itself
+   * - table or coefficient access and a TAP BIST start
+     - the access is refused if it reaches the core while the start waits
+       there, whether the start is then taken or refused (see APB)
+   * - faulty descriptor and a write of one to its ERROR bit
+     - the order is free, and the bit is set where both act at one edge (see
+       Faulty descriptors)
    * - key or coefficient write during an NDP
      - refused with PSLVERR, no effect
    * - key load and descriptor in the same cycle

@@ -27,9 +27,9 @@ ADDR_COEFFICIENT = 0x2000
 
 ERROR_BANDWIDTH = 1
 ERROR_NO_KEY = 2
+ERROR_FEW_LTF = 4
 
-
-REVISION = 2
+REVISION = 3
 
 
 def id_value(lanes=LANES, revision=REVISION):
@@ -434,12 +434,19 @@ def grid_from_broadcast(config, words):
 # descriptor checks and a run of several NDPs
 
 def check_descriptor(config, desc):
-    errors = 0
+    """The ERROR bit that a descriptor sets, 0 for one that runs; the first fault found is the only one."""
     if desc.bw > 4:
-        errors |= ERROR_BANDWIDTH
-    elif desc.secure and not config.key_loaded:
-        errors |= ERROR_NO_KEY
-    return errors
+        return ERROR_BANDWIDTH
+    if desc.secure and not config.key_loaded:
+        return ERROR_NO_KEY
+    if desc.nltf < desc.nss:
+        return ERROR_FEW_LTF
+    return 0
+
+
+def write_error(error, data, faults=0):
+    """ERROR after a write of data that takes effect at the edge at which faults are recorded."""
+    return (error & ~data | faults) & (ERROR_BANDWIDTH | ERROR_NO_KEY | ERROR_FEW_LTF)
 
 
 def run(config, descriptors):

@@ -56,13 +56,13 @@ def cases(lanes):
 
     config = random_config(rng, [1], lanes)
     # punct bits above the band are ignored
-    ndps = [model.Descriptor(bw=1, nss=2, nltf=1, secure=True, smooth=True, punct=0xF002,
+    ndps = [model.Descriptor(bw=1, nss=2, nltf=2, secure=True, smooth=True, punct=0xF002,
                              ctr=rng.getrandbits(32))]
-    yield "punct_smooth_40mhz", "secure 40 MHz NDP, three streams, two symbols, subchannel 1 punctured, smoothing", config, ndps
+    yield "punct_smooth_40mhz", "secure 40 MHz NDP, three streams, three symbols, subchannel 1 punctured, smoothing", config, ndps
 
     config = random_config(rng, [0, 1, 2], lanes)
     ndps = [
-        model.Descriptor(bw=2, nss=1, nltf=0, secure=True, smooth=True, punct=0x0004, ctr=rng.getrandbits(32)),
+        model.Descriptor(bw=2, nss=1, nltf=1, secure=True, smooth=True, punct=0x0004, ctr=rng.getrandbits(32)),
         model.Descriptor(bw=0, nss=7, nltf=7, secure=True, ctr=rng.getrandbits(32)),
         model.Descriptor(bw=1, nss=0, nltf=0, secure=False, ctr=rng.getrandbits(32)),
     ]

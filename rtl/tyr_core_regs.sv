@@ -20,6 +20,7 @@ module tyr_core_regs (
   input  logic                            ndp_busy,
   input  logic                            err_bw,
   input  logic                            err_nokey,
+  input  logic                            err_ltf,
   input  logic [15:0]                     symbol_cycles,
 
   input  logic                            key_busy,
@@ -68,7 +69,7 @@ module tyr_core_regs (
   logic        write;
   logic [11:0] addr;
   logic [31:0] wdata;
-  logic [1:0]  error;
+  logic [2:0]  error;
 
   logic        is_status;
   logic        is_error;
@@ -130,7 +131,7 @@ module tyr_core_regs (
     if (is_status)
       register_rdata = {28'd0, bist_status[0], key_busy, key_loaded, ndp_busy};
     if (is_error)
-      register_rdata = {30'd0, error};
+      register_rdata = {29'd0, error};
     if (is_csd)
       register_rdata = {22'd0, csd_step[addr[2:0]]};
     if (is_bist_status)
@@ -265,9 +266,9 @@ module tyr_core_regs (
       csd_step <= '0;
     end else begin
       if (state == DECIDE && write && is_error)
-        error <= (error & ~wdata[1:0]) | {err_nokey, err_bw};
+        error <= (error & ~wdata[2:0]) | {err_ltf, err_nokey, err_bw};
       else
-        error <= error | {err_nokey, err_bw};
+        error <= error | {err_ltf, err_nokey, err_bw};
       if (state == DECIDE && write && is_csd && !refuse)
         csd_step[addr[2:0]] <= wdata[9:0];
     end

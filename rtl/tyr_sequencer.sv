@@ -19,6 +19,7 @@ module tyr_sequencer
   output logic                 credits_full,
   output logic                 err_bw,
   output logic                 err_nokey,
+  output logic                 err_ltf,
   output logic [15:0]          symbol_cycles,
 
   output logic                 ks_start,
@@ -78,6 +79,7 @@ module tyr_sequencer
   logic            start;
   logic            bad_bw;
   logic            no_key;
+  logic            few_ltf;
   logic [4:0]      gap_count;
   logic [12:0]     last_tone;
   logic [2:0]      symbol;
@@ -111,7 +113,9 @@ module tyr_sequencer
 
   assign bad_bw = desc_held[2:0] > 3'd4;
   assign no_key = desc_held[9] && !key_loaded;
-  assign start = pending && !bad_bw && !no_key;
+  // fewer LTF symbols than streams leave a receiver unable to separate them
+  assign few_ltf = desc_held[8:6] < desc_held[5:3];
+  assign start = pending && !bad_bw && !no_key && !few_ltf;
 
   always_ff @(posedge clk) begin
     if (pending) begin
@@ -130,10 +134,12 @@ module tyr_sequencer
       desc_ready <= 1'b0;
       err_bw <= 1'b0;
       err_nokey <= 1'b0;
+      err_ltf <= 1'b0;
     end else begin
       desc_ready <= state == IDLE && !start && !accept && !builder_busy && !hold && !key_busy && !bist_busy;
       err_bw <= pending && bad_bw;
       err_nokey <= pending && no_key && !bad_bw;
+      err_ltf <= pending && few_ltf && !bad_bw && !no_key;
     end
   end
 

@@ -91,6 +91,7 @@ module tyr_snd
   logic             credits_full;
   logic             err_bw;
   logic             err_nokey;
+  logic             err_ltf;
   logic [15:0]      symbol_cycles;
   logic [7:0][9:0]  csd_step;
 
@@ -292,6 +293,7 @@ module tyr_snd
     .ndp_busy      (ndp_busy),
     .err_bw        (err_bw),
     .err_nokey     (err_nokey),
+    .err_ltf       (err_ltf),
     .symbol_cycles (symbol_cycles),
     .key_busy      (key_busy),
     .key_loaded    (key_loaded),
@@ -408,6 +410,7 @@ module tyr_snd
     .credits_full     (credits_full),
     .err_bw           (err_bw),
     .err_nokey        (err_nokey),
+    .err_ltf          (err_ltf),
     .symbol_cycles    (symbol_cycles),
     .ks_start         (ks_start),
     .ks_ctr           (ks_ctr),

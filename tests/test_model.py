@@ -159,19 +159,19 @@ def test_puncturing_zeroes_subchannel():
         model.set_table_code(config.mask, 1, tone, code | model.MASK_PUNCTURE)
         model.set_table_code(config.ltf, 1, tone, tone & 1)
 
-    _, reads, _ = model.run(config, [model.Descriptor(bw=1, nss=2, punct=0x0002)])
+    _, reads, _ = model.run(config, [model.Descriptor(bw=1, nss=2, nltf=2, punct=0x0002)])
     for chain in range(8):
         assert all(word == 0 for word in reads[chain][64:128])
         assert sum(word != 0 for word in reads[chain][0:64]) > 60
 
     # bits above the band are ignored
-    _, high, _ = model.run(config, [model.Descriptor(bw=1, nss=2, punct=0xFFFC)])
-    _, none, _ = model.run(config, [model.Descriptor(bw=1, nss=2, punct=0)])
+    _, high, _ = model.run(config, [model.Descriptor(bw=1, nss=2, nltf=2, punct=0xFFFC)])
+    _, none, _ = model.run(config, [model.Descriptor(bw=1, nss=2, nltf=2, punct=0)])
     assert high == none
 
     # only tones with the mask bit are zeroed
     model.set_table_code(config.mask, 1, 300, 0)
-    _, reads, _ = model.run(config, [model.Descriptor(bw=1, nss=2, punct=0x0002)])
+    _, reads, _ = model.run(config, [model.Descriptor(bw=1, nss=2, nltf=2, punct=0x0002)])
     assert reads[0][75] != 0
     assert reads[0][74] == 0
 
@@ -221,7 +221,7 @@ def test_broadcast_fields():
 def test_grid_from_broadcast_matches():
     for lanes in (3, 4, 5, 6):
         config = random_config(11 + lanes, [0, 1], lanes=lanes)
-        ndps = [model.Descriptor(bw=1, nss=3, nltf=0, secure=True, smooth=True, punct=1, ctr=5),
+        ndps = [model.Descriptor(bw=1, nss=3, nltf=3, secure=True, smooth=True, punct=1, ctr=5),
                 model.Descriptor(bw=0, nss=1, nltf=1, secure=True, ctr=0xFFFFFFFE)]
         _, reads, broadcast = model.run(config, ndps)
         replayed = model.grid_from_broadcast(config, broadcast)
@@ -262,9 +262,68 @@ def test_descriptor_errors():
     assert desc.word == 0x12345678_BEEF0000 | 3 | 5 << 3 | 6 << 6 | 1 << 9 | 1 << 10
 
 
+def test_fault_combinations():
+    config = plain_config()
+    config.key_loaded = False
+    for combination in range(8):
+        bad_bw = combination & 1
+        no_key = combination & 2
+        few_ltf = combination & 4
+        desc = model.Descriptor(bw=6 if bad_bw else 0, nss=2 if few_ltf else 1, nltf=1, secure=bool(no_key))
+        if bad_bw:
+            expected = model.ERROR_BANDWIDTH
+        elif no_key:
+            expected = model.ERROR_NO_KEY
+        else:
+            expected = model.ERROR_FEW_LTF if few_ltf else 0
+        assert model.check_descriptor(config, desc) == expected, combination
+
+        errors, reads, broadcast = model.run(config, [desc])
+        assert errors == expected
+        if expected:
+            assert reads == [[]] * 8 and broadcast == []
+        else:
+            assert [len(words) for words in reads] == [2 * 64] * 8
+
+    # with the key loaded, a secure descriptor with too few symbols sets bit 2
+    config.key_loaded = True
+    desc = model.Descriptor(bw=0, nss=3, nltf=2, secure=True)
+    assert model.check_descriptor(config, desc) == model.ERROR_FEW_LTF
+
+
+def test_ltf_count_edges():
+    config = plain_config()
+    for nss in range(8):
+        assert model.check_descriptor(config, model.Descriptor(bw=0, nss=nss, nltf=nss)) == 0
+        assert model.check_descriptor(config, model.Descriptor(bw=0, nss=nss, nltf=7)) == 0
+        if nss > 0:
+            assert model.check_descriptor(config, model.Descriptor(bw=0, nss=nss, nltf=nss - 1)) == model.ERROR_FEW_LTF
+            assert model.check_descriptor(config, model.Descriptor(bw=0, nss=nss, nltf=0)) == model.ERROR_FEW_LTF
+
+    # a discarded descriptor between two NDPs leaves their words as they were
+    first = model.Descriptor(bw=0, nss=1, nltf=1, ctr=3)
+    second = model.Descriptor(bw=1, nss=0, nltf=0, ctr=4)
+    discarded = model.Descriptor(bw=0, nss=7, nltf=6)
+    alone = model.run(config, [first, second])
+    errors, reads, broadcast = model.run(config, [first, discarded, second])
+    assert errors == model.ERROR_FEW_LTF
+    assert (reads, broadcast) == alone[1:]
+
+
+def test_error_write():
+    all_bits = model.ERROR_BANDWIDTH | model.ERROR_NO_KEY | model.ERROR_FEW_LTF
+    assert model.write_error(all_bits, model.ERROR_FEW_LTF) == model.ERROR_BANDWIDTH | model.ERROR_NO_KEY
+    assert model.write_error(model.ERROR_FEW_LTF, 0) == model.ERROR_FEW_LTF
+    assert model.write_error(all_bits, 0xFFFFFFFF) == 0
+
+    # a fault recorded at the edge of the write is kept
+    assert model.write_error(model.ERROR_FEW_LTF, model.ERROR_FEW_LTF, model.ERROR_FEW_LTF) == model.ERROR_FEW_LTF
+    assert model.write_error(model.ERROR_NO_KEY, all_bits, model.ERROR_FEW_LTF) == model.ERROR_FEW_LTF
+
+
 def test_id_value():
-    assert model.id_value(6) == 0x54590602
-    assert model.id_value(3) == 0x54590302
+    assert model.id_value(6) == 0x54590603
+    assert model.id_value(3) == 0x54590303
     assert model.id_value(4, revision=1) == 0x54590401
 
 
