@@ -8,7 +8,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>/dev/null | head -1; $(LAYOUT) -version 2>/dev/null | head -1)
 
 STAGE_ENV = LEVEL=$(LEVEL) BUILD_DIR=$(CURDIR)/$(BUILD) FLOW_DIR=$(CURDIR)/flow \
-  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CURDIR)/$(SDC) RTL_DIR=$(CURDIR)/rtl $(PARTITION_ENV)
+  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CURDIR)/$(SDC) RTL_DIR=$(CURDIR)/$(RTL_SOURCES) $(PARTITION_ENV)
 
 # synthesis: level, constraints, build folder and the partition as a black box
 define run_synthesis
@@ -29,3 +29,8 @@ define run_check
 	$(STAGE_ENV) $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/$(1).tcl 2>&1 | tee $(BUILD)/$(1).log | grep -v '^\[' ; \
 	  exit $${PIPESTATUS[0]}
 endef
+
+# a metal-only change's cones, built again from the spare cells named after
+# the cone's source and result files
+CONE_SYNTH_SCRIPT := tools/eco_cone.tcl
+CONE_SYNTHESIS = $(SYNTHESIS) $(CURDIR)/$(CONE_SYNTH_SCRIPT)
