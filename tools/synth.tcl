@@ -4,9 +4,13 @@ set out [lindex $argv 2]
 set stages ""
 set boxes {}
 set box_libs {}
+set choices ""
+set like ""
 foreach {option value} [lrange $argv 3 end] {
   switch -- $option {
     -stages { set stages $value }
+    -choices { set choices $value }
+    -like { set like $value }
     -blackbox { lappend boxes $value }
     -box_lib { lappend box_libs $value }
     default { error "unknown option $option" }
@@ -84,10 +88,18 @@ if {[info exists flow_free_pins]} {
   }
 }
 
+# a metal-only change is built like the base's netlist, whose choices the
+# base's run wrote
+set build_options {}
 if {$stages ne ""} {
-  synthesize -stages $stages
-} else {
-  synthesize
+  lappend build_options -stages $stages
+}
+if {$like ne ""} {
+  lappend build_options -like $like
+}
+synthesize {*}$build_options
+if {$choices ne ""} {
+  report_choices > $choices
 }
 
 report_results > $out/synth_results.rpt

@@ -31,9 +31,10 @@ endef
 # The simulator runs such a part at its plain pace, on one thread.
 random_start = --two-state=random:$(1) --two-state-module $(2)
 
-# equivalence of one level's netlist with its RTL, in the real folder $(1):
-# level, netlist, folder. The top's synthesis stages name tyr_part without
-# defining it, so the box is appended to each, or the checker reads none.
+# equivalence of one level's netlist with its RTL, in the real folder $(3):
+# level, netlist, folder, synthesis stages. The top's synthesis stages name
+# tyr_part without defining it, so the box is appended to each, or the
+# checker reads none.
 LIBRARY_GROUPS := AO INVBUF OA SIMPLE
 define prove_equivalence
 	rm -rf $(3)
@@ -45,7 +46,7 @@ define prove_equivalence
 	  cp $(VERIFY_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}_SS_nldm_220123.lib $(3)/inputs/SEQ_$${vt}.lib; \
 	done
 	cp $(foreach macro,$(VERIFY_MACROS),$(VERIFY_PLATFORM)/lib/NLDM/$(macro).lib) $(3)/inputs/
-	cp -r build/$(1)/synth_stages $(3)/inputs/stages
+	cp -r $(4) $(3)/inputs/stages
 	python3 tests/equivalence/prepare_netlist.py $(2) $(3)/inputs/net.v --remove-port scan_out
 	$(REFERENCE_WRITER) ref --top $(1) $(if $(filter $(1),$(VERIFY_PARTITION)),,--blackbox $(VERIFY_PARTITION)) \
 	  $(foreach lib,$(VERIFY_LIBRARY_NAMES),--lib $(3)/inputs/$(lib)) --remove-port scan_out \
