@@ -1,12 +1,9 @@
-# metal-only ECOs of the top, ECO=NAME for eco/NAME.patch
-ECO ?=
-ECO_LEVEL := tyr_snd
+# metal-only change of the top. eco/$(ECO).patch holds the change from the
+# base's sources to rtl/; the stage finds it from the two netlists and wires
+# it from the base's spares.
 ECO_BASE := build/$(ECO_LEVEL)
-ECO_BUILD := build/eco_$(ECO)
-ECO_PATCH := eco/$(ECO).patch
-ECO_RTL := $(ECO_BUILD)/rtl
 ECO_SDC := constraints/$(ECO_LEVEL).sdc
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv))
+ECO_SOURCES := $(sort $(shell $(PYTHON_EXE) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(ECO_LEVEL).json))
 
 # the partition's views as for the top. They and the base are only read:
 # no rule here may rebuild them, so they are summed but are no prerequisites.
@@ -15,21 +12,25 @@ ECO_PARTITION_VIEWS := $(PARTITION_BUILD)/$(PARTITION).lef \
 ECO_PARTITION_ENV := PARTITION_LEF=$(CURDIR)/$(PARTITION_BUILD)/$(PARTITION).lef \
   PARTITION_GDS=$(CURDIR)/$(PARTITION_BUILD)/final.gds \
   $(foreach corner,$(CORNERS),PARTITION_LIB_$(shell echo $(corner) | tr a-z A-Z)=$(CURDIR)/$(PARTITION_BUILD)/$(PARTITION)_$(corner).lib)
-ECO_SYNTH_OPTIONS := -blackbox $(PARTITION) -box_lib $(PARTITION_BUILD)/$(PARTITION)_slow.lib -stages $(ECO_BUILD)/synth_stages
+ECO_BOX_OPTIONS := -blackbox $(PARTITION) -box_lib $(PARTITION_BUILD)/$(PARTITION)_slow.lib
+ECO_CHOICES := $(ECO_BUILD)/base/choices.txt
+ECO_SYNTH_OPTIONS := $(ECO_BOX_OPTIONS) -stages $(ECO_BUILD)/synth_stages -like $(ECO_CHOICES)
+ECO_BASE_SYNTH_OPTIONS := $(ECO_BOX_OPTIONS) -stages $(ECO_BUILD)/base/synth_stages -choices $(ECO_CHOICES)
 
-eco_synth_prerequisites := $(ECO_SOURCES) $(ECO_PATCH) designs/$(ECO_LEVEL).json $(ECO_SDC) \
+eco_choices_prerequisites := $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$(ECO_SOURCES)) designs/$(ECO_LEVEL).json $(ECO_SDC) \
   flow/settings/$(ECO_LEVEL).tcl $(SYNTH_SCRIPT)
-eco_synth_inputs := $(eco_synth_prerequisites) $(PARTITION_BUILD)/$(PARTITION)_slow.lib
+eco_choices_inputs := $(eco_choices_prerequisites) $(PARTITION_BUILD)/$(PARTITION)_slow.lib
+eco_synth_prerequisites := $(ECO_SOURCES) designs/$(ECO_LEVEL).json $(ECO_SDC) flow/settings/$(ECO_LEVEL).tcl $(SYNTH_SCRIPT) \
+  $(ECO_BUILD)/base/synth.v
+eco_synth_inputs := $(eco_synth_prerequisites) $(PARTITION_BUILD)/$(PARTITION)_slow.lib $(ECO_CHOICES)
 eco_layout_prerequisites := $(ECO_BUILD)/synth.v flow/common.tcl flow/settings/$(ECO_LEVEL).tcl $(ECO_SDC) \
-  flow/metal_eco.tcl scripts/eco_patch.py
+  flow/metal_eco.tcl scripts/eco_patch.py $(CONE_SYNTH_SCRIPT)
 eco_layout_inputs := $(eco_layout_prerequisites) $(ECO_BASE)/final.odb $(ECO_PARTITION_VIEWS) \
   $(PARTITION_BUILD)/final.gds
 
-.PHONY: eco-synth eco eco-named
-eco-synth: eco-named $(ECO_BUILD)/synth.v
-eco: eco-named $(ECO_BUILD)/final.gds
-eco-named:
-	@test -n "$(ECO)" || { echo "eco: name the change, ECO=NAME for eco/NAME.patch"; exit 1; }
+.PHONY: eco-synth eco
+eco-synth: $(ECO_BUILD)/synth.v
+eco: $(ECO_BUILD)/final.gds
 
 # sums as the stages' own: a step runs again when an input's content changes
 define eco_sum_rule
@@ -38,34 +39,33 @@ $(ECO_BUILD)/$(1).sum: $$(eco_$(1)_prerequisites) FORCE
 	@{ echo "$$(TOOL_VERSIONS) $$(PLATFORM_DIR)"; sha256sum $$(eco_$(1)_inputs); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
+$(eval $(call eco_sum_rule,choices))
 $(eval $(call eco_sum_rule,synth))
 $(eval $(call eco_sum_rule,layout))
+$(ECO_BUILD)/choices.sum: base-rtl
 
-# the design's description with the copy's sources, for sign-off's RTL check
-define ECO_DESIGN
-import json, sys
-design = json.load(open(sys.argv[1]))
-design["files"] = [sys.argv[3] + name[len(sys.argv[2]):] if name.startswith(sys.argv[2]) else name
-                   for name in design["files"]]
-print(json.dumps(design, indent=2))
-endef
-export ECO_DESIGN
+# the base's synthesis again, which writes the choices that the change's
+# synthesis follows, so that the two netlists differ where the RTL does. Its
+# netlist must be the base's own.
+$(ECO_BUILD)/base/synth.v: LEVEL := $(ECO_LEVEL)
+$(ECO_BUILD)/base/synth.v: BUILD := $(ECO_BUILD)/base
+$(ECO_BUILD)/base/synth.v: SDC := $(ECO_SDC)
+$(ECO_BUILD)/base/synth.v: RTL_SOURCES := $(BASE_RTL_DIR)
+$(ECO_BUILD)/base/synth.v: SYNTH_OPTIONS := $(ECO_BASE_SYNTH_OPTIONS)
+$(ECO_BUILD)/base/synth.v: PARTITION_ENV := $(ECO_PARTITION_ENV)
+$(ECO_BUILD)/base/synth.v: $(ECO_BUILD)/choices.sum
+	mkdir -p $(ECO_BUILD)/base
+	$(run_synthesis)
+	cmp -s $@ $(ECO_BASE)/synth.v || { echo "eco: the base's synthesis no longer gives the base's netlist"; rm $@; exit 1; }
 
-# the synthesis reads every source of the folder that it is given, so the
-# copy's folder is put last on the command line, where it wins
+# the release's RTL, synthesized as the base was
 $(ECO_BUILD)/synth.v: LEVEL := $(ECO_LEVEL)
 $(ECO_BUILD)/synth.v: BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/synth.v: SDC := $(ECO_SDC)
+$(ECO_BUILD)/synth.v: RTL_SOURCES := rtl
 $(ECO_BUILD)/synth.v: SYNTH_OPTIONS := $(ECO_SYNTH_OPTIONS)
 $(ECO_BUILD)/synth.v: PARTITION_ENV := $(ECO_PARTITION_ENV)
-$(ECO_BUILD)/synth.v: STAGE_ENV += RTL_DIR=$(CURDIR)/$(ECO_RTL)
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
-	test -f $(ECO_PATCH) || { echo "eco: no patch $(ECO_PATCH)"; exit 1; }
-	rm -rf $(ECO_RTL)
-	mkdir -p $(ECO_RTL)
-	cp $(ECO_SOURCES) $(ECO_RTL)/
-	patch --batch --forward --no-backup-if-mismatch --reject-file=- -p1 -d $(ECO_BUILD) < $(ECO_PATCH)
-	$(PYTHON_EXE) -c "$$ECO_DESIGN" designs/$(ECO_LEVEL).json rtl/ $(ECO_RTL)/ > $(ECO_BUILD)/$(ECO_LEVEL).json
 	$(run_synthesis)
 
 $(ECO_BUILD)/final.odb: LEVEL := $(ECO_LEVEL)
@@ -73,7 +73,8 @@ $(ECO_BUILD)/final.odb: BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/final.odb: SDC := $(ECO_SDC)
 $(ECO_BUILD)/final.odb: PARTITION_ENV := $(ECO_PARTITION_ENV)
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.sum
-	$(call run_layout,metal_eco,metal_eco,ECO_BASE_DIR=$(CURDIR)/$(ECO_BASE) ECO_NAME=$(ECO))
+	$(call run_layout,metal_eco,metal_eco,ECO_BASE_DIR=$(CURDIR)/$(ECO_BASE) ECO_NAME=$(ECO) \
+	  ECO_CONE_SYNTHESIS="$(CONE_SYNTHESIS)")
 
 ECO_LEF_FILES := $(filter-out $(CURDIR)/$(PARTITION_BUILD)/%,$(LEF_FILES)) $(CURDIR)/$(PARTITION_BUILD)/$(PARTITION).lef
 ECO_GDS_FILES := $(CELL_GDS) $(CURDIR)/$(PARTITION_BUILD)/final.gds

@@ -67,6 +67,18 @@ foreach hold $eco_held {
 foreach pattern $eco_ignored {
   lappend arguments --ignore $pattern
 }
+lappend arguments --cone-synthesis $::env(ECO_CONE_SYNTHESIS)
+
+# where every cell stands, so that the change's gates go to spares in reach
+set eco_reach 40
+set places [open $build_dir/eco_places.tsv w]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  puts $places [format "%s %s %.3f %.3f" [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+close $places
+lappend arguments --places $build_dir/eco_places.tsv --reach $eco_reach
 exec python3 $flow_dir/../scripts/eco_patch.py {*}$arguments >@ stdout 2>@ stderr
 
 # names as the netlist writes them; odb keeps the escapes of bus indices
@@ -181,6 +193,8 @@ foreach inst [$block getInsts] {
 set gates {}
 set drives {}
 set moves {}
+set assigned [dict create]
+set kept_nets [dict create]
 set plan [open $build_dir/eco_plan.tsv]
 while {[gets $plan line] >= 0} {
   set fields [split $line "\t"]
@@ -188,6 +202,7 @@ while {[gets $plan line] >= 0} {
     gate { lappend gates [lrange $fields 1 end] }
     drive { lappend drives [lrange $fields 1 end] }
     move { lappend moves [lrange $fields 1 end] }
+    spare { dict set assigned [lindex $fields 1] [lrange $fields 2 3] }
     default { error "metal_eco: unread plan line $line" }
   }
 }
@@ -196,56 +211,25 @@ close $plan
 # the router follows the edits from here on
 global_route -start_incremental
 
-# where each gate's output is used, from the pins and nets it feeds
-set uses [dict create]
-foreach move $moves {
-  lassign $move name pin source
-  if {[string match gate:* $source]} {
-    dict lappend uses [string range $source 5 end] [eco_where [[eco_find Inst $name] findITerm $pin]]
-  }
-}
-foreach drive $drives {
-  lassign $drive net_name source
-  if {[string match gate:* $source]} {
-    dict lappend uses [string range $source 5 end] [eco_net_where [eco_find Net $net_name]]
-  }
-}
-
-# each gate onto the nearest free spare of its function, its users first
+# each gate onto the spare that the plan chose by the cells' places: a free
+# one of its function, nearest to what the gate feeds and reads
 set chosen [dict create]
 set outputs [dict create]
 set report [open $build_dir/eco.rpt w]
 foreach gate $gates {
   lassign $gate id function output_pin new_name
-  set points [expr {[dict exists $uses $id] ? [dict get $uses $id] : {}}]
-  if {![llength $points]} {
-    error "metal_eco: gate $id has no use"
+  if {![dict exists $assigned $id]} {
+    error "metal_eco: the plan gives gate $id ($new_name) no spare"
   }
-  set target [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
-    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
-  set best ""
-  set best_distance 0
-  foreach inst [expr {[dict exists $free_spares $function] ? [dict get $free_spares $function] : {}}] {
-    if {[lsearch -exact [dict values $chosen] $inst] >= 0} {
-      continue
-    }
-    set distance [eco_distance [eco_center $inst] $target]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "metal_eco: no free spare $function left for $new_name"
+  lassign [dict get $assigned $id] spare_name spare_distance
+  set best [$block findInst $spare_name]
+  if {$best eq "NULL" || [lsearch -exact [expr {[dict exists $free_spares $function] ? [dict get $free_spares $function] : {}}] $best] < 0
+      || [lsearch -exact [dict values $chosen] $best] >= 0} {
+    error "metal_eco: spare $spare_name for gate $id ($new_name) is no free $function"
   }
   dict set chosen $id $best
-  foreach input [lrange $gate 4 end] {
-    if {[regexp {^[^=]+=gate:(.+)$} $input -> inner]} {
-      dict lappend uses $inner [eco_center $best]
-    }
-  }
-  puts $report [format "spare %s %s for %s, %.1f um from its loads" [$best getName] $function $new_name \
-    [expr {double($best_distance) / $dbu}]]
+  puts $report [format "spare %s %s for %s %s, %.1f um from its connections" [$best getName] $function $id $new_name \
+    $spare_distance]
 }
 
 # a source named in the plan, as a net near a place
@@ -276,6 +260,26 @@ proc eco_source {source where} {
         error "metal_eco: no spare tie for $source"
       }
       return [[eco_output $best] getNet]
+    }
+    old:* {
+      # the old driver keeps its function on a net of its own
+      set name [string range $source 4 end]
+      if {![dict exists $::kept_nets $name]} {
+        set net [eco_find Net $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq ""} {
+          error "metal_eco: net $name has no driver to keep"
+        }
+        set kept [odb::dbNet_create $block eco_${::eco_name}_old[dict size $::kept_nets]]
+        eco_connect $driver $kept
+        dict set ::kept_nets $name $kept
+      }
+      return [dict get $::kept_nets $name]
     }
     cell:* {
       lassign [split [string range $source 5 end] /] name pin
@@ -401,6 +405,51 @@ foreach name $others {
   puts $report "  $name"
 }
 close $report
+
+# every spare, used or free, and each rerouted net's length
+set stands_for [dict create]
+foreach gate $gates {
+  lassign $gate id function output_pin new_name
+  dict set stands_for [[dict get $chosen $id] getName] "$id $new_name"
+}
+set table [open $build_dir/eco_spares.tsv w]
+puts $table [join {instance function cell group x_um y_um state stands_for} "\t"]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(\d{3})_} $name -> group]} {
+    continue
+  }
+  set cell [[$inst getMaster] getName]
+  set function [expr {[dict exists $spare_functions $cell] ? [dict get $spare_functions $cell] : \
+    [string tolower [regsub {x\d.*$} $cell {}]]}]
+  set state free
+  if {[dict exists $stands_for $name]} {
+    set state used
+  } elseif {[string match TIE* $cell]} {
+    set net [[eco_output $inst] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        set load [[$iterm getInst] getName]
+        if {$load ne $name && (![string match spare_* $load] || [dict exists $stands_for $load])} {
+          set state used
+        }
+      }
+    }
+  }
+  lassign [eco_center $inst] x y
+  puts $table [join [list $name $function $cell $group [format %.3f [expr {double($x) / $dbu}]] \
+    [format %.3f [expr {double($y) / $dbu}]] $state [expr {[dict exists $stands_for $name] ? [dict get $stands_for $name] : "-"}]] "\t"]
+}
+close $table
+set table [open $build_dir/eco_nets.tsv w]
+puts $table [join {net length_um} "\t"]
+foreach name $rerouted {
+  set net [$block findNet $name]
+  set wire [expr {$net eq "NULL" ? "NULL" : [$net getWire]}]
+  puts $table [format "%s\t%.2f" $name [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]]
+}
+close $table
+
 puts "metal_eco: [dict size $chosen] spares used, [llength $drives] nets driven anew, [llength $moves] pins moved,\
   [llength $rerouted] nets rerouted, [llength $others] others changed"
 

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import fnmatch
 import gzip
+import itertools
 import os
 import random
 import re
@@ -401,16 +403,16 @@ WIDTH = 2048
 MASK = (1 << WIDTH) - 1
 
 
-def evaluate_table(table, words):
+def evaluate_table(table, words, mask=MASK):
     if not words:
-        return MASK if table & 1 else 0
+        return mask if table & 1 else 0
     half = 1 << (len(words) - 1)
     low = table & ((1 << half) - 1)
     high = table >> half
     if low == high:
-        return evaluate_table(low, words[:-1])
+        return evaluate_table(low, words[:-1], mask)
     last = words[-1]
-    return (last & evaluate_table(high, words[:-1])) | (~last & MASK & evaluate_table(low, words[:-1]))
+    return (last & evaluate_table(high, words[:-1], mask)) | (~last & mask & evaluate_table(low, words[:-1], mask))
 
 
 # nodes shared by both netlists, each a leaf or a function of other nodes.
@@ -768,6 +770,208 @@ class Solver:
         return not self.different([(left, right)])
 
 
+class Rectify:
+    # base nets that take the new netlist's function of a nearby net. A pair
+    # is judged by simulating the base's fan-out with the new function under
+    # the random patterns: it must mend changed end points and leave every
+    # other end point as it was. The pair that mends the most goes first, so
+    # a change that fans out to many registers is wired once at its source.
+    def __init__(self, new, base, nodes, solver, new_points, base_points):
+        self.new = new
+        self.base = base
+        self.nodes = nodes
+        self.solver = solver
+        self.new_points = new_points
+        self.base_points = base_points
+        self.current = {}
+        self.fixes = []
+        self.log = []
+        self.ends = {}
+        self.alias_of = {}
+        for left, right in base.netlist.assigns:
+            if not isinstance(right, tuple):
+                self.alias_of.setdefault(right, []).append(left)
+        for point, net in base_points.items():
+            if point in new_points:
+                self.ends.setdefault(net, []).append(point)
+
+    def literal(self, net):
+        if isinstance(net, tuple):
+            return self.nodes.const(net[1])
+        if net in self.current:
+            return self.current[net]
+        return self.base.sig(net)
+
+    def same(self, left, right):
+        if left == right:
+            return True
+        if self.nodes.word(left) != self.nodes.word(right):
+            return False
+        return self.solver.equal(left, right)
+
+    def aliases(self, net):
+        found = [net]
+        for left in self.alias_of.get(net, []):
+            found.extend(self.aliases(left))
+        return found
+
+    def users(self, net):
+        for name in self.aliases(net):
+            for instance, pin in self.base.loads.get(name, []):
+                if instance not in ("port", "assign") and self.base.cell(instance).combinational():
+                    yield instance
+
+    def fanout(self, net):
+        # combinational cells after the net, in the order of evaluation
+        order = []
+        state = set()
+        for root in set(self.users(net)):
+            if root in state:
+                continue
+            state.add(root)
+            stack = [(root, iter([user for out in self.outputs(root) for user in self.users(out)]))]
+            while stack:
+                instance, successors = stack[-1]
+                for user in successors:
+                    if user not in state:
+                        state.add(user)
+                        stack.append((user, iter([u for out in self.outputs(user) for u in self.users(out)])))
+                        break
+                else:
+                    order.append(instance)
+                    stack.pop()
+        order.reverse()
+        return order
+
+    def outputs(self, instance):
+        cell = self.base.cell(instance)
+        connections = self.base.connections(instance)
+        return [connections[pin] for pin in cell.output_pins() if pin in connections]
+
+    def simulate(self, net, literal):
+        words = {name: literal for name in self.aliases(net)}
+        for instance in self.fanout(net):
+            cell = self.base.cell(instance)
+            connections = self.base.connections(instance)
+            for pin in cell.output_pins():
+                if pin not in connections:
+                    continue
+                inputs, table = self.base.gate_inputs(instance, pin)
+                values = [words[n] if not isinstance(n, tuple) and n in words else self.literal(n) for n in inputs]
+                value = self.nodes.gate(table, values)
+                for name in self.aliases(connections[pin]):
+                    words[name] = value
+        return words
+
+    def judge(self, net, literal, remaining):
+        words = self.simulate(net, literal)
+        mended = set()
+        for changed in words:
+            for point in self.ends.get(changed, []):
+                wanted = self.new.sig(self.new_points[point])
+                if words[changed] == self.literal(changed):
+                    continue
+                if self.same(words[changed], wanted):
+                    if point in remaining:
+                        mended.add(point)
+                elif point not in remaining:
+                    return None, words
+        return mended, words
+
+    def run(self, changed, candidates):
+        # every pair is judged once; later rounds judge again only those
+        # that mended something
+        remaining = set(changed)
+        while remaining:
+            best = None
+            promising = []
+            for base_net, new_net, inverted in candidates:
+                if base_net in self.current:
+                    continue
+                mended, words = self.judge(base_net, self.new.sig(new_net) ^ inverted, remaining)
+                self.log.append(f"{base_net} as {'~' if inverted else ''}{new_net}: "
+                                + ("breaks an end point" if mended is None else f"mends {len(mended)}"))
+                if mended:
+                    promising.append((base_net, new_net, inverted))
+                    if best is None or len(mended) > len(best[2]):
+                        best = (base_net, (new_net, inverted), mended, words)
+            if best is None:
+                break
+            base_net, new_net, mended, words = best
+            self.current.update(words)
+            self.fixes.append((base_net, new_net))
+            remaining -= mended
+            candidates = promising
+        return remaining
+
+
+def nearest_pairs(new, patch, nodes, changed_nets, base_ends, limit=4):
+    # new nets that the base lacks, each with the base nets nearest to it
+    # or to its inverse under the random patterns. Only base nets in the
+    # changed end points' cones count, taken back to the roots of their
+    # buffers.
+    base = patch.base
+    region = set()
+    stack = list(changed_nets)
+    while stack:
+        net = stack.pop()
+        if isinstance(net, tuple) or net in region:
+            continue
+        nets, _ = patch.base_nets(new.sig(net))
+        if nets is not None:
+            continue
+        region.add(net)
+        source = new.source(net)
+        if source and source[0] == "pin" and new.cell(source[1]).combinational():
+            inputs, _ = new.gate_inputs(source[1], source[2])
+            stack.extend(inputs)
+        elif source and source[0] == "assign":
+            stack.append(source[1])
+    cone = set()
+    stack = list(base_ends)
+    while stack:
+        net = stack.pop()
+        if isinstance(net, tuple) or net in cone:
+            continue
+        cone.add(net)
+        source = base.source(net)
+        if source and source[0] == "pin" and base.cell(source[1]).combinational():
+            inputs, _ = base.gate_inputs(source[1], source[2])
+            stack.extend(inputs)
+        elif source and source[0] == "assign":
+            stack.append(source[1])
+    words = {}
+    for net in cone:
+        if base.source(net) is not None and base.source(net)[0] in ("pin", "assign"):
+            words.setdefault(nodes.word(base.sig(net)), set()).add(net)
+    # nets that random patterns can't tell apart are told apart by the
+    # leaves that they share
+    supports = Supports(nodes)
+    pairs = []
+    for net in sorted(region):
+        word = nodes.word(new.sig(net))
+        mask = supports.of(new.sig(net))
+
+        def shared(names):
+            other = supports.of(base.sig(names[0]))
+            union = (mask | other).bit_count()
+            return (mask & other).bit_count() / union if union else 0.0
+
+        ranked = sorted(min(((word ^ other).bit_count(), 0), ((word ^ other ^ MASK).bit_count(), 1))
+                        + (-shared(sorted(names)), sorted(names)) for other, names in words.items())
+        ranked = [(distance, inverted, names) for distance, inverted, _, names in ranked]
+        roots = []
+        for distance, inverted, names in ranked:
+            if distance >= WIDTH // 4 or len(roots) >= limit:
+                break
+            for name in names:
+                root = (base.canonical(name), inverted)
+                if root not in roots:
+                    roots.append(root)
+        pairs.extend((root, net, inverted) for root, inverted in roots[:limit])
+    return pairs, region
+
+
 # the change
 
 class Patch:
@@ -778,6 +982,12 @@ class Patch:
         self.solver = solver
         self.gates = []
         self.built = {}
+        self.signals = {}
+        self.wanted = {}
+        self.cone_cells = {}
+        self.cell_names = {}
+        self.registers = {}
+        self.cone_count = 0
         self.index = {}
         self.by_word = {}
         self.clock_nets = set()
@@ -791,6 +1001,16 @@ class Patch:
             if cell is not None and not cell.combinational() and "CLK" in connections:
                 self.clock_nets.add(connections["CLK"])
 
+    def exclude(self, nets):
+        # nets whose function the edits change can't stand for the new netlist's
+        self.excluded = set(nets)
+        for literal, names in list(self.index.items()):
+            kept = [name for name in names if name not in self.excluded]
+            if kept:
+                self.index[literal] = kept
+            else:
+                del self.index[literal]
+
     def base_nets(self, literal):
         # by structure, or else by proof; and whether they carry the inverse
         for polarity in (0, 1):
@@ -801,36 +1021,60 @@ class Patch:
                 same = candidate ^ (literal & 1)
                 if same in self.index:
                     return sorted(self.index[same]), 0
-                return sorted(self.index[same ^ 1]), 1
+                if same ^ 1 in self.index:
+                    return sorted(self.index[same ^ 1]), 1
         return None, None
 
-    def source_of(self, net):
-        literal = self.new.sig(net)
+    def source_of(self, net, inverted=0):
+        # a net of the new netlist, or its inverse, as the base has it, or a
+        # placeholder for the cone that builds it
+        literal = self.new.sig(net) ^ inverted
         if literal in self.built:
             return self.built[literal]
         value = self.new.nodes.constant_value(literal)
         if value is not None:
             result = ("tie", value)
         else:
-            nets, inverted = self.base_nets(literal)
-            if nets is None:
-                result = self.build(net)
-            elif not inverted:
+            nets, flipped = self.base_nets(literal)
+            if nets is not None and not flipped:
                 result = ("net", nets)
             else:
-                result = self.add_gate("inv", None, {"A": ("net", nets)})
+                signal = self.collect(net)
+                if inverted:
+                    self.signals[literal] = ("not", signal)
+                    self.wanted.setdefault(literal, net)
+                result = ("cone", literal)
         self.built[literal] = result
         return result
 
-    def add_gate(self, function, instance, inputs):
+    def add_gate(self, function, instance, inputs, output=None):
         if function not in self.spares:
-            fail(f"no spare of function {function} for {instance or 'an inverter'}")
-        gate = {"id": f"g{len(self.gates)}", "function": function, "instance": instance or "-",
-                "inputs": inputs, "output": self.spares[function][1]}
+            fail(f"no spare of function {function} for {instance}")
+        gate = {"id": f"g{len(self.gates)}", "function": function, "instance": instance,
+                "inputs": inputs, "output": output or self.spares[function][1]}
         self.gates.append(gate)
         return ("gate", gate["id"])
 
-    def build(self, net):
+    def collect(self, net):
+        # the new netlist's cells between the base's nets and this net; a new
+        # register ends the cone and takes a spare flop of its own
+        literal = self.new.sig(net)
+        if literal in self.signals:
+            return self.signals[literal]
+        value = self.new.nodes.constant_value(literal)
+        if value is not None:
+            signal = ("const", value)
+        else:
+            nets, inverted = self.base_nets(literal)
+            if nets is not None:
+                signal = ("leaf", ("net", tuple(nets)), inverted)
+            else:
+                signal = self.collect_driver(net)
+        self.signals[literal] = signal
+        self.wanted.setdefault(literal, net)
+        return signal
+
+    def collect_driver(self, net):
         net = self.new.canonical(net)
         source = self.new.source(net)
         if source is None or source[0] != "pin":
@@ -838,79 +1082,586 @@ class Patch:
         instance, pin = source[1], source[2]
         cell = self.new.cell(instance)
         connections = self.new.connections(instance)
-        literal = self.new.sig(net)
         if cell.combinational():
-            function, mapping, inverted = self.map_gate(cell, pin)
-            if function is None:
-                fail(f"no spare can take {instance} ({cell.name}, {pin} = {cell.functions[pin]})")
-            gate = self.add_gate(function, instance, {})
-            if inverted:
-                self.built[literal ^ 1] = gate
-                result = self.add_gate("inv", instance, {"A": gate})
-            else:
-                result = gate
-            self.built[literal] = result
-            record = self.gates[int(gate[1][1:])]
-            for spare_pin, new_pin in mapping.items():
-                record["inputs"][spare_pin] = self.source_of(connections[new_pin])
-            return result
-        if cell.sequential and "dff" in self.spares and family(self.spares["dff"][0]) == family(cell.name):
-            gate = self.add_gate("dff", instance, {})
-            record = self.gates[int(gate[1][1:])]
-            record["output"] = pin
-            self.built[literal] = gate
-            for input_pin, input_net in connections.items():
-                if cell.directions.get(input_pin) == "output":
-                    continue
-                if input_pin == "CLK":
-                    nets, inverted = self.base_nets(self.new.sig(input_net))
-                    leaves = sorted(n for n in nets or [] if n in self.clock_nets)
-                    if inverted or not leaves:
-                        fail(f"no clock net of the base carries the clock of new register {instance}")
-                    record["inputs"][input_pin] = ("net", leaves)
-                else:
-                    record["inputs"][input_pin] = self.source_of(input_net)
-            return gate
+            inputs, _ = truth_table(cell, pin)
+            self.cone_cells[(instance, pin)] = {name: self.collect(connections[name]) for name in inputs}
+            return ("cell", instance, pin)
+        if cell.sequential and family(self.spares["dff"][0]) == family(cell.name):
+            key = ("reg", instance)
+            if key not in self.registers:
+                gate = self.add_gate("dff", instance, {}, pin)
+                self.registers[key] = gate
+                record = self.gates[-1]
+                for input_pin, input_net in connections.items():
+                    if cell.directions.get(input_pin) == "output":
+                        continue
+                    if input_pin == "CLK":
+                        nets, inverted = self.base_nets(self.new.sig(input_net))
+                        leaves = sorted(n for n in nets or [] if n in self.clock_nets)
+                        if inverted or not leaves:
+                            fail(f"no clock net of the base carries the clock of new register {instance}")
+                        record["inputs"][input_pin] = ("net", leaves)
+                    else:
+                        record["inputs"][input_pin] = self.source_of(input_net)
+            return ("leaf", self.registers[key], 0)
         fail(f"no spare can take {instance} ({cell.name})")
 
-    def map_gate(self, cell, pin):
-        # a spare function equal to the cell's, or to its inverse
-        inputs, table = truth_table(cell, pin)
-        full = (1 << (1 << len(inputs))) - 1
+    def source_around(self, old, operator, net, inverted, literal):
+        # the old function combined with one net of the new netlist, or with
+        # two of them
+        if inverted is None:
+            (left, _), _, (right, _) = net
+            self.collect(left)
+            self.collect(right)
+            self.signals[literal] = ("operator", operator, old, ("pair", net))
+        else:
+            self.collect(net)
+            self.signals[literal] = ("operator", operator, old, ("net", net, inverted))
+        self.wanted.setdefault(literal, net)
+        self.built[literal] = ("cone", literal)
+        return ("cone", literal)
+
+    def source_with_pair(self, old, register_net, held, pair, literal):
+        self.collect(register_net)
+        self.signals[literal] = ("pair term", old, register_net, held, pair)
+        self.wanted.setdefault(literal, register_net)
+        self.built[literal] = ("cone", literal)
+        return ("cone", literal)
+
+    def source_with_term(self, old, base_net, inverted, register_net, polarity, literal):
+        self.collect(register_net)
+        self.signals[literal] = ("term", old, base_net, inverted, register_net, polarity)
+        self.wanted.setdefault(literal, register_net)
+        self.built[literal] = ("cone", literal)
+        return ("cone", literal)
+
+    def expression(self, signal, names):
+        kind = signal[0]
+        if kind == "pair term":
+            _, old, register_net, held, ((left, left_inverted), (right, right_inverted)) = signal
+            text = names.setdefault(old, f"leaf{len(names)}")
+            register = self.expression(self.signals[self.new.sig(register_net)], names)
+            one = names.setdefault(("net", (left,)), f"leaf{len(names)}")
+            two = names.setdefault(("net", (right,)), f"leaf{len(names)}")
+            return (f"({text} | ({'~' if held else ''}({register}) & {'~' if left_inverted else ''}{one}"
+                    f" & {'~' if right_inverted else ''}{two}))")
+        if kind == "term":
+            _, old, base_net, inverted, register_net, polarity = signal
+            left = names.setdefault(old, f"leaf{len(names)}")
+            net = names.setdefault(base_net, f"leaf{len(names)}")
+            register = self.expression(self.signals[self.new.sig(register_net)], names)
+            return f"({left} | ({'~' if inverted else ''}{net} & {'~' if polarity else ''}({register})))"
+        if kind == "operator":
+            _, operator, old, other = signal
+            left = names.setdefault(old, f"leaf{len(names)}")
+            if other[0] == "pair":
+                (first, first_inverted), inner, (second, second_inverted) = other[1]
+                one = self.expression(self.signals[self.new.sig(first)], names)
+                two = self.expression(self.signals[self.new.sig(second)], names)
+                one = f"~({one})" if first_inverted else one
+                two = f"~({two})" if second_inverted else two
+                right = f"({one} {'&' if inner == 'and' else '|'} {two})"
+            else:
+                _, net, inverted = other
+                right = self.expression(self.signals[self.new.sig(net)], names)
+                right = f"~({right})" if inverted else right
+            return {"and": f"({left} & {right})", "or": f"({left} | {right})", "xor": f"({left} ^ {right})"}[operator]
+        if kind == "not":
+            return f"~({self.expression(signal[1], names)})"
+        if kind == "const":
+            return f"1'b{signal[1]}"
+        if kind == "leaf":
+            text = names.setdefault(signal[1], f"leaf{len(names)}")
+            return f"~{text}" if signal[2] else text
+        return self.cell_names.setdefault(signal[1:], f"cell{len(self.cell_names)}")
+
+    def synthesize(self, command, folder, barred=()):
+        # the cones as one module of the new cells' functions, built again
+        # from the spare cells alone
+        if not self.wanted:
+            return
+        names = {}
+        wires = []
+        for (instance, pin), inputs in sorted(self.cone_cells.items()):
+            cell = self.new.cell(instance)
+            tree = parse_function(cell.functions[pin])
+            text = verilog_of(tree, {name: self.expression(signal, names) for name, signal in inputs.items()})
+            wires.append((self.expression(("cell", instance, pin), names), text))
+        outputs = []
+        for literal, net in sorted(self.wanted.items()):
+            if self.built.get(literal) == ("cone", literal):
+                outputs.append((f"want{literal}", self.expression(self.signals[literal], names), literal))
+        leaves = {text: leaf for leaf, text in names.items()}
+        source = os.path.join(folder, "eco_cone.v")
+        result = os.path.join(folder, "eco_cone_spares.v")
+        with open(source, "w") as handle:
+            ports = sorted(leaves) + [name for name, _, _ in outputs]
+            print(f"module eco_cone({', '.join(ports)});", file=handle)
+            for name in sorted(leaves):
+                print(f"  input {name};", file=handle)
+            for name, _, _ in outputs:
+                print(f"  output {name};", file=handle)
+            for name, text in wires:
+                print(f"  wire {name} = {text};", file=handle)
+            for name, text, _ in outputs:
+                print(f"  assign {name} = {text};", file=handle)
+            print("endmodule", file=handle)
+        cells = sorted({master for function, (master, _) in self.spares.items()
+                        if function != "dff" and function not in barred})
+        log = os.path.join(folder, "eco_cone.log")
+        with open(log, "w") as handle:
+            status = subprocess.run(command.split() + [source, result] + cells, stdout=handle, stderr=subprocess.STDOUT)
+        if status.returncode != 0:
+            fail(f"the cone's synthesis failed; see {log}")
+
+        # each cell of the result onto a spare of its function
+        netlist = Netlist(result)
+        functions = {master: function for function, (master, _) in self.spares.items()}
+        drivers = {}
+        for instance, (master, connections) in netlist.instances.items():
+            if master not in functions:
+                fail(f"the cone's synthesis used {master}, which no spare has")
+            output = self.spares[functions[master]][1]
+            drivers[connections[output]] = instance
+        aliases = dict(netlist.assigns)
+        ids = {}
+
+        def resolve(net, depth=0):
+            if isinstance(net, tuple):
+                return ("tie", net[1])
+            if net in aliases and depth < 64:
+                return resolve(aliases[net], depth + 1)
+            if net in leaves:
+                return leaves[net]
+            if net in drivers:
+                return ("gate", ids[drivers[net]])
+            fail(f"net {net} of the cone's netlist has no driver")
+
+        for instance, (master, _) in sorted(netlist.instances.items()):
+            gate = self.add_gate(functions[master], f"cone:{instance}", {})
+            ids[instance] = gate[1]
+        for instance, (master, connections) in sorted(netlist.instances.items()):
+            record = self.gates[int(ids[instance][1:])]
+            for pin, net in connections.items():
+                if pin != record["output"]:
+                    record["inputs"][pin] = resolve(net)
+        for name, _, literal in outputs:
+            self.built[literal] = resolve(name)
+        self.cone_count = len(netlist.instances)
+
+    def final(self, source):
+        return self.built[source[1]] if source[0] == "cone" else source
+
+    def finish(self, command, folder, barred=()):
+        self.synthesize(command, folder, barred)
+        for gate in self.gates:
+            gate["inputs"] = {pin: self.final(source) for pin, source in gate["inputs"].items()}
+        self.order()
+
+    def order(self):
+        # users ahead of their drivers, so that each gate is placed near
+        # spares already chosen for what it feeds
+        users = {gate["id"]: [] for gate in self.gates}
+        for gate in self.gates:
+            for source in gate["inputs"].values():
+                if source[0] == "gate":
+                    users[source[1]].append(gate["id"])
+        placed = []
+        state = {}
+
+        def visit(identifier):
+            if state.get(identifier):
+                return
+            state[identifier] = 1
+            for user in users[identifier]:
+                visit(user)
+            placed.append(identifier)
+
+        for gate in self.gates:
+            visit(gate["id"])
+        position = {identifier: index for index, identifier in enumerate(placed)}
+        self.gates.sort(key=lambda gate: position[gate["id"]])
+
+
+OPERATORS = {"and": 0b1000, "or": 0b1110, "xor": 0b0110}
+
+
+def decompose(new, base_literal, target, nodes, solver, candidates, region):
+    # the target as the old function and one net of the new netlist, or its
+    # inverse, under AND, OR or XOR; the net whose cone needs the fewest new
+    # nets wins
+    best = None
+    old_word = nodes.word(base_literal)
+    target_word = nodes.word(target)
+    for net in candidates:
         for inverted in (0, 1):
-            target = table ^ full if inverted else table
-            for function, (master, output) in self.spares.items():
-                spare = self.new.cells[master]
-                if not spare.combinational():
+            literal = new.sig(net) ^ inverted
+            word = nodes.word(literal)
+            for operator, table in OPERATORS.items():
+                value = {"and": old_word & word, "or": old_word | word, "xor": old_word ^ word}[operator]
+                if value != target_word:
                     continue
-                spare_inputs, spare_table = truth_table(spare, output)
-                if len(spare_inputs) != len(inputs):
+                cost = cone_size(new, net, region)
+                if best is not None and cost >= best[0]:
                     continue
-                for order in permutations(len(inputs)):
-                    permuted = 0
-                    for assignment in range(1 << len(inputs)):
-                        moved = 0
-                        for bit, position in enumerate(order):
-                            moved |= ((assignment >> bit) & 1) << position
-                        if (target >> assignment) & 1:
-                            permuted |= 1 << moved
-                    if permuted == spare_table:
-                        mapping = {spare_inputs[position]: inputs[bit] for bit, position in enumerate(order)}
-                        return function, mapping, inverted
-        return None, None, None
+                if solver.equal(nodes.gate(table, [base_literal, literal]), target):
+                    best = (cost, operator, net, inverted)
+    if best is not None:
+        return best
+
+    # the old function with a product of two nets added, or a sum of two
+    # nets kept
+    terms = []
+    for net in candidates:
+        for inverted in (0, 1):
+            terms.append((net, inverted, nodes.word(new.sig(net) ^ inverted)))
+    for operator, inner, need, allowed in (("or", 0b1000, target_word & ~old_word & MASK, target_word),
+                                          ("and", 0b1110, ~target_word & old_word & MASK, ~target_word & MASK)):
+        if operator == "or":
+            fitting = [term for term in terms if term[2] & need == need and term[2] & ~target_word & ~old_word & MASK != MASK]
+        else:
+            fitting = [term for term in terms if ~term[2] & need == need]
+        fitting.sort(key=lambda term: cone_size(new, term[0], region))
+        fitting = fitting[:300]
+        for first in range(len(fitting)):
+            for second in range(first + 1, len(fitting)):
+                left, right = fitting[first], fitting[second]
+                if operator == "or":
+                    value = old_word | (left[2] & right[2])
+                else:
+                    value = old_word & (left[2] | right[2])
+                if value != target_word:
+                    continue
+                cost = cone_size(new, left[0], region) + cone_size(new, right[0], region) + 1
+                if best is not None and cost >= best[0]:
+                    continue
+                pair = nodes.gate(inner, [new.sig(left[0]) ^ left[1], new.sig(right[0]) ^ right[1]])
+                if solver.equal(nodes.gate(OPERATORS[operator], [base_literal, pair]), target):
+                    best = (cost, operator, (left[:2], right[:2]), None)
+    return best
+
+
+class Supports:
+    # the leaves that a literal reads, as a bit mask
+    def __init__(self, nodes):
+        self.nodes = nodes
+        self.index = {}
+        self.masks = {}
+
+    def of(self, literal):
+        root = literal >> 1
+        if root in self.masks:
+            return self.masks[root]
+        stack = [root]
+        while stack:
+            node = stack[-1]
+            if node in self.masks:
+                stack.pop()
+                continue
+            key = self.nodes.keys[node]
+            if key[0] != "gate":
+                if key == ("const",):
+                    self.masks[node] = 0
+                else:
+                    self.masks[node] = 1 << self.index.setdefault(node, len(self.index))
+                stack.pop()
+                continue
+            inner = [literal >> 1 for literal in key[2] if literal >> 1 not in self.masks]
+            if inner:
+                stack.extend(inner)
+                continue
+            mask = 0
+            for literal in key[2]:
+                mask |= self.masks[literal >> 1]
+            self.masks[node] = mask
+            stack.pop()
+        return self.masks[root]
+
+
+def with_register(new, base, base_literal, target, nodes, solver, supports, new_registers, current):
+    # the old function with a product of a base net and a new register's
+    # output added: a term of a read path, which random patterns rarely reach
+    mask = supports.of(target)
+    registers = []
+    for instance, pin in new_registers:
+        literal = nodes.leaf("out", instance, pin)
+        if supports.of(literal) & mask:
+            registers.append(literal)
+    if not registers:
+        return None
+    old_word = nodes.word(base_literal)
+    target_word = nodes.word(target)
+    candidates = []
+    for net in base.all_nets():
+        if isinstance(net, tuple) or base.source(net) is None:
+            continue
+        literal = current(net)
+        if supports.of(literal) & ~mask:
+            continue
+        candidates.append((net, literal))
+    for register in registers:
+        for polarity in (0, 1):
+            held = register ^ polarity
+            for net, literal in candidates:
+                for inverted in (0, 1):
+                    term = literal ^ inverted
+                    product = nodes.word(term) & nodes.word(held)
+                    if old_word | product != target_word:
+                        continue
+                    value = nodes.gate(OPERATORS["or"], [base_literal, nodes.gate(OPERATORS["and"], [term, held])])
+                    if solver.equal(value, target):
+                        return net, inverted, register, polarity
+    return None
+
+
+def cofactor(nodes, literal, leaf, value, memo=None):
+    # the literal with one leaf held at a value
+    memo = {} if memo is None else memo
+    root = literal >> 1
+    stack = [root]
+    while stack:
+        node = stack[-1]
+        if node in memo:
+            stack.pop()
+            continue
+        key = nodes.keys[node]
+        if node == leaf >> 1:
+            memo[node] = nodes.const(value) ^ (leaf & 1)
+            stack.pop()
+            continue
+        if key[0] != "gate":
+            memo[node] = node << 1
+            stack.pop()
+            continue
+        inner = [item >> 1 for item in key[2] if item >> 1 not in memo]
+        if inner:
+            stack.extend(inner)
+            continue
+        memo[node] = nodes.gate(key[1], [memo[item >> 1] ^ (item & 1) for item in key[2]])
+        stack.pop()
+    return memo[root] ^ (literal & 1)
+
+
+def models(solver, nodes, literal, count):
+    # assignments of the leaves under which the literal is 1, each differing
+    # from the ones before
+    numbers, clauses = solver.encode([literal])
+    variable = numbers[literal >> 1] * (-1 if literal & 1 else 1)
+    clauses.append([variable])
+    leaves = [node for node in numbers if nodes.keys[node][0] != "gate" and nodes.keys[node] != ("const",)]
+    found = []
+    for _ in range(count):
+        model = solver.run(numbers, clauses, len(numbers))
+        if model is None:
+            break
+        values = {node: int(numbers[node] in model) for node in leaves}
+        found.append(values)
+        clauses.append([-numbers[node] if value else numbers[node] for node, value in values.items()])
+    return found
+
+
+def evaluate_models(nodes, assignments):
+    # every node's value under each assignment, one bit an assignment
+    mask = (1 << len(assignments)) - 1
+    values = []
+    for node, key in enumerate(nodes.keys):
+        if key[0] == "gate":
+            words = [values[item >> 1] ^ (mask if item & 1 else 0) for item in key[2]]
+            values.append(evaluate_table(key[1], words, mask))
+        elif key == ("const",):
+            values.append(0)
+        else:
+            word = 0
+            for index, assignment in enumerate(assignments):
+                word |= assignment.get(node, 0) << index
+            values.append(word)
+    return values, mask
+
+
+def condition_pair(nodes, solver, base, current, low, high, active, target, old_literal, limit=60):
+    # a product of two base nets for the condition under which a new
+    # register's term reaches the target. Each must be 1 wherever the term
+    # is needed, which SAT models of that set tell where random patterns
+    # don't reach it.
+    need = nodes.gate(OPERATORS["and"], [high, low ^ 1])
+    assignments = models(solver, nodes, need, 24)
+    if not assignments:
+        return None
+    values, mask = evaluate_models(nodes, assignments)
+    target_word = nodes.word(target)
+    active_word = nodes.word(active)
+    fitting = []
+    seen = set()
+    for net in base.all_nets():
+        if isinstance(net, tuple) or base.source(net) is None:
+            continue
+        literal = current(net)
+        for polarity in (0, 1):
+            value = values[literal >> 1] ^ (mask if (literal ^ polarity) & 1 else 0)
+            if value == mask and (literal ^ polarity) not in seen:
+                seen.add(literal ^ polarity)
+                fitting.append((net, polarity, literal ^ polarity))
+    fitting.sort(key=lambda item: (nodes.word(item[2]) & ~target_word & MASK).bit_count())
+    fitting = fitting[:limit]
+    for first in range(len(fitting)):
+        for second in range(first, len(fitting)):
+            left, right = fitting[first], fitting[second]
+            if nodes.word(left[2]) & nodes.word(right[2]) & active_word & ~target_word & MASK:
+                continue
+            product = nodes.gate(OPERATORS["and"], [left[2], right[2]])
+            value = nodes.gate(OPERATORS["or"], [old_literal, nodes.gate(OPERATORS["and"], [product, active])])
+            if solver.equal(value, target):
+                return left[:2], right[:2]
+    return None
+
+
+def cone_size(new, net, region):
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if isinstance(current, tuple) or current in seen or current not in region:
+            continue
+        seen.add(current)
+        source = new.source(current)
+        if source and source[0] == "pin" and new.cell(source[1]).combinational():
+            inputs, _ = new.gate_inputs(source[1], source[2])
+            stack.extend(inputs)
+        elif source and source[0] == "assign":
+            stack.append(source[1])
+    return len(seen)
+
+
+def fan_in(new, net, limit=4000):
+    seen = []
+    found = set()
+    stack = [net]
+    while stack and len(seen) < limit:
+        current = stack.pop()
+        if isinstance(current, tuple) or current in found:
+            continue
+        found.add(current)
+        seen.append(current)
+        source = new.source(current)
+        if source and source[0] == "pin" and new.cell(source[1]).combinational():
+            inputs, _ = new.gate_inputs(source[1], source[2])
+            stack.extend(inputs)
+        elif source and source[0] == "assign":
+            stack.append(source[1])
+    return seen
+
+
+def read_places(path):
+    places = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 4:
+                fail(f"{path}: unread line {line.strip()}")
+            places[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+    return places
+
+
+def assign_spares(gates, moves, redriven, places, base, spares, reach):
+    # each gate, users first, onto the nearest free spare of its function
+    # from the middle of what it feeds and the base nets that it reads
+    functions = {master: function for function, (master, _) in spares.items()}
+    free = {}
+    for name, (master, x, y) in places.items():
+        if not re.match(r"spare_\d{3}_", name) or master not in functions:
+            continue
+        net = base.output_net(name) if name in base.netlist.instances else None
+        if net is None or not base.loads.get(net):
+            free.setdefault(functions[master], []).append((name, x, y))
+
+    def where(instance):
+        if instance not in places:
+            return None
+        return places[instance][1:]
+
+    def driver_place(net):
+        source = base.source(net)
+        return where(source[1]) if source and source[0] == "pin" else None
+
+    def middle(points):
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # each gate's place, users first: the middle of what it feeds, users
+    # that are gates standing at their own places, and of the base nets it
+    # reads
+    uses = {}
+    for (instance, pin), source in moves:
+        if source[0] == "gate" and where(instance):
+            uses.setdefault(source[1], []).append(where(instance))
+    for net, source, instance, pin in redriven:
+        if source[0] == "gate" and where(instance):
+            uses.setdefault(source[1], []).append(where(instance))
+    targets = {}
+    connections = {}
+    for gate in gates:
+        points = list(uses.get(gate["id"], []))
+        for pin, source in sorted(gate["inputs"].items()):
+            if source[0] != "net" or pin == "CLK":
+                continue
+            candidates = [point for point in (driver_place(net) for net in source[1]) if point]
+            if not candidates:
+                continue
+            if points:
+                centre = middle(points)
+                candidates.sort(key=lambda point: abs(point[0] - centre[0]) + abs(point[1] - centre[1]))
+            points.append(candidates[0])
+        if not points:
+            fail(f"gate {gate['id']} ({gate['instance']}) has no use and no input in the base")
+        targets[gate["id"]] = middle(points)
+        connections[gate["id"]] = points
+        for source in gate["inputs"].values():
+            if source[0] == "gate":
+                uses.setdefault(source[1], []).append(targets[gate["id"]])
+
+    # a spare is in reach when it lies within the reach of one of the cells
+    # that the gate connects to, as the plan places a group within that
+    # distance of every logic cell. Of those, the one nearest the middle is
+    # taken, and the gate with the fewest spares in reach chooses first.
+    def distance(spare, target):
+        return abs(spare[1] - target[0]) + abs(spare[2] - target[1])
+
+    taken = set()
+    chosen = {}
+    options = {}
+    for gate in gates:
+        options[gate["id"]] = sorted((distance(spare, targets[gate["id"]]), spare[0],
+                                      min(distance(spare, point) for point in connections[gate["id"]]))
+                                     for spare in free.get(gate["function"], []))
+    remaining = list(gates)
+    while remaining:
+        def feasible(gate):
+            return [option for option in options[gate["id"]] if option[2] <= reach and option[1] not in taken]
+        remaining.sort(key=lambda gate: (len(feasible(gate)), gate["id"]))
+        gate = remaining.pop(0)
+        available = feasible(gate)
+        if not available:
+            nearest = sorted(option[2] for option in options[gate["id"]] if option[1] not in taken)
+            return chosen, (gate["function"], gate, nearest[0] if nearest else None)
+        spare_distance, name, _ = available[0]
+        taken.add(name)
+        chosen[gate["id"]] = (name, spare_distance)
+    return chosen, None
+
+
+def verilog_of(tree, pins):
+    kind = tree[0]
+    if kind == "pin":
+        return pins[tree[1]]
+    if kind == "const":
+        return f"1'b{tree[1]}"
+    if kind == "not":
+        return f"~({verilog_of(tree[1], pins)})"
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return f"({verilog_of(tree[1], pins)} {operator} {verilog_of(tree[2], pins)})"
 
 
 def family(master):
     return re.sub(r"x\d+[a-z0-9]*_.*$", "", master)
-
-
-def permutations(count):
-    if count == 0:
-        yield []
-        return
-    for rest in permutations(count - 1):
-        for position in range(count):
-            yield rest[:position] + [count - 1] + rest[position:]
 
 
 def tie_swaps(new, base):
@@ -950,10 +1701,16 @@ def patched_netlist(base, drives, gates, moves, spares):
             return source[1][0]
         if source[0] == "gate":
             return outputs[source[1]]
+        if source[0] == "old":
+            return f"eco_check_old_{source[1]}"
         return tie(source[1])
 
+    kept = {source[1] for gate in gates for source in gate["inputs"].values() if source[0] == "old"}
     for net, source, old_instance, old_pin in drives:
-        del instances[old_instance][1][old_pin]
+        if net in kept:
+            instances[old_instance][1][old_pin] = f"eco_check_old_{net}"
+        else:
+            del instances[old_instance][1][old_pin]
         if source[0] == "gate":
             outputs[source[1]] = net
         elif source[0] == "cell":
@@ -994,6 +1751,8 @@ def format_source(source):
         return f"tie:{source[1]}"
     if source[0] == "cell":
         return f"cell:{source[1][0]}/{source[1][1]}"
+    if source[0] == "old":
+        return f"old:{source[1]}"
     return f"gate:{source[1]}"
 
 
@@ -1009,6 +1768,10 @@ def main():
     parser.add_argument("--ignore", action="append", default=[],
                         help="end points that the layout adds or rewires (INSTANCE/PIN or port, * allowed)")
     parser.add_argument("--solver", default="yices-sat")
+    parser.add_argument("--places", help="instance, cell and centre (um) of every cell of the base's layout")
+    parser.add_argument("--reach", type=float, default=40.0, help="um from a gate's connections to its spare")
+    parser.add_argument("--cone-synthesis", required=True,
+                        help="command that maps a cone module onto the cells named after its input and output files")
     parser.add_argument("--timeout", type=float, default=600.0, help="s, each call of the solver")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
@@ -1086,11 +1849,133 @@ def main():
     # the rest from gates onto spares, down to nets that the base has
     patch = Patch(new, Graph(patched_netlist(base, drives, [], [], spares), cells, nodes,
                              arguments.named_ties, holds), spares, solver)
+    changed_nets = [new_points[point] for point in remaining]
+    pairs, region = nearest_pairs(new, patch, nodes, changed_nets, [base_points[point] for point in remaining])
+    rectify = Rectify(new, patch.base, nodes, solver, new_points, base_points)
+    left = rectify.run(remaining, pairs)
+    print(f"new nets in the changed region {len(region)}", file=report)
+    section("pairs judged", rectify.log)
+    patch.exclude(rectify.current)
     moves = []
-    for point in remaining:
-        if point[0] == "port":
-            fail(f"output port {point[1]} would need a new driver")
-        moves.append((point, patch.source_of(new_points[point])))
+    redriven = []
+    first = {}
+    # a new function that is the old one gated by a single net keeps the old
+    # logic and adds only that net's cone
+    decomposed = []
+    supports = Supports(nodes)
+    new_registers = [(instance, pin) for instance in added for pin, direction in new.cell(instance).directions.items()
+                     if direction == "output" and pin in new.connections(instance)]
+
+    def around(base_net, old, new_net, inverted, old_literal):
+        target = new.sig(new_net) ^ inverted
+        candidates = [net for net in fan_in(new, new_net) if net != new_net]
+        found = decompose(new, old_literal, target, nodes, solver, candidates, region)
+        if found is None and old[0] == "net":
+            # a new register's term added to the old function: the old
+            # function is the target with the register held at 0
+            for instance, pin in new_registers:
+                register = nodes.leaf("out", instance, pin)
+                if not supports.of(register) & supports.of(target):
+                    continue
+                for held in (0, 1):
+                    low = cofactor(nodes, target, register, held)
+                    if not solver.equal(low, old_literal):
+                        continue
+                    high = cofactor(nodes, target, register, 1 - held)
+                    term = nodes.gate(OPERATORS["and"], [high, low ^ 1])
+                    active = register ^ held
+                    if not solver.equal(nodes.gate(OPERATORS["or"], [old_literal, nodes.gate(OPERATORS["and"], [term, active])]),
+                                        target):
+                        continue
+                    output = new.connections(instance)[pin]
+                    pair = condition_pair(nodes, solver, patch.base, rectify.literal, low, high, active, target, old_literal)
+                    if pair is not None:
+                        (left, left_inverted), (right, right_inverted) = pair
+                        decomposed.append(f"{base_net}: old or ({'~' if held else ''}{instance}/{pin} and "
+                                          f"{'~' if left_inverted else ''}{left} and {'~' if right_inverted else ''}{right})")
+                        return patch.source_with_pair(old, output, held, pair, target)
+
+        if found is None:
+            term = with_register(new, patch.base, old_literal, target, nodes, solver, supports, new_registers,
+                                 rectify.literal)
+            if term is None:
+                return None
+            net, inverted, register, polarity = term
+            registers = {nodes.leaf("out", instance, pin): (instance, pin) for instance, pin in new_registers}
+            instance, pin = registers[register]
+            output = new.connections(instance)[pin]
+            decomposed.append(f"{base_net}: old or ({'~' if inverted else ''}{net} and "
+                              f"{'~' if polarity else ''}{instance}/{pin})")
+            return patch.source_with_term(old, ("net", (net,)), inverted, output, polarity, target)
+        cost, operator, net, flipped = found
+        if flipped is None:
+            (left, left_inverted), (right, right_inverted) = net
+            inner = "and" if operator == "or" else "or"
+            decomposed.append(f"{base_net}: old {operator} ({'~' if left_inverted else ''}{left} {inner} "
+                              f"{'~' if right_inverted else ''}{right}), {cost} new nets")
+            return patch.source_around(old, operator, ((left, left_inverted), inner, (right, right_inverted)), None, target)
+        decomposed.append(f"{base_net}: old {operator} {'~' if flipped else ''}{net}, {cost} new nets")
+        return patch.source_around(old, operator, net, flipped, target)
+
+    for base_net, (new_net, inverted) in rectify.fixes:
+        driver = patch.base.source(base_net)
+        affected = driver is not None and driver[0] == "pin" and any(
+            not isinstance(net, tuple) and net in rectify.current and net != base_net
+            for net in patch.base.gate_inputs(driver[1], driver[2])[0])
+        source = None
+        if driver is not None and driver[0] == "pin" and not affected:
+            source = around(base_net, ("old", base_net), new_net, inverted, patch.base.sig(base_net))
+        if source is None:
+            source = patch.source_of(new_net, inverted)
+        if source in first:
+            source = ("net", (first[source],))
+        elif source[0] == "cone":
+            first[source] = base_net
+        if source[0] == "net" or driver is None or driver[0] != "pin":
+            for instance, pin in patch.base.loads.get(base_net, []):
+                if instance in ("port", "assign"):
+                    fail(f"base net {base_net} feeds a {instance} and cannot take a new function")
+                moves.append(((instance, pin), source))
+        else:
+            redriven.append((base_net, source, driver[1], driver[2]))
+    for point in sorted(left):
+        base_net = base_points[point]
+        source = around(base_net, ("net", (base_net,)), new_points[point], 0, rectify.literal(base_net))
+        moves.append((point, source or patch.source_of(new_points[point])))
+    section("changes made around the old function", decomposed)
+    # the cones onto spares within reach. A function that runs out near the
+    # change is barred from the cones' synthesis, which is then run again.
+    places = read_places(arguments.places) if arguments.places else None
+    snapshot = copy.deepcopy((patch.gates, patch.built))
+    pending_moves, pending_redriven = moves, redriven
+    barred = []
+    while True:
+        patch.gates, patch.built = copy.deepcopy(snapshot)
+        patch.finish(arguments.cone_synthesis, os.path.dirname(os.path.abspath(arguments.plan)), barred)
+        moves = [(point, patch.final(source)) for point, source in pending_moves]
+        redriven = [(net, patch.final(source), instance, pin) for net, source, instance, pin in pending_redriven]
+        if places is None:
+            chosen = {}
+            break
+        chosen, short = assign_spares(patch.gates, moves, redriven, places, patch.base, spares, arguments.reach)
+        section(f"spares chosen with {', '.join(barred) or 'no function'} barred",
+                [f"{identifier} {name} {distance:.1f} um" for identifier, (name, distance) in chosen.items()]
+                + ([] if short is None else [f"none for {short[1]['id']} {short[0]}"
+                                             + ("" if short[2] is None else f", the nearest {short[2]:.1f} um away")]))
+        if short is None:
+            break
+        function, gate, distance = short
+        if function in ("dff", "nand2", "nor2", "inv") or function in barred:
+            fail(f"no free spare {function} within {arguments.reach:g} um of gate {gate['id']} ({gate['instance']})"
+                 + ("" if distance is None else f"; the nearest is {distance:.1f} um away"))
+        barred.append(function)
+    section("functions barred from the cones for want of spares within reach", barred)
+    for net, source, instance, pin in redriven:
+        if source[0] != "gate":
+            fail(f"base net {net} would take {format_source(source)}, which no spare drives")
+    drives += redriven
+    section("base nets that take a new function", [f"{net} from {instance}/{pin} to {format_source(source)}"
+                                                   for net, source, instance, pin in redriven])
     section("gates onto spares", [f"{gate['id']} {gate['function']} for {gate['instance']}" for gate in patch.gates])
     section("pins moved", [f"{instance}/{pin} to {format_source(source)[:200]}" for (instance, pin), source in moves])
 
@@ -1114,11 +1999,14 @@ def main():
             fields = ["gate", gate["id"], gate["function"], gate["output"], gate["instance"]]
             fields += [f"{pin}={format_source(source)}" for pin, source in sorted(gate["inputs"].items())]
             print("\t".join(fields), file=plan)
+        for identifier, (name, distance) in chosen.items():
+            print("\t".join(["spare", identifier, name, f"{distance:.2f}"]), file=plan)
         for net, source, _, _ in drives:
             print("\t".join(["drive", net, format_source(source)]), file=plan)
         for (instance, pin), source in moves:
             print("\t".join(["move", instance, pin, format_source(source)]), file=plan)
-    print(f"eco_patch: {len(changed)} end points changed, {len(drives)} ties swapped, "
+    print(f"eco_patch: {len(changed)} end points changed, {len(drives) - len(redriven)} ties swapped, "
+          f"{len(redriven)} base nets driven anew, "
           f"{len(patch.gates)} gates onto spares, {len(moves)} pins moved, {solver.calls} solver calls")
 
 

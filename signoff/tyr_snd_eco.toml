@@ -1,10 +1,10 @@
 include = ["signoff/tyr_snd.limits.toml", "signoff/tyr_snd.bumps.toml"]
-# the patched copy of the RTL, as the ECO's synthesis read it
-design = "$build/tyr_snd.json"
+# the release's RTL, which the ECO's synthesis reads
+design = "designs/tyr_snd.json"
 patience = 2
 
 [vars]
-eco = "revision_3"
+eco = "ltf_rule"
 build = "build/eco_$eco"
 base = "build/tyr_snd"
 part = "build/tyr_part"
