@@ -660,15 +660,15 @@ M9 and M16 change no port, for the reasons given.
        ahead of the data words of those streams, and the next subchannel's
        words are needed only some 40 tone groups later, so every tone is
        right. Only the NDP's timing moves, by 8 cycles, and the interface
-       fixes no latency at the top's ports. The gap is specified at the
-       partition's broadcast input, which a partition-level testbench that
-       watches ``bc_data`` could check, as for M4. The top's testbench
-       reaches nothing inside the top, as the sign-off command requires of
-       it, so it cannot.
+       fixes no latency at the top's ports. The header gap of 16 cycles is
+       specified at the partition's broadcast input, which lies inside the
+       top. The testbench may not reach inside the design, so the gap
+       cannot be checked at any port of the top.
 
 The partition's own mutant check, whose testbench runs with the mutant in
-``u_part0``, left the three survivors below. Each was applied to a copy of
-the RTL in ``u_part0`` alone, and every case of the testbench passed on it.
+``u_part0``, left the three survivors below on release 1.2. Each was applied
+to a copy of the RTL in ``u_part0`` alone, and every case of the testbench
+of release 1.2 passed on it.
 
 .. list-table::
    :header-rows: 1
@@ -685,14 +685,12 @@ the RTL in ``u_part0`` alone, and every case of the testbench passed on it.
        first run after a reset reports done one cycle late. After every
        later start its done falls for one cycle only, while its run goes
        on.
-     - Survives, and no specified behaviour shows it. The controller waits
-       for all five engines, and the other four end every run at the same
-       cycle, so the fail bits and the end of the run are unchanged.
-       BIST_CYCLES reads 5,130 for the first run after a reset and 5,129 for
-       the others, against 5,129 for all without the mutant. The interface
-       fixes no exact run length. If it stated that every run takes the same
-       number of cycles, the testbench could compare BIST_CYCLES between
-       runs and catch it.
+     - Caught on release 1.3. The controller waits for all five engines,
+       and the other four end every run at the same cycle, so the fail bits
+       and the end of every later run are unchanged. BIST_CYCLES reads 5,130
+       for the first run after a reset and 5,129 for the others. The
+       interface specification (section Memory BIST) now gives 5,129 for
+       every run, and the testbench checks it.
    * - P2
      - ``u_part0.u_control``: the first-word flag of the lane stage's tag
        (``tag_lane``, bit 24) stuck at 1 (``tyr_lane_control.sv``)
@@ -709,3 +707,110 @@ the RTL in ``u_part0`` alone, and every case of the testbench passed on it.
        each group restarts the sum after any idle words between groups. The
        interface allows idle words inside a group at the partition's input,
        so a partition-level testbench could catch it.
+
+Mutant check on release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check was run on release 1.3's RTL with the
+default draw and with seeds 2 and 3, first on the testbench of release 1.3
+and then with the cases below added. The partition's check was run once,
+with its default draw and the added cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - draw
+     - testbench
+     - all mutants caught
+     - control mutants caught
+     - survivors
+   * - ``tyr_snd``
+     - default
+     - release 1.3
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - M4, M7, M8
+   * - ``tyr_snd``
+     - seed 2
+     - release 1.3
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - M9
+   * - ``tyr_snd``
+     - seed 3
+     - release 1.3
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+     - M16
+   * - ``tyr_snd``
+     - default
+     - with the added cases
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - M4, M7, M8
+   * - ``tyr_snd``
+     - seed 2
+     - with the added cases
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - M9
+   * - ``tyr_snd``
+     - seed 3
+     - with the added cases
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+     - M16
+   * - ``tyr_part``
+     - default
+     - with the added cases
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+     - P2, P3
+
+The survivors are the mutants of the same names above. M16 now stands at
+line 211 of ``tyr_sequencer.sv``, and P3 is drawn as the enable of the
+imaginary sum of lane 1, chain 0 (``tyr_lane.sv``, line 127). Each of
+the seven was applied to a copy of the RTL in the instance named, and every
+case of the testbench with the added cases passed on it, M7 and M8 among
+them. They keep the reasons given above. Two figures that the reasons rest
+on were measured at the broadcast arms in the simulator, outside the
+testbench: in ``ndps`` a header follows the last data word of the NDP before
+by 11 cycles at the least (M4 and P2), and no run has an idle word inside a
+tone group (P3). With M16 the header is followed by 8 idle cycles fewer, and
+every run still passes.
+
+P1 was drawn by the partition's default draw and is caught there. Applied
+to a copy of the RTL in ``u_part0`` alone, it fails ``bist``, both
+``bist_fault`` runs and ``resets``, each at its first complete BIST run
+after a reset. The message in ``bist`` and ``bist_fault`` is ``BIST_CYCLES
+5130, expected 5129``, and in ``resets`` it is ``APB read of 0074: expected
+00001409, seen 0000140a (mask 0000ffff)``.
+
+The cases added are these.
+
+* Every BIST run that the testbench completes is checked for the 5,129
+  cycles that the interface specification now gives (section Memory BIST).
+  This covers the runs that ``bist`` and ``bist_fault`` check in full, the
+  TAP run polled through BIST_STATUS in ``bist`` and the TAP run across
+  ``trst_n`` in ``resets``.
+* The sweep of ``rst_n`` over a coefficient write in ``resets`` took each
+  write's outcome from the read that follows the reset, so a write that
+  ended without PSLVERR and was then lost counted as dropped. The run now
+  fails on such a write. No mutant drawn shows it, because M9's early answer reaches APB
+  only after the word has landed. On a copy of the RTL that answers a
+  coefficient write after its read and writes the word 40 cycles later it
+  fails at offsets 36 to 53: ``coefficient write at offset 36 ended without
+  PSLVERR but reads 0049027e after rst_n, not 0179033f``. The testbench of
+  release 1.3 failed that copy only at offset 0, whose word was neither old
+  nor new, and counted the other 53 writes as dropped.
+
+The same sweep shows a difference between the interface specification and
+the RTL that stays open. By the specification (section APB) a core-side
+access that ``rst_n`` ends with PSLVERR has no effect, but a coefficient
+write ended so lands at 21 of the 54 offsets. The testbench accepts either
+the old or the new word after such a write.
+
+The eight testbench runs take 17.2 s together in Verilator without the
+added cases and 14.3 s with them, by the wall-clock times that Verilator
+gives in the logs of the sign-off command's bench check.

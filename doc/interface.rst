@@ -510,7 +510,9 @@ Memory BIST
 
 BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0)
 with a solid and then a checkerboard background on all 71 macros at once,
-10 operations per address, in at most 2 x 10 x 256 cycles plus set-up. It
+10 operations per address. Every run that no ``rst_n`` cuts short takes the
+same time, 2 x 10 x 256 cycles for the 256-word macros and 9 to start the
+engines and collect their done, so BIST_CYCLES reads 5,129 after each. BIST
 overwrites every memory: the LTF and mask tables and the coefficients must
 be loaded again after it.
 
