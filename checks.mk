@@ -11,12 +11,20 @@ CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
   build/$(CHECK_PARTITION)/$(CHECK_PARTITION).lef
 
+# a level's final build as a sub-make's BUILD. The ECO's folder is named as
+# FOLDER/. so that the Makefile's stage rules for BUILD and eco.mk's rules for
+# the same files stay apart, which make would otherwise warn about.
+level_build = $(call final_build,$(1))$(if $(filter $(1),$(ECO_LEVEL)),/.)
+
+# a level's sign-off run, which SIGNOFF_RUN_LEVEL can point elsewhere
+signoff_run = $(or $(SIGNOFF_RUN_$(1)),build/signoff/$(call signoff_name,$(1)))
+
 # a level's netlist and parasitics: the sign-off command's own once it has
 # run this very layout, else the level's final netlist and our own extraction
-signoff_current = $(shell test -f build/signoff/$(1)/parasitics/SS.spef && \
-  cmp -s build/signoff/$(1)/layout/final.def build/$(1)/final.def && echo yes)
-check_netlist = $(if $(call signoff_current,$(1)),build/signoff/$(1)/layout/final.v,build/$(1)/final.v)
-check_parasitics = $(if $(call signoff_current,$(1)),build/signoff/$(1)/parasitics,build/$(1)/parasitics)
+signoff_current = $(shell test -f $(call signoff_run,$(1))/parasitics/SS.spef && \
+  cmp -s $(call signoff_run,$(1))/layout/final.def $(call final_build,$(1))/final.def && echo yes)
+check_netlist = $(if $(call signoff_current,$(1)),$(call signoff_run,$(1))/layout/final.v,$(call final_build,$(1))/final.v)
+check_parasitics = $(if $(call signoff_current,$(1)),$(call signoff_run,$(1))/parasitics,$(call final_build,$(1))/parasitics)
 
 CHECKS := check-hold check-slvt check-spares check-channels check-timing check-skew check-scan check-ir clock-report
 .PHONY: checks $(CHECKS) check-parasitics check-flat check-scan-trace check-spares-negative
@@ -31,10 +39,9 @@ checks:
 
 check-hold check-slvt: check-%:
 	@status=0; \
-	for level in $(CHECK_LEVELS); do \
-	  $(PYTHON_EXE) scripts/check_cells.py $* --level $$level --def build/$$level/final.def \
-	    --limit $(if $(filter hold,$*),7,35) $(addprefix --lef ,$(CHECK_LEFS)) || status=1; \
-	done; \
+	$(foreach level,$(CHECK_LEVELS),$(PYTHON_EXE) scripts/check_cells.py $* --level $(level) \
+	  --def $(call final_build,$(level))/final.def --limit $(if $(filter hold,$*),7,35) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) || status=1;) \
 	exit $$status
 
 # spare groups, whose reach at the top is checked in the corner alone
@@ -51,9 +58,14 @@ spare_check = $(PYTHON_EXE) scripts/check_spares.py check --level $(1) --def $(2
   --area-limit $(SPARE_AREA_LIMIT) --mix $(SPARE_MIX) --tied-high $(SPARE_TIED_HIGH) \
   $(if $(filter $(1),$(CHECK_TOP)),--corner $(CHECK_PARTITION)) $(addprefix --lef ,$(CHECK_LEFS))
 
+# the ECO's table of the spares that it used, and the base it was made on
+ECO_SPARE_TABLE ?= $(ECO_BUILD)/eco_spares.tsv
+eco_spare_options = $(if $(filter $(1),$(ECO_LEVEL)),--base-def build/$(1)/final.def --state $(ECO_SPARE_TABLE))
+
 check-spares:
 	@status=0; \
-	$(foreach level,$(CHECK_LEVELS),$(call spare_check,$(level),build/$(level)/final.def) || status=1;) \
+	$(foreach level,$(CHECK_LEVELS),$(call spare_check,$(level),$(call final_build,$(level))/final.def) \
+	  $(call eco_spare_options,$(level)) || status=1;) \
 	exit $$status
 
 # The groups within 60 um of the partition's centre are taken out of a copy
@@ -79,11 +91,10 @@ check-channels:
 
 # extraction of each level's final database, redone when the database is newer
 check-parasitics:
-	@for level in $(CHECK_LEVELS); do \
-	  if [ ! -f build/$$level/parasitics/slow.spef ] || [ build/$$level/final.odb -nt build/$$level/parasitics/slow.spef ]; then \
-	    $(CHECK_MAKE) LEVEL=$$level check-parasitics-level || exit 1; \
-	  fi; \
-	done
+	@$(foreach level,$(CHECK_LEVELS),build=$(call final_build,$(level)); \
+	if [ ! -f $$build/parasitics/slow.spef ] || [ $$build/final.odb -nt $$build/parasitics/slow.spef ]; then \
+	  $(CHECK_MAKE) LEVEL=$(level) BUILD=$(call level_build,$(level)) check-parasitics-level || exit 1; \
+	fi;)
 
 .PHONY: check-parasitics-level
 check-parasitics-level:
@@ -95,7 +106,7 @@ FLAT_PARTITION_NETLIST ?= $(call check_netlist,$(CHECK_PARTITION))
 FLAT_TOP_PARASITICS ?= $(call check_parasitics,$(CHECK_TOP))
 FLAT_PARTITION_PARASITICS ?= $(call check_parasitics,$(CHECK_PARTITION))
 FLAT_SDC ?= constraints/$(CHECK_TOP).sdc
-flat_own_parasitics = $(filter $(foreach level,$(CHECK_LEVELS),build/$(level)/parasitics), \
+flat_own_parasitics = $(filter $(foreach level,$(CHECK_LEVELS),$(call final_build,$(level))/parasitics), \
   $(FLAT_TOP_PARASITICS) $(FLAT_PARTITION_PARASITICS))
 
 # flat timing: one session for each mode and corner, since the timer would
@@ -122,9 +133,7 @@ check-skew:
 	$(PYTHON_EXE) scripts/check_skew.py --dir $(FLAT_DIR) --corners $(CHECK_CORNERS) --period $(CHECK_PERIOD_PS)
 
 check-scan-trace:
-	@for level in $(CHECK_LEVELS); do \
-	  $(CHECK_MAKE) LEVEL=$$level check-scan-level || exit 1; \
-	done
+	@$(foreach level,$(CHECK_LEVELS),$(CHECK_MAKE) LEVEL=$(level) BUILD=$(call level_build,$(level)) check-scan-level || exit 1;)
 
 .PHONY: check-scan-level
 check-scan-level:
@@ -132,14 +141,15 @@ check-scan-level:
 	$(call run_check,check_scan)
 
 check-scan: check-scan-trace
-	$(PYTHON_EXE) scripts/check_scan.py --partition $(CHECK_PARTITION)=build/$(CHECK_PARTITION)/scan_trace.tsv \
-	  --top $(CHECK_TOP)=build/$(CHECK_TOP)/scan_trace.tsv --map build/scan_map.tsv
+	$(PYTHON_EXE) scripts/check_scan.py --partition $(CHECK_PARTITION)=$(call final_build,$(CHECK_PARTITION))/scan_trace.tsv \
+	  --top $(CHECK_TOP)=$(call final_build,$(CHECK_TOP))/scan_trace.tsv --map build/scan_map.tsv \
+	  $(foreach level,$(filter $(CHECK_LEVELS),$(ECO_LEVEL)),--spares $(level)=$(ECO_SPARE_TABLE))
 
 # 3% at 1.25 times the power is 2.4% at the workload's own
 check-ir:
 	$(PYTHON_EXE) scripts/check_ir.py --total 2.4 \
-	  --level $(CHECK_PARTITION)=build/signoff/$(CHECK_PARTITION)/report.json=0.4 \
-	  --level $(CHECK_TOP)=build/signoff/$(CHECK_TOP)/report.json=2.0
+	  --level $(CHECK_PARTITION)=$(call signoff_run,$(CHECK_PARTITION))/report.json=0.4 \
+	  --level $(CHECK_TOP)=$(call signoff_run,$(CHECK_TOP))/report.json=2.0
 
 # clock insertion and skew of each level's final layout, one session for each
 # level and corner. the sign-off extraction is read when sign-off ran on this
@@ -148,7 +158,7 @@ CLOCK_CORNERS ?= slow fast
 CLOCK_DIR ?= build
 CLOCK_MODE ?= func
 export CLOCK_MODE
-clock_db = $(or $(CLOCK_DB_$(1)),build/$(1)/final.odb)
+clock_db = $(or $(CLOCK_DB_$(1)),$(call final_build,$(1))/final.odb)
 
 define clock_report_level
 	@spef_dir=$(CLOCK_SPEF_DIR_$(1)); \
@@ -156,12 +166,12 @@ define clock_report_level
 	  echo "clock_report: CLOCK_DB_$(1) needs CLOCK_SPEF_DIR_$(1)"; exit 1; \
 	fi; \
 	if [ -z "$$spef_dir" ]; then \
-	  if cmp -s build/signoff/$(1)/layout/final.def build/$(1)/final.def; then \
-	    spef_dir=build/signoff/$(1)/parasitics; \
+	  if cmp -s $(call signoff_run,$(1))/layout/final.def $(call final_build,$(1))/final.def; then \
+	    spef_dir=$(call signoff_run,$(1))/parasitics; \
 	  else \
-	    spef_dir=build/$(1)/parasitics; \
-	    if [ ! -f $$spef_dir/slow.spef ] || [ build/$(1)/final.odb -nt $$spef_dir/slow.spef ]; then \
-	      $(CHECK_MAKE) LEVEL=$(1) check-parasitics-level || exit 1; \
+	    spef_dir=$(call final_build,$(1))/parasitics; \
+	    if [ ! -f $$spef_dir/slow.spef ] || [ $(call final_build,$(1))/final.odb -nt $$spef_dir/slow.spef ]; then \
+	      $(CHECK_MAKE) LEVEL=$(1) BUILD=$(call level_build,$(1)) check-parasitics-level || exit 1; \
 	    fi; \
 	  fi; \
 	fi; \
@@ -202,8 +212,8 @@ clock-report-session:
 # layout, its extraction and the partition views that it was built against,
 # for a comparison.
 BOUNDARY_DIR ?= build/boundary
-BOUNDARY_LAYOUT ?= build/$(CHECK_TOP)
-BOUNDARY_SPEF_DIR ?= build/signoff/$(CHECK_TOP)/parasitics
+BOUNDARY_LAYOUT ?= $(call final_build,$(CHECK_TOP))
+BOUNDARY_SPEF_DIR ?= $(call signoff_run,$(CHECK_TOP))/parasitics
 BOUNDARY_PARTITION ?= build/$(CHECK_PARTITION)
 .PHONY: boundary-paths boundary-paths-session
 boundary-paths:

@@ -7,7 +7,11 @@ HANDOFF_LEVELS := $(PARTITION) $(HANDOFF_TOP)
 HANDOFF_WORK := $(HANDOFF_DIR)_work
 HANDOFF_LEVEL_DIR = $(HANDOFF_DIR)/$(LEVEL)
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-handoff_level = $(HANDOFF_MAKE) LEVEL=$(1) BUILD=$(HANDOFF_SOURCE)/$(1) PARTITION_BUILD=$(HANDOFF_SOURCE)/$(PARTITION) $(2)
+# each level's finished build, the top's being its ECO's folder
+handoff_build = $(if $(filter build,$(HANDOFF_SOURCE)),$(call level_build,$(1)),$(HANDOFF_SOURCE)/$(1))
+handoff_level = $(HANDOFF_MAKE) LEVEL=$(1) BUILD=$(call handoff_build,$(1)) PARTITION_BUILD=$(call handoff_build,$(PARTITION)) $(2)
+handoff_spare_tables = $(if $(filter build,$(HANDOFF_SOURCE)),$(foreach level,$(filter $(HANDOFF_LEVELS),$(ECO_LEVEL)), \
+  --state $(level)=$(ECO_SPARE_TABLE)))
 HANDOFF_VIEWS = $(if $(filter $(LEVEL),$(PARTITION)),0,1)
 HANDOFF_FLOW_VIEWS = $(if $(filter $(LEVEL),$(PARTITION)),$(BUILD)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib))
 
@@ -16,17 +20,15 @@ HANDOFF_FLOW_VIEWS = $(if $(filter $(LEVEL),$(PARTITION)),$(BUILD)/$(LEVEL).lef 
 
 handoff:
 	@start=$$(date +%s); \
-	for level in $(HANDOFF_LEVELS); do \
-	  $(call handoff_level,$$level,handoff-level) || exit 1; \
-	done; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level),handoff-level) || exit 1;) \
 	$(PYTHON_EXE) scripts/chain_map.py --partition $(PARTITION)=$(HANDOFF_WORK)/chains_$(PARTITION).tsv \
 	  --top $(HANDOFF_TOP)=$(HANDOFF_WORK)/chains_$(HANDOFF_TOP).tsv --dir $(HANDOFF_DIR) \
 	  --excerpt $(HANDOFF_WORK)/chain_map_excerpt.txt || exit 1; \
 	$(PYTHON_EXE) scripts/bist_map.py --partition $(PARTITION)=$(HANDOFF_WORK)/bist_$(PARTITION).tsv \
 	  --top $(HANDOFF_TOP)=$(HANDOFF_WORK)/bist_$(HANDOFF_TOP).tsv --out $(HANDOFF_DIR)/bist_map.tsv \
 	  --excerpt $(HANDOFF_WORK)/bist_map_excerpt.txt || exit 1; \
-	$(PYTHON_EXE) scripts/check_spares.py map $(foreach level,$(HANDOFF_LEVELS),--def $(level)=$(HANDOFF_SOURCE)/$(level)/final.def) \
-	  --out $(HANDOFF_DIR)/spare_map.tsv || exit 1; \
+	$(PYTHON_EXE) scripts/check_spares.py map $(foreach level,$(HANDOFF_LEVELS),--def $(level)=$(call handoff_build,$(level))/final.def) \
+	  $(handoff_spare_tables) $(addprefix --lef ,$(CHECK_LEFS)) --out $(HANDOFF_DIR)/spare_map.tsv || exit 1; \
 	( cd $(HANDOFF_DIR) && sha256sum bist_map.tsv spare_map.tsv $(addsuffix /*,$(HANDOFF_LEVELS)) > SHA256SUMS ) || exit 1; \
 	echo "handoff: $(HANDOFF_DIR) written in $$(( $$(date +%s) - start )) s"
 
@@ -64,12 +66,11 @@ handoff-excerpts:
 # routed database, the spare map against the netlists, and the top's
 # abstract beside a block in its notch
 check-handoff:
-	@for level in $(HANDOFF_LEVELS); do \
-	  test -d $(HANDOFF_DIR)/$$level || { echo "check-handoff: no hand-off of $$level in $(HANDOFF_DIR)"; exit 1; }; \
-	  $(call handoff_level,$$level,check-handoff-timing) || exit 1; \
-	done
+	@$(foreach level,$(HANDOFF_LEVELS),test -d $(HANDOFF_DIR)/$(level) \
+	  || { echo "check-handoff: no hand-off of $(level) in $(HANDOFF_DIR)"; exit 1; }; \
+	  $(call handoff_level,$(level),check-handoff-timing) || exit 1;)
 	$(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF_DIR) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --die $(HANDOFF_TOP)=$(HANDOFF_SOURCE)/$(HANDOFF_TOP)/final.def \
+	  --die $(HANDOFF_TOP)=$(call handoff_build,$(HANDOFF_TOP))/final.def $(addprefix --cell-lef ,$(CHECK_LEFS)) \
 	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) --timing $(level)=$(HANDOFF_WORK)/timing_$(level).json)
 	@$(HANDOFF_MAKE) check-abstract-fit
 

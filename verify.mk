@@ -17,13 +17,14 @@ verify-cells:
 
 # scan shift
 # At the top, chains 0 to 47 run through the partitions' own netlists and
-# databases.
-SCAN_DIR ?= build/$(LEVEL)/verify/scan
-SCAN_PARTITION_DIR ?= build/$(VERIFY_PARTITION)/verify/scan
-SCAN_PARTITION_NETLIST ?= build/$(VERIFY_PARTITION)/final.v
-SCAN_TOP_NETLIST ?= build/$(VERIFY_TOP)/final.v
-SCAN_PARTITION_DB ?= build/$(VERIFY_PARTITION)/final.odb
-SCAN_TOP_DB ?= build/$(VERIFY_TOP)/final.odb
+# databases. The top's ECO keeps the base's chains, so their record is the
+# base's.
+SCAN_DIR ?= $(call final_build,$(LEVEL))/verify/scan
+SCAN_PARTITION_DIR ?= $(call final_build,$(VERIFY_PARTITION))/verify/scan
+SCAN_PARTITION_NETLIST ?= $(call final_build,$(VERIFY_PARTITION))/final.v
+SCAN_TOP_NETLIST ?= $(call final_build,$(VERIFY_TOP))/final.v
+SCAN_PARTITION_DB ?= $(call final_build,$(VERIFY_PARTITION))/final.odb
+SCAN_TOP_DB ?= $(call final_build,$(VERIFY_TOP))/final.odb
 SCAN_PARTITION_RECORD ?= build/$(VERIFY_PARTITION)/scan_chains.rpt
 SCAN_TOP_RECORD ?= build/$(VERIFY_TOP)/scan_chains.rpt
 ifeq ($(LEVEL),$(VERIFY_PARTITION))
@@ -76,7 +77,7 @@ scan-timing-negative: scan-inputs
 
 # four-state run from reset, on the RTL and on the synthesized netlists
 XCHECK_DIR := build/verify/xcheck
-XCHECK_NETLISTS ?= build/$(VERIFY_PARTITION)/synth.v build/$(VERIFY_TOP)/synth.v
+XCHECK_NETLISTS ?= $(foreach level,$(VERIFY_PARTITION) $(VERIFY_TOP),$(call final_build,$(level))/synth.v)
 
 xcheck: verify-cells
 	mkdir -p $(XCHECK_DIR)
@@ -94,8 +95,8 @@ xcheck: verify-cells
 # memory BIST on the final netlists of both levels, started and read through
 # the TAP and then through APB
 BIST_DIR ?= build/verify/bist
-BIST_TOP_NETLIST ?= build/$(VERIFY_TOP)/final.v
-BIST_PARTITION_NETLIST ?= build/$(VERIFY_PARTITION)/final.v
+BIST_TOP_NETLIST ?= $(call final_build,$(VERIFY_TOP))/final.v
+BIST_PARTITION_NETLIST ?= $(call final_build,$(VERIFY_PARTITION))/final.v
 BIST_SEED ?= 1
 BIST_TAP_SEED ?= 2
 BIST_RUNS := clean grid_fault top_fault random_start random_start_tap
@@ -142,10 +143,12 @@ bist-sim: $(BIST_RUN_TARGETS)
 
 .PHONY: bist-inputs $(BIST_RUN_TARGETS)
 
-# equivalence of the last netlist of the flow with the RTL
-EQUIVALENCE_NETLIST ?= build/$(LEVEL)/final.v
-EQUIVALENCE_DIR = $(realpath build/$(LEVEL))/equivalence
+# equivalence of the last netlist of the flow with the RTL, guided by the
+# synthesis stages of the build that holds the netlist
+EQUIVALENCE_NETLIST ?= $(call final_build,$(LEVEL))/final.v
+EQUIVALENCE_STAGES ?= $(dir $(EQUIVALENCE_NETLIST))synth_stages
+EQUIVALENCE_DIR = $(realpath $(dir $(EQUIVALENCE_NETLIST)))/equivalence
 
 equivalence:
-	@test -f $(EQUIVALENCE_NETLIST) -a -d build/$(LEVEL)/synth_stages || { echo "equivalence: no netlist or synthesis stages for $(LEVEL)"; exit 1; }
-	$(call prove_equivalence,$(LEVEL),$(abspath $(EQUIVALENCE_NETLIST)),$(EQUIVALENCE_DIR))
+	@test -f $(EQUIVALENCE_NETLIST) -a -d $(EQUIVALENCE_STAGES) || { echo "equivalence: no netlist or synthesis stages for $(LEVEL)"; exit 1; }
+	$(call prove_equivalence,$(LEVEL),$(abspath $(EQUIVALENCE_NETLIST)),$(EQUIVALENCE_DIR),$(EQUIVALENCE_STAGES))

@@ -317,10 +317,10 @@ place in its level and on the top's die, and the APB and TAP fields that
 start it and report it. It is written only when every macro's address comes
 from its level's engine and every fail bit reaches one macro and no other.
 
-A run takes 5,128 core cycles from the synchronized start to done, as
-BIST_CYCLES reads it (bench figure ``bist_cycles``, TOP5). March C- on the
-256-word macros needs 2 x 10 x 256 = 5,120 cycles plus set-up, against a
-limit of 20,000. The gate-level run of the BIST testbench on the final
+A run takes 5,129 core cycles from the synchronized start to done, as
+BIST_CYCLES reads it (bench figure ``bist_cycles``, sign-off run PART9).
+March C- on the 256-word macros needs 2 x 10 x 256 = 5,120 cycles and 9 more
+start the engines and collect their done, against a limit of 20,000. The gate-level run of the BIST testbench on the final
 netlists starts BIST through the TAP and then through APB, and counts the
 core cycles from each start to done as seen at that port: at most 5,445
 through the TAP, polled every 254 core cycles, and 5,233 through APB on the
@@ -510,11 +510,15 @@ comparison that sets a write-one-to-clear status bit, with its read path.
        the corner
 
 ``spare_map.tsv`` lists every spare with its level, group, instance, cell,
-location (lower left, um) and orientation, from the final DEF of each level.
-``make check-handoff`` holds the map to each level's hand-off netlist. The
-instances are named ``spare_NNN_FUNCTION_K``, and each group's tie nets
-``spare_NNN_low`` and ``spare_NNN_high``. The spare flops' clock pins are
-tied low, so they are on no clock tree and in no scan chain.
+location (lower left, um), orientation and state, from the final DEF of each
+level. A spare whose output drives a load is ``used``, and the map names the
+instance of the ECO's netlist that it stands for. A tie cell is used once its
+net reaches a port or a cell other than a free spare. Every other spare is
+``free``. ``make check-handoff`` holds the map, states included, to each
+level's hand-off netlist. The instances are named ``spare_NNN_FUNCTION_K``,
+and each group's tie nets ``spare_NNN_low`` and ``spare_NNN_high``. The
+spare flops' clock pins are tied low, so they are on no clock tree and in no
+scan chain.
 
 A metal fix is made on the released routed database of the level that
 holds the change. The changed RTL is synthesized again, and the ECO stage
@@ -535,6 +539,49 @@ Every stuck-at fault on a spare's pins and on its group's tie nets is
 untestable, since the inputs are constant and the outputs unobserved
 (142 a group, 35,216 over the 248 groups of the block, 49 in each partition and 52 at the top). ATPG must list
 them as untestable, not as undetected.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the top alone, by a metal-only ECO on the routed top of
+release 1.2. The top then discards a descriptor with fewer LTF symbols than
+streams and sets ERROR bit 2 for it (see Faulty descriptors in the interface
+specification), and the layout revision in the ID register reads 3. Every
+cell, fill and tap stands where it stood in release 1.2, so the top's base
+layers are those of release 1.2 and only its metal and via layers change.
+The partition is the one of release 1.2.
+
+The chip takes the following views of the top again and keeps every other
+view of release 1.2.
+
+=========================  ====================================================
+file                       release 1.3
+=========================  ====================================================
+``tyr_snd.gds``            new metal and via layers on the base layers of
+                           release 1.2
+``tyr_snd.v``              new, with the used spares wired as logic
+``tyr_snd_CORNER.spef``    new
+``tyr_snd_CORNER.lib``     new
+``tyr_snd_MODE.sdc``       the constraints of release 1.2, written from the
+                           new database
+``spare_map.tsv``          new, with the spares that the ECO used marked
+``tyr_snd.lef``            unchanged, because the outline, ports and pins are
+                           frozen and the abstract obstructs every layer over
+                           the L
+``chain_map.tsv``,         the chains and memories of release 1.2, because the
+``bist_map.tsv``           ECO adds no scan flop and moves no chain or memory
+every ``tyr_part`` view    unchanged
+=========================  ====================================================
+
+The ECO's new registers are spare flops, which have no scan input, so they
+are in no chain. ATPG must list the stuck-at faults that they make
+untestable as untestable: those on the registers' own pins, on the pins that
+their outputs drive, and on the cells whose outputs reach nothing but these
+registers. ``make check-scan`` names the registers and these pins. The spares
+that the ECO used leave the untestable faults of the free spares.
+``make check-spares`` holds every logic cell of the top's corner within
+40 um of a group that the ECO left whole, and reports that reach beside the
+one of release 1.2.
 
 Open items
 ----------

@@ -481,8 +481,9 @@ def check_level(level, handoff, layer_map, die=None):
 
 
 # spares of the map against a level's netlist
-SPARE_COLUMNS = ["level", "group", "instance", "cell", "x", "y", "orient"]
+SPARE_COLUMNS = ["level", "group", "instance", "cell", "x", "y", "orient", "state", "stands_for"]
 SPARE_NAME = re.compile(r"spare_\d{3}_\w+")
+TIE_CELL = re.compile(r"TIE(HI|LO)")
 
 
 def read_spare_map(path):
@@ -499,33 +500,176 @@ def read_spare_map(path):
             continue
         if len(fields) != len(SPARE_COLUMNS):
             stop(f"{path}:{number}: {len(fields)} fields, not {len(SPARE_COLUMNS)}")
-        level, _, instance, cell, x, y, _ = fields
+        level, _, instance, cell, x, y, _, state, stands_for = fields
         try:
             float(x), float(y)
         except ValueError:
             stop(f"{path}:{number}: unreadable place {x} {y}")
+        if state not in ("used", "free"):
+            stop(f"{path}:{number}: state {state}, not used or free")
+        if (state == "free") != (stands_for == "-"):
+            fail(f"the spare map has {level} {instance} {state}, standing for '{stands_for}'")
         if instance in spares.setdefault(level, {}):
             fail(f"the spare map lists {level} {instance} twice")
-        spares[level][instance] = cell
+        spares[level][instance] = {"cell": cell, "state": state, "stands_for": stands_for}
     if header is None:
         stop(f"{path} has no column line")
     return spares
 
 
-def netlist_cells(path, module):
+# output pins of the cells, from their LEF
+def read_outputs(paths):
+    outputs = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in read_text(path).splitlines():
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                macro = words[1]
+                outputs[macro] = set()
+            elif macro is not None and words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+            elif pin is not None and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs[macro].add(pin)
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return outputs
+
+
+VERILOG_TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\)|(\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[(){}\[\]:;,.=#])",
+                           re.S)
+
+
+# a module's cells and the pins and ports on each net, one name a bit
+def read_netlist(path, module):
     text = read_text(path)
-    start = re.search(rf"^\s*module\s+{re.escape(module)}\s*\(", text, re.M)
-    if start is None:
+    tokens = []
+    position = 0
+    while position < len(text):
+        found = VERILOG_TOKEN.match(text, position)
+        if found is None:
+            stop(f"{path}: cannot read '{text[position:position + 40]}'")
+        if found.group(1):
+            tokens.append(found.group(1))
+        position = found.end()
+    try:
+        start = next(index for index in range(len(tokens) - 1) if tokens[index:index + 2] == ["module", module])
+        end = tokens.index("endmodule", start)
+    except (StopIteration, ValueError):
         stop(f"{path}: no module {module}")
-    end = text.find("endmodule", start.end())
+    tokens = tokens[start:end]
+    index = tokens.index(";") + 1
+    widths = {}
     cells = {}
-    for cell, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text[start.end():end], re.M):
-        cells[name.lstrip("\\")] = cell
-    return cells
+    connections = {}
+    alias = {}
+
+    def plain(name):
+        return name[1:] if name.startswith("\\") else name
+
+    def root(net):
+        while alias.get(net, net) != net:
+            net = alias[net]
+        return net
+
+    # the bits that an expression names, most significant first
+    def net_bits(expression):
+        found = []
+        position = 0
+        while position < len(expression):
+            token = expression[position]
+            if token in ("{", "}", ","):
+                position += 1
+                continue
+            if re.match(r"\d", token):
+                position += 1
+                continue
+            name = plain(token)
+            if position + 1 < len(expression) and expression[position + 1] == "[":
+                close = expression.index("]", position)
+                numbers = [int(value) for value in expression[position + 2:close] if value != ":"]
+                high, low = numbers[0], numbers[-1]
+                step = -1 if high >= low else 1
+                found += [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+                position = close + 1
+            elif name in widths:
+                high, low = widths[name]
+                step = -1 if high >= low else 1
+                found += [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+                position += 1
+            else:
+                found.append(name)
+                position += 1
+        return found
+
+    try:
+        while index < len(tokens):
+            statement_end = tokens.index(";", index)
+            statement = tokens[index:statement_end]
+            index = statement_end + 1
+            if not statement:
+                continue
+            keyword = statement[0]
+            if keyword in ("input", "output", "inout", "wire"):
+                names = statement[1:]
+                width = None
+                if names and names[0] == "[":
+                    width = (int(names[1]), int(names[3]))
+                    names = names[5:]
+                for name in names:
+                    if name == ",":
+                        continue
+                    if width:
+                        widths[plain(name)] = width
+                    if keyword != "wire":
+                        for bit in net_bits([name]):
+                            connections.setdefault(bit, []).append(("PORT", bit))
+            elif keyword == "assign":
+                equals = statement.index("=")
+                for left, right in zip(net_bits(statement[1:equals]), net_bits(statement[equals + 1:])):
+                    left, right = root(left), root(right)
+                    if left != right:
+                        alias[left] = right
+            else:
+                name = plain(statement[1])
+                cells[name] = keyword
+                position = 3
+                while position < len(statement) - 1:
+                    if statement[position] == ",":
+                        position += 1
+                        continue
+                    if statement[position] != ".":
+                        raise ValueError(statement[position])
+                    pin = statement[position + 1]
+                    depth = 0
+                    close = position + 2
+                    while True:
+                        depth += {"(": 1, ")": -1}.get(statement[close], 0)
+                        if depth == 0:
+                            break
+                        close += 1
+                    for bit in net_bits(statement[position + 3:close]):
+                        connections.setdefault(bit, []).append((name, pin))
+                    position = close + 1
+    except (IndexError, ValueError) as error:
+        stop(f"{path}: cannot parse module {module} near '{error}'")
+    nets = {}
+    for net, pins in connections.items():
+        nets.setdefault(root(net), []).extend(pins)
+    return cells, nets
 
 
-def check_spares(level, listed_spares, handoff):
-    cells = netlist_cells(f"{handoff}/{level}.v", level)
+# A used spare drives a net with a load and a free one drives none. A tie
+# is used once its net reaches a port, a cell other than a spare, or a used
+# spare.
+def check_spares(level, listed_spares, handoff, outputs):
+    cells, nets = read_netlist(f"{handoff}/{level}.v", level)
     spares = {name: cell for name, cell in cells.items() if SPARE_NAME.fullmatch(name)}
     if not listed_spares:
         fail(f"{level}: the spare map lists no spares")
@@ -535,11 +679,41 @@ def check_spares(level, listed_spares, handoff):
         fail(f"{level}: spares of the map missing from the netlist: {listed(missing)}")
     if unlisted:
         fail(f"{level}: spares of the netlist missing from the map: {listed(unlisted)}")
-    differing = [name for name in set(listed_spares) & set(cells) if cells[name] != listed_spares[name]]
+    differing = [name for name in set(listed_spares) & set(cells) if cells[name] != listed_spares[name]["cell"]]
     if differing:
         fail(f"{level}: spares whose cell differs between the map and the netlist: "
-             + ", ".join(f"{name} {listed_spares[name]} against {cells[name]}" for name in bits(differing)[:5]))
-    print(f"{level}: {len(listed_spares)} spares of the map and {len(spares)} of the netlist compared")
+             + ", ".join(f"{name} {listed_spares[name]['cell']} against {cells[name]}" for name in bits(differing)[:5]))
+
+    on_pin = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            on_pin.setdefault(pin, []).append(net)
+
+    def loads(name):
+        if cells[name] not in outputs:
+            stop(f"{level}: {cells[name]} of {name} is in none of the cell LEF files")
+        found = []
+        for pin in outputs[cells[name]]:
+            for net in on_pin.get((name, pin), []):
+                found += [other for other in nets[net] if other != (name, pin)]
+        return found
+
+    present = [name for name in listed_spares if name in spares]
+    states = {name: "used" if loads(name) else "free" for name in present if not TIE_CELL.match(cells[name])}
+    for name in present:
+        if TIE_CELL.match(cells[name]):
+            used = any(other == "PORT" or other not in spares or states.get(other) == "used"
+                       for other, _ in loads(name))
+            states[name] = "used" if used else "free"
+    wrong = [name for name in present if states[name] != listed_spares[name]["state"]]
+    for name in bits(wrong)[:10]:
+        fail(f"{level}: {name} is {listed_spares[name]['state']} in the spare map, but its output drives "
+             + ("a load" if states[name] == "used" else "no load") + " in the netlist")
+    if len(wrong) > 10:
+        fail(f"{level}: {len(wrong) - 10} more spares whose state differs from the netlist")
+    used = sum(1 for state in states.values() if state == "used")
+    print(f"{level}: {len(listed_spares)} spares of the map and {len(spares)} of the netlist compared, "
+          f"{used} used and {len(states) - used} free by the netlist's connections")
 
 
 # routed timing against the slow view
@@ -654,6 +828,7 @@ def main():
     parser.add_argument("--level", action="append", required=True)
     parser.add_argument("--timing", action="append", default=[], help="LEVEL=REPORT of routed timing")
     parser.add_argument("--die", action="append", default=[], help="LEVEL=DEF whose die area the abstract follows")
+    parser.add_argument("--cell-lef", action="append", required=True, help="LEF of the cells, for the spares' outputs")
     options = parser.parse_args()
 
     if not os.path.isfile(f"{options.dir}/bist_map.tsv"):
@@ -664,11 +839,12 @@ def main():
     for level in set(spares) - set(options.level):
         fail(f"the spare map lists {level}, which is not checked")
     layer_map = read_layer_map(options.tech)
+    outputs = read_outputs(options.cell_lef)
     timing = dict(entry.split("=", 1) for entry in options.timing)
     dies = dict(entry.split("=", 1) for entry in options.die)
     for level in options.level:
         pins = check_level(level, f"{options.dir}/{level}", layer_map, dies.get(level))
-        check_spares(level, spares.get(level, {}), f"{options.dir}/{level}")
+        check_spares(level, spares.get(level, {}), f"{options.dir}/{level}", outputs)
         if level in timing:
             check_timing(level, pins, timing[level])
     for level in set(timing) - set(options.level):

@@ -13,7 +13,8 @@ def read_trace(path, level):
         lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    trace = {"chains": {}, "partition_chains": {}, "misses": None, "text": []}
+    trace = {"chains": {}, "partition_chains": {}, "misses": None, "text": [], "free_spare_flops": None,
+             "unchained": {}, "untestable": {}}
     for line in lines:
         fields = line.split("\t")
         try:
@@ -29,11 +30,45 @@ def read_trace(path, level):
                 trace["text"].append(fields[1])
             elif fields[0] == "misses":
                 trace["misses"] = int(fields[1])
+            elif fields[0] == "free_spare_flops":
+                trace["free_spare_flops"] = int(fields[1])
+            elif fields[0] == "unchained":
+                trace["unchained"][fields[1]] = fields[2]
+            elif fields[0] == "untestable":
+                if fields[2] not in ("unobserved", "uncontrolled"):
+                    raise ValueError
+                trace["untestable"][fields[1]] = fields[2]
         except (IndexError, ValueError):
             fail(f"cannot parse '{line}' in {path}")
-    if trace["misses"] is None:
+    if trace["misses"] is None or trace["free_spare_flops"] is None:
         fail(f"{path} is incomplete")
     return trace
+
+
+# what each spare of an ECO stands for, from its table
+def read_spares(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    header = None
+    spares = {}
+    for number, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if not {"instance", "state", "stands_for"} <= set(header):
+                fail(f"{path} has no instance, state and stands_for columns")
+            continue
+        if len(fields) != len(header):
+            fail(f"{path}:{number}: {len(fields)} fields, not {len(header)}")
+        row = dict(zip(header, fields))
+        spares[row["instance"]] = row
+    if header is None:
+        fail(f"{path} is empty")
+    return spares
 
 
 parser = argparse.ArgumentParser()
@@ -44,6 +79,7 @@ parser.add_argument("--top-chains", type=int, default=16)
 parser.add_argument("--total", type=int, default=64)
 parser.add_argument("--spread", type=float, default=0.02)
 parser.add_argument("--map", required=True)
+parser.add_argument("--spares", action="append", default=[], help="LEVEL=TABLE of an ECO's spares")
 arguments = parser.parse_args()
 
 partition_level, partition_path = arguments.partition.split("=", 1)
@@ -81,6 +117,39 @@ print(f"FIGURE scan_chains {len(numbers)}")
 print(f"FIGURE scan_partition_spread_pct {100 * spread:.2f}")
 print(f"FIGURE scan_longest_top {max(top_lengths)}")
 print(f"FIGURE scan_shortest_partition {min(partition_lengths)}")
+
+# registers in no chain, which only an ECO's spare flops may be, and the
+# faults that full-scan ATPG cannot test because of them
+tables = {}
+for entry in arguments.spares:
+    level, _, path = entry.partition("=")
+    if level not in (partition_level, top_level) or not path:
+        fail(f"cannot read --spares {entry}")
+    tables[level] = read_spares(path)
+for level, trace in ((partition_level, partition), (top_level, top)):
+    registers = trace["unchained"]
+    untestable = trace["untestable"]
+    print(f"FIGURE scan_unchained_registers_{level} {len(registers)}")
+    print(f"FIGURE scan_untestable_faults_{level} {2 * len(untestable)}")
+    described = []
+    for name, master in sorted(registers.items()):
+        row = tables.get(level, {}).get(name)
+        if row is None or row["state"] != "used":
+            misses.append(f"{level}: {name} drives a load and is in no chain, but no ECO table lists it as used")
+            described.append(f"{name} ({master})")
+        else:
+            described.append(f"{name} ({master}) for {row['stands_for']}")
+    print(f"check_scan {level}: {len(registers)} register{'' if len(registers) == 1 else 's'} in no chain"
+          + (f": {', '.join(described)}" if described else "")
+          + f"; {trace['free_spare_flops']} free spare flops")
+    if untestable:
+        groups = []
+        for reason in ("unobserved", "uncontrolled"):
+            pins = sorted(pin for pin, kind in untestable.items() if kind == reason)
+            if pins:
+                groups.append(f"{reason} {', '.join(pins)}")
+        print(f"check_scan {level}: {2 * len(untestable)} stuck-at faults untestable by full-scan ATPG, "
+              f"0 and 1 on {len(untestable)} pins: {'; '.join(groups)}")
 
 # chain map
 with open(arguments.map, "w") as stream:

@@ -152,6 +152,7 @@ proc miss {text} {
 
 # chains of this level
 set on_chain [dict create]
+set chain_latches [dict create]
 for {set index 0} {$index < $scan_chains} {incr index} {
   set chain [expr {$scan_first_chain + $index}]
   set in_port "scan_in\[$chain\]"
@@ -183,6 +184,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
       if {$domain ne "" && $root ne $domain} {
         miss "chain $chain: latch [$inst getName] on $root follows a flop on $domain"
       }
+      dict set chain_latches [$inst getId] $chain
       set net [$output getNet]
       if {$net ne "NULL" && [reaches $net port $out_port]} {
         set ended 1
@@ -229,6 +231,120 @@ foreach inst [$block getInsts] {
   }
 }
 puts $out "flops\t$flops"
+
+proc is_register {master} {
+  return [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master]
+}
+
+proc plain_name {inst} {
+  return [string map {\\[ [ \\] ]} [$inst getName]]
+}
+
+proc signal_pins {inst} {
+  return [lmap iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set iterm
+  }]
+}
+
+# the input pins that a cell's outputs reach, and "port" for each port
+proc loads_of {inst} {
+  set loads {}
+  foreach net [outputs_of $inst] {
+    foreach bterm [$net getBTerms] {
+      lappend loads port
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# registers in no chain. a spare flop whose output drives nothing is free;
+# one that drives a load is a register of an ECO.
+set unchained {}
+set free_spare_flops 0
+foreach inst [$block getInsts] {
+  set master [master_of $inst]
+  if {![is_register $master] || [regexp {^(SDF|DFFASR)} $master]} {
+    continue
+  }
+  if {[dict exists $on_chain [$inst getId]] || [dict exists $chain_latches [$inst getId]]} {
+    continue
+  }
+  set name [plain_name $inst]
+  if {![regexp {^spare_[0-9]{3}_} $name]} {
+    miss "$name ($master) is a register on no chain"
+  } elseif {[llength [loads_of $inst]]} {
+    lappend unchained $inst
+  } else {
+    incr free_spare_flops
+  }
+}
+puts $out "free_spare_flops\t$free_spare_flops"
+
+# Full-scan ATPG sees such a register's output as unknown and never observes
+# its inputs. The pins that its output reaches cannot be controlled, and the
+# cells whose outputs reach nothing but these registers cannot be observed.
+set hidden [dict create]
+foreach inst $unchained {
+  dict set hidden [$inst getId] 1
+}
+set cone $unchained
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst $cone {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach candidate [[$iterm getNet] getITerms] {
+        set driver [$candidate getInst]
+        if {![$candidate isOutputSignal] || [dict exists $hidden [$driver getId]]} {
+          continue
+        }
+        if {[is_register [master_of $driver]] || [[$driver getMaster] isBlock]} {
+          continue
+        }
+        set loads [loads_of $driver]
+        set inside [llength $loads]
+        foreach load $loads {
+          if {$load eq "port" || ![dict exists $hidden [[$load getInst] getId]]} {
+            set inside 0
+            break
+          }
+        }
+        if {$inside} {
+          dict set hidden [$driver getId] 1
+          lappend cone $driver
+          set grown 1
+        }
+      }
+    }
+  }
+}
+foreach inst $unchained {
+  puts $out "unchained\t[plain_name $inst]\t[master_of $inst]"
+}
+foreach inst $cone {
+  foreach iterm [signal_pins $inst] {
+    set pin "[plain_name $inst]/[[$iterm getMTerm] getName]"
+    if {![$iterm isOutputSignal] || ![is_register [master_of $inst]]} {
+      puts $out "untestable\t$pin\tunobserved"
+      continue
+    }
+    puts $out "untestable\t$pin\tuncontrolled"
+    foreach load [loads_of $inst] {
+      if {$load ne "port" && ![dict exists $hidden [[$load getInst] getId]]} {
+        puts $out "untestable\t[plain_name [$load getInst]]/[[$load getMTerm] getName]\tuncontrolled"
+      }
+    }
+  }
+}
 
 # the partitions' chains pass between the top's scan ports and their own
 if {[info exists partition_master]} {

@@ -281,6 +281,197 @@ def shown(items):
     return ", ".join(items[:SHOWN]) + more
 
 
+def output_pins(master):
+    return [name for name, pin in master["pins"].items()
+            if pin["direction"] == "OUTPUT" and pin["use"] not in ("POWER", "GROUND")]
+
+
+def is_tie(master):
+    return master["class"] in ("CORE TIELOW", "CORE TIEHIGH")
+
+
+# A spare that an ECO used drives a net with a load. A tie is used once its
+# net reaches a port, a cell other than a spare, or a used spare.
+def spare_states(layout, masters, members):
+    components = layout["components"]
+    pin_net = {}
+    for net_name, net in layout["nets"].items():
+        for instance, pin in net["pins"]:
+            pin_net.setdefault((instance, pin), []).append(net_name)
+
+    def loads(name):
+        master = masters[components[name]["master"]]
+        found = []
+        for pin in output_pins(master):
+            for net_name in pin_net.get((name, pin), []):
+                found += [other for other in layout["nets"][net_name]["pins"] if other != (name, pin)]
+        return found
+
+    states = {}
+    for name in members:
+        if not is_tie(masters[components[name]["master"]]):
+            states[name] = "used" if loads(name) else "free"
+    for name in members:
+        if is_tie(masters[components[name]["master"]]):
+            used = any(instance == "PIN" or instance not in members or states.get(instance) == "used"
+                       for instance, _ in loads(name))
+            states[name] = "used" if used else "free"
+    return states
+
+
+STATE_COLUMNS = ["instance", "function", "cell", "group", "x_um", "y_um", "state", "stands_for"]
+
+
+# the ECO's own table of its spares
+def read_state_table(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    rows = {}
+    header = None
+    for number, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if header != STATE_COLUMNS:
+                fail(f"{path}:{number}: columns {' '.join(header)}, not {' '.join(STATE_COLUMNS)}")
+            continue
+        if len(fields) != len(STATE_COLUMNS):
+            fail(f"{path}:{number}: {len(fields)} fields, not {len(STATE_COLUMNS)}")
+        row = dict(zip(STATE_COLUMNS, fields))
+        try:
+            row["x_um"], row["y_um"] = float(row["x_um"]), float(row["y_um"])
+        except ValueError:
+            fail(f"{path}:{number}: unreadable place {fields[4]} {fields[5]}")
+        if row["state"] not in ("used", "free"):
+            fail(f"{path}:{number}: state {row['state']}, not used or free")
+        if (row["state"] == "free") != (row["stands_for"] == "-"):
+            fail(f"{path}:{number}: a {row['state']} spare that stands for '{row['stands_for']}'")
+        if row["instance"] in rows:
+            fail(f"{path}:{number}: {row['instance']} is listed twice")
+        rows[row["instance"]] = row
+    if header is None:
+        fail(f"{path} has no column line")
+    return rows
+
+
+# the table against the layout: every spare but the ties is listed, as it is
+# placed and connected
+def compare_states(path, rows, layout, masters, members, states):
+    components = layout["components"]
+    units = layout["units"]
+    plain = {named(name): name for name in members}
+    differences = []
+    for instance, row in sorted(rows.items()):
+        name = plain.get(instance)
+        if name is None:
+            differences.append(f"{instance} of {path} is no spare of the layout")
+            continue
+        group, member = group_of(instance)
+        master = components[name]["master"]
+        left, bottom, right, top = footprint(components[name], masters, units)
+        if row["cell"] != master or row["group"] != group or row["function"] not in (member, member.rsplit("_", 1)[0]):
+            differences.append(f"{instance} is {row['function']} {row['cell']} of {row['group']} in {path}, "
+                               f"{member} {master} of {group} in the layout")
+        if not (left - 0.005 <= row["x_um"] <= right + 0.005 and bottom - 0.005 <= row["y_um"] <= top + 0.005):
+            differences.append(f"{instance} is at ({row['x_um']:g}, {row['y_um']:g}) in {path}, "
+                               f"outside its cell at ({left:.3f}, {bottom:.3f})")
+        if row["state"] != states[name]:
+            differences.append(f"{instance} is {row['state']} in {path}, but its output drives "
+                               + ("a load" if states[name] == "used" else "no load") + " in the layout")
+    unlisted = [named(name) for name in members if named(name) not in rows
+                and not is_tie(masters[components[name]["master"]])]
+    if unlisted:
+        differences.append(f"spares missing from {path}: {shown(unlisted)}")
+    return differences
+
+
+def group_centres(groups, components, masters, units):
+    centres = []
+    for members in groups.values():
+        boxes = [footprint(components[name], masters, units) for name in members.values()]
+        centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                        (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+    return numpy.array(centres)
+
+
+# Manhattan distance of each logic cell to the nearest centre
+def nearest_centre(cells, centres):
+    nearest = numpy.empty(len(cells))
+    for start in range(0, len(cells), 4096):
+        chunk = cells[start:start + 4096]
+        nearest[start:start + 4096] = (numpy.abs(chunk[:, None, 0] - centres[None, :, 0])
+                                       + numpy.abs(chunk[:, None, 1] - centres[None, :, 1])).min(axis=1)
+    return nearest
+
+
+# the corner, west of the east arm and south of the north arm
+def corner_limits(layout, masters, corner, path):
+    x_limit = y_limit = float("inf")
+    if not corner:
+        return x_limit, y_limit
+    units = layout["units"]
+    if not layout["rows"]:
+        fail(f"no rows in {path}")
+    west = min(row[0] for row in layout["rows"]) / units
+    south = min(row[1] for row in layout["rows"]) / units
+    partitions = 0
+    for component in layout["components"].values():
+        if component["master"] != corner:
+            continue
+        partitions += 1
+        left, bottom, right, top = footprint(component, masters, units)
+        if left - west > (right - left) / 2:
+            x_limit = min(x_limit, left)
+        if bottom - south > (top - bottom) / 2:
+            y_limit = min(y_limit, bottom)
+    if not partitions:
+        fail(f"no instance of {corner} in {path}")
+    return x_limit, y_limit
+
+
+# spares by group, and the logic to reach
+def survey(layout, masters, x_limit, y_limit):
+    found = {"groups": {}, "strays": [], "spare_area": 0.0, "logic_area": 0.0, "logic_names": [],
+             "logic_centres": []}
+    units = layout["units"]
+    for name, component in layout["components"].items():
+        master = masters[component["master"]]
+        plain = named(name)
+        if plain.startswith("spare_"):
+            group, member = group_of(plain)
+            if group is None:
+                found["strays"].append(plain)
+                continue
+            found["groups"].setdefault(group, {})[member] = name
+            width, height = master["size"]
+            found["spare_area"] += width * height
+            found["logic_area"] += width * height
+            continue
+        if not is_logic(component["master"], master):
+            continue
+        width, height = master["size"]
+        found["logic_area"] += width * height
+        left, bottom, right, top = footprint(component, masters, units)
+        x, y = (left + right) / 2, (bottom + top) / 2
+        if x < x_limit and y < y_limit:
+            found["logic_names"].append(plain)
+            found["logic_centres"].append((x, y))
+    return found
+
+
+def check_placed(layout, masters):
+    for name, component in layout["components"].items():
+        master = masters.get(component["master"])
+        if master is None or master["size"] is None:
+            fail(f"{component['master']} of {name} is in none of the LEF files")
+        if component["place"] is None:
+            fail(f"{name} is not placed")
+
+
 def check(arguments):
     level = arguments.level
     masters = read_masters(arguments.lef)
@@ -288,65 +479,22 @@ def check(arguments):
     layout = read_def(arguments.def_file, with_nets=True)
     units = layout["units"]
     components = layout["components"]
+    eco = arguments.base_def is not None
+    if arguments.state and not eco:
+        fail("--state needs --base-def")
     faults = {}
 
     def fault(reason, message):
         faults.setdefault(reason, []).append(message)
 
-    for name, component in components.items():
-        master = masters.get(component["master"])
-        if master is None or master["size"] is None:
-            fail(f"{component['master']} of {name} is in none of the LEF files")
-        if component["place"] is None:
-            fail(f"{name} is not placed")
-
-    # the corner, west of the east arm and south of the north arm
-    x_limit = y_limit = float("inf")
-    if arguments.corner:
-        if not layout["rows"]:
-            fail(f"no rows in {arguments.def_file}")
-        west = min(row[0] for row in layout["rows"]) / units
-        south = min(row[1] for row in layout["rows"]) / units
-        partitions = 0
-        for component in components.values():
-            if component["master"] != arguments.corner:
-                continue
-            partitions += 1
-            left, bottom, right, top = footprint(component, masters, units)
-            if left - west > (right - left) / 2:
-                x_limit = min(x_limit, left)
-            if bottom - south > (top - bottom) / 2:
-                y_limit = min(y_limit, bottom)
-        if not partitions:
-            fail(f"no instance of {arguments.corner} in {arguments.def_file}")
-
-    # spares by group, and the logic to reach
-    groups = {}
-    spare_area = logic_area = 0.0
-    logic_names = []
-    logic_centres = []
-    for name, component in components.items():
-        master = masters[component["master"]]
-        plain = named(name)
-        if plain.startswith("spare_"):
-            group, member = group_of(plain)
-            if group is None:
-                fault("mix", f"{plain} is no spare group's member")
-                continue
-            groups.setdefault(group, {})[member] = name
-            width, height = master["size"]
-            spare_area += width * height
-            logic_area += width * height
-            continue
-        if not is_logic(component["master"], master):
-            continue
-        width, height = master["size"]
-        logic_area += width * height
-        left, bottom, right, top = footprint(component, masters, units)
-        x, y = (left + right) / 2, (bottom + top) / 2
-        if x < x_limit and y < y_limit:
-            logic_names.append(plain)
-            logic_centres.append((x, y))
+    check_placed(layout, masters)
+    x_limit, y_limit = corner_limits(layout, masters, arguments.corner, arguments.def_file)
+    found = survey(layout, masters, x_limit, y_limit)
+    groups = found["groups"]
+    spare_area, logic_area = found["spare_area"], found["logic_area"]
+    logic_names, logic_centres = found["logic_names"], found["logic_centres"]
+    for plain in found["strays"]:
+        fault("mix", f"{plain} is no spare group's member")
     spare_cells = sum(len(members) for members in groups.values())
     if not groups:
         fault("none", f"no spare cells in {arguments.def_file}")
@@ -364,12 +512,27 @@ def check(arguments):
             if cell != mix[member]:
                 fault("mix", f"{group}_{member} is {cell}, not {mix[member]}")
 
+    # spares that an ECO used, which are logic now and no longer checked as spares
+    spare_instances = {name for members in groups.values() for name in members.values()}
+    states = {}
+    if eco:
+        states = spare_states(layout, masters, spare_instances)
+        if arguments.state:
+            rows = read_state_table(arguments.state)
+            for message in compare_states(arguments.state, rows, layout, masters, spare_instances, states):
+                fault("state", message)
+    used = {name for name, state in states.items() if state == "used"}
+    used_ties = set()
+    for name in used:
+        master = masters[components[name]["master"]]
+        if is_tie(master):
+            used_ties.add(f"{group_of(named(name))[0]}_{'low' if master['class'] == 'CORE TIELOW' else 'high'}")
+
     # inputs on the group's own ties, outputs open
     pin_net = {}
     for net_name, net in layout["nets"].items():
         for instance, pin in net["pins"]:
             pin_net.setdefault((instance, pin), []).append(net_name)
-    spare_instances = {name for members in groups.values() for name in members.values()}
     spare_pins = 0
     for group, members in sorted(groups.items()):
         for tie in ("low", "high"):
@@ -377,11 +540,15 @@ def check(arguments):
             if net is None:
                 fault("tie", f"no net {group}_{tie}")
                 continue
+            if f"{group}_{tie}" in used_ties:
+                continue
             foreign = [f"{named(instance)}/{pin}" for instance, pin in net["pins"]
                        if instance not in members.values()]
             if foreign:
                 fault("tie", f"{group}_{tie} also reaches {shown(foreign)}")
         for member, name in sorted(members.items()):
+            if name in used:
+                continue
             master = masters[components[name]["master"]]
             function = member.rsplit("_", 1)[0] if re.search(r"_\d+$", member) else member
             for pin_name, pin in master["pins"].items():
@@ -420,23 +587,18 @@ def check(arguments):
                     if scan:
                         fault("scan", f"{where} is on the scan net {net_name}")
 
-    # distance to the nearest group's centre
+    # distance to the nearest group's centre, after an ECO the nearest group
+    # that it left whole
+    reached = groups
+    if eco:
+        reached = {group: members for group, members in groups.items()
+                   if not any(name in used and not is_tie(masters[components[name]["master"]])
+                              for name in members.values())}
     farthest = 0.0
     farthest_cell = "none"
     beyond = 0
-    if logic_centres and groups:
-        centres = []
-        for members in groups.values():
-            boxes = [footprint(components[name], masters, units) for name in members.values()]
-            centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
-                            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
-        centres = numpy.array(centres)
-        cells = numpy.array(logic_centres)
-        nearest = numpy.empty(len(cells))
-        for start in range(0, len(cells), 4096):
-            chunk = cells[start:start + 4096]
-            nearest[start:start + 4096] = (numpy.abs(chunk[:, None, 0] - centres[None, :, 0])
-                                           + numpy.abs(chunk[:, None, 1] - centres[None, :, 1])).min(axis=1)
+    if logic_centres and reached:
+        nearest = nearest_centre(numpy.array(logic_centres), group_centres(reached, components, masters, units))
         worst = int(nearest.argmax())
         farthest = float(nearest[worst])
         farthest_cell = logic_names[worst]
@@ -445,10 +607,25 @@ def check(arguments):
         if beyond:
             named_far = [f"{logic_names[index]} ({nearest[index]:.1f} um)"
                          for index in far[numpy.argsort(-nearest[far])][:SHOWN]]
-            fault("distance", f"{beyond} logic cells lie beyond {arguments.reach:g} um of every group: "
+            fault("distance", f"{beyond} logic cells lie beyond {arguments.reach:g} um of every "
+                              + ("whole " if eco else "") + "group: "
                               + ", ".join(named_far) + (" and more" if beyond > SHOWN else ""))
     elif not logic_centres:
         fail(f"no logic cells to reach in {arguments.def_file}")
+    elif eco and groups:
+        fault("distance", "the ECO left no group whole")
+
+    # the base's own reach, with every group
+    base_farthest = 0.0
+    if eco:
+        base = read_def(arguments.base_def, with_nets=False)
+        check_placed(base, masters)
+        base_found = survey(base, masters, *corner_limits(base, masters, arguments.corner, arguments.base_def))
+        if not base_found["groups"] or not base_found["logic_centres"]:
+            fail(f"no spare groups or no logic cells in {arguments.base_def}")
+        base_farthest = float(nearest_centre(numpy.array(base_found["logic_centres"]),
+                                             group_centres(base_found["groups"], base["components"], masters,
+                                                           base["units"])).max())
 
     # area
     share = 100.0 * spare_area / logic_area if logic_area else 0.0
@@ -465,12 +642,26 @@ def check(arguments):
     print(f"FIGURE spare_farthest_um_{level} {farthest:.2f}")
     print(f"FIGURE spare_logic_cells_{level} {len(logic_centres)}")
     print(f"FIGURE spare_pins_{level} {spare_pins}")
+    if eco:
+        print(f"FIGURE spare_used_{level} {len(used)}")
+        print(f"FIGURE spare_whole_groups_{level} {len(reached)}")
+        print(f"FIGURE spare_farthest_base_um_{level} {base_farthest:.2f}")
+        for name in sorted(used, key=named):
+            print(f"check_spares {level}: used {named(name)} {components[name]['master']}")
     for reason, messages in faults.items():
         for message in messages[:SHOWN]:
             print(f"check_spares {level}: {reason}: {message}")
         if len(messages) > SHOWN:
             print(f"check_spares {level}: {reason}: {len(messages) - SHOWN} more")
     verdict = f"FAIL ({', '.join(faults)})" if faults else "pass"
+    if eco:
+        print(f"check_spares {level}: {verdict}, {len(groups)} groups of {spare_cells} cells, {len(used)} used by the "
+              f"ECO and {len(reached)} groups left whole, {spare_area:.1f} um2 or {share:.2f}% of {logic_area:.1f} um2 "
+              f"of logic with spares (limit {arguments.area_limit:g}%), farthest from a whole group {farthest:.2f} um "
+              f"(base {base_farthest:.2f} um, limit {arguments.reach:g} um) at {farthest_cell}, "
+              f"{len(logic_centres)} logic cells{corner} and {spare_pins} pins of free spares checked, "
+              f"{beyond} beyond reach")
+        sys.exit(1 if faults else 0)
     print(f"check_spares {level}: {verdict}, {len(groups)} groups of {spare_cells} cells, "
           f"{spare_area:.1f} um2 or {share:.2f}% of {logic_area:.1f} um2 of logic with spares "
           f"(limit {arguments.area_limit:g}%), farthest {farthest:.2f} um (limit {arguments.reach:g} um) "
@@ -480,6 +671,13 @@ def check(arguments):
 
 
 def spare_map(arguments):
+    masters = read_masters(arguments.lef)
+    tables = {}
+    for entry in arguments.state:
+        level, _, path = entry.partition("=")
+        if not path:
+            fail(f"'{entry}' is not LEVEL=TABLE")
+        tables[level] = (path, read_state_table(path))
     rows = []
     sources = []
     for entry in arguments.def_files:
@@ -487,8 +685,9 @@ def spare_map(arguments):
         if not path:
             fail(f"'{entry}' is not LEVEL=DEF")
         sources.append(path)
-        layout = read_def(path, with_nets=False)
+        layout = read_def(path, with_nets=True)
         units = layout["units"]
+        members = set()
         for name, component in layout["components"].items():
             plain = named(name)
             group, _ = group_of(plain)
@@ -498,21 +697,41 @@ def spare_map(arguments):
                 continue
             if component["place"] is None:
                 fail(f"{plain} in {path} is not placed")
+            if component["master"] not in masters:
+                fail(f"{component['master']} of {plain} is in none of the LEF files")
+            members.add(name)
+        states = spare_states(layout, masters, members)
+        stands_for = {}
+        if level in tables:
+            table_path, table = tables[level]
+            differences = compare_states(table_path, table, layout, masters, members, states)
+            if differences:
+                fail(f"{table_path} does not match {path}: " + "; ".join(differences[:SHOWN]))
+            stands_for = {instance: row["stands_for"] for instance, row in table.items()}
+        for name in members:
+            plain = named(name)
+            component = layout["components"][name]
+            if states[name] == "used" and stands_for.get(plain, "-") == "-":
+                fail(f"{plain} in {path} drives a load, and no ECO table names what it stands for")
             x, y = component["place"]
-            rows.append((level, group, plain, component["master"], f"{x / units:.3f}", f"{y / units:.3f}",
-                         component["orient"]))
+            rows.append((level, group_of(plain)[0], plain, component["master"], f"{x / units:.3f}", f"{y / units:.3f}",
+                         component["orient"], states[name], stands_for.get(plain, "-")))
+    for level in set(tables) - {entry.partition("=")[0] for entry in arguments.def_files}:
+        fail(f"an ECO table is given for {level}, whose DEF is not")
     order = {entry.partition("=")[0]: index for index, entry in enumerate(arguments.def_files)}
     rows.sort(key=lambda row: (order[row[0]], row[2]))
     try:
         with open(arguments.out, "w") as output:
             output.write(f"# spare cells, written by scripts/check_spares.py from {', '.join(sources)}\n")
-            output.write("# places in um, lower-left corner as placed and DEF orientation\n")
-            output.write("level\tgroup\tinstance\tcell\tx\ty\torient\n")
+            output.write("# places in um, lower-left corner as placed and DEF orientation; a used spare drives\n")
+            output.write("# a load and stands for the named cell of the ECO's netlist\n")
+            output.write("level\tgroup\tinstance\tcell\tx\ty\torient\tstate\tstands_for\n")
             for row in rows:
                 output.write("\t".join(row) + "\n")
     except OSError as error:
         fail(f"cannot write {arguments.out}: {error}")
-    print(f"check_spares: {len(rows)} spares of {', '.join(order)} in {arguments.out}")
+    used = sum(1 for row in rows if row[7] == "used")
+    print(f"check_spares: {len(rows)} spares of {', '.join(order)} in {arguments.out}, {used} used")
 
 
 # a copy of a layout without the groups near its die centre
@@ -605,8 +824,12 @@ checking.add_argument("--area-limit", type=float, required=True, help="percent o
 checking.add_argument("--mix", nargs="+", required=True, help="FUNCTION=CELL:COUNT, or FUNCTION=CELL for one unnumbered")
 checking.add_argument("--tied-high", nargs="*", default=[], help="functions whose inputs are tied high")
 checking.add_argument("--corner", help="partition master whose arms bound the corner that is checked")
+checking.add_argument("--base-def", help="the base layout of a metal-only ECO, whose reach is reported beside it")
+checking.add_argument("--state", help="the ECO's table of used and free spares, held to the layout")
 mapping = modes.add_parser("map")
 mapping.add_argument("--def", dest="def_files", action="append", required=True, help="LEVEL=DEF")
+mapping.add_argument("--lef", action="append", required=True)
+mapping.add_argument("--state", action="append", default=[], help="LEVEL=TABLE of an ECO's spares")
 mapping.add_argument("--out", required=True)
 removing = modes.add_parser("remove")
 removing.add_argument("--def", dest="def_file", required=True)
