@@ -54,7 +54,7 @@ index c96b5bc..999c21c 100644
          csd_step[addr[2:0]] <= wdata[9:0];
      end
 diff --git a/rtl/tyr_sequencer.sv b/rtl/tyr_sequencer.sv
-index 1ad63ce..b46b79f 100644
+index 1ad63ce..ffa990a 100644
 --- a/rtl/tyr_sequencer.sv
 +++ b/rtl/tyr_sequencer.sv
 @@ -19,6 +19,7 @@ module tyr_sequencer
@@ -73,18 +73,29 @@ index 1ad63ce..b46b79f 100644
    logic [4:0]      gap_count;
    logic [12:0]     last_tone;
    logic [2:0]      symbol;
-@@ -111,7 +113,9 @@ module tyr_sequencer
+@@ -102,6 +104,12 @@ module tyr_sequencer
+     desc_held <= {desc_data[63:16], desc_data[10:0]};
+   end
+ 
++  // the LTF count is compared as the descriptor arrives, which keeps the
++  // comparison off the path from the held descriptor to the start
++  always_ff @(posedge clk) begin
++    few_ltf <= desc_data[8:6] < desc_data[5:3];
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n)
+       pending <= 1'b0;
+@@ -111,7 +119,7 @@ module tyr_sequencer
  
    assign bad_bw = desc_held[2:0] > 3'd4;
    assign no_key = desc_held[9] && !key_loaded;
 -  assign start = pending && !bad_bw && !no_key;
-+  // fewer LTF symbols than streams leave a receiver unable to separate them
-+  assign few_ltf = desc_held[8:6] < desc_held[5:3];
 +  assign start = pending && !bad_bw && !no_key && !few_ltf;
  
    always_ff @(posedge clk) begin
      if (pending) begin
-@@ -130,10 +134,12 @@ module tyr_sequencer
+@@ -130,10 +138,12 @@ module tyr_sequencer
        desc_ready <= 1'b0;
        err_bw <= 1'b0;
        err_nokey <= 1'b0;

@@ -104,6 +104,12 @@ module tyr_sequencer
     desc_held <= {desc_data[63:16], desc_data[10:0]};
   end
 
+  // the LTF count is compared as the descriptor arrives, which keeps the
+  // comparison off the path from the held descriptor to the start
+  always_ff @(posedge clk) begin
+    few_ltf <= desc_data[8:6] < desc_data[5:3];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       pending <= 1'b0;
@@ -113,8 +119,6 @@ module tyr_sequencer
 
   assign bad_bw = desc_held[2:0] > 3'd4;
   assign no_key = desc_held[9] && !key_loaded;
-  // fewer LTF symbols than streams leave a receiver unable to separate them
-  assign few_ltf = desc_held[8:6] < desc_held[5:3];
   assign start = pending && !bad_bw && !no_key && !few_ltf;
 
   always_ff @(posedge clk) begin
