@@ -522,11 +522,11 @@ scan chain.
 
 A metal fix is made on the released routed database of the level that
 holds the change. The changed RTL is synthesized again, and the ECO stage
-copies the changed registers' fan-in cones onto the nearest free spares of
-each function, rewires the tie inputs and outputs, and routes only the
-changed nets, with every cell, fill and tap left in place. A spare flop that
-is used gets its clock pin joined to the nearest leaf net of the level's
-clock tree. A fix inside the partition changes all four instances, which
+wires the change where it enters the base's logic, builds the remaining
+cones from the spare cells alone, maps each gate onto a free spare in reach
+and routes only the changed nets, with every cell, fill and tap left in
+place (see Metal-only changes in the plan). A spare flop that is used gets
+its clock pin joined to the nearest leaf net of the level's clock tree. A fix inside the partition changes all four instances, which
 share one layout. The result is signed off with the level's sign-off
 configuration for the ECO, whose frozen check holds the base layers, ports,
 pins and outline to the release.

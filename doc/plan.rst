@@ -976,8 +976,66 @@ The base layers of the kit's layer map are the well, fin, gate, dummy gate,
 gate cut, active, select, local interconnect (LIG and LISD), V0 and the
 threshold-voltage and SRAM marker layers. Metal and via layers are M1 to M9
 and V1 to V9. A metal-only change keeps every cell, fill and tap where it is
-and rewires M1 pins through V1 and above. The ECO stage and its rehearsal
-are described in the integration notes.
+and rewires M1 pins through V1 and above.
+
+Metal-only changes
+------------------
+
+``rtl/`` holds the function of the latest release. A release made in metal
+alone keeps the sources of its base layers as the patch ``eco/NAME.patch``,
+the change from those sources to ``rtl/``. make takes the patch back out of
+a copy of ``rtl/`` into ``build/base_rtl``, checks every file against the
+sums in ``eco/base_rtl.sha256`` (the RTL of release 1.2), and builds both
+levels' base layouts from that copy with the scripts of release 1.2.
+``make check-base`` then compares both final DEFs with the sums of release
+1.2's in ``eco/base_layout.sha256``, and fails on a copy whose top has one
+row moved by a site (``make check-base-negative``).
+
+The ECO stage (``make eco``) works on the routed top in these steps.
+
+#. The base's synthesis runs again and must give the base's netlist exactly.
+   It writes how each operator was built, and the release's RTL is then
+   synthesized following those choices, so that the two netlists differ
+   where the RTL does and seldom elsewhere.
+#. Each register input and output port of the new netlist is compared with
+   the routed base's, registers paired by name and scan held off, first
+   under 2,048 random patterns and then by a SAT proof.
+#. Where the change fans out from one signal to many registers, it is wired
+   once, where it enters. Each net of the new netlist that the base lacks is
+   paired with the base nets nearest to it under the random patterns, or to
+   its inverse, ties broken by the leaves that they share. A pair is judged
+   by giving the base net the new function and propagating it through the
+   base's fan-out, proving each end point that changes. A pair that breaks
+   any end point is refused, and the pair that mends the most end points is
+   taken first.
+#. Where the new function is the old one combined with a single net, or the
+   old one with a term of a new register added, the old driver is kept on a
+   net of its own and only the difference is built. Otherwise the new
+   function's cone is taken from the new netlist down to nets that the base
+   has.
+#. The cones are synthesized again from the spare mix's combinational cells
+   alone, so that every cell of the result is one spare.
+#. Each gate takes a free spare of its function. A spare is in reach when it
+   lies within 40 um of one of the cells that the gate connects to, which is
+   the distance within which the spare placement holds a group for every
+   logic cell. Of those, the one nearest the middle of the gate's
+   connections is taken, and the gate with the fewest spares in reach
+   chooses first. When a function runs out, it is barred from the cones'
+   synthesis and the cones are built again. The stage fails, naming the
+   gate, when a NAND2, NOR2, inverter or flop has no free spare in reach.
+#. A new register takes a spare flop. Its clock pin is joined to the leaf
+   net of its clock's tree whose driver lies nearest, and its synchronous
+   reset is part of the cone into its D pin, as for every register of the
+   design.
+#. The patched base netlist is proved equal to the new netlist at every end
+   point that the edits reach. The router then rebuilds the touched nets
+   alone, incrementally, and the report lists any other net whose wire
+   length changed.
+
+The stage writes ``eco_spares.tsv`` (every spare, used or free, its group,
+place and what it stands for), ``eco_nets.tsv`` (each rerouted net and its
+length) and ``eco.rpt``. The top's ECO configuration of the sign-off command
+holds the base layers, ports, pins and outline to the base's routed DEF.
 
 Flow
 ----

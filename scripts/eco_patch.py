@@ -878,6 +878,10 @@ class Rectify:
                     return None, words
         return mended, words
 
+    def size(self, net):
+        # cells of the new netlist behind a net, back to nets that the base has
+        return cone_size(self.new, net, self.region)
+
     def run(self, changed, candidates):
         # every pair is judged once; later rounds judge again only those
         # that mended something
@@ -893,11 +897,12 @@ class Rectify:
                                 + ("breaks an end point" if mended is None else f"mends {len(mended)}"))
                 if mended:
                     promising.append((base_net, new_net, inverted))
-                    if best is None or len(mended) > len(best[2]):
-                        best = (base_net, (new_net, inverted), mended, words)
+                    size = self.size(new_net)
+                    if best is None or (len(mended), -size) > (len(best[2]), -best[4]):
+                        best = (base_net, (new_net, inverted), mended, words, size)
             if best is None:
                 break
-            base_net, new_net, mended, words = best
+            base_net, new_net, mended, words, _ = best
             self.current.update(words)
             self.fixes.append((base_net, new_net))
             remaining -= mended
@@ -957,18 +962,24 @@ def nearest_pairs(new, patch, nodes, changed_nets, base_ends, limit=4):
             union = (mask | other).bit_count()
             return (mask & other).bit_count() / union if union else 0.0
 
-        ranked = sorted(min(((word ^ other).bit_count(), 0), ((word ^ other ^ MASK).bit_count(), 1))
-                        + (-shared(sorted(names)), sorted(names)) for other, names in words.items())
-        ranked = [(distance, inverted, names) for distance, inverted, _, names in ranked]
+        scored = [min(((word ^ other).bit_count(), 0), ((word ^ other ^ MASK).bit_count(), 1))
+                  + (-shared(sorted(names)), sorted(names)) for other, names in words.items()]
+        scored = [item for item in scored if item[0] < WIDTH // 4]
+
+        # the nearest under the patterns, and the nearest by shared leaves,
+        # which finds the old form of a signal that the change widened
         roots = []
-        for distance, inverted, names in ranked:
-            if distance >= WIDTH // 4 or len(roots) >= limit:
-                break
-            for name in names:
-                root = (base.canonical(name), inverted)
-                if root not in roots:
-                    roots.append(root)
-        pairs.extend((root, net, inverted) for root, inverted in roots[:limit])
+        for ranked in (sorted(scored), sorted(scored, key=lambda item: (item[2], item[0]))):
+            count = 0
+            for distance, inverted, _, names in ranked:
+                if count >= limit:
+                    break
+                for name in names:
+                    root = (base.canonical(name), inverted)
+                    if root not in roots:
+                        roots.append(root)
+                        count += 1
+        pairs.extend((root, net, inverted) for root, inverted in roots)
     return pairs, region
 
 
@@ -988,6 +999,8 @@ class Patch:
         self.cell_names = {}
         self.registers = {}
         self.cone_count = 0
+        self.node_names = {}
+        self.node_wires = []
         self.index = {}
         self.by_word = {}
         self.clock_nets = set()
@@ -1121,6 +1134,43 @@ class Patch:
         self.built[literal] = ("cone", literal)
         return ("cone", literal)
 
+    def source_with_condition(self, old, register_net, held, condition, literal):
+        self.collect(register_net)
+        self.signals[literal] = ("condition", old, register_net, held, condition)
+        self.wanted.setdefault(literal, register_net)
+        self.built[literal] = ("cone", literal)
+        return ("cone", literal)
+
+    def node_expression(self, literal, names):
+        # a function of the shared graph, down to nets that the base has
+        if literal in self.node_names:
+            return self.node_names[literal]
+        nodes = self.new.nodes
+        key = nodes.keys[literal >> 1]
+        value = nodes.constant_value(literal)
+        if value is not None:
+            return f"1'b{value}"
+        nets, flipped = (None, None) if key[0] == "gate" and literal not in self.index and literal ^ 1 not in self.index \
+            else self.base_nets(literal)
+        if nets is not None:
+            text = names.setdefault(("net", tuple(nets)), f"leaf{len(names)}")
+            return f"~{text}" if flipped else text
+        if key[0] != "gate":
+            fail(f"no net of the base carries {key}")
+        table, inputs = key[1], key[2]
+        terms = [self.node_expression(item, names) for item in inputs]
+        products = []
+        for row in range(1 << len(inputs)):
+            if (table >> row) & 1:
+                products.append(" & ".join(term if (row >> position) & 1 else f"~{term}"
+                                           for position, term in enumerate(terms)) or "1'b1")
+        text = " | ".join(f"({product})" for product in products) or "1'b0"
+        name = f"node{len(self.node_wires)}"
+        self.node_wires.append((name, text))
+        self.node_names[literal & ~1] = name
+        self.node_names[literal | 1] = f"~{name}"
+        return self.node_names[literal]
+
     def source_with_pair(self, old, register_net, held, pair, literal):
         self.collect(register_net)
         self.signals[literal] = ("pair term", old, register_net, held, pair)
@@ -1137,6 +1187,13 @@ class Patch:
 
     def expression(self, signal, names):
         kind = signal[0]
+        if kind == "term only":
+            _, old, register_net, held, ((left, left_inverted), (right, right_inverted)) = signal
+            register = self.expression(self.signals[self.new.sig(register_net)], names)
+            one = names.setdefault(("net", (left,)), f"leaf{len(names)}")
+            two = names.setdefault(("net", (right,)), f"leaf{len(names)}")
+            return (f"({'~' if held else ''}({register}) & {'~' if left_inverted else ''}{one}"
+                    f" & {'~' if right_inverted else ''}{two})")
         if kind == "pair term":
             _, old, register_net, held, ((left, left_inverted), (right, right_inverted)) = signal
             text = names.setdefault(old, f"leaf{len(names)}")
@@ -1145,6 +1202,11 @@ class Patch:
             two = names.setdefault(("net", (right,)), f"leaf{len(names)}")
             return (f"({text} | ({'~' if held else ''}({register}) & {'~' if left_inverted else ''}{one}"
                     f" & {'~' if right_inverted else ''}{two}))")
+        if kind == "condition":
+            _, old, register_net, held, condition = signal
+            left = names.setdefault(old, f"leaf{len(names)}")
+            register = self.expression(self.signals[self.new.sig(register_net)], names)
+            return f"({left} | ({'~' if held else ''}({register}) & {self.node_expression(condition, names)}))"
         if kind == "term":
             _, old, base_net, inverted, register_net, polarity = signal
             left = names.setdefault(old, f"leaf{len(names)}")
@@ -1180,6 +1242,8 @@ class Patch:
         # from the spare cells alone
         if not self.wanted:
             return
+        self.node_names = {}
+        self.node_wires = []
         names = {}
         wires = []
         for (instance, pin), inputs in sorted(self.cone_cells.items()):
@@ -1187,10 +1251,21 @@ class Patch:
             tree = parse_function(cell.functions[pin])
             text = verilog_of(tree, {name: self.expression(signal, names) for name, signal in inputs.items()})
             wires.append((self.expression(("cell", instance, pin), names), text))
+        # a term added to an old function on a late path leaves the cone as
+        # the term alone, and an AO22 with one input pair tied high adds it,
+        # so that the old function passes one gate of x1 drive
         outputs = []
+        added_terms = {}
         for literal, net in sorted(self.wanted.items()):
-            if self.built.get(literal) == ("cone", literal):
-                outputs.append((f"want{literal}", self.expression(self.signals[literal], names), literal))
+            if self.built.get(literal) != ("cone", literal):
+                continue
+            signal = self.signals[literal]
+            if signal[0] == "pair term" and "ao22" in self.spares and "ao22" not in barred:
+                added_terms[literal] = signal[1]
+                outputs.append((f"want{literal}", self.expression(("term only",) + signal[1:], names), literal))
+            else:
+                outputs.append((f"want{literal}", self.expression(signal, names), literal))
+        wires.extend(self.node_wires)
         leaves = {text: leaf for leaf, text in names.items()}
         source = os.path.join(folder, "eco_cone.v")
         result = os.path.join(folder, "eco_cone_spares.v")
@@ -1247,6 +1322,9 @@ class Patch:
                     record["inputs"][pin] = resolve(net)
         for name, _, literal in outputs:
             self.built[literal] = resolve(name)
+        for literal, old in sorted(added_terms.items()):
+            self.built[literal] = self.add_gate("ao22", "term added to the old function",
+                                                {"A1": old, "A2": ("tie", 1), "B1": self.built[literal], "B2": ("tie", 1)})
         self.cone_count = len(netlist.instances)
 
     def final(self, source):
@@ -1378,7 +1456,7 @@ class Supports:
         return self.masks[root]
 
 
-def with_register(new, base, base_literal, target, nodes, solver, supports, new_registers, current):
+def with_register(new, base, base_literal, target, nodes, solver, supports, new_registers, current, excluded=()):
     # the old function with a product of a base net and a new register's
     # output added: a term of a read path, which random patterns rarely reach
     mask = supports.of(target)
@@ -1393,7 +1471,7 @@ def with_register(new, base, base_literal, target, nodes, solver, supports, new_
     target_word = nodes.word(target)
     candidates = []
     for net in base.all_nets():
-        if isinstance(net, tuple) or base.source(net) is None:
+        if isinstance(net, tuple) or base.source(net) is None or net in excluded:
             continue
         literal = current(net)
         if supports.of(literal) & ~mask:
@@ -1471,9 +1549,10 @@ def evaluate_models(nodes, assignments):
         elif key == ("const",):
             values.append(0)
         else:
+            # leaves that a model leaves free take their random patterns
             word = 0
             for index, assignment in enumerate(assignments):
-                word |= assignment.get(node, 0) << index
+                word |= assignment.get(node, (nodes.words[node] >> index) & 1) << index
             values.append(word)
     return values, mask
 
@@ -1586,9 +1665,12 @@ def assign_spares(gates, moves, redriven, places, base, spares, reach):
     def middle(points):
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    # each gate's place, users first: the middle of what it feeds, users
-    # that are gates standing at their own places, and of the base nets it
-    # reads
+    # users first, each gate goes to the free spare of its function nearest
+    # the spares and pins that it feeds, so that a cone grows from its output
+    # in few hops; a gate that feeds no pin of the base and no gate stands
+    # among the base nets that it reads. A spare is in reach when it lies
+    # within the reach of one of the cells that the gate connects to, as the
+    # plan places a group within that distance of every logic cell.
     uses = {}
     for (instance, pin), source in moves:
         if source[0] == "gate" and where(instance):
@@ -1596,55 +1678,82 @@ def assign_spares(gates, moves, redriven, places, base, spares, reach):
     for net, source, instance, pin in redriven:
         if source[0] == "gate" and where(instance):
             uses.setdefault(source[1], []).append(where(instance))
-    targets = {}
-    connections = {}
-    for gate in gates:
-        points = list(uses.get(gate["id"], []))
+    def points_of(gate):
+        users = list(uses.get(gate["id"], []))
+        inputs = []
         for pin, source in sorted(gate["inputs"].items()):
-            if source[0] != "net" or pin == "CLK":
+            if source[0] not in ("net", "old") or pin == "CLK":
                 continue
-            candidates = [point for point in (driver_place(net) for net in source[1]) if point]
-            if not candidates:
-                continue
-            if points:
-                centre = middle(points)
-                candidates.sort(key=lambda point: abs(point[0] - centre[0]) + abs(point[1] - centre[1]))
-            points.append(candidates[0])
-        if not points:
-            fail(f"gate {gate['id']} ({gate['instance']}) has no use and no input in the base")
-        targets[gate["id"]] = middle(points)
-        connections[gate["id"]] = points
-        for source in gate["inputs"].values():
-            if source[0] == "gate":
-                uses.setdefault(source[1], []).append(targets[gate["id"]])
-
-    # a spare is in reach when it lies within the reach of one of the cells
-    # that the gate connects to, as the plan places a group within that
-    # distance of every logic cell. Of those, the one nearest the middle is
-    # taken, and the gate with the fewest spares in reach chooses first.
-    def distance(spare, target):
-        return abs(spare[1] - target[0]) + abs(spare[2] - target[1])
+            nets = source[1] if source[0] == "net" else [source[1]]
+            if [point for point in (driver_place(net) for net in nets) if point]:
+                inputs.append(pin)
+        return users or inputs
 
     taken = set()
     chosen = {}
-    options = {}
-    for gate in gates:
-        options[gate["id"]] = sorted((distance(spare, targets[gate["id"]]), spare[0],
-                                      min(distance(spare, point) for point in connections[gate["id"]]))
-                                     for spare in free.get(gate["function"], []))
-    remaining = list(gates)
-    while remaining:
-        def feasible(gate):
-            return [option for option in options[gate["id"]] if option[2] <= reach and option[1] not in taken]
-        remaining.sort(key=lambda gate: (len(feasible(gate)), gate["id"]))
-        gate = remaining.pop(0)
-        available = feasible(gate)
-        if not available:
-            nearest = sorted(option[2] for option in options[gate["id"]] if option[1] not in taken)
-            return chosen, (gate["function"], gate, nearest[0] if nearest else None)
-        spare_distance, name, _ = available[0]
-        taken.add(name)
-        chosen[gate["id"]] = (name, spare_distance)
+    by_id = {gate["id"]: gate for gate in gates}
+    waiting = list(gates)
+    while waiting:
+        # the first gate in the plan's order that has a place to go by; a
+        # loop through a new register leaves some gates waiting for a user
+        gate = next((item for item in waiting if points_of(item)), None)
+        if gate is None:
+            gate = waiting[0]
+            fail(f"gate {gate['id']} ({gate['instance']}) has no use and no input in the base")
+        waiting.remove(gate)
+        users = list(uses.get(gate["id"], []))
+        if gate["function"] == "dff":
+            # a new register stands by the base nets that its D cone reads,
+            # so that the cone's long wire is the register's output
+            leaves = []
+            stack = [gate["inputs"].get("D")]
+            seen = set()
+            while stack:
+                source = stack.pop()
+                if source is None or repr(source) in seen:
+                    continue
+                seen.add(repr(source))
+                if source[0] == "gate":
+                    stack.extend(by_id[source[1]]["inputs"].values())
+                elif source[0] in ("net", "old"):
+                    nets = source[1] if source[0] == "net" else [source[1]]
+                    found = [point for point in (driver_place(net) for net in nets) if point]
+                    leaves.extend(found[:1])
+            users = leaves or users
+        inputs = []
+        for pin, source in sorted(gate["inputs"].items()):
+            if source[0] not in ("net", "old") or pin == "CLK":
+                continue
+            nets = source[1] if source[0] == "net" else [source[1]]
+            candidates = [point for point in (driver_place(net) for net in nets) if point]
+            if candidates:
+                if users:
+                    centre = middle(users)
+                    candidates.sort(key=lambda point: abs(point[0] - centre[0]) + abs(point[1] - centre[1]))
+                inputs.append(candidates[0])
+        points = users or inputs
+        if not points:
+            fail(f"gate {gate['id']} ({gate['instance']}) has no use and no input in the base")
+        target = middle(points)
+        best = None
+        nearest = None
+        for name, x, y in free.get(gate["function"], []):
+            if name in taken:
+                continue
+            reach_distance = min(abs(x - point[0]) + abs(y - point[1]) for point in users + inputs)
+            nearest = reach_distance if nearest is None else min(nearest, reach_distance)
+            if reach_distance > reach:
+                continue
+            distance = abs(x - target[0]) + abs(y - target[1])
+            if best is None or distance < best[1]:
+                best = (name, distance, x, y)
+        if best is None:
+            return chosen, (gate["function"], gate, nearest)
+        taken.add(best[0])
+        chosen[gate["id"]] = (best[0], best[1])
+        for source in gate["inputs"].values():
+            if source[0] == "gate":
+                uses.setdefault(source[1], []).append(best[2:])
     return chosen, None
 
 
@@ -1852,6 +1961,7 @@ def main():
     changed_nets = [new_points[point] for point in remaining]
     pairs, region = nearest_pairs(new, patch, nodes, changed_nets, [base_points[point] for point in remaining])
     rectify = Rectify(new, patch.base, nodes, solver, new_points, base_points)
+    rectify.region = region
     left = rectify.run(remaining, pairs)
     print(f"new nets in the changed region {len(region)}", file=report)
     section("pairs judged", rectify.log)
@@ -1870,6 +1980,18 @@ def main():
         target = new.sig(new_net) ^ inverted
         candidates = [net for net in fan_in(new, new_net) if net != new_net]
         found = decompose(new, old_literal, target, nodes, solver, candidates, region)
+        if found is None:
+            # the old function gated by a new register alone
+            for instance, pin in new_registers:
+                register = nodes.leaf("out", instance, pin)
+                if not supports.of(register) & supports.of(target):
+                    continue
+                for flipped in (0, 1):
+                    for operator, table in OPERATORS.items():
+                        if solver.equal(nodes.gate(table, [old_literal, register ^ flipped]), target):
+                            output = new.connections(instance)[pin]
+                            decomposed.append(f"{base_net}: old {operator} {'~' if flipped else ''}{instance}/{pin}")
+                            return patch.source_around(old, operator, output, flipped, target)
         if found is None and old[0] == "net":
             # a new register's term added to the old function: the old
             # function is the target with the register held at 0
@@ -1894,10 +2016,12 @@ def main():
                         decomposed.append(f"{base_net}: old or ({'~' if held else ''}{instance}/{pin} and "
                                           f"{'~' if left_inverted else ''}{left} and {'~' if right_inverted else ''}{right})")
                         return patch.source_with_pair(old, output, held, pair, target)
+                    decomposed.append(f"{base_net}: old or ({'~' if held else ''}{instance}/{pin} and its condition)")
+                    return patch.source_with_condition(old, output, held, term, target)
 
         if found is None:
             term = with_register(new, patch.base, old_literal, target, nodes, solver, supports, new_registers,
-                                 rectify.literal)
+                                 rectify.literal, rectify.current if old[0] == "old" else ())
             if term is None:
                 return None
             net, inverted, register, polarity = term
