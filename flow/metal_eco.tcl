@@ -235,48 +235,15 @@ foreach gate $gates {
 }
 
 # a source named in the plan, as a net near a place
-# buffers and inverters between a net and the logic or port that feeds it
-proc eco_depth {net} {
-  set depth 0
-  for {set step 0} {$step < 32} {incr step} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set inputs {}
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
-      break
-    }
-    incr depth
-    set net [[lindex $inputs 0] getNet]
-  }
-  return $depth
-}
-
 proc eco_source {source where} {
   global chosen outputs spare_ties block
   switch -glob -- $source {
     net:* {
-      # of nets that carry one function, the one furthest down its chain of
-      # buffers, which keeps hold on paths from ports, then the nearest
       set best NULL
       foreach name [split [string range $source 4 end] ,] {
         set net [eco_find Net $name]
-        set key [list [eco_depth $net] [expr {-[eco_distance [eco_net_where $net] $where]}]]
-        if {$best eq "NULL" || [lindex $key 0] > [lindex $best_key 0]
-            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+        if {$best eq "NULL" || [eco_distance [eco_net_where $net] $where] < [eco_distance [eco_net_where $best] $where]} {
           set best $net
-          set best_key $key
         }
       }
       return $best

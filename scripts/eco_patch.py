@@ -1187,13 +1187,6 @@ class Patch:
 
     def expression(self, signal, names):
         kind = signal[0]
-        if kind == "term only":
-            _, old, register_net, held, ((left, left_inverted), (right, right_inverted)) = signal
-            register = self.expression(self.signals[self.new.sig(register_net)], names)
-            one = names.setdefault(("net", (left,)), f"leaf{len(names)}")
-            two = names.setdefault(("net", (right,)), f"leaf{len(names)}")
-            return (f"({'~' if held else ''}({register}) & {'~' if left_inverted else ''}{one}"
-                    f" & {'~' if right_inverted else ''}{two})")
         if kind == "pair term":
             _, old, register_net, held, ((left, left_inverted), (right, right_inverted)) = signal
             text = names.setdefault(old, f"leaf{len(names)}")
@@ -1251,20 +1244,10 @@ class Patch:
             tree = parse_function(cell.functions[pin])
             text = verilog_of(tree, {name: self.expression(signal, names) for name, signal in inputs.items()})
             wires.append((self.expression(("cell", instance, pin), names), text))
-        # a term added to an old function on a late path leaves the cone as
-        # the term alone, and an AO22 with one input pair tied high adds it,
-        # so that the old function passes one gate of x1 drive
         outputs = []
-        added_terms = {}
         for literal, net in sorted(self.wanted.items()):
-            if self.built.get(literal) != ("cone", literal):
-                continue
-            signal = self.signals[literal]
-            if signal[0] == "pair term" and "ao22" in self.spares and "ao22" not in barred:
-                added_terms[literal] = signal[1]
-                outputs.append((f"want{literal}", self.expression(("term only",) + signal[1:], names), literal))
-            else:
-                outputs.append((f"want{literal}", self.expression(signal, names), literal))
+            if self.built.get(literal) == ("cone", literal):
+                outputs.append((f"want{literal}", self.expression(self.signals[literal], names), literal))
         wires.extend(self.node_wires)
         leaves = {text: leaf for leaf, text in names.items()}
         source = os.path.join(folder, "eco_cone.v")
@@ -1322,9 +1305,6 @@ class Patch:
                     record["inputs"][pin] = resolve(net)
         for name, _, literal in outputs:
             self.built[literal] = resolve(name)
-        for literal, old in sorted(added_terms.items()):
-            self.built[literal] = self.add_gate("ao22", "term added to the old function",
-                                                {"A1": old, "A2": ("tie", 1), "B1": self.built[literal], "B2": ("tie", 1)})
         self.cone_count = len(netlist.instances)
 
     def final(self, source):
