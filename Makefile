@@ -92,6 +92,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 
 # files are rewritten only where their content changes
 .PHONY: base-rtl check-base
+$(BASE_RTL_DIR)/%.sv: base-rtl ;
 base-rtl:
 	@rm -rf $(BASE_RTL_DIR).new
 	@mkdir -p $(BASE_RTL_DIR).new/rtl $(BASE_RTL_DIR)
