@@ -439,8 +439,8 @@ foreach inst [$block getInsts] {
     }
   }
   lassign [eco_center $inst] x y
-  puts $table [join [list $name $function $cell $group [format %.3f [expr {double($x) / $dbu}]] \
-    [format %.3f [expr {double($y) / $dbu}]] $state [expr {[dict exists $stands_for $name] ? [dict get $stands_for $name] : "-"}]] "\t"]
+  puts $table [join [list $name $function $cell spare_$group [format %.3f [expr {double($x) / $dbu}]] \
+    [format %.3f [expr {double($y) / $dbu}]] $state [expr {[dict exists $stands_for $name] ? [dict get $stands_for $name] : ($state eq "used" ? "constant" : "-")}]] "\t"]
 }
 close $table
 set table [open $build_dir/eco_nets.tsv w]

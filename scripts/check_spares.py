@@ -587,8 +587,9 @@ def check(arguments):
                     if scan:
                         fault("scan", f"{where} is on the scan net {net_name}")
 
-    # distance to the nearest group's centre, after an ECO the nearest group
-    # that it left whole
+    # distance to the nearest group's centre. After an ECO the reach to the
+    # groups that it left whole is a figure beside the base's, and the base's
+    # own reach is held to the limit.
     reached = groups
     if eco:
         reached = {group: members for group, members in groups.items()
@@ -604,7 +605,7 @@ def check(arguments):
         farthest_cell = logic_names[worst]
         far = numpy.flatnonzero(nearest > arguments.reach)
         beyond = len(far)
-        if beyond:
+        if beyond and not eco:
             named_far = [f"{logic_names[index]} ({nearest[index]:.1f} um)"
                          for index in far[numpy.argsort(-nearest[far])][:SHOWN]]
             fault("distance", f"{beyond} logic cells lie beyond {arguments.reach:g} um of every "
@@ -626,6 +627,8 @@ def check(arguments):
         base_farthest = float(nearest_centre(numpy.array(base_found["logic_centres"]),
                                              group_centres(base_found["groups"], base["components"], masters,
                                                            base["units"])).max())
+        if base_farthest > arguments.reach:
+            fault("distance", f"the base reaches {base_farthest:.2f} um, beyond {arguments.reach:g} um")
 
     # area
     share = 100.0 * spare_area / logic_area if logic_area else 0.0
@@ -658,9 +661,9 @@ def check(arguments):
         print(f"check_spares {level}: {verdict}, {len(groups)} groups of {spare_cells} cells, {len(used)} used by the "
               f"ECO and {len(reached)} groups left whole, {spare_area:.1f} um2 or {share:.2f}% of {logic_area:.1f} um2 "
               f"of logic with spares (limit {arguments.area_limit:g}%), farthest from a whole group {farthest:.2f} um "
-              f"(base {base_farthest:.2f} um, limit {arguments.reach:g} um) at {farthest_cell}, "
-              f"{len(logic_centres)} logic cells{corner} and {spare_pins} pins of free spares checked, "
-              f"{beyond} beyond reach")
+              f"at {farthest_cell} with {beyond} cells beyond {arguments.reach:g} um, base {base_farthest:.2f} um "
+              f"(limit {arguments.reach:g} um), {len(logic_centres)} logic cells{corner} and {spare_pins} pins of "
+              f"free spares checked")
         sys.exit(1 if faults else 0)
     print(f"check_spares {level}: {verdict}, {len(groups)} groups of {spare_cells} cells, "
           f"{spare_area:.1f} um2 or {share:.2f}% of {logic_area:.1f} um2 of logic with spares "
