@@ -1068,3 +1068,11 @@ Changes since the freeze:
 - The ID register's low byte is the layout revision, driven by a tie-high
   and tie-low pair a bit (release 1.2). Reason: a later revision must be
   settable by a change of metal alone, together with the fix it marks.
+- A descriptor with fewer LTF symbols than streams is discarded and sets
+  ERROR[2], and the revision is 3 (release 1.3, made in metal alone on
+  release 1.2's base layers). Reason: such a descriptor gives a receiver too
+  few LTF symbols to separate the streams. The comparison of ``nltf`` with
+  ``nss`` is registered from the descriptor input beside the held
+  descriptor, because on the held descriptor it lay on the path to the
+  start, which feeds every refusal of a core-side register write, and the
+  spares wiring it missed setup there by 266 ps.
