@@ -177,6 +177,8 @@ check-floorplan: $(BUILD)/place.odb
 # reads the routed stage as it is, without rebuilding it; a level with an ECO
 # stage is read after it
 check-route: export ROUTE_STAGE := $(if $(filter $(LEVEL),$(ECO_LEVELS)),final,route)
+check-route: export PENDING_NAME := $(or $(PENDING_NAME),$(LEVEL))
+check-route: export ROUTE_BASE_DIR := $(ROUTE_BASE_DIR)
 check-route:
 	$(call run_check,check_route)
 .PHONY: check-route

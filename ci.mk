@@ -133,4 +133,4 @@ ci-equivalence-%:
 ci-eco-%:
 	$(MAKE) eco
 	$(MAKE) LEVEL=$* equivalence
-	$(MAKE) LEVEL=$* BUILD=$(ECO_BUILD)/. check-route
+	$(MAKE) LEVEL=$* BUILD=$(ECO_BUILD)/. PENDING_NAME=$(call signoff_name,$*) ROUTE_BASE_DIR=$(CURDIR)/build/$* check-route

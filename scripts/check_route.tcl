@@ -2,6 +2,8 @@
 # supply nets in pieces, router DRC markers and negative slack that
 # signoff/pending does not list
 set level $::env(LEVEL)
+# the name under which signoff/pending lists the layout's open items
+set pending_name [expr {[info exists ::env(PENDING_NAME)] ? $::env(PENDING_NAME) : $level}]
 set build_dir $::env(BUILD_DIR)
 # the routed stage, or for a level with an ECO stage the finished database
 set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "route"}]
@@ -59,7 +61,10 @@ foreach net {VDD VSS} {
 
 # router DRC markers
 set markers 0
-set drc_files [list $build_dir/route.drc.rpt]
+# a metal-only ECO's database keeps its base's routing, whose report lies
+# with the base
+set route_dir [expr {[info exists ::env(ROUTE_BASE_DIR)] && $::env(ROUTE_BASE_DIR) ne "" ? $::env(ROUTE_BASE_DIR) : $build_dir}]
+set drc_files [list $route_dir/route.drc.rpt]
 if {$stage ne "route" && [file exists $build_dir/eco.drc.rpt]} {
   lappend drc_files $build_dir/eco.drc.rpt
 }
@@ -77,7 +82,7 @@ foreach drc_file $drc_files {
   close $file
 }
 puts "router_violations $markers"
-if {$markers > 0 && ![listed "$level:routing"]} {
+if {$markers > 0 && ![listed "$pending_name:routing"]} {
   lappend misses "$markers router DRC markers"
 }
 
@@ -97,7 +102,7 @@ if {![file exists $report_file]} {
   foreach name {wns_slow_setup wns_slow_hold wns_fast_setup wns_fast_hold} {
     if {![dict exists $figures $name]} {
       lappend misses "route report has no $name"
-    } elseif {[dict get $figures $name] < 0 && ![listed "$level:slack"]} {
+    } elseif {[dict get $figures $name] < 0 && ![listed "$pending_name:slack"]} {
       lappend misses "$name [dict get $figures $name] ps"
     }
   }
