@@ -47,7 +47,8 @@ define prove_equivalence
 	done
 	cp $(foreach macro,$(VERIFY_MACROS),$(VERIFY_PLATFORM)/lib/NLDM/$(macro).lib) $(3)/inputs/
 	cp -r $(4) $(3)/inputs/stages
-	python3 tests/equivalence/prepare_netlist.py $(2) $(3)/inputs/net.v --remove-port scan_out
+	python3 tests/equivalence/prepare_netlist.py $(2) $(3)/inputs/net.v --remove-port scan_out \
+	  $(foreach rename,$(EQUIVALENCE_RENAMES),--rename '$(rename)')
 	$(REFERENCE_WRITER) ref --top $(1) $(if $(filter $(1),$(VERIFY_PARTITION)),,--blackbox $(VERIFY_PARTITION)) \
 	  $(foreach lib,$(VERIFY_LIBRARY_NAMES),--lib $(3)/inputs/$(lib)) --remove-port scan_out \
 	  --findings $(3)/inputs/ref.findings -o $(3)/inputs/ref.v $(VERIFY_RTL) > $(3)/reference.log 2>&1 \
