@@ -148,6 +148,10 @@ bist-sim: $(BIST_RUN_TARGETS)
 EQUIVALENCE_NETLIST ?= $(call final_build,$(LEVEL))/final.v
 EQUIVALENCE_STAGES ?= $(dir $(EQUIVALENCE_NETLIST))synth_stages
 EQUIVALENCE_DIR = $(realpath $(dir $(EQUIVALENCE_NETLIST)))/equivalence
+# spare flops that an ECO used take their registers' names, from its table
+EQUIVALENCE_SPARES = $(dir $(EQUIVALENCE_NETLIST))eco_spares.tsv
+EQUIVALENCE_RENAMES = $(if $(wildcard $(EQUIVALENCE_SPARES)),$(shell awk -F'\t' '$$7 == "used" && $$2 == "dff" \
+  { split($$8, stands, " "); print $$1 "=" stands[2] }' $(EQUIVALENCE_SPARES)))
 
 equivalence:
 	@test -f $(EQUIVALENCE_NETLIST) -a -d $(EQUIVALENCE_STAGES) || { echo "equivalence: no netlist or synthesis stages for $(LEVEL)"; exit 1; }

@@ -11,6 +11,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--rename", action="append", default=[],
+                        help="INSTANCE=NAME, a spare flop that an ECO used, under its register's name")
     options = parser.parse_args()
 
     text = open(options.netlist).read()
@@ -30,6 +32,14 @@ def main():
         if count != 1:
             sys.exit(f"{options.netlist}: no declaration of output {port}")
 
+    # the RTL's register names let the proof pair an ECO's spare flops
+    for entry in options.rename:
+        instance, _, name = entry.partition("=")
+        text, count = re.subn(rf"^(\s*\w+\s+){re.escape(instance)}(\s*\()", lambda match: f"{match.group(1)}\\{name} {match.group(2)}",
+                              text, count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"{options.netlist}: no instance {instance}")
+
     dropped = 0
     with open(options.output, "w") as output:
         for line in text.splitlines(keepends=True):
@@ -37,7 +47,8 @@ def main():
                 dropped += 1
                 continue
             output.write(line)
-    print(f"{options.output}: {len(options.remove_port)} ports made internal, {dropped} physical cells left out")
+    print(f"{options.output}: {len(options.remove_port)} ports made internal, {len(options.rename)} instances renamed, "
+          f"{dropped} physical cells left out")
 
 
 if __name__ == "__main__":
