@@ -222,7 +222,7 @@ EXCERPT_COMMAND ?= make signoff
 EXCERPT_OUT ?= runs/make_signoff_$(shell git rev-parse --short=7 HEAD).txt
 # the lines kept: the sign-off command's verdicts and figures, and the results
 # and figures of the project's own checks
-EXCERPT_KEEP := '^signoff\s[0-9]' '^(PASS|FAIL|N/A)\s' '^figures:' '^SIGNOFF' '^check_[a-z]+(\s[a-z_]+)?:\s' \
+EXCERPT_KEEP := '^check-base(-negative)?:\s' '^signoff\s[0-9]' '^(PASS|FAIL|N/A)\s' '^figures:' '^SIGNOFF' '^check_[a-z]+(\s[a-z_]+)?:\s' \
   '^(scan-sim|scan-timing-negative|equivalence)\s' '^xcheck\s' '^FIGURE\s' '^bist[\s-]' '^random\sstart' \
   '^(tyr_part|tyr_snd)\s+(slow|fast)\s' '^(slow|fast)\s+[0-9]' '^(level|corner)\s'
 excerpt:

@@ -497,10 +497,54 @@ adjusted capacity; none was short of real tracks.
      - 0
      -
      -
-
+   * - ECO of release 1.3, comparison on the held descriptor (eco_ltf_rule.rst)
+     - 9585315
+     - tyr_snd
+     - routed ECO, 23 spares, 54 nets rerouted
+     - -266.4
+     - -107,297
+     - +7.4
+     -
+     - 0
+     - 6,704
+     - 57,589 (flow)
+   * - ECO of release 1.3, comparison registered from the descriptor input
+     - 1984a99
+     - tyr_snd
+     - routed ECO, 24 spares, 55 nets rerouted
+     - -38.2
+     - -38.2
+     - -43.5 (-67.7 at SS)
+     -
+     - 0
+     - 6,704
+     - 57,589 (flow)
+   * - the same with taps after the hold buffers (taken back)
+     - 39ae4d5
+     - tyr_snd
+     - routed ECO, 24 spares
+     - -185.1
+     - -1,011
+     - +7.4
+     -
+     - 0
+     - 6,704
+     - 57,589 (flow)
+   * - CLEAN16, make signoff from a fresh clone of release 1.3, 12 sign-off cores
+     - e7f6bbe
+     - both
+     - partition SIGNOFF PASS, record compared; top's ECO SIGNOFF FAIL (slack, electrical, record; 28 passed, frozen 0 cells changed, 57 nets rerouted); check-base equal DEFs; own flat timing and top equivalence failed; exit 2 after 5,047 s (make_signoff_e7f6bbe.txt)
+     - +17.1; -20.4 (sign-off)
+     - 0; -20.4
+     - +9.7; -67.5 (SS), -43.1 (FF)
+     -
+     - 0
+     - 6,643; 6,402
+     - 54,839; 57,589 (flow)
 Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst,
 signoff_closure.rst, slew_diagnosis.rst, latch_path.txt, clock_trunk.rst,
 make_signoff_0f5a8e6.txt, make_signoff_67dc934.txt,
 make_signoff_5d01dd0.txt, spares.rst, review_draws.rst,
-eco_revision_3.rst, make_signoff_b438b76.txt.
+eco_revision_3.rst, make_signoff_b438b76.txt, eco_ltf_rule.rst,
+make_signoff_e7f6bbe.txt.
