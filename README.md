@@ -6,28 +6,33 @@ Tyrannulet-SND is the NDP sounding transmit engine of an eight-chain Wi-Fi 7 acc
 
 ## Release
 
-Release 1.2 is commit b438b76. It is the base change that makes later fixes metal-only. Both levels carry spare cells in their base layers, 49 groups in each partition and 52 at the top, placed by the placement step by query and held within 30 um of every logic cell of the partition and 40 um of every logic cell of the top's corner by the project's spread check (`make check-spares`). The ID register's low byte is now the layout revision (2), each bit driven by a tie-cell pair of its own. A metal-only ECO stage (`make eco ECO=NAME`) maps a resynthesized change onto the spares and routes only the changed nets; it was rehearsed on a scratch build, not released, by setting the revision to 3 (frozen check: 0 cells added, moved or resized and 1 net rerouted; the logic, timing and decks groups pass; runs/eco_revision_3.rst). The testbench counts each grid macro's enables, writes and clock edges, which kills five former mutant survivors, and the top's chain heads are moved into the port registers' clock band, which brings the shift-mode port skew at FF from 13.1 to 9.6 ps. A `make signoff SIGNOFF_CORES=12` of the release from a fresh clone with an empty build folder (run CLEAN15) gave SIGNOFF PASS at both levels with the recorded figures compared, and every project script passed, the spare spread check and its negative test included: exit 0 after 4,812 s (runs/make_signoff_b438b76.txt). Its final DEFs equal those of PART9 and TOP16 but for the renamed scan output nets. The run before it, CLEAN14 of 86608a7, passed the sign-off command at both levels but failed the project's flat timing check on 48 of the partitions' scan output nets, whose names the flat timer could not match to their parasitics; b438b76 renamed them. CI from a fresh clone of 21f4918, which adds the ECO stage, the records and this README to the release, passed 17 of 17 steps in 13 min 6 s. make handoff and check-handoff on the release's layouts pass with 0 faults, the spare map included.
+Release 1.3 is commit e7f6bbe. It adds one function in metal alone on release 1.2's base layers: a descriptor with fewer LTF symbols than streams is taken and discarded like the other faulty descriptors and sets ERROR[2], and the ID register's revision reads 3 (interface specification, Faulty descriptors). `rtl/` holds the release's function. make rebuilds both levels' base layouts from release 1.2's sources, which it makes by taking `eco/ltf_rule.patch` back out of a copy of `rtl/` and checks against `eco/base_rtl.sha256`, and `make check-base` finds both final DEFs equal to release 1.2's. The ECO stage (`make eco`, plan section Metal-only changes) then finds where the change enters the base's logic, builds the rest from the spare cells alone and maps it onto 24 spares of the top: one base net, the start's, takes the new function, a spare flop holds the LTF comparison and two more hold ERROR[2] and its flag, and the stage reroutes 55 nets (57 by the sign-off command's count), with every cell, fill and tap in place. The partition is release 1.2's, unchanged.
+
+The top of release 1.3 is not signed off. In CLEAN16, `make signoff SIGNOFF_CORES=12` from a fresh clone of e7f6bbe with an empty build folder, the top's ECO configuration (signoff/tyr_snd_eco.toml, frozen to release 1.2's routed top) gave SIGNOFF FAIL with 28 checks passed and three failed: slack (setup -20.4 ps at SS from the register of the LTF comparison to `u_core_regs.apb_rdata[2]`, hold -67.5 ps at SS, -51.3 ps at TT and -43.1 ps at FF at that register's D from `desc_data[5]`), electrical (the change's comparison taps `desc_data[6]` with no buffer between) and record (no recorded row yet). frozen passed with 0 cells added, removed, resized or moved and 57 nets rerouted; equiv, rtl, gatesim, lvs, drc, ir and mutants passed. The flow's own analysis of the same layout misses at the same two end points, setup by 38.2 ps and hold by 67.7 ps (SS) and 43.5 ps (FF): the comparison's cone reads the descriptor input ahead of the base's hold buffers, and read after them it loads them and the held descriptor misses setup by up to 185 ps (runs/eco_ltf_rule.rst). These are listed in signoff/pending. Release 1.2's top stays the signed-off top. The partition, built from the same sources as in release 1.2, gave SIGNOFF PASS with the record compared (29 checks), and `make check-base` found both rebuilt final DEFs equal to release 1.2's. Of the project's own scripts in CLEAN16, the flat timing check failed at the ECO's two end points, and the top's equivalence proof ended inconclusive after 600 s because the used spare flops carry spare names; with their registers' names taken from the ECO's spare table (commit b903f5e, after the run) it is proved in 10 s, and with two names swapped it is not. Every other script passed (runs/make_signoff_e7f6bbe.txt). `make handoff` and `make check-handoff` on the same ECO layout in the working build pass with 0 faults, the spare map marking the 24 used spares. CI from a fresh clone of 88beca0, the last change to anything that CI runs, passed 18 of 18 steps in 16 min 51 s, the ECO of the top and the proof of its netlist included; the commits after it change only records and this README.
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.2 | b438b76 | CLEAN14, `make signoff SIGNOFF_CORES=12` from a fresh clone, 4,812 s (runs/make_signoff_b438b76.txt) | SIGNOFF PASS at both levels with the record compared, every own script passing |
+| 1.3 | e7f6bbe | CLEAN16, `make signoff SIGNOFF_CORES=12` from a fresh clone, 5,047 s (runs/make_signoff_e7f6bbe.txt) | partition SIGNOFF PASS with the record compared; top's ECO SIGNOFF FAIL (slack, electrical, record); own flat timing and the top's equivalence failed; not signed off |
+| 1.2 | b438b76 | CLEAN15, `make signoff SIGNOFF_CORES=12` from a fresh clone, 4,812 s (runs/make_signoff_b438b76.txt) | SIGNOFF PASS at both levels with the record compared, every own script passing |
 | 1.1 | 5d01dd0 | CLEAN13, `make signoff SIGNOFF_CORES=12` from a fresh clone, 3,965 s (runs/make_signoff_5d01dd0.txt) | SIGNOFF PASS at both levels with the record compared, every own script passing |
 | 1.0 | 0f5a8e6 | CLEAN, `make signoff` from a fresh clone, 7,807 s (runs/make_signoff_0f5a8e6.txt) | SIGNOFF PASS at both levels, every own script passing |
 
-Releases are named by commit; the repository keeps the branch alone. Releases 1.0 and 1.1 stay buildable from their commits, and read 1 as the ID's low byte. Commit 67dc934 was also signed off clean (CLEAN12, runs/make_signoff_67dc934.txt); 1.1 replaced it because one register broke the plan's skew target at FF.
+Release 1.2 carried spare cells in both levels' base layers (49 groups in each partition and 52 at the top, held within 30 um and 40 um of every logic cell by `make check-spares`), the revision field driven by tie-cell pairs, and the ECO stage, rehearsed then with the revision alone (runs/eco_revision_3.rst). Releases are named by commit; the repository keeps the branch alone. Releases 1.0, 1.1 and 1.2 stay buildable from their commits; 1.0 and 1.1 read 1 as the ID's low byte and 1.2 reads 2. Commit 67dc934 was also signed off clean (CLEAN12, runs/make_signoff_67dc934.txt); 1.1 replaced it because one register broke the plan's skew target at FF.
 
 The integration notes under doc/ describe the block for the chip team, the spare cells and how a metal fix uses them, and `make handoff` writes the views with the spare map.
 
 ## Targets and results
 
-Figures are from the sign-off command unless the source names one of the project's own checks. They come from CLEAN15, the clean `make signoff` of release 1.2; its layouts are those of PART9 (partition) and TOP16 (top), whose figures runs/signoff.csv records and the clean run compared, with the scan output nets renamed (b438b76) and otherwise line for line the same. runs/runs.rst lists every run, runs/spares.rst the runs that built the spare cells, runs/worst_paths.txt the worst five paths of each level, mode and corner, and runs/signoff.csv the figures that the command recorded.
+Figures are from the sign-off command unless the source names one of the project's own checks. The partition's come from CLEAN15, the clean `make signoff` of release 1.2, whose layout CLEAN16 rebuilt unchanged (the same figures, power 69.0 mW with release 1.3's workload). The top's come from CLEAN15 for release 1.2's top (PART9 and TOP16, which runs/signoff.csv records) and, where the row says 1.3, from CLEAN16 for release 1.3's ECO on it. runs/runs.rst lists every run, runs/spares.rst the runs that built the spare cells, runs/eco_ltf_rule.rst the ECO of release 1.3, runs/worst_paths.txt the worst five paths of release 1.2's levels, and runs/signoff.csv the figures that the command recorded.
 
 | target | limit | tyr_part | tyr_snd | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, every mode | slack >= 0 at 709 ps | +17.1 ps (shift +304.4 ps) | +19.5 ps on flops (shift +252.0 ps) | sign-off slack, runs/worst_paths.txt |
-| hold at FF, TT and SS, every mode | slack >= 0 | +9.7 ps | +7.7 ps | sign-off slack |
+| setup at SS, 0.63 V, 100 C, 5% OCV, every mode | slack >= 0 at 709 ps | +17.1 ps (shift +304.4 ps) | 1.2: +19.5 ps on flops (shift +252.0 ps); 1.3: -20.4 ps, open | sign-off slack, runs/worst_paths.txt |
+| hold at FF, TT and SS, every mode | slack >= 0 | +9.7 ps | 1.2: +7.7 ps; 1.3: -67.5 ps (SS), -43.1 ps (FF), open | sign-off slack |
 | lockup latch that borrows (scan_lockup_63_3) | | | 0.0, the next stage keeps over 500 ps | sign-off slack |
-| flat timing of the hierarchy | slack >= 0 | | setup +17.1 ps on flops (latches 0.0), hold +7.7 ps | own check-timing |
+| flat timing of the hierarchy | slack >= 0 | | 1.2: setup +17.1 ps on flops (latches 0.0), hold +7.7 ps; 1.3: -24.0 ps and -67.3 ps, open | own check-timing |
+| metal-only change of release 1.3 | base layers, ports, pins and outline of release 1.2 | unchanged | 0 cells added, removed, resized or moved; 57 nets rerouted; 24 spares used in 5 groups | sign-off frozen (CLEAN16), own check-spares |
+| rebuilt base layouts | equal to release 1.2's | final DEF equal | final DEF equal | own check-base (CLEAN16) |
 | port registers across the partitions' pins within 5% of the period of their mean | 35.5 ps | | 11.5 ps (SS), 22.6 ps (FF) | own check-skew |
 | top's registers, skew | 40 ps (SS), 25 ps (FF) | | 14.0 ps, 16.6 ps | own clock report |
 | top's port registers, skew, func and shift | 10 ps | | 3.5 and 5.3 ps (SS), 6.4 and 9.6 ps (FF) | own clock report |
@@ -37,21 +42,21 @@ Figures are from the sign-off command unless the source names one of the project
 | synthesized cells | 124,000 and 72,000 at most | 40,890 | 39,571 | sign-off size |
 | spare groups, spare cells | a group within 30 um (partition) and 40 um (top's corner) of every logic cell | 49 groups, 1,127 cells | 52 groups, 1,196 cells | own check-spares |
 | spare area | 2% of the cell area at most | 107.9 um2, 1.62% | 114.5 um2, 1.79% | own check-spares |
-| farthest logic cell from a spare group | 30 um; 40 um | 26.4 um | 34.1 um | own check-spares |
+| farthest logic cell from a spare group | 30 um; 40 um | 26.4 um | 34.1 um (base); 44.0 um from the 47 groups that release 1.3 left whole, a figure | own check-spares |
 | hold buffers | under 7% of cell area | 1.43% | 0.68% | own check-hold |
 | SLVT cells | 35% at most | 19.9% | 13.6% | own check-slvt |
 | partition utilization, cells over the core less the macros | 62%, within the floorplan check's band (54% to 64%) | 61.8% placed, 63.8% final with spares, tree and hold buffers | | floorplan check, flow report |
 | die area | 34,100 um2 and 348,000 um2 at most | 33,902 um2 | 346,002 um2 | sign-off goals |
 | channels | 12 um at most | | 11.88 to 11.99 um | own check-channels |
 | routing layers | M1-M6; M1-M7, M8 and M9 for power | met | met | sign-off routing |
-| static IR drop at the workload's power | 0.4%; 2.0% | 0.26% VDD, 0.25% VSS | 1.15% VDD, 1.19% VSS | sign-off ir |
-| IR drop across the levels | 2.4% | | 1.45% | own check-ir |
-| power at the workload, TT | | 68.8 mW | 301.8 mW | sign-off power |
+| static IR drop at the workload's power | 0.4%; 2.0% | 0.26% VDD, 0.25% VSS | 1.15% VDD, 1.19% VSS (1.3: 1.19%) | sign-off ir |
+| IR drop across the levels | 2.4% | | 1.45% (1.3: 1.45%) | own check-ir |
+| power at the workload, TT | | 68.8 mW (1.3 workload: 69.0 mW) | 301.8 mW (1.3: 301.9 mW) | sign-off power |
 | DRC deck, LVS | no class beyond a stock block's | clean on the drawn 72 of 360 windows, and on two more draws | clean on the drawn 693 of 3,465 windows, and on two more draws | sign-off drc, lvs; `--only drc --seed 2` and `--seed 3` |
 | symbol time, secure eight-stream 320 MHz | 5,516 cycles at most | 5,466 | 5,466 | bench figure symbol_cycles |
 | memory BIST of all 71 macros | 20,000 cycles at most | 5,129 (BIST_CYCLES) | 5,129 (BIST_CYCLES); 5,445 through the TAP and 5,233 through APB at the ports | bench figure bist_cycles; own bist-sim |
 | scan chains | 64; a partition's within 2%; no top chain longer | 12 of 523-524 flops | 16 of at most 424 flops | own check-scan, scan shift simulation |
-| mutants | 85% of 30 over all modules, 70% of 20 in control logic | 28 of 30, 19 of 20 control (default draw); 29 and 30 of 30 on the draws of seeds 2 and 3 | | sign-off mutants |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | release 1.3's RTL: 28 of 30, 19 of 20 control (default draw); 29 and 30 of 30 on the draws of seeds 2 and 3; the partition's draw 29 of 30 | | sign-off mutants |
 
 Placed cells, the flow's count with tap cells, spares and repair: 54,839 in each partition and 57,589 in the top's own logic, 4 x 54,839 + 57,589 = 276,945 in all, 2.5% under the plan's estimate of 284,000 at the largest LANES of six. Of these, 1,127 in each partition and 1,196 at the top are spare cells.
 
@@ -68,20 +73,21 @@ Clock insertion and skew (own clock report with sign-off's extraction, late arri
 
 ## Open items
 
-Every check of the sign-off command passes at both levels and every one of the project's own scripts passes, so signoff/pending is empty. What remains open against the plan's own targets and the reviews:
+signoff/pending lists what the top's ECO misses. What remains open against the plan's own targets and the reviews:
 
-- The partition's registers spread 30.9 ps at both corners on PART9, against 15.4 ps (SS) on PART5. The tree builder, on the placement with spares, gave one leaf (`clkbuf_leaf_228_clk`) reader and writer registers up to 40 um away, and its branch arrives about 20 ps late; no target of the plan bounds the partition's own skew and sign-off's clock checks pass, but the worst pair of a partition register and a top register grew to 38.9 ps (SS) and 42.1 ps (FF), reported without a limit. Not corrected in this release.
-- In shift the top's port registers spread 9.6 ps at FF against the plan's 10 ps, met by 0.4 ps once the chain heads are moved (plan, Clocks).
-- The SRAMs lead their level's registers by 31.0 ps (partition) and 37.3 ps (top) at SS and 19.4 and 21.8 ps at FF, under the 40 ps that the settings ask; their paths meet in sign-off.
-- The partition's final utilization is 63.8% with spares, tree and hold buffers, within the floorplan check's band but above the plan's 62%; the core was not grown, since 62% would take the die over its 34,100 um2 outline goal.
-- The mutant check's default draw leaves M4, M7 and M8 of the design review, and the draws of seeds 2 and 3 leave M9 (an early cfg_done on a coefficient write) and M16 (a header gap of 8 cycles instead of 16). None changes a port; the design review gives each reason. The grid access counts kill M1, M2, M3, M5 and M6, and new cases kill six more survivors of the extra draws. The counts cover the 64 grid macros, not the coefficient memories or the top's SRAMs, and hold totals per symbol, not cycles.
-- DRC runs on the windows that the deck draws: 72 of 360 in the partition and 693 of 3,465 at the top. Two more draws of each (`--only drc --seed 2`, `--seed 3`) passed. The partition's draw of seed 2 showed 11 markers of GATE.S.1 at one abutment of a FILLERxp5 fill cell and an AO332x1, a rule that stock blocks break too and that sign-off does not judge; the fill list was not changed.
-- The partition's own mutant draw leaves three survivors (the BIST engine's `running` inverted in the logic of `issue_last`, `u_control.tag_lane[24]` stuck at 1, lane 0's `product_valid` stuck at 1), with 28 of 30 and 19 of 20 control mutants caught; they were not analysed in this release.
-- The ECO stage was rehearsed with the revision alone, a tie swap that maps no gate onto a spare. Its mapping of new gates was tried only on a scratch change (a NAND2, an XOR2 and a flop onto one group's spares); it maps one gate onto one spare and stops on a gate that no spare function covers, so a change through complex gates will usually need its cone resynthesized from the spare functions first. The rehearsal's readback of ID (0x5459_0603 on the ECO's netlist) came from a short gate-level testbench kept in the scratch build, not committed, and the testbench still expects revision 2 (runs/eco_revision_3.rst).
-- The RTL refuses an APB table read while a BIST start requested through the TAP is pending, where the interface specification refuses it while BIST runs; the bench's sweep saw no read refused (28 of 28 completed). Left as is and listed.
+- The top of release 1.3 misses timing at two end points of its metal-only change: setup on ERROR[2]'s read path by 38.2 ps, and hold at the register of the LTF comparison by 67.7 ps (SS) and 43.5 ps (FF), in the flow's own analysis (runs/eco_ltf_rule.rst); sign-off in CLEAN16 reads setup -20.4 ps and hold -67.5 ps (SS) and -43.1 ps (FF), and the change's tap of `desc_data[6]` breaks the port-buffer rule. The spares are xp33 gates in groups up to 40 um apart, and the change lands on paths that the base left little slack: the read multiplexer's last stage and the descriptor input's hold buffers. A fix needs spare delay on the register's D path and the read term entered ahead of the multiplexer's last stage; neither was made in this release.
+- The ECO stage chooses its substitutions by a heuristic search under random patterns, proved by SAT. It repeats exactly at the Python hash seed that the stage fixes; before the seed was fixed, runs of the same change gave 21 to 24 spares, and other seeds were not tried.
+- The partition's registers spread 30.9 ps at both corners on PART9, against 15.4 ps (SS) on PART5: one leaf (`clkbuf_leaf_228_clk`) drives reader and writer registers up to 40 um away. The worst pair of a partition register and a top register is 38.9 ps (SS) and 42.1 ps (FF), without a limit. Both need new base layers and stay open.
+- In shift the top's port registers spread 9.6 ps at FF against the plan's 10 ps.
+- The SRAMs lead their level's registers by 31.0 ps (partition) and 37.3 ps (top) at SS and 19.4 and 21.8 ps at FF, under the 40 ps that the settings ask; their paths meet in sign-off. New base layers would be needed.
+- The partition's final utilization is 63.8% with spares, tree and hold buffers, within the floorplan check's band but above the plan's 62%.
+- The mutant check on release 1.3's RTL leaves M4, M7 and M8 on the default draw (28 of 30, 19 of 20 control), M9 on the draw of seed 2 (29 of 30, 20 of 20) and M16 on the draw of seed 3 (30 of 30, 19 of 20); the partition's draw leaves P2 and P3 (29 of 30, 19 of 20). No port of the top shows any of them; the design review gives each reason. M16's header gap is specified at the partition's broadcast input, which lies inside the top, and the testbench may not reach inside the design, so no check at a port can see it.
+- DRC runs on the windows that the deck draws: 72 of 360 in the partition and 693 of 3,465 at the top; two more draws of each passed in release 1.2.
+- A coefficient write that `rst_n` ends with PSLVERR still lands at 21 of 54 offsets of the testbench's sweep, where the interface specification says that such an access has no effect; the bench accepts either word and lists it.
 - The clocking review's reading of the requirements' lockup latches at partition scan ports is left as the plan has it (design review, C7). The top's timing views cannot carry the scan multicycle and the held-input bounds, which the chip takes from the hand-off SDC (integration notes).
+- The requirements keep a frozen design's RTL as it is and put an ECO's RTL change in eco/ as a patch applied to a copy. Here `rtl/` holds release 1.3's function and the patch is applied in reverse to rebuild the base, checked file by file against release 1.2's sums and by the equal final DEFs.
 
-The RTL was frozen at commit 9166ff4. Three changes followed, each with the reason that the plan or the run record gives: the reset synchronizer's test-mode choice (commit 84d94a9), the partition's BIST mode and start registered at its pins (commit 93e128f), and the ID register's low byte as the layout revision from tie-cell pairs (commit 86533df).
+The RTL was frozen at commit 9166ff4. These changes followed, each with the reason that the plan or the run record gives: the reset synchronizer's test-mode choice (commit 84d94a9), the partition's BIST mode and start registered at its pins (commit 93e128f), the ID register's low byte as the layout revision from tie-cell pairs (commit 86533df), and release 1.3's rule on the LTF count with its comparison registered from the descriptor input (commits 7dbb922 and f4b35c7).
 
 ## Building and testing
 
@@ -90,7 +96,8 @@ The RTL was frozen at commit 9166ff4. Three changes followed, each with the reas
     make signoff                 # every level to GDS, then the sign-off command and the project's own checks
     make check-spares            # spare groups' reach, mix, ties and area on both final layouts
     make handoff check-handoff   # hand-off views of both levels with the chain, BIST and spare maps, and their check
-    make eco ECO=revision_3      # a metal-only change, eco/NAME.patch, on the top's routed database
+    make eco                     # the release's metal-only change (eco/ltf_rule.patch) on the top's routed base
+    make check-base              # the rebuilt base layouts against release 1.2's final DEFs
     make pictures                # placement pictures of both levels and the partition's congestion map
     make clock-report-modes      # clock insertion and skew of both final layouts in every mode
     make boundary-paths          # worst paths across the partitions' edges and the scan ports, by kind
