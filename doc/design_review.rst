@@ -805,11 +805,59 @@ The cases added are these.
   release 1.3 failed that copy only at offset 0, whose word was neither old
   nor new, and counted the other 53 writes as dropped.
 
-The same sweep shows a difference between the interface specification and
-the RTL that stays open. By the specification (section APB) a core-side
-access that ``rst_n`` ends with PSLVERR has no effect, but a coefficient
-write ended so lands at 21 of the 54 offsets. The testbench accepts either
-the old or the new word after such a write.
+The same sweep showed that a coefficient write that ``rst_n`` ends with
+PSLVERR can still be written, where the interface specification gave such
+an access no effect. The specification now states the rule (section APB,
+Writes ended by rst_n). The write lands if ``rst_n`` is still high at the
+eighth rising ``clk`` edge after the access edge, and an LTF or mask table
+write if it is still high at the seventh. Software writes such a word again,
+as it does after a refusal.
+
+The sweep now covers a table write as well as a coefficient write. From the
+access edge on it places ``rst_n`` halfway between ``clk`` edges, so that
+each offset passes one more edge and ``rst_n`` never falls at an edge, where
+the outcome in simulation would depend on the order of events. For every
+offset the testbench takes the access edge, the ``clk`` edges and the fall
+of ``rst_n`` from the ports, and requires the new word where ``rst_n`` was
+high at the deciding edge and the old word where it was low. The earlier
+checks stay: PSLVERR within two ``pclk`` cycles of ``rst_n``, a write
+without PSLVERR always written, and no word other than the old or the new.
+``resets`` passed with seeds 1, 2 and 3 in the simulator and in Verilator,
+with the same counts in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``resets``
+     - coefficient write: offsets, landed (with PSLVERR), no effect
+     - table write: offsets, landed (with PSLVERR), no effect
+   * - seed 1
+     - 59, 44 (21), 15
+     - 53, 39 (22), 14
+   * - seed 2
+     - 57, 42 (21), 15
+     - 53, 39 (21), 14
+   * - seed 3
+     - 56, 41 (21), 15
+     - 53, 39 (21), 14
+
+Three copies of the RTL, each changed in ``tyr_core_regs.sv`` alone, fail
+the new check in ``resets`` with seed 1. A copy that passes the coefficient
+request on one cycle later fails at offset 15, and fails there with seeds 2
+and 3 as well: ``coefficient write at offset 15 has no effect, but rst_n was
+high at clk edge 8 after the access edge, so it lands``. A copy that does
+the same to the table request fails at offset 14: ``table write at offset
+14 has no effect, but rst_n was high at clk edge 7 after the access edge, so
+it lands``. A copy that takes the request through one synchronizer flop
+instead of two fails at offset 14 of the coefficient write and offset 13 of
+the table write: ``coefficient write at offset 14 landed, but rst_n was low
+at clk edge 8 after the access edge, so it has no effect``.
+
+The sweep writes an LTF table word only. The mask table shares its access
+sequence in the RTL but is not swept. The rule holds at the ports of the
+RTL, and the resolution of a synchronizer in silicon, which can move the
+deciding edge by one, is not simulated. The sign-off command's mutant check
+has not been run with this testbench.
 
 The eight testbench runs take 17.2 s together in Verilator without the
 added cases and 14.3 s with them, by the wall-clock times that Verilator

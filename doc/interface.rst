@@ -61,10 +61,11 @@ Reset of one domain alone:
        kept. In the ``pclk`` and ``tck`` domains a synchronized copy of
        ``rst_n`` ends every access to a core-side register or memory at
        once: APB completes it with PSLVERR and read data 0, and a TAP BIST
-       start is dropped. The ``pclk`` copy is released 2 ``pclk`` cycles
-       after ``rst_n`` rises, and core-side accesses end with PSLVERR until
-       then. The APB key and nonce holding registers keep their
-       values.
+       start is dropped. A table or coefficient write ended so can still
+       have been written (see Writes ended by rst_n). The ``pclk`` copy is
+       released 2 ``pclk`` cycles after ``rst_n`` rises, and core-side
+       accesses end with PSLVERR until then. The APB key and nonce holding
+       registers keep their values.
    * - ``presetn``
      - Resets the APB holding registers (key and nonce to 0) and drops a
        core-side request in flight. A request that the core has already
@@ -380,7 +381,9 @@ held data, and ends when the core answers, with PSLVERR where stated.
 
 Core-side accesses end with PSLVERR, with no effect and read data 0, when
 
-* ``rst_n`` is asserted (at once, without waiting for the core);
+* ``rst_n`` is asserted (at once, without waiting for the core), except that
+  a table or coefficient write can already have been written (see Writes
+  ended by rst_n);
 * they write a table, a coefficient, a CSD step or KEY_LOAD while an NDP is
   running, a key is being expanded or BIST is running;
 * they read a table or a coefficient while an NDP or BIST is running.
@@ -492,6 +495,47 @@ read-modify-write for writes, because the macros have no write mask.
      - paddr[11:10] partition k, paddr[9:6] subchannel, paddr[5:3] stream,
        paddr[2] chain within the partition; bits [9:0] I and [25:16] Q
 
+Writes ended by rst_n
+~~~~~~~~~~~~~~~~~~~~~
+
+A table or coefficient write that ``rst_n`` ends with PSLVERR can still
+reach its memory, because the write can have left the register block before
+the reset reaches it, and a memory port completes a write that it has
+started. The outcome is set by the rising edges of ``clk`` that follow the
+access edge, the rising edge of ``pclk`` at which PSEL and PENABLE are first
+high together. The first ``clk`` edge after the access edge is edge 1. The
+word is written if ``rst_n`` is still high at the edge that the table gives,
+and the write has no effect if ``rst_n`` is low there, as it is when
+``rst_n`` asserts in the setup phase. Edge N comes more than N - 1 and at
+most N ``clk`` periods after the access edge, so the time from the access
+edge to the assertion of ``rst_n`` decides the outcome everywhere but in one
+``clk`` period, where it depends on the phase of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - decided at ``clk`` edge
+     - no effect if ``rst_n`` asserts within
+     - written if ``rst_n`` asserts later than
+   * - LTF or mask table
+     - 7
+     - 6 ``clk`` periods (4.254 ns)
+     - 7 ``clk`` periods (4.963 ns)
+   * - coefficient
+     - 8
+     - 7 ``clk`` periods (4.963 ns)
+     - 8 ``clk`` periods (5.672 ns)
+
+The word then reads either its old or its new value. Software that gets
+PSLVERR on a table or coefficient write writes the word again once
+core-side accesses are served, as it does after a refusal. A write that
+ends without PSLVERR has always been written. The edges and bounds hold at
+the ports of the RTL. In silicon a synchronizer flop whose input changes
+within its setup and hold window can resolve either way, so a ``clk`` edge
+that close to the access edge or to the fall of ``rst_n`` may or may not
+count.
+
 Key load
 ~~~~~~~~
 
@@ -601,7 +645,8 @@ Requests that meet
    * - descriptor during BIST
      - not taken until BIST ends
    * - reset of one domain during a transfer
-     - see Clocks and resets
+     - see Clocks and resets, and for a table or coefficient write Writes
+       ended by rst_n
 
 Partition ports
 ---------------

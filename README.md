@@ -83,7 +83,7 @@ signoff/pending lists what the top's ECO misses. What remains open against the p
 - The partition's final utilization is 63.8% with spares, tree and hold buffers, within the floorplan check's band but above the plan's 62%.
 - The mutant check on release 1.3's RTL leaves M4, M7 and M8 on the default draw (28 of 30, 19 of 20 control), M9 on the draw of seed 2 (29 of 30, 20 of 20) and M16 on the draw of seed 3 (30 of 30, 19 of 20); the partition's draw leaves P2 and P3 (29 of 30, 19 of 20). No port of the top shows any of them; the design review gives each reason. M16's header gap is specified at the partition's broadcast input, which lies inside the top, and the testbench may not reach inside the design, so no check at a port can see it.
 - DRC runs on the windows that the deck draws: 72 of 360 in the partition and 693 of 3,465 at the top; two more draws of each passed in release 1.2.
-- A coefficient write that `rst_n` ends with PSLVERR still lands at 21 of 54 offsets of the testbench's sweep, where the interface specification says that such an access has no effect; the bench accepts either word and lists it.
+- A table or coefficient write that `rst_n` ends with PSLVERR can still be written. The interface specification (APB, Writes ended by rst_n) now states that the write lands if `rst_n` is still high at the seventh (table) or eighth (coefficient) rising `clk` edge after the access edge, and that software writes such a word again. The `resets` sweep checks every offset of an LTF table write and a coefficient write against that edge. With seed 1 the coefficient write landed at 44 of 59 offsets, 21 of them with PSLVERR (design review, Mutant check on release 1.3).
 - The clocking review's reading of the requirements' lockup latches at partition scan ports is left as the plan has it (design review, C7). The top's timing views cannot carry the scan multicycle and the held-input bounds, which the chip takes from the hand-off SDC (integration notes).
 - The requirements keep a frozen design's RTL as it is and put an ECO's RTL change in eco/ as a patch applied to a copy. Here `rtl/` holds release 1.3's function and the patch is applied in reverse to rebuild the base, checked file by file against release 1.2's sums and by the equal final DEFs.
 
