@@ -24,7 +24,7 @@ eco_synth_prerequisites := $(ECO_SOURCES) designs/$(ECO_LEVEL).json $(ECO_SDC) f
   $(ECO_BUILD)/base/synth.v
 eco_synth_inputs := $(eco_synth_prerequisites) $(PARTITION_BUILD)/$(PARTITION)_slow.lib $(ECO_CHOICES)
 eco_layout_prerequisites := $(ECO_BUILD)/synth.v flow/common.tcl flow/settings/$(ECO_LEVEL).tcl $(ECO_SDC) \
-  flow/metal_eco.tcl scripts/eco_patch.py $(CONE_SYNTH_SCRIPT)
+  flow/metal_eco.tcl scripts/eco_patch.py $(CONE_SYNTH_SCRIPT) signoff/pending
 eco_layout_inputs := $(eco_layout_prerequisites) $(ECO_BASE)/final.odb $(ECO_PARTITION_VIEWS) \
   $(PARTITION_BUILD)/final.gds
 
@@ -72,9 +72,13 @@ $(ECO_BUILD)/final.odb: LEVEL := $(ECO_LEVEL)
 $(ECO_BUILD)/final.odb: BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/final.odb: SDC := $(ECO_SDC)
 $(ECO_BUILD)/final.odb: PARTITION_ENV := $(ECO_PARTITION_ENV)
+# a miss of the change's margins stops the stage unless the sign-off's
+# pending list holds the configuration's slack as open
+ECO_SLACK_OPEN = $(if $(shell grep -s '^$(call signoff_name,$(ECO_LEVEL)):slack ' signoff/pending),1,0)
+
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.sum
 	$(call run_layout,metal_eco,metal_eco,ECO_BASE_DIR=$(CURDIR)/$(ECO_BASE) ECO_NAME=$(ECO) \
-	  ECO_CONE_SYNTHESIS="$(CONE_SYNTHESIS)")
+	  ECO_CONE_SYNTHESIS="$(CONE_SYNTHESIS)" ECO_SLACK_OPEN=$(ECO_SLACK_OPEN))
 
 ECO_LEF_FILES := $(filter-out $(CURDIR)/$(PARTITION_BUILD)/%,$(LEF_FILES)) $(CURDIR)/$(PARTITION_BUILD)/$(PARTITION).lef
 ECO_GDS_FILES := $(CELL_GDS) $(CURDIR)/$(PARTITION_BUILD)/final.gds

@@ -1020,10 +1020,21 @@ The ECO stage (``make eco``) works on the routed top in these steps.
    the distance within which the spare placement holds a group for every
    logic cell. Of those, the one nearest the middle of the gate's
    connections is taken, and the gate with the fewest spares in reach
-   chooses first. When a function runs out, it is barred from the cones'
-   synthesis and the cones are built again. The stage fails, naming the
+   chooses first. An inverter with no free INV in reach takes a NAND2 or
+   NOR2 with its inputs joined. When a function runs out, it is barred from
+   the cones' synthesis and the cones are built again. The stage fails, naming the
    gate, when a NAND2, NOR2, inverter or flop has no free spare in reach.
-#. A new register takes a spare flop. Its clock pin is joined to the leaf
+#. An input port that a cone reads reaches it through a free spare inverter
+   or buffer of its own, the port with the fewest spares in reach choosing
+   first, because a port may drive buffers alone. A spare within 8 um (a
+   fifth of the reach) of the base's input buffer on the port is fed from
+   that buffer's output, whose delay the port's hold at a new register
+   needs; a spare farther away, within reach of the port, hangs on the port
+   itself, so that its wire does not load the input buffer. The other gates
+   leave the groups of these spares free for hold pads on the ports' paths.
+#. A new register takes a spare flop, within reach of the base nets or the
+   port spares that its D cone reads, so that the cone's long wire is its
+   output. Its clock pin is joined to the leaf
    net of its clock's tree whose driver lies nearest, and its synchronous
    reset is part of the cone into its D pin, as for every register of the
    design.
@@ -1031,6 +1042,46 @@ The ECO stage (``make eco``) works on the routed top in these steps.
    point that the edits reach. The router then rebuilds the touched nets
    alone, incrementally, and the report lists any other net whose wire
    length changed.
+#. Every path through a cell of the change is timed at SS, TT and FF with
+   the flow's constraints, which leave the scan enable free and so hold the
+   paths of all four modes, and the flow's own extraction. A new net longer
+   than its driver allows takes a free BUFx2 or AO22x1 (its inputs joined)
+   within reach of the driver. Hold under 5 ps is padded one spare at a time
+   in front of an input pin of a mapped gate or flop on the short path:
+   first a port's own inverter or buffer, whose pad serves every path from
+   the port, then the pins whose setup slack lies within 10 ps of the most,
+   nearest the path's start first, then the rest, provided that the pin
+   keeps 25 ps of setup slack over the margin. A port's spare on the port's
+   own net is padded after it, on all of its loads, because a port may
+   drive buffers alone. The pad is the nearer of a
+   BUFx2, AO22x1, XOR2 or XNOR2 (one input tied) and a pair of inverting
+   spares with their inputs joined, within reach of the net's driver or of
+   the port that drives it, because the detour to a pad is most of its
+   delay. A pad that leaves any path through it under 5 ps of setup is taken
+   back, and its pin then takes only a pad that stands nearer. Each round is
+   routed and extracted again, up to 40 rounds.
+#. The stage fails, naming the end point and its slack, when a path of the
+   change keeps less than 5 ps of setup or hold at any corner, or when no
+   pin on a short path can take a pad, unless the sign-off's pending list
+   holds the configuration's slack as open. It then writes the layout and
+   lists every miss in its report, as the sign-off command lists an open
+   item. It fails, naming the net, where a long net finds no free spare
+   buffer in reach.
+
+A new net may run the spare reach (40 um) once for each step of its
+driver's drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - longest new net
+   * - xp33 and xp5 gates, the spare flop (DFFHQNx1)
+     - 40 um
+   * - INVx1, AO22x1
+     - 80 um
+   * - BUFx2
+     - 160 um
 
 The stage writes ``eco_spares.tsv`` (every spare, used or free, its group,
 place and what it stands for), ``eco_nets.tsv`` (each rerouted net and its

@@ -1004,6 +1004,8 @@ class Patch:
         self.index = {}
         self.by_word = {}
         self.clock_nets = set()
+        self.places = None
+        self.reach = None
         for net in base.all_nets():
             literal = base.sig(net)
             self.index.setdefault(literal, []).append(net)
@@ -1230,6 +1232,67 @@ class Patch:
             return f"~{text}" if signal[2] else text
         return self.cell_names.setdefault(signal[1:], f"cell{len(self.cell_names)}")
 
+    def input_buffer(self, port, nets):
+        # the output of the base's own buffer on the port, whose delay the
+        # port's hold at a new register needs, or else the port itself
+        for instance, pin in self.base.loads.get(port, []):
+            if instance in ("port", "assign"):
+                continue
+            output = self.base.output_net(instance)
+            if output in nets:
+                return output
+        return port
+
+    def port_taps(self, taps):
+        # the nearest free inverter or buffer for each port, the port with the
+        # fewest in reach choosing first. A spare that stands within a fifth of
+        # the reach of the port's input buffer takes that buffer's output, for
+        # its delay; one farther away hangs on the port itself, so that its
+        # wire does not load the input buffer.
+        if self.places is None:
+            return {text: ("inv", None, taps[text][0]) for text in taps}
+        functions = {master: function for function, (master, _) in self.spares.items()
+                     if function in ("inv", "buf")}
+        free = []
+        for name, (master, x, y) in self.places.items():
+            if re.match(r"spare_\d{3}_", name) and master in functions:
+                net = self.base.output_net(name) if name in self.base.netlist.instances else None
+                if net is None or not self.base.loads.get(net):
+                    free.append((name, functions[master], x, y))
+
+        def place(name):
+            if name not in self.places:
+                fail(f"no place for {name}")
+            return self.places[name][1:]
+
+        def options(tap):
+            port, net = tap
+            found = []
+            px, py = place(port)
+            for name, function, x, y in free:
+                distance = abs(x - px) + abs(y - py)
+                if distance <= self.reach:
+                    found.append((distance, name, function, port))
+            source = self.base.source(net)
+            if source[0] == "pin":
+                bx, by = place(source[1])
+                for name, function, x, y in free:
+                    distance = abs(x - bx) + abs(y - by)
+                    if distance <= self.reach / 5:
+                        found.append((distance - self.reach, name, function, net))
+            return sorted(found)
+
+        chosen = {}
+        taken = set()
+        for text in sorted(taps, key=lambda text: (len(options(taps[text])), text)):
+            left = [item for item in options(taps[text]) if item[1] not in taken]
+            if not left:
+                fail(f"no free spare inverter or buffer within {self.reach:g} um of port {taps[text][0]}")
+            distance, name, function, net = left[0]
+            taken.add(name)
+            chosen[text] = (function, (name, max(distance, distance + self.reach) if distance < 0 else distance), net)
+        return chosen
+
     def synthesize(self, command, folder, barred=()):
         # the cones as one module of the new cells' functions, built again
         # from the spare cells alone
@@ -1250,6 +1313,22 @@ class Patch:
                 outputs.append((f"want{literal}", self.expression(self.signals[literal], names), literal))
         wires.extend(self.node_wires)
         leaves = {text: leaf for leaf, text in names.items()}
+
+        # an input port reaches the cones through a spare inverter or buffer
+        # of its own beside the port, since a port may drive buffers alone and
+        # the base's buffers behind it have no slack for another load
+        taps = {}
+        for text, leaf in sorted(leaves.items()):
+            ports = [net for net in leaf[1] if net in self.base.inputs] if leaf[0] == "net" else []
+            if ports:
+                taps[text] = (ports[0], self.input_buffer(ports[0], leaf[1]))
+        for text, (function, spare, net) in sorted(self.port_taps(taps).items()):
+            port = taps[text][0]
+            gate = self.add_gate(function, f"port:{port}", {"A": ("net", (net,))})
+            self.gates[-1]["spare"] = spare
+            del leaves[text]
+            leaves[f"{text}_tap"] = gate
+            wires.insert(0, (text, f"~{text}_tap" if function == "inv" else f"{text}_tap"))
         source = os.path.join(folder, "eco_cone.v")
         result = os.path.join(folder, "eco_cone_spares.v")
         with open(source, "w") as handle:
@@ -1640,6 +1719,8 @@ def assign_spares(gates, moves, redriven, places, base, spares, reach):
 
     def driver_place(net):
         source = base.source(net)
+        if source and source[0] == "port":
+            return where(source[1])
         return where(source[1]) if source and source[0] == "pin" else None
 
     def middle(points):
@@ -1672,7 +1753,14 @@ def assign_spares(gates, moves, redriven, places, base, spares, reach):
     taken = set()
     chosen = {}
     by_id = {gate["id"]: gate for gate in gates}
-    waiting = list(gates)
+    for gate in gates:
+        if gate.get("spare"):
+            taken.add(gate["spare"][0])
+            chosen[gate["id"]] = gate["spare"]
+    waiting = [gate for gate in gates if not gate.get("spare")]
+    # the groups of the ports' inverters and buffers keep their other spares
+    # for hold pads on the ports' paths
+    tap_groups = {gate["spare"][0].rsplit("_", 2)[0] for gate in gates if gate.get("spare")}
     while waiting:
         # the first gate in the plan's order that has a place to go by; a
         # loop through a new register leaves some gates waiting for a user
@@ -1693,7 +1781,9 @@ def assign_spares(gates, moves, redriven, places, base, spares, reach):
                 if source is None or repr(source) in seen:
                     continue
                 seen.add(repr(source))
-                if source[0] == "gate":
+                if source[0] == "gate" and by_id[source[1]].get("spare"):
+                    leaves.append(where(by_id[source[1]]["spare"][0]))
+                elif source[0] == "gate":
                     stack.extend(by_id[source[1]]["inputs"].values())
                 elif source[0] in ("net", "old"):
                     nets = source[1] if source[0] == "net" else [source[1]]
@@ -1701,7 +1791,13 @@ def assign_spares(gates, moves, redriven, places, base, spares, reach):
                     leaves.extend(found[:1])
             users = leaves or users
         inputs = []
+        taps = []
         for pin, source in sorted(gate["inputs"].items()):
+            if source[0] == "gate" and source[1] in chosen:
+                # a port's inverter or buffer, placed first, draws the gate
+                # that reads it as its users do
+                taps.append(where(chosen[source[1]][0]))
+                continue
             if source[0] not in ("net", "old") or pin == "CLK":
                 continue
             nets = source[1] if source[0] == "net" else [source[1]]
@@ -1711,22 +1807,38 @@ def assign_spares(gates, moves, redriven, places, base, spares, reach):
                     centre = middle(users)
                     candidates.sort(key=lambda point: abs(point[0] - centre[0]) + abs(point[1] - centre[1]))
                 inputs.append(candidates[0])
+        users += taps
         points = users or inputs
         if not points:
             fail(f"gate {gate['id']} ({gate['instance']}) has no use and no input in the base")
         target = middle(points)
-        best = None
-        nearest = None
-        for name, x, y in free.get(gate["function"], []):
-            if name in taken:
-                continue
-            reach_distance = min(abs(x - point[0]) + abs(y - point[1]) for point in users + inputs)
-            nearest = reach_distance if nearest is None else min(nearest, reach_distance)
-            if reach_distance > reach:
-                continue
-            distance = abs(x - target[0]) + abs(y - target[1])
-            if best is None or distance < best[1]:
-                best = (name, distance, x, y)
+
+        def search(function):
+            best = None
+            nearest = None
+            for name, x, y in free.get(function, []):
+                if name in taken or name.rsplit("_", 2)[0] in tap_groups:
+                    continue
+                reach_distance = min(abs(x - point[0]) + abs(y - point[1]) for point in users + inputs)
+                nearest = reach_distance if nearest is None else min(nearest, reach_distance)
+                if reach_distance > reach:
+                    continue
+                distance = abs(x - target[0]) + abs(y - target[1])
+                if best is None or distance < best[1]:
+                    best = (name, distance, x, y)
+            return best, nearest
+
+        best, nearest = search(gate["function"])
+        if best is None and gate["function"] == "inv":
+            # a NAND2 or NOR2 with its inputs joined stands in for an inverter
+            for function in ("nand2", "nor2"):
+                best, _ = search(function)
+                if best is not None:
+                    source = gate["inputs"]["A"]
+                    gate["function"] = function
+                    gate["inputs"] = {"A": source, "B": source}
+                    gate["output"] = spares[function][1]
+                    break
         if best is None:
             return chosen, (gate["function"], gate, nearest)
         taken.add(best[0])
@@ -2050,6 +2162,8 @@ def main():
     # the cones onto spares within reach. A function that runs out near the
     # change is barred from the cones' synthesis, which is then run again.
     places = read_places(arguments.places) if arguments.places else None
+    patch.places = places
+    patch.reach = arguments.reach
     snapshot = copy.deepcopy((patch.gates, patch.built))
     pending_moves, pending_redriven = moves, redriven
     barred = []
