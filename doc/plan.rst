@@ -1051,13 +1051,14 @@ The ECO stage (``make eco``) works on the routed top in these steps.
    first a port's own inverter or buffer, whose pad serves every path from
    the port, then the pins whose setup slack lies within 10 ps of the most,
    nearest the path's start first, then the rest, provided that the pin
-   keeps 25 ps of setup slack over the margin. A port's spare on the port's
-   own net is padded after it, on all of its loads, because a port may
-   drive buffers alone. The pad is the nearer of a
+   keeps 25 ps of setup slack over the margin. The end point's short paths
+   are taken worst first, and a path that no pad can serve leaves the next
+   one its turn. A port's spare on the port's own net is padded after it,
+   on all of its loads, because a port may drive buffers alone. The pad is the nearer of a
    BUFx2, AO22x1, XOR2 or XNOR2 (one input tied) and a pair of inverting
-   spares with their inputs joined, within reach of the net's driver or of
-   the port that drives it, because the detour to a pad is most of its
-   delay. A pad that leaves any path through it under 5 ps of setup is taken
+   spares with their inputs joined, within reach of the pin that it serves,
+   or of the driver when it serves all of a net's loads, because a detour
+   to a pad is most of its delay. A pad that leaves any path through it under 5 ps of setup is taken
    back, and its pin then takes only a pad that stands nearer. Each round is
    routed and extracted again, up to 40 rounds.
 #. The stage fails, naming the end point and its slack, when a path of the

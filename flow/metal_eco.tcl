@@ -683,84 +683,103 @@ while 1 {
       }
     }
     dict for {endpoint worst} $misses {
-      lassign $worst slack corner end
-      set best {}
-      set candidates {}
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        set name [get_full_name $pin]
-        if {[get_property $pin direction] ne "input" || [string first / $name] < 0 || [string match */CLK $name]
-            || ([dict exists $refused "before $name"] && [dict get $refused "before $name"] <= 1.0)} {
-          continue
-        }
-        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-        if {$inst eq "NULL" || [lsearch -exact [dict values $chosen] $inst] < 0} {
-          continue
-        }
-        set setup [eco_worst $name max]
-        set room [expr {$setup eq {} ? 1e9 : [lindex $setup 0] - $eco_margin}]
-        lappend candidates [list $inst $room [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]]
-      }
-      # first a port's own inverter or buffer, whose pad serves every path
-      # from the port; then the pins within 10 ps of the most setup slack,
-      # nearest the path's start first; then the rest by slack. A pad stands
-      # within reach of the net's driver, or of the port that drives it.
-      set order [lmap candidate $candidates {expr {[lindex [dict get $gate_of [lindex $candidate 0]] 3] in $port_gates
-        ? $candidate : [continue]}}]
-      if {[llength $candidates]} {
-        set most [tcl::mathfunc::max {*}[lmap candidate $candidates {lindex $candidate 1}]]
-        lappend order {*}[lmap candidate $candidates {expr {[lindex $candidate 1] >= $most - 10 ? $candidate : [continue]}}]
-        foreach candidate [lsort -real -decreasing -index 1 $candidates] {
-          if {[lsearch -exact $order $candidate] < 0} {
-            lappend order $candidate
+      # the short paths into the end point, worst first: a path that no pad
+      # can serve leaves the next one its turn
+      set paths {}
+      foreach corner $eco_corners {
+        foreach end [find_timing_paths -to [get_pins $endpoint] -path_delay min -corner $corner \
+            -group_path_count 50 -endpoint_path_count 50] {
+          if {[get_property $end slack] < $eco_margin} {
+            lappend paths [list [get_property $end slack] $corner $end]
           }
         }
       }
-      set spares {}
-      set best {}
-      foreach candidate $order {
-        lassign $candidate inst room iterm
-        if {$room < $eco_pad_room} {
+      set paths [lsort -real -index 0 $paths]
+      foreach path $paths {
+        lassign $path slack corner end
+        set best {}
+        set candidates {}
+        foreach point [get_property $end points] {
+          set pin [get_property $point pin]
+          set name [get_full_name $pin]
+          if {[get_property $pin direction] ne "input" || [string first / $name] < 0 || [string match */CLK $name]
+              || ([dict exists $refused "before $name"] && [dict get $refused "before $name"] <= 1.0)} {
+            continue
+          }
+          set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+          if {$inst eq "NULL" || [lsearch -exact [dict values $chosen] $inst] < 0} {
+            continue
+          }
+          set setup [eco_worst $name max]
+          set room [expr {$setup eq {} ? 1e9 : [lindex $setup 0] - $eco_margin}]
+          lappend candidates [list $inst $room [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]]
+        }
+        # first a port's own inverter or buffer, whose pad serves every path
+        # from the port; then the pins within 10 ps of the most setup slack,
+        # nearest the path's start first; then the rest by slack. A pad stands
+        # within reach of the net's driver, or of the port that drives it.
+        set order [lmap candidate $candidates {expr {[lindex [dict get $gate_of [lindex $candidate 0]] 3] in $port_gates
+          ? $candidate : [continue]}}]
+        if {[llength $candidates]} {
+          set most [tcl::mathfunc::max {*}[lmap candidate $candidates {lindex $candidate 1}]]
+          lappend order {*}[lmap candidate $candidates {expr {[lindex $candidate 1] >= $most - 10 ? $candidate : [continue]}}]
+          foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+            if {[lsearch -exact $order $candidate] < 0} {
+              lappend order $candidate
+            }
+          }
+        }
+        set spares {}
+        set best {}
+        foreach candidate $order {
+          lassign $candidate inst room iterm
+          if {$room < $eco_pad_room} {
+            continue
+          }
+          # a port drives buffers alone, so a port's own spare is padded after
+          # it, on every load
+          set net [$iterm getNet]
+          set loads [list $iterm]
+          set key "before [eco_pin_name $iterm]"
+          if {[llength [$net getBTerms]]} {
+            set net [[eco_output $inst] getNet]
+            set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+            set key "on [$net getName]"
+          }
+          set where [expr {[llength $loads] == 1 ? [eco_where [lindex $loads 0]] : [eco_net_where $net]}]
+          set reach $eco_pad_reach
+          if {[dict exists $refused $key]} {
+            set reach [expr {[dict get $refused $key] - 1.0}]
+          }
+          # the nearer of a buffer and a pair of inverting spares, since the
+          # detour to a pad is most of its delay
+          set single [eco_take [concat $eco_buffering [dict keys $eco_passing]] 1 $where $reach]
+          set pair [eco_take $eco_inverting 2 $where $reach]
+          set spares [expr {$single eq {} ? $pair : $single}]
+          if {$single ne {} && $pair ne {} && [eco_distance [eco_center [lindex $pair 0]] $where] + 2000
+              < [eco_distance [eco_center [lindex $single 0]] $where]} {
+            set spares $pair
+          }
+          if {$spares ne {}} {
+            set best $candidate
+            set pad_distance [expr {double([eco_distance [eco_center [lindex $spares 0]] $where]) / $dbu}]
+            break
+          }
+        }
+        if {$best eq {}} {
           continue
         }
-        # a port drives buffers alone, so a port's own spare is padded after
-        # it, on every load
-        set net [$iterm getNet]
-        set loads [list $iterm]
-        set key "before [eco_pin_name $iterm]"
-        if {[llength [$net getBTerms]]} {
-          set net [[eco_output $inst] getNet]
-          set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-          set key "on [$net getName]"
-        }
-        set where [eco_net_where $net]
-        set reach $eco_pad_reach
-        if {[dict exists $refused $key]} {
-          set reach [expr {[dict get $refused $key] - 1.0}]
-        }
-        # the nearer of a buffer and a pair of inverting spares, since the
-        # detour to a pad is most of its delay
-        set single [eco_take [concat $eco_buffering [dict keys $eco_passing]] 1 $where $reach]
-        set pair [eco_take $eco_inverting 2 $where $reach]
-        set spares [expr {$single eq {} ? $pair : $single}]
-        if {$single ne {} && $pair ne {} && [eco_distance [eco_center [lindex $pair 0]] $where] + 2000
-            < [eco_distance [eco_center [lindex $single 0]] $where]} {
-          set spares $pair
-        }
-        if {$spares ne {}} {
-          set best $candidate
-          set pad_distance [expr {double([eco_distance [eco_center [lindex $spares 0]] $where]) / $dbu}]
-          break
-        }
-      }
-      if {$best eq {}} {
-        set stalled [format "hold %.1f ps at %s (%s): no pin of the change on the path keeps %s ps of setup slack\
-          with a free spare in reach" $slack $endpoint $corner $eco_pad_room]
+        lappend padded [concat [eco_insert $net $loads $spares \
+          [format "hold of %s, %.1f ps at %s" $endpoint $slack $corner] $key] $pad_distance]
+        incr edits
         break
       }
-      lappend padded [concat [eco_insert $net $loads $spares \
-        [format "hold of %s, %.1f ps at %s" $endpoint $slack $corner] $key] $pad_distance]
-      incr edits
+      if {!$edits} {
+        lassign [lindex $paths 0] slack corner
+        set stalled [format "hold %.1f ps at %s (%s): no pin of the change on its short paths keeps %s ps of setup\
+          slack with a free spare in reach" $slack $endpoint $corner $eco_pad_room]
+        break
+      }
     }
   }
 
