@@ -72,9 +72,9 @@ $(ECO_BUILD)/final.odb: LEVEL := $(ECO_LEVEL)
 $(ECO_BUILD)/final.odb: BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/final.odb: SDC := $(ECO_SDC)
 $(ECO_BUILD)/final.odb: PARTITION_ENV := $(ECO_PARTITION_ENV)
-# a miss of the change's margins stops the stage unless the sign-off's
-# pending list holds the configuration's slack as open
-ECO_SLACK_OPEN = $(if $(shell grep -s '^$(call signoff_name,$(ECO_LEVEL)):slack ' signoff/pending),1,0)
+# a miss of the change's margins stops the stage unless the pending list
+# holds the stage's margins as open
+ECO_SLACK_OPEN = $(if $(shell grep -s '^tyr_eco_margins ' signoff/pending),1,0)
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.sum
 	$(call run_layout,metal_eco,metal_eco,ECO_BASE_DIR=$(CURDIR)/$(ECO_BASE) ECO_NAME=$(ECO) \

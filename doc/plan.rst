@@ -1063,10 +1063,10 @@ The ECO stage (``make eco``) works on the routed top in these steps.
    routed and extracted again, up to 40 rounds.
 #. The stage fails, naming the end point and its slack, when a path of the
    change keeps less than 5 ps of setup or hold at any corner, or when no
-   pin on a short path can take a pad, unless the sign-off's pending list
-   holds the configuration's slack as open. It then writes the layout and
-   lists every miss in its report, as the sign-off command lists an open
-   item. It fails, naming the net, where a long net finds no free spare
+   pin on a short path can take a pad, unless signoff/pending holds the
+   stage's margins as open (``tyr_eco_margins``). It then writes the layout
+   and lists every miss in its report, as the sign-off command lists an
+   open item. It fails, naming the net, where a long net finds no free spare
    buffer in reach.
 
 A new net may run the spare reach (40 um) once for each step of its

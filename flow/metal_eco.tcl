@@ -841,9 +841,8 @@ foreach corner $eco_corners {
   puts $report [format "design %s setup %.1f ps hold %.1f ps" $corner [worst_slack -max -corner $corner] \
     [worst_slack -min -corner $corner]]
 }
-# a miss stops the stage, unless the sign-off's pending list holds the
-# configuration's slack as open; the layout is then written with every miss
-# in the report
+# a miss stops the stage, unless the pending list holds the stage's margins
+# as open; the layout is then written with every miss in the report
 if {[llength $misses] && $::env(ECO_SLACK_OPEN) ne "1"} {
   close $report
   eco_fail "the change misses its margins: [join [lsort -unique $misses] {; }]"
