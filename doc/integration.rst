@@ -577,15 +577,18 @@ The ECO's new registers are spare flops, which have no scan input, so they
 are in no chain. ATPG must list the stuck-at faults that they make
 untestable as untestable: those on the registers' own pins, on the pins that
 their outputs drive, and on the cells whose outputs reach nothing but these
-registers. ``make check-scan`` names the registers and these pins. The spares
-that the ECO used leave the untestable faults of the free spares.
-``make check-spares`` holds release 1.2's spread to its 40 um and reports
-the reach of the groups that the ECO left whole beside it. Release 1.3 used
-24 spares in 5 of the top's 52 groups (3 flops and 21 gates), and the 47
-groups left whole lie within 44.0 um of every logic cell of the corner,
-against 34.1 um for all 52; 567 logic cells near the sequencer and the core
-registers now lie beyond 40 um of a whole group, so a further change there
-reaches farther or uses the partly used groups' free spares.
+registers. The hold pads of the change have their inputs joined or one input
+tied, so faults on those inputs are untestable as well. ``make check-scan``
+names the registers and these pins. The spares that the ECO used leave the
+untestable faults of the free spares. ``make check-spares`` holds release
+1.2's spread to its 40 um and reports the reach of the groups that the ECO
+left whole beside it. Release 1.3 used 46 spares in 7 of the top's 52 groups
+(3 flops, 38 gates, of which 13 are buffers and hold pads added by the
+stage's timing repair, and 5 ties), and the 45 groups left whole lie within
+57.8 um of every logic cell of the corner, against 34.1 um for all 52; 3,794
+logic cells near the descriptor ports, the sequencer and the core registers
+now lie beyond 40 um of a whole group, so a further change there reaches
+farther or uses the partly used groups' free spares.
 
 Open items
 ----------

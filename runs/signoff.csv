@@ -30,3 +30,19 @@ tyr_snd,setup_slack_ns,0
 tyr_snd,synth_cells,39571
 tyr_snd,timed_endpoints,62647
 tyr_snd,wire_length_um,547261
+tyr_snd_eco,bench_bist_cycles,5129
+tyr_snd_eco,bench_symbol_cycles,5466
+tyr_snd_eco,cell_area_um2,6402.38
+tyr_snd_eco,core_area_um2,344730
+tyr_snd_eco,die_area_um2,346002
+tyr_snd_eco,excepted_endpoints,11881
+tyr_snd_eco,exceptions,24
+tyr_snd_eco,hold_slack_ns,0.004461
+tyr_snd_eco,max_delays_ns,0.709
+tyr_snd_eco,multicycles,27
+tyr_snd_eco,period_ns,0.709
+tyr_snd_eco,power_mw,301.909
+tyr_snd_eco,setup_slack_ns,0
+tyr_snd_eco,synth_cells,39452
+tyr_snd_eco,timed_endpoints,62658
+tyr_snd_eco,wire_length_um,548243
