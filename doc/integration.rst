@@ -593,7 +593,7 @@ farther or uses the partly used groups' free spares.
 Open items
 ----------
 
-The README names the commit of release 1.2, the clean make signoff that
+The README names the commit of release 1.3, the clean make signoff that
 signs it off and its verdict. These items stay open.
 
 Clock skew between the levels

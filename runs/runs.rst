@@ -541,10 +541,55 @@ adjusted capacity; none was short of real tracks.
      - 0
      - 6,643; 6,402
      - 54,839; 57,589 (flow)
+   * - ECO stage with port spares, timing at SS, TT and FF and repair from free spares (runs 18 to 28)
+     - b0ebe32 to 2e4a7c4
+     - tyr_snd
+     - routed ECO; the last 46 spares, 76 nets rerouted
+     - +0.9 (ERROR[2]'s read, SS)
+     - 0
+     - +0.6 (FF), +15.8 (SS)
+     -
+     - 0
+     - 6,402
+     - 57,589 (flow)
+   * - CLEAN17 and CLEAN18, make signoff from fresh clones of 625caf1 and 2e4a7c4
+     - 625caf1, 2e4a7c4
+     - both
+     - stopped: a later ECO stage replaced 625caf1's layout, and the slack row in signoff/pending, which 2e4a7c4's layout no longer needs, would have failed its top
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - TOP17, signoff run signoff/tyr_snd_eco.toml --record -j 12 on the working build
+     - 2e4a7c4's layout, c0b1c7b's pending list
+     - tyr_snd (ECO)
+     - 29 checks pass (frozen, slack, electrical, equiv, lvs, drc, ir, mutants and the rest); levels fails, no partition run in that build folder; 16 figures recorded
+     - 0 (latch); flops met (sign-off)
+     - 0
+     - +4.5 (FF), +12.0 (TT), +22.4 (SS) (sign-off)
+     -
+     - 0
+     - 6,402.4
+     - 39,452 (synthesis)
+   * - CLEAN19, make signoff from a fresh clone of release 1.3, 12 sign-off cores
+     - ab47fd9
+     - both
+     - SIGNOFF PASS at both levels, record compared (partition 29 checks, top's ECO 31, frozen included); check-base equal DEFs; every own script passes; exit 0 after 4,442 s (make_signoff_ab47fd9.txt)
+     - +17.1; 0 (latch), flops met (sign-off)
+     - 0; 0
+     - +9.7; +4.5 (FF) (sign-off)
+     -
+     - 0
+     - 6,643; 6,402
+     - 54,839; 57,589 (flow)
+
 Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst,
 signoff_closure.rst, slew_diagnosis.rst, latch_path.txt, clock_trunk.rst,
 make_signoff_0f5a8e6.txt, make_signoff_67dc934.txt,
 make_signoff_5d01dd0.txt, spares.rst, review_draws.rst,
 eco_revision_3.rst, make_signoff_b438b76.txt, eco_ltf_rule.rst,
-make_signoff_e7f6bbe.txt.
+make_signoff_e7f6bbe.txt, make_signoff_ab47fd9.txt.
