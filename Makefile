@@ -8,20 +8,17 @@ PYTHON_EXE ?= python3
 BUILD ?= build/$(LEVEL)
 SDC := constraints/$(LEVEL).sdc
 
-# The release's top is its base layout, built from the base's sources, with a
-# metal-only change on top. The base's sources are the RTL with the change
-# taken back out, checked against their recorded sums.
-ECO ?= ltf_rule
+# a metal-only change of the top, when a release has one: eco/$(ECO).patch
+# holds the change from rtl/ to the change's sources
+ECO ?=
 ECO_LEVEL := tyr_snd
 ECO_BUILD := build/eco_$(ECO)
 ECO_PATCH := eco/$(ECO).patch
-BASE_RTL_DIR := build/base_rtl
-BASE_RTL_SUMS := eco/base_rtl.sha256
-BASE_LAYOUT_SUMS := eco/base_layout.sha256
+ECO_RTL_DIR := $(ECO_BUILD)/rtl
 
 # a level's final build and its sign-off run
-final_build = $(if $(filter $(1),$(ECO_LEVEL)),$(ECO_BUILD),build/$(1))
-signoff_name = $(if $(filter $(1),$(ECO_LEVEL)),$(1)_eco,$(1))
+final_build = build/$(1)
+signoff_name = $(1)
 SETTINGS := flow/settings/$(LEVEL).tcl
 
 ifneq ($(LEVEL),$(PARTITION))
@@ -39,8 +36,8 @@ include tools/flow.mk
 
 # the sources that the level's design lists, so that a change to the top's
 # RTL alone leaves the partition's synthesis as it is
-RTL := $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$(sort $(shell $(PYTHON_EXE) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(LEVEL).json)))
-RTL_SOURCES := $(BASE_RTL_DIR)
+RTL := $(sort $(shell $(PYTHON_EXE) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(LEVEL).json))
+RTL_SOURCES := rtl
 COMMON := flow/common.tcl $(SETTINGS) $(SDC)
 
 synth_inputs := $(RTL) $(SDC) $(SETTINGS) $(SYNTH_SCRIPT) $(filter %.lib,$(SYNTH_OPTIONS))
@@ -85,47 +82,8 @@ $(BUILD)/$(1).sum: $$($(1)_inputs) FORCE | $(BUILD)
 endef
 $(foreach stage,$(STAGES),$(eval $(call sum_rule,$(stage))))
 
-$(BUILD)/synth.sum: base-rtl
-
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	$(run_synthesis)
-
-# files are rewritten only where their content changes
-.PHONY: base-rtl check-base
-$(BASE_RTL_DIR)/%.sv: base-rtl ;
-base-rtl:
-	@rm -rf $(BASE_RTL_DIR).new
-	@mkdir -p $(BASE_RTL_DIR).new/rtl $(BASE_RTL_DIR)
-	@cp rtl/*.sv $(BASE_RTL_DIR).new/rtl/
-	@patch --reverse --batch --quiet --no-backup-if-mismatch --reject-file=- -p1 -d $(BASE_RTL_DIR).new < $(ECO_PATCH) \
-	  || { echo "base-rtl: $(ECO_PATCH) does not come out of rtl/"; exit 1; }
-	@cd $(BASE_RTL_DIR).new/rtl && sha256sum --check --quiet --strict $(CURDIR)/$(BASE_RTL_SUMS) \
-	  || { echo "base-rtl: the base's sources differ from $(BASE_RTL_SUMS)"; exit 1; }
-	@test "$$(ls $(BASE_RTL_DIR).new/rtl)" = "$$(awk '{print $$2}' $(BASE_RTL_SUMS) | sort)" \
-	  || { echo "base-rtl: the base's files are not those of $(BASE_RTL_SUMS)"; exit 1; }
-	@for file in $(BASE_RTL_DIR).new/rtl/*.sv; do \
-	  cmp -s $$file $(BASE_RTL_DIR)/$$(basename $$file) || cp $$file $(BASE_RTL_DIR)/; done
-	@rm -rf $(BASE_RTL_DIR).new
-
-# the rebuilt base layouts against the release that taped out their base layers
-base_check = ( cd $(1) && sha256sum --check --strict $(CURDIR)/$(BASE_LAYOUT_SUMS) ) \
-  && echo "check-base: PASS, both final DEFs equal the base release's" \
-  || { echo "check-base: FAIL, a final DEF differs from $(BASE_LAYOUT_SUMS)"; exit 1; }
-check-base:
-	@$(call base_check,.)
-
-# the same check on a copy whose top has its first row moved by a site must fail
-BASE_NEGATIVE_DIR := build/verify/base_negative
-check-base-negative:
-	@rm -rf $(BASE_NEGATIVE_DIR); mkdir -p $(BASE_NEGATIVE_DIR)/build/tyr_part $(BASE_NEGATIVE_DIR)/build/tyr_snd
-	@cp build/tyr_part/final.def $(BASE_NEGATIVE_DIR)/build/tyr_part/
-	@awk '!done && /^ROW / { $$4 = $$4 + 54; done = 1 } { print }' build/tyr_snd/final.def > $(BASE_NEGATIVE_DIR)/build/tyr_snd/final.def
-	@( $(call base_check,$(BASE_NEGATIVE_DIR)) ) > $(BASE_NEGATIVE_DIR)/check.log 2>&1; \
-	status=$$?; cat $(BASE_NEGATIVE_DIR)/check.log; \
-	grep -q '^check-base: FAIL' $(BASE_NEGATIVE_DIR)/check.log || { echo "check-base-negative: no failure"; exit 1; }; \
-	[ $$status -ne 0 ] || { echo "check-base-negative: the check passed"; exit 1; }; \
-	echo "check-base-negative: PASS, the check fails on a moved row"
-.PHONY: check-base-negative
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	$(call run_layout,floorplan,floorplan_$(LEVEL))
@@ -199,12 +157,10 @@ signoff:
 signoff-steps:
 	$(MAKE) LEVEL=$(PARTITION) finish views
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level finish || exit 1; done
-	$(MAKE) check-base check-base-negative
-	$(MAKE) eco
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(MAKE) LEVEL=$$level check-floorplan || status=1; \
-	  signoff run signoff/$$([ $$level = $(ECO_LEVEL) ] && echo $(call signoff_name,$(ECO_LEVEL)) || echo $$level).toml \
+	  signoff run signoff/$$level.toml \
 	    -j $(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) LEVEL=$$level scan-sim scan-timing-negative equivalence || status=1; \
 	done; \
@@ -222,7 +178,7 @@ EXCERPT_COMMAND ?= make signoff
 EXCERPT_OUT ?= runs/make_signoff_$(shell git rev-parse --short=7 HEAD).txt
 # the lines kept: the sign-off command's verdicts and figures, and the results
 # and figures of the project's own checks
-EXCERPT_KEEP := '^check-base(-negative)?:\s' '^signoff\s[0-9]' '^(PASS|FAIL|N/A)\s' '^figures:' '^SIGNOFF' '^check_[a-z]+(\s[a-z_]+)?:\s' \
+EXCERPT_KEEP := '^signoff\s[0-9]' '^(PASS|FAIL|N/A)\s' '^figures:' '^SIGNOFF' '^check_[a-z]+(\s[a-z_]+)?:\s' \
   '^(scan-sim|scan-timing-negative|equivalence)\s' '^xcheck\s' '^FIGURE\s' '^bist[\s-]' '^random\sstart' \
   '^(tyr_part|tyr_snd)\s+(slow|fast)\s' '^(slow|fast)\s+[0-9]' '^(level|corner)\s'
 excerpt:

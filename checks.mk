@@ -14,7 +14,7 @@ CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22
 # a level's final build as a sub-make's BUILD. The ECO's folder is named as
 # FOLDER/. so that the Makefile's stage rules for BUILD and eco.mk's rules for
 # the same files stay apart, which make would otherwise warn about.
-level_build = $(call final_build,$(1))$(if $(filter $(1),$(ECO_LEVEL)),/.)
+level_build = $(call final_build,$(1))$(if $(ECO),$(if $(filter $(1),$(ECO_LEVEL)),/.))
 
 # a level's sign-off run, which SIGNOFF_RUN_LEVEL can point elsewhere
 signoff_run = $(or $(SIGNOFF_RUN_$(1)),build/signoff/$(call signoff_name,$(1)))
@@ -60,7 +60,7 @@ spare_check = $(PYTHON_EXE) scripts/check_spares.py check --level $(1) --def $(2
 
 # the ECO's table of the spares that it used, and the base it was made on
 ECO_SPARE_TABLE ?= $(ECO_BUILD)/eco_spares.tsv
-eco_spare_options = $(if $(filter $(1),$(ECO_LEVEL)),--base-def build/$(1)/final.def --state $(ECO_SPARE_TABLE))
+eco_spare_options = $(if $(ECO),$(if $(filter $(1),$(ECO_LEVEL)),--base-def build/$(1)/final.def --state $(ECO_SPARE_TABLE)))
 
 check-spares:
 	@status=0; \
@@ -143,7 +143,7 @@ check-scan-level:
 check-scan: check-scan-trace
 	$(PYTHON_EXE) scripts/check_scan.py --partition $(CHECK_PARTITION)=$(call final_build,$(CHECK_PARTITION))/scan_trace.tsv \
 	  --top $(CHECK_TOP)=$(call final_build,$(CHECK_TOP))/scan_trace.tsv --map build/scan_map.tsv \
-	  $(foreach level,$(filter $(CHECK_LEVELS),$(ECO_LEVEL)),--spares $(level)=$(ECO_SPARE_TABLE))
+	  $(if $(ECO),$(foreach level,$(filter $(CHECK_LEVELS),$(ECO_LEVEL)),--spares $(level)=$(ECO_SPARE_TABLE)))
 
 # 3% at 1.25 times the power is 2.4% at the workload's own
 check-ir:

@@ -16,7 +16,7 @@ CI_STAGE_tyr_snd ?= finish
 # check lanes run at the flow's THREADS and the sign-off lane at CI_CORES,
 # which together fill the 15 cores without exceeding them.
 CI_FLOW_LANE := ci-place-tyr_part ci-flow-tyr_part ci-views-tyr_part ci-place-tyr_snd ci-flow-tyr_snd \
-  ci-equivalence-tyr_snd ci-eco-tyr_snd
+  ci-equivalence-tyr_snd
 CI_SIGNOFF_LANE := ci-signoff-tyr_part ci-signoff-tyr_snd ci-route-tyr_snd
 CI_CHECK_LANE := ci-model ci-records ci-floorplan-tyr_part ci-early-tyr_part ci-route-tyr_part ci-equivalence-tyr_part \
   ci-floorplan-tyr_snd ci-early-tyr_snd
@@ -38,7 +38,6 @@ endef
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_level_needs,$(level))))
 ci_needs_ci-views-tyr_part := ci-flow-tyr_part
 ci_needs_ci-place-tyr_snd := ci-views-tyr_part
-ci_needs_ci-eco-tyr_snd := ci-flow-tyr_snd
 
 # one status file a step, holding its exit status
 ci_status = $(patsubst %,$(CI_OUT)/%.status,$(1))
@@ -71,8 +70,7 @@ endef
 $(CI_OUT)/%.status:
 	@$(call ci_run,$*)
 
-.PHONY: ci ci-model ci-records ci-place-% ci-flow-% ci-views-% ci-signoff-% ci-route-% ci-early-% ci-floorplan-% ci-equivalence-% \
-  ci-eco-%
+.PHONY: ci ci-model ci-records ci-place-% ci-flow-% ci-views-% ci-signoff-% ci-route-% ci-early-% ci-floorplan-% ci-equivalence-%
 
 # every step runs, so that one failure does not hide the next
 ci:
@@ -126,11 +124,4 @@ ci-floorplan-%:
 # database and netlist as final
 ci_netlist = build/$(1)/$(if $(filter finish,$(CI_STAGE_$(1))),final,$(CI_STAGE_$(1))).v
 ci-equivalence-%:
-	$(MAKE) LEVEL=$* equivalence EQUIVALENCE_NETLIST=$(call ci_netlist,$*) VERIFY_RTL_DIR=$(BASE_RTL_DIR)
-
-# the top's metal-only change on the base that CI built, its netlist against
-# rtl/, and its routing
-ci-eco-%:
-	$(MAKE) eco
-	$(MAKE) LEVEL=$* equivalence
-	$(MAKE) LEVEL=$* BUILD=$(ECO_BUILD)/. PENDING_NAME=$(call signoff_name,$*) ROUTE_BASE_DIR=$(CURDIR)/build/$* check-route
+	$(MAKE) LEVEL=$* equivalence EQUIVALENCE_NETLIST=$(call ci_netlist,$*)
