@@ -16,8 +16,9 @@ ECO_BUILD := build/eco_$(ECO)
 ECO_PATCH := eco/$(ECO).patch
 ECO_RTL_DIR := $(ECO_BUILD)/rtl
 
-# a level's final build and its sign-off run
-final_build = build/$(1)
+# a level's final build and its sign-off run. With a change named, the
+# top's final build is the ECO's.
+final_build = $(if $(and $(ECO),$(filter $(1),$(ECO_LEVEL))),$(ECO_BUILD),build/$(1))
 signoff_name = $(1)
 SETTINGS := flow/settings/$(LEVEL).tcl
 

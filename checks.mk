@@ -49,14 +49,19 @@ SPARE_MIX := nand2=NAND2xp33_ASAP7_75t_L:3 nor2=NOR2xp33_ASAP7_75t_L:3 inv=INVx1
   aoi21=AOI21xp33_ASAP7_75t_L:1 aoi22=AOI22xp33_ASAP7_75t_L:1 oai21=OAI21xp33_ASAP7_75t_L:1 \
   oai22=OAI22xp33_ASAP7_75t_L:1 xnor2=XNOR2xp5_ASAP7_75t_L:2 xor2=XOR2xp5_ASAP7_75t_L:1 \
   ao22=AO22x1_ASAP7_75t_L:2 dff=DFFHQNx1_ASAP7_75t_L:2 buf=BUFx2_ASAP7_75t_L:1 \
+  delay1=HB1xp67_ASAP7_75t_L:1 delay4=HB4xp67_ASAP7_75t_L:1 buf4=BUFx4f_ASAP7_75t_L:1 \
   tielo=TIELOx1_ASAP7_75t_L tiehi=TIEHIx1_ASAP7_75t_L
 SPARE_TIED_HIGH := nor2 oai21 oai22 ao22
 SPARE_REACH_$(CHECK_PARTITION) := 30
 SPARE_REACH_$(CHECK_TOP) := 40
 SPARE_AREA_LIMIT := 2
+# at the top, the registers fed from the descriptor input and the read
+# multiplexer's last stage, each 5 um beyond the reach that placement aims at
+SPARE_TARGETS_$(CHECK_TOP) := 'descriptor=cone:desc_*:23' 'read_mux=drivers:u_core_regs.apb_rdata*,u_apb.prdata*:15'
 spare_check = $(PYTHON_EXE) scripts/check_spares.py check --level $(1) --def $(2) --reach $(SPARE_REACH_$(1)) \
   --area-limit $(SPARE_AREA_LIMIT) --mix $(SPARE_MIX) --tied-high $(SPARE_TIED_HIGH) \
-  $(if $(filter $(1),$(CHECK_TOP)),--corner $(CHECK_PARTITION)) $(addprefix --lef ,$(CHECK_LEFS))
+  $(if $(filter $(1),$(CHECK_TOP)),--corner $(CHECK_PARTITION)) $(addprefix --target ,$(SPARE_TARGETS_$(1))) \
+  $(addprefix --lef ,$(CHECK_LEFS))
 
 # the ECO's table of the spares that it used, and the base it was made on
 ECO_SPARE_TABLE ?= $(ECO_BUILD)/eco_spares.tsv
@@ -70,20 +75,31 @@ check-spares:
 
 # The groups within 60 um of the partition's centre are taken out of a copy
 # of its layout, which leaves logic out of reach, so the check must fail on
-# distance. Any other ending fails here.
+# distance. At the top the groups within 15 um of the read multiplexer's
+# last stage are taken out, and the check must fail on that target. Any
+# other ending fails here.
 SPARE_NEGATIVE_RADIUS := 60
 SPARE_NEGATIVE_DIR := build/verify/spares_negative
-check-spares-negative:
-	@mkdir -p $(SPARE_NEGATIVE_DIR)
-	$(PYTHON_EXE) scripts/check_spares.py remove --def build/$(CHECK_PARTITION)/final.def \
-	  --radius $(SPARE_NEGATIVE_RADIUS) --out $(SPARE_NEGATIVE_DIR)/final.def $(addprefix --lef ,$(CHECK_LEFS))
-	@$(call spare_check,$(CHECK_PARTITION),$(SPARE_NEGATIVE_DIR)/final.def) > $(SPARE_NEGATIVE_DIR)/check.log; \
-	status=$$?; \
-	cat $(SPARE_NEGATIVE_DIR)/check.log; \
-	echo "check-spares-negative: exit $$status"; \
-	grep -q '^check_spares $(CHECK_PARTITION): FAIL (.*distance.*)' $(SPARE_NEGATIVE_DIR)/check.log \
-	  || { echo "check-spares-negative: no failure on distance"; exit 1; }; \
+SPARE_NEGATIVE_TARGET := read_mux
+SPARE_NEGATIVE_TARGET_RADIUS := 15
+spare_negative_verdict = status=$$?; \
+	cat $(2); \
+	echo "check-spares-negative: $(1) exit $$status"; \
+	grep -q '^check_spares $(1): FAIL (.*$(3).*)' $(2) || { echo "check-spares-negative: no failure on $(3) at $(1)"; exit 1; }; \
+	$(if $(4),grep -q '^check_spares $(1): $(3): $(4):' $(2) || { echo "check-spares-negative: no failure on $(4)"; exit 1; };) \
 	[ $$status -eq 1 ] || { echo "check-spares-negative: the check ended with exit $$status"; exit 1; }
+check-spares-negative:
+	@mkdir -p $(SPARE_NEGATIVE_DIR)/$(CHECK_PARTITION) $(SPARE_NEGATIVE_DIR)/$(CHECK_TOP)
+	$(PYTHON_EXE) scripts/check_spares.py remove --def build/$(CHECK_PARTITION)/final.def \
+	  --radius $(SPARE_NEGATIVE_RADIUS) --out $(SPARE_NEGATIVE_DIR)/$(CHECK_PARTITION)/final.def $(addprefix --lef ,$(CHECK_LEFS))
+	@$(call spare_check,$(CHECK_PARTITION),$(SPARE_NEGATIVE_DIR)/$(CHECK_PARTITION)/final.def) \
+	  > $(SPARE_NEGATIVE_DIR)/$(CHECK_PARTITION)/check.log; \
+	$(call spare_negative_verdict,$(CHECK_PARTITION),$(SPARE_NEGATIVE_DIR)/$(CHECK_PARTITION)/check.log,distance)
+	$(PYTHON_EXE) scripts/check_spares.py remove --def build/$(CHECK_TOP)/final.def \
+	  --near $(filter '$(SPARE_NEGATIVE_TARGET)=%,$(SPARE_TARGETS_$(CHECK_TOP))) --radius $(SPARE_NEGATIVE_TARGET_RADIUS) \
+	  --out $(SPARE_NEGATIVE_DIR)/$(CHECK_TOP)/final.def $(addprefix --lef ,$(CHECK_LEFS))
+	@$(call spare_check,$(CHECK_TOP),$(SPARE_NEGATIVE_DIR)/$(CHECK_TOP)/final.def) > $(SPARE_NEGATIVE_DIR)/$(CHECK_TOP)/check.log; \
+	$(call spare_negative_verdict,$(CHECK_TOP),$(SPARE_NEGATIVE_DIR)/$(CHECK_TOP)/check.log,target,$(SPARE_NEGATIVE_TARGET))
 
 check-channels:
 	$(PYTHON_EXE) scripts/check_channels.py --def build/$(CHECK_TOP)/place.def \

@@ -1,6 +1,7 @@
-# metal-only change of the top. eco/$(ECO).patch holds the change from the
-# base's sources to rtl/; the stage finds it from the two netlists and wires
-# it from the base's spares.
+# metal-only change of the top. rtl/ holds the base's sources and
+# eco/$(ECO).patch the change, which make applies to a copy of rtl/; the
+# stage finds the change from the two netlists and wires it from the base's
+# spares.
 ECO_BASE := build/$(ECO_LEVEL)
 ECO_SDC := constraints/$(ECO_LEVEL).sdc
 ECO_SOURCES := $(sort $(shell $(PYTHON_EXE) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(ECO_LEVEL).json))
@@ -17,20 +18,43 @@ ECO_CHOICES := $(ECO_BUILD)/base/choices.txt
 ECO_SYNTH_OPTIONS := $(ECO_BOX_OPTIONS) -stages $(ECO_BUILD)/synth_stages -like $(ECO_CHOICES)
 ECO_BASE_SYNTH_OPTIONS := $(ECO_BOX_OPTIONS) -stages $(ECO_BUILD)/base/synth_stages -choices $(ECO_CHOICES)
 
-eco_choices_prerequisites := $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$(ECO_SOURCES)) designs/$(ECO_LEVEL).json $(ECO_SDC) \
+eco_choices_prerequisites := $(ECO_SOURCES) designs/$(ECO_LEVEL).json $(ECO_SDC) \
   flow/settings/$(ECO_LEVEL).tcl $(SYNTH_SCRIPT)
 eco_choices_inputs := $(eco_choices_prerequisites) $(PARTITION_BUILD)/$(PARTITION)_slow.lib
-eco_synth_prerequisites := $(ECO_SOURCES) designs/$(ECO_LEVEL).json $(ECO_SDC) flow/settings/$(ECO_LEVEL).tcl $(SYNTH_SCRIPT) \
-  $(ECO_BUILD)/base/synth.v
+# the copy follows from rtl/ and the patch, so these stand for it
+eco_synth_prerequisites := $(ECO_SOURCES) $(ECO_PATCH) designs/$(ECO_LEVEL).json $(ECO_SDC) flow/settings/$(ECO_LEVEL).tcl \
+  $(SYNTH_SCRIPT) $(ECO_BUILD)/base/synth.v
 eco_synth_inputs := $(eco_synth_prerequisites) $(PARTITION_BUILD)/$(PARTITION)_slow.lib $(ECO_CHOICES)
 eco_layout_prerequisites := $(ECO_BUILD)/synth.v flow/common.tcl flow/settings/$(ECO_LEVEL).tcl $(ECO_SDC) \
   flow/metal_eco.tcl scripts/eco_patch.py $(CONE_SYNTH_SCRIPT) signoff/pending
 eco_layout_inputs := $(eco_layout_prerequisites) $(ECO_BASE)/final.odb $(ECO_PARTITION_VIEWS) \
   $(PARTITION_BUILD)/final.gds
 
-.PHONY: eco-synth eco
+.PHONY: eco-synth eco eco-rtl
+ifeq ($(ECO),)
+eco eco-synth eco-rtl:
+	@echo "eco: no change named; make eco ECO=NAME applies eco/NAME.patch"; exit 1
+else
 eco-synth: $(ECO_BUILD)/synth.v
 eco: $(ECO_BUILD)/final.gds
+
+eco/%.patch:
+	@echo "eco: no patch eco/$*.patch"; exit 1
+
+# the change's sources: rtl/ with the patch applied forward. Files are
+# rewritten only where their content changes.
+eco-rtl: $(ECO_PATCH)
+	@rm -rf $(ECO_RTL_DIR).new
+	@mkdir -p $(ECO_RTL_DIR).new/rtl $(ECO_RTL_DIR)
+	@cp rtl/*.sv $(ECO_RTL_DIR).new/rtl/
+	@patch --forward --batch --quiet --no-backup-if-mismatch --reject-file=- -p1 -d $(ECO_RTL_DIR).new < $(ECO_PATCH) \
+	  || { echo "eco-rtl: $(ECO_PATCH) does not apply to rtl/"; rm -rf $(ECO_RTL_DIR).new; exit 1; }
+	@for file in $(ECO_RTL_DIR).new/rtl/*.sv; do \
+	  cmp -s $$file $(ECO_RTL_DIR)/$$(basename $$file) || cp $$file $(ECO_RTL_DIR)/; done
+	@for file in $(ECO_RTL_DIR)/*.sv; do \
+	  test -f $(ECO_RTL_DIR).new/rtl/$$(basename $$file) || rm $$file; done
+	@rm -rf $(ECO_RTL_DIR).new
+endif
 
 # sums as the stages' own: a step runs again when an input's content changes
 define eco_sum_rule
@@ -42,7 +66,7 @@ endef
 $(eval $(call eco_sum_rule,choices))
 $(eval $(call eco_sum_rule,synth))
 $(eval $(call eco_sum_rule,layout))
-$(ECO_BUILD)/choices.sum: base-rtl
+$(ECO_BUILD)/synth.sum: eco-rtl
 
 # the base's synthesis again, which writes the choices that the change's
 # synthesis follows, so that the two netlists differ where the RTL does. Its
@@ -50,7 +74,7 @@ $(ECO_BUILD)/choices.sum: base-rtl
 $(ECO_BUILD)/base/synth.v: LEVEL := $(ECO_LEVEL)
 $(ECO_BUILD)/base/synth.v: BUILD := $(ECO_BUILD)/base
 $(ECO_BUILD)/base/synth.v: SDC := $(ECO_SDC)
-$(ECO_BUILD)/base/synth.v: RTL_SOURCES := $(BASE_RTL_DIR)
+$(ECO_BUILD)/base/synth.v: RTL_SOURCES := rtl
 $(ECO_BUILD)/base/synth.v: SYNTH_OPTIONS := $(ECO_BASE_SYNTH_OPTIONS)
 $(ECO_BUILD)/base/synth.v: PARTITION_ENV := $(ECO_PARTITION_ENV)
 $(ECO_BUILD)/base/synth.v: $(ECO_BUILD)/choices.sum
@@ -58,11 +82,11 @@ $(ECO_BUILD)/base/synth.v: $(ECO_BUILD)/choices.sum
 	$(run_synthesis)
 	cmp -s $@ $(ECO_BASE)/synth.v || { echo "eco: the base's synthesis no longer gives the base's netlist"; rm $@; exit 1; }
 
-# the release's RTL, synthesized as the base was
+# the change's sources, synthesized as the base was
 $(ECO_BUILD)/synth.v: LEVEL := $(ECO_LEVEL)
 $(ECO_BUILD)/synth.v: BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/synth.v: SDC := $(ECO_SDC)
-$(ECO_BUILD)/synth.v: RTL_SOURCES := rtl
+$(ECO_BUILD)/synth.v: RTL_SOURCES := $(ECO_RTL_DIR)
 $(ECO_BUILD)/synth.v: SYNTH_OPTIONS := $(ECO_SYNTH_OPTIONS)
 $(ECO_BUILD)/synth.v: PARTITION_ENV := $(ECO_PARTITION_ENV)
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum

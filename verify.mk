@@ -5,7 +5,8 @@ VERIFY_TOP := tyr_snd
 VERIFY_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_128x64
 VERIFY_CELLS := build/verify/cells
 SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
-VERIFY_RTL_DIR ?= rtl
+# an ECO's netlist against the change's sources
+VERIFY_RTL_DIR ?= $(if $(and $(ECO),$(filter $(LEVEL),$(ECO_LEVEL))),$(ECO_RTL_DIR),rtl)
 VERIFY_RTL = $(VERIFY_RTL_DIR)/tyr_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(VERIFY_RTL_DIR)/*.sv)))
 
 include tools/verify.mk

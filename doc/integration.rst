@@ -482,10 +482,13 @@ Spare cells
 Both levels carry groups of spare cells in their base layers, so that a
 change of function can be made in metal alone. Each group holds three
 NAND2, three NOR2 and three inverters, an AOI21, an AOI22, an OAI21 and an
-OAI22, two XNOR2 and an XOR2, two AO22, two flops (DFFHQNx1), a buffer and a
-tie-high and a tie-low cell that hold every spare input. Outputs are open.
-One group, or two neighbouring ones, builds a change the size of a 3-bit
-comparison that sets a write-one-to-clear status bit, with its read path.
+OAI22, two XNOR2 and an XOR2, two AO22, two flops (DFFHQNx1), a BUFx2, a
+BUFx4f, two delay cells (HB1xp67 and HB4xp67) and a tie-high and a tie-low
+cell that hold every spare input. Outputs are open. One group, or two
+neighbouring ones, builds a change the size of a 3-bit comparison that sets
+a write-one-to-clear status bit, with its read path, and the delay cells and
+the BUFx4f pad its hold and drive its long nets. The table gives the groups
+of the final layouts of run SPARE3.
 
 .. list-table::
    :header-rows: 1
@@ -496,18 +499,20 @@ comparison that sets a write-one-to-clear status bit, with its read path.
      - farthest logic cell from a group
      - where
    * - partition
-     - 49
-     - 1,127
-     - 26.4 um (limit 30 um)
+     - 43
+     - 1,118
+     - 26.5 um (limit 30 um)
      - at the lane control, grid writer, readers and macro collars, and
        spread over the logic
    * - top
-     - 52
-     - 1,196
-     - 34.1 um (limit 40 um, over the corner)
-     - at the APB slave and registers, sequencer, BIST controller and TAP,
-       in the channel beside each partition edge with pins, and spread over
-       the corner
+     - 49
+     - 1,274
+     - 34.9 um (limit 40 um, over the corner); 17.9 um from the registers
+       fed from the descriptor input (limit 23 um) and 9.6 um from the read
+       multiplexer's last stage (limit 15 um)
+     - at the APB slave and registers, BIST controller and TAP, near the
+       descriptor input registers and the read multiplexer, in the channel
+       beside each partition edge with pins, and spread over the corner
 
 ``spare_map.tsv`` lists every spare with its level, group, instance, cell,
 location (lower left, um), orientation and state, from the final DEF of each
@@ -521,24 +526,27 @@ spare flops' clock pins are tied low, so they are on no clock tree and in no
 scan chain.
 
 A metal fix is made on the released routed database of the level that
-holds the change. The changed RTL is synthesized again, and the ECO stage
-wires the change where it enters the base's logic, builds the remaining
-cones from the spare cells alone, maps each gate onto a free spare in reach
+holds the change. The fix's RTL is kept as a patch against the release's
+sources, which make applies to a copy. It is synthesized again, and the ECO
+stage wires the change where it enters the base's logic, builds the
+remaining cones from the spare cells alone, maps each gate onto a free spare
+in reach, pads hold and drives long nets from the delay cells and buffers,
 and routes only the changed nets, with every cell, fill and tap left in
 place (see Metal-only changes in the plan). A spare flop that is used gets
-its clock pin joined to the nearest leaf net of the level's clock tree. A fix inside the partition changes all four instances, which
-share one layout. The result is signed off with the level's sign-off
-configuration for the ECO, whose frozen check holds the base layers, ports,
-pins and outline to the release.
+its clock pin joined to the nearest leaf net of the level's clock tree. A
+fix inside the partition changes all four instances, which share one
+layout. The result is signed off with a sign-off configuration written for
+the fix, whose frozen check holds the base layers, ports, pins and outline
+to the release.
 
-The ID register's low byte is the layout revision (2 in release 1.2). Each
+The ID register's low byte is the layout revision (3 in release 1.3). Each
 of its bits has a tie-high and a tie-low cell beside the ID read path, so a
 metal fix also sets the revision that software reads.
 
 Every stuck-at fault on a spare's pins and on its group's tie nets is
 untestable, since the inputs are constant and the outputs unobserved
-(142 a group, 35,216 over the 248 groups of the block, 49 in each partition and 52 at the top). ATPG must list
-them as untestable, not as undetected.
+(154 a group, 34,034 over the 221 groups of the block, 43 in each partition
+and 49 at the top). ATPG must list them as untestable, not as undetected.
 
 Release 1.3
 -----------

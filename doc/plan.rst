@@ -846,7 +846,11 @@ write-one-to-clear, together with its APB read path. The comparison takes
 about a dozen gates (an XNOR a bit for equality, inverters, and NAND, NOR,
 AOI and OAI gates to combine the bits), the status bit a flop with an AOI or
 OAI for set and clear, and the read path an AO22 into the read multiplexer
-behind a NAND or NOR of the address decode.
+behind a NAND or NOR of the address decode. Two delay cells and a strong
+buffer serve the change's timing, as hold pads on its short paths and as
+repeaters on its long new nets. Release 1.3's change, wired from a mix
+without them, padded hold with XOR, XNOR and AO22 spares and pairs of
+inverters and kept less than its 5 ps margins.
 
 .. list-table::
    :header-rows: 1
@@ -891,42 +895,86 @@ behind a NAND or NOR of the address decode.
      - BUFx2
      - 1
      - 0.073
+   * - strong buffer
+     - BUFx4f
+     - 1
+     - 0.117
+   * - delay cells
+     - HB1xp67, HB4xp67
+     - 1 each
+     - 0.160
    * - tie-high, tie-low
      - TIEHIx1, TIELOx1
      - 1 each
      - 0.087
    * - group
      -
-     - 23
-     - 2.205
+     - 26
+     - 2.479
 
-All are LVT cells of the kind the flow already uses. The kit has no flop
-with a reset among the cells the flow may use, and every register of the
-design resets synchronously, so a spare flop takes its reset as a gate in
-its D path, as the design's own registers do. The tie-low cell holds the
-inputs of the NAND, inverter, AOI, XOR, XNOR, buffer and flop spares, and the
-tie-high cell those of the NOR, OAI and AO22 spares, 27 and 21 pins. Outputs
-are left open.
+All are LVT cells. Synthesis bars the xp cells and the flow's repair takes
+the delay cells for hold alone, but a spare is placed as an instance and
+only a change wires it, so neither rule reaches the spares. The kit has no
+flop with a reset among the cells the flow may use, and every register of
+the design resets synchronously, so a spare flop takes its reset as a gate
+in its D path, as the design's own registers do. The tie-low cell holds the
+inputs of the NAND, inverter, AOI, XOR, XNOR, buffer, delay cell and flop
+spares, and the tie-high cell those of the NOR, OAI and AO22 spares, 30 and
+21 pins. Outputs are left open.
 
 Spares are placed by the placement step after global placement and tie
 repair, ahead of legalization. Sites come from the placed logic. A group
 stands at the centroid of each cluster of logic where a fix is likeliest
 (partition: lane control, grid writer, the two readers and the macro
 collars, with clusters closer than 12 um sharing a group; top: APB slave,
-core registers, sequencer with the descriptor input, BIST controller and
-TAP), and at the top one more stands in the channel beside each partition
-edge that has pins. Further groups are added, each where it reaches the most
-logic left, moved up to 4 um to a sparser spot, until every logic cell lies
-within 24 um (partition) or 30 um (top's corner) of a group. No group stands
-within 8 um of an edge with ports, where the port registers and buffers
-crowd. In a first partition layout, with a group among the output registers
-at the north-west corner, one IFFT output's clock to output grew by 118 ps,
-because its register's scan path took a hold buffer placed 48 um away. At
-the top the chooser also covers points on the rows every 3 um within 34 um,
-since repair later adds buffers in the corner's empty parts. The project's
-spread check then holds every logic cell of the final layout within 30 um of
-a group in the partition and within 40 um at the top's corner, and the
-spares to at most 2% of the level's standard-cell area.
+core registers, BIST controller and TAP), and at the top one more stands in
+the channel beside each partition edge that has pins. Two sites that end
+within 1 um of each other are one. Further groups are added, each where it
+reaches the most logic left, moved up to 4 um to a sparser spot, until every
+logic cell lies within 24 um (partition) or 30 um (top's corner) of a group.
+No group stands within 8 um of an edge with ports, where the port registers
+and buffers crowd. In a first partition layout, with a group among the
+output registers at the north-west corner, one IFFT output's clock to output
+grew by 118 ps, because its register's scan path took a hold buffer placed
+48 um away. At the top the chooser also covers points on the rows every 3 um
+within 34 um, since repair later adds buffers in the corner's empty parts.
+
+At the top two sets of cells are covered as well, each at a reach of its
+own, because release 1.3's change ran out of spares near the first and found
+none beside the second. Both are found in the placed netlist, and the
+sequencer's cluster gave way to the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - cells
+     - reach at placement
+     - reach in the check
+   * - descriptor input registers
+     - every register whose D cone starts at a ``desc_*`` input port
+     - 18 um
+     - 23 um
+   * - read multiplexer's last stage
+     - the cell ahead of the D pin of each ``u_core_regs.apb_rdata`` and
+       ``u_apb.prdata`` register, past any buffer or delay cell
+     - 10 um
+     - 15 um
+
+Chosen one at a time, the groups include some that the others make
+redundant: the top's first two layouts with the new mix took 54 groups
+each, 2.13% of the cell area in the first (runs SPARE1 and SPARE2). So a
+group whose bins all lie within reach of other groups is dropped, and every
+other one moves to the spot, no denser, that still reaches what it alone
+reaches and shares the most with the others, until no group can be dropped.
+
+The project's spread check holds every logic cell of the final layout
+within 30 um of a group in the partition and within 40 um at the top's
+corner, the two sets at the top within the reach of the table above, and the
+spares to at most 2% of the level's standard-cell area. A copy of the top
+without the groups within 15 um of the read multiplexer's last stage must
+fail it (``make check-spares-negative``). On the final layouts of run SPARE3
+the check reads:
 
 .. list-table::
    :header-rows: 1
@@ -937,18 +985,21 @@ spares to at most 2% of the level's standard-cell area.
      - area (um2)
      - share of cell area
      - farthest logic cell
+     - farthest descriptor input register, read multiplexer cell
    * - partition
-     - 49
-     - 1,127
-     - 107.9
-     - 1.62%
-     - 26.4 um
+     - 43
+     - 1,118
+     - 106.6
+     - 1.63%
+     - 26.5 um
+     -
    * - top
-     - 52
-     - 1,196
-     - 114.5
-     - 1.79%
-     - 34.1 um
+     - 49
+     - 1,274
+     - 121.5
+     - 1.90%
+     - 34.9 um
+     - 17.9 um, 9.6 um
 
 Spares are named ``spare_NNN_FUNCTION_K`` by group, and their tie nets
 ``spare_NNN_low`` and ``spare_NNN_high``. Gates and ties are marked
@@ -963,9 +1014,9 @@ other.
 
 Every stuck-at fault on a spare's pins and on its group's tie nets is
 untestable, since the inputs are constant and the outputs unobserved. The
-spares add 142 such faults a group, 71 pins each stuck at 0 and at 1, or
-35,216 over the block's 248 groups. The chain rules of the scan plan keep
-their figures, since no spare is in a chain.
+spares add 154 such faults a group, 77 pins each stuck at 0 and at 1, or
+34,034 over the block's 221 groups (run SPARE3). The chain rules of the scan
+plan keep their figures, since no spare is in a chain.
 
 The ID register's low byte is the layout revision. Each of its bits has a
 tie-high and a tie-low cell of its own, placed side by side beside the ID
@@ -981,22 +1032,23 @@ and rewires M1 pins through V1 and above.
 Metal-only changes
 ------------------
 
-``rtl/`` holds the function of the latest release. A release made in metal
-alone keeps the sources of its base layers as the patch ``eco/NAME.patch``,
-the change from those sources to ``rtl/``. make takes the patch back out of
-a copy of ``rtl/`` into ``build/base_rtl``, checks every file against the
-sums in ``eco/base_rtl.sha256`` (the RTL of release 1.2), and builds both
-levels' base layouts from that copy with the scripts of release 1.2.
-``make check-base`` then compares both final DEFs with the sums of release
-1.2's in ``eco/base_layout.sha256``, and fails on a copy whose top has one
-row moved by a site (``make check-base-negative``).
+``rtl/`` holds the sources of the latest base layers, from which make
+builds both levels. A change made in metal alone on those layers is kept as
+a patch against them, ``eco/NAME.patch``. make applies the patch forward to
+a copy of ``rtl/`` in ``build/eco_NAME/rtl``, and the ECO stage
+(``make eco ECO=NAME``) builds the change on the routed top from that copy.
+Without ECO, ``make eco`` stops with a one-line message. Once a release
+takes new base layers, its change moves into ``rtl/`` and the patch leaves,
+as release 1.3's change did in release 1.4. With ECO named, the project's
+checks, equivalence and hand-off read the top from ``build/eco_NAME`` and
+compare its netlist with the patched copy.
 
-The ECO stage (``make eco``) works on the routed top in these steps.
+The ECO stage works on the routed top in these steps.
 
-#. The base's synthesis runs again and must give the base's netlist exactly.
-   It writes how each operator was built, and the release's RTL is then
-   synthesized following those choices, so that the two netlists differ
-   where the RTL does and seldom elsewhere.
+#. The base's synthesis runs again from ``rtl/`` and must give the base's
+   netlist exactly. It writes how each operator was built, and the
+   change's sources are then synthesized following those choices, so that
+   the two netlists differ where the RTL does and seldom elsewhere.
 #. Each register input and output port of the new netlist is compared with
    the routed base's, registers paired by name and scan held off, first
    under 2,048 random patterns and then by a SAT proof.
@@ -1013,8 +1065,9 @@ The ECO stage (``make eco``) works on the routed top in these steps.
    net of its own and only the difference is built. Otherwise the new
    function's cone is taken from the new netlist down to nets that the base
    has.
-#. The cones are synthesized again from the spare mix's combinational cells
-   alone, so that every cell of the result is one spare.
+#. The cones are synthesized again from the spare mix's combinational logic
+   cells alone, so that every cell of the result is one spare. The delay
+   cells and the BUFx4f are kept for the timing repair.
 #. Each gate takes a free spare of its function. A spare is in reach when it
    lies within 40 um of one of the cells that the gate connects to, which is
    the distance within which the spare placement holds a group for every
@@ -1045,22 +1098,26 @@ The ECO stage (``make eco``) works on the routed top in these steps.
 #. Every path through a cell of the change is timed at SS, TT and FF with
    the flow's constraints, which leave the scan enable free and so hold the
    paths of all four modes, and the flow's own extraction. A new net longer
-   than its driver allows takes a free BUFx2 or AO22x1 (its inputs joined)
-   within reach of the driver. Hold under 5 ps is padded one spare at a time
-   in front of an input pin of a mapped gate or flop on the short path:
+   than its driver allows takes a free BUFx4f within reach of the driver,
+   or else a BUFx2 or AO22x1 (its inputs joined). Hold under 5 ps is padded
+   one spare at a time in front of an input pin of a mapped gate or flop on
+   the short path:
    first a port's own inverter or buffer, whose pad serves every path from
    the port, then the pins whose setup slack lies within 10 ps of the most,
    nearest the path's start first, then the rest, provided that the pin
    keeps 25 ps of setup slack over the margin. The end point's short paths
    are taken worst first, and a path that no pad can serve leaves the next
    one its turn. A port's spare on the port's own net is padded after it,
-   on all of its loads, because a port may drive buffers alone. The pad is the nearer of a
-   BUFx2, AO22x1, XOR2 or XNOR2 (one input tied) and a pair of inverting
-   spares with their inputs joined, within reach of the pin that it serves,
-   or of the driver when it serves all of a net's loads, because a detour
-   to a pad is most of its delay. A pad that leaves any path through it under 5 ps of setup is taken
-   back, and its pin then takes only a pad that stands nearer. Each round is
-   routed and extracted again, up to 40 rounds.
+   on all of its loads, because a port may drive buffers alone. The pad is
+   a delay cell, HB4xp67 first for a miss of 15 ps or more and HB1xp67
+   first for a smaller one. Without a delay cell in reach it is the nearer
+   of a BUFx2, AO22x1, XOR2 or XNOR2 (one input tied) and a pair of
+   inverting spares with their inputs joined. A pad stands within reach of
+   the pin that it serves, or of the driver when it serves all of a net's
+   loads, because a detour to a pad is most of its delay. A pad that leaves
+   any path through it under 5 ps of setup is taken back, and its pin then
+   takes only a pad that stands nearer. Each round is routed and extracted
+   again, up to 40 rounds.
 #. The stage fails, naming the end point and its slack, when a path of the
    change keeps less than 5 ps of setup or hold at any corner, or when no
    pin on a short path can take a pad, unless signoff/pending holds the
@@ -1077,17 +1134,20 @@ driver's drive:
 
    * - driver
      - longest new net
-   * - xp33 and xp5 gates, the spare flop (DFFHQNx1)
+   * - xp33, xp5 and xp67 cells, the spare flop (DFFHQNx1)
      - 40 um
    * - INVx1, AO22x1
      - 80 um
    * - BUFx2
      - 160 um
+   * - BUFx4f
+     - 320 um
 
 The stage writes ``eco_spares.tsv`` (every spare, used or free, its group,
 place and what it stands for), ``eco_nets.tsv`` (each rerouted net and its
-length) and ``eco.rpt``. The top's ECO configuration of the sign-off command
-holds the base layers, ports, pins and outline to the base's routed DEF.
+length) and ``eco.rpt``. A change is signed off with a configuration of the
+sign-off command written for it from the top's, which holds the base
+layers, ports, pins and outline to the base's routed DEF.
 
 Flow
 ----

@@ -48,6 +48,8 @@ foreach macro $macro_masters {
 }
 lappend arguments --liberty $::env(PARTITION_LIB_SLOW)
 
+# the change's gates come from the logic mix; the delay cells and the strong
+# buffer serve the timing repair below alone
 set spare_functions [dict create]
 foreach {function cell count} $spare_mix {
   set master [$db findMaster $cell]
@@ -56,6 +58,9 @@ foreach {function cell count} $spare_mix {
       lappend arguments --spare $function=$cell:[$mterm getName]
     }
   }
+  dict set spare_functions $cell $function
+}
+foreach {function cell count} $spare_timing_mix {
   dict set spare_functions $cell $function
 }
 foreach pattern $revision_ties {
@@ -456,6 +461,10 @@ set eco_pad_room 25
 set eco_pad_reach $eco_reach
 set eco_inverting {inv nand2 nor2 aoi21 oai21 aoi22 oai22}
 set eco_buffering {buf ao22}
+set eco_strong buf4
+# delay cells and the hold miss (ps) from which the larger is tried first
+set eco_delays {delay1 delay4}
+set eco_large_delay_from 15
 # an XOR2 or XNOR2 with one input tied passes the other, a slower pad
 set eco_passing {xor2 0 xnor2 1}
 set inserted [dict create]
@@ -463,6 +472,7 @@ set inserted [dict create]
 # a new net may run the spares' reach for each step of its driver's drive
 proc eco_net_bound {master} {
   switch -glob -- $master {
+    BUFx4f_* { return [expr {8 * $::eco_reach}] }
     BUFx2_* { return [expr {4 * $::eco_reach}] }
     INVx1_* - AO22x1_* { return [expr {2 * $::eco_reach}] }
     default { return $::eco_reach }
@@ -642,7 +652,10 @@ while 1 {
     if {$length <= $bound} {
       continue
     }
-    set spares [eco_take $eco_buffering 1 [eco_where $output]]
+    set spares [eco_take $eco_strong 1 [eco_where $output]]
+    if {$spares eq {}} {
+      set spares [eco_take $eco_buffering 1 [eco_where $output]]
+    }
     if {$spares eq {}} {
       eco_fail "[$net getName] runs [format %.1f $length] um from [eco_pin_name $output] (at most $bound),\
         and no free spare buffer lies within $eco_reach um"
@@ -751,14 +764,25 @@ while 1 {
           if {[dict exists $refused $key]} {
             set reach [expr {[dict get $refused $key] - 1.0}]
           }
-          # the nearer of a buffer and a pair of inverting spares, since the
-          # detour to a pad is most of its delay
-          set single [eco_take [concat $eco_buffering [dict keys $eco_passing]] 1 $where $reach]
-          set pair [eco_take $eco_inverting 2 $where $reach]
-          set spares [expr {$single eq {} ? $pair : $single}]
-          if {$single ne {} && $pair ne {} && [eco_distance [eco_center [lindex $pair 0]] $where] + 2000
-              < [eco_distance [eco_center [lindex $single 0]] $where]} {
-            set spares $pair
+          # a delay cell in reach first, the larger one for a large miss.
+          # failing that, the nearer of a buffer and a pair of inverting
+          # spares, since the detour to a pad is most of its delay
+          set delays [expr {$eco_margin - $slack >= $eco_large_delay_from ? [lreverse $eco_delays] : $eco_delays}]
+          set spares {}
+          foreach delay $delays {
+            set spares [eco_take $delay 1 $where $reach]
+            if {$spares ne {}} {
+              break
+            }
+          }
+          if {$spares eq {}} {
+            set single [eco_take [concat $eco_buffering [dict keys $eco_passing]] 1 $where $reach]
+            set pair [eco_take $eco_inverting 2 $where $reach]
+            set spares [expr {$single eq {} ? $pair : $single}]
+            if {$single ne {} && $pair ne {} && [eco_distance [eco_center [lindex $pair 0]] $where] + 2000
+                < [eco_distance [eco_center [lindex $single 0]] $where]} {
+              set spares $pair
+            }
           }
           if {$spares ne {}} {
             set best $candidate

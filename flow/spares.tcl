@@ -1,7 +1,8 @@
 # spare groups, after global placement and tie repair, ahead of legalization.
 # the sites come from the placed logic: a group at each cluster of the
 # likeliest fixes, one in the channel beside each partition edge with pins,
-# and as many more as cover every logic cell within spare_reach.
+# and as many more as cover every logic cell within spare_reach and every
+# cell of a target within the target's own reach.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,6 +43,11 @@ foreach inst [$block getInsts] {
 }
 set corner_only [expr {[info exists spare_corner_only] && $spare_corner_only}]
 
+proc spare_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # logic to cover, and the clusters of the likeliest fixes
 set cells_file [open $build_dir/spare_cells.tsv w]
 set focus_file [open $build_dir/spare_focus.tsv w]
@@ -49,9 +55,7 @@ foreach inst [$block getInsts] {
   if {![spare_is_logic $inst]} {
     continue
   }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [spare_center $inst] x y
   if {$corner_only && ($x >= $x_limit || $y >= $y_limit)} {
     continue
   }
@@ -68,6 +72,117 @@ foreach inst [$block getInsts] {
 }
 close $cells_file
 close $focus_file
+
+# cells that a change's timing needs spares beside: the registers whose D
+# cone starts at some input ports, or the last stage ahead of some registers'
+# D pins, past buffers and delay cells
+proc spare_is_register {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" && [$mterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_cone_registers {block pattern} {
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  set found [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isCore]} {
+        continue
+      }
+      if {[spare_is_register [$inst getMaster]]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set found [$inst getName] $inst
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc spare_last_stages {block patterns} {
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    set listed 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set listed 1
+      }
+    }
+    if {!$listed || ![spare_is_register [$inst getMaster]] || [$inst findITerm D] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        dict set found [$driver getName] $driver
+        break
+      }
+      set net NULL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set targets {}
+if {[info exists spare_targets]} {
+  set targets_file [open $build_dir/spare_targets.tsv w]
+  foreach target $spare_targets {
+    lassign $target name kind patterns target_reach
+    switch $kind {
+      cone { set insts [spare_cone_registers $block $patterns] }
+      drivers { set insts [spare_last_stages $block $patterns] }
+      default { error "spares: unknown target kind $kind" }
+    }
+    if {![llength $insts]} {
+      error "spares: no cells found for target $name ($kind $patterns)"
+    }
+    foreach inst $insts {
+      lassign [spare_center $inst] x y
+      puts $targets_file [format "%s\t%s\t%.3f\t%.3f" $name [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    puts "spares: target $name, [llength $insts] cells to lie within $target_reach um of a group"
+    lappend targets --target-reach $name=$target_reach
+  }
+  close $targets_file
+  lappend targets --targets $build_dir/spare_targets.tsv
+}
 
 # the channels beside each partition edge that has pins, half a channel out
 set forced_file [open $build_dir/spare_channels.tsv w]
@@ -179,7 +294,7 @@ if {[info exists spare_area_reach]} {
 
 exec python3 $flow_dir/../scripts/spare_sites.py --cells $build_dir/spare_cells.tsv \
   --focus $build_dir/spare_focus.tsv --forced $build_dir/spare_channels.tsv \
-  --reach $spare_reach {*}$area {*}$keepouts -o $build_dir/spare_sites.tsv >@ stdout
+  --reach $spare_reach {*}$targets {*}$area {*}$keepouts -o $build_dir/spare_sites.tsv >@ stdout
 
 # one group a site, laid out over three rows and legalized with the rest.
 # inputs go to the group's own tie cells, outputs stay open; the flops are
@@ -198,7 +313,7 @@ while {[gets $sites line] >= 0} {
   set low [odb::dbNet_create $block ${prefix}_low]
   set high [odb::dbNet_create $block ${prefix}_high]
   set members {}
-  foreach {function cell count} $spare_mix {
+  foreach {function cell count} [concat $spare_mix $spare_timing_mix] {
     for {set k 0} {$k < $count} {incr k} {
       lappend members $function ${function}_$k $cell
     }
@@ -212,7 +327,7 @@ while {[gets $sites line] >= 0} {
       error "spares: no master $cell"
     }
     set inst [odb::dbInst_create $block $master ${prefix}_$suffix]
-    if {$x - $x0 > round(2.8 * $dbu)} {
+    if {$x - $x0 > round(3.2 * $dbu)} {
       set x $x0
       incr row
     }

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -463,6 +464,74 @@ def survey(layout, masters, x_limit, y_limit):
     return found
 
 
+def read_target(text):
+    found = re.fullmatch(r"([a-z][a-z0-9_]*)=(cone|drivers):([^:]+):([0-9.]+)", text)
+    if found is None:
+        fail(f"cannot read the target '{text}' (NAME=cone:PORTS:UM or NAME=drivers:REGISTERS:UM)")
+    name, kind, patterns, reach = found.groups()
+    return name, kind, patterns.split(","), float(reach)
+
+
+def is_register(master):
+    return any(pin["use"] == "CLOCK" and pin["direction"] == "INPUT" for pin in master["pins"].values())
+
+
+# The registers whose D cone starts at the ports, or the last stage ahead of
+# the registers' D pins past buffers and delay cells. A port's net is one
+# that no cell drives.
+def find_targets(layout, masters, kind, patterns):
+    components = layout["components"]
+    pin_net = {}
+    driver = {}
+    for net_name, net in layout["nets"].items():
+        for instance, pin in net["pins"]:
+            pin_net.setdefault((instance, pin), []).append(net_name)
+            if instance != "PIN" and masters[components[instance]["master"]]["pins"].get(pin, {}).get("direction") \
+                    == "OUTPUT":
+                driver[net_name] = instance
+
+    def listed(name):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+    found = set()
+    if kind == "cone":
+        waiting = [net_name for net_name, net in layout["nets"].items() if net_name not in driver
+                   and any(instance == "PIN" and listed(pin) for instance, pin in net["pins"])]
+        seen = set(waiting)
+        while waiting:
+            for instance, pin in layout["nets"][waiting.pop()]["pins"]:
+                if instance == "PIN":
+                    continue
+                master = masters[components[instance]["master"]]
+                if master["pins"].get(pin, {}).get("direction") != "INPUT" or not master["class"].startswith("CORE"):
+                    continue
+                if is_register(master):
+                    if pin == "D":
+                        found.add(instance)
+                    continue
+                for output in output_pins(master):
+                    for net_name in pin_net.get((instance, output), []):
+                        if net_name not in seen:
+                            seen.add(net_name)
+                            waiting.append(net_name)
+        return found
+    for name, component in components.items():
+        master = masters[component["master"]]
+        if not listed(named(name)) or not is_register(master) or "D" not in master["pins"]:
+            continue
+        nets = pin_net.get((name, "D"), [])
+        while nets and nets[0] in driver:
+            stage = driver[nets[0]]
+            stage_master = components[stage]["master"]
+            if not re.match(r"(BUF|HB)", stage_master):
+                found.add(stage)
+                break
+            inputs = [pin for pin, data in masters[stage_master]["pins"].items() if data["direction"] == "INPUT"
+                      and data["use"] not in ("POWER", "GROUND")]
+            nets = pin_net.get((stage, inputs[0]), []) if len(inputs) == 1 else []
+    return found
+
+
 def check_placed(layout, masters):
     for name, component in layout["components"].items():
         master = masters.get(component["master"])
@@ -630,6 +699,30 @@ def check(arguments):
         if base_farthest > arguments.reach:
             fault("distance", f"the base reaches {base_farthest:.2f} um, beyond {arguments.reach:g} um")
 
+    # the targets' cells, each within its reach of a group
+    target_lines = []
+    for text in arguments.target:
+        name, kind, patterns, reach = read_target(text)
+        cells = sorted(find_targets(layout, masters, kind, patterns), key=named)
+        if not cells:
+            fault("target", f"{name}: no {'register fed from' if kind == 'cone' else 'last stage ahead of'} "
+                            f"{', '.join(patterns)} in {arguments.def_file}")
+            continue
+        centres = numpy.array([[sum(pair) / 2 for pair in zip(box[:2], box[2:])]
+                               for box in (footprint(components[cell], masters, units) for cell in cells)])
+        nearest = nearest_centre(centres, group_centres(reached, components, masters, units)) if reached \
+            else numpy.full(len(cells), numpy.inf)
+        worst = int(nearest.argmax())
+        far = numpy.flatnonzero(nearest > reach)
+        print(f"FIGURE spare_target_cells_{level}_{name} {len(cells)}")
+        print(f"FIGURE spare_target_farthest_um_{level}_{name} {nearest[worst]:.2f}")
+        target_lines.append(f"{name} {len(cells)} cells, farthest {nearest[worst]:.2f} um at {named(cells[worst])} "
+                            f"(limit {reach:g} um)")
+        if len(far) and not eco:
+            fault("target", f"{name}: {len(far)} cells lie beyond {reach:g} um of every group: "
+                            + ", ".join(f"{named(cells[index])} ({nearest[index]:.1f} um)"
+                                        for index in far[numpy.argsort(-nearest[far])][:SHOWN]))
+
     # area
     share = 100.0 * spare_area / logic_area if logic_area else 0.0
     if share > arguments.area_limit:
@@ -663,13 +756,13 @@ def check(arguments):
               f"of logic with spares (limit {arguments.area_limit:g}%), farthest from a whole group {farthest:.2f} um "
               f"at {farthest_cell} with {beyond} cells beyond {arguments.reach:g} um, base {base_farthest:.2f} um "
               f"(limit {arguments.reach:g} um), {len(logic_centres)} logic cells{corner} and {spare_pins} pins of "
-              f"free spares checked")
+              f"free spares checked" + "".join(f"; {line} of a whole group" for line in target_lines))
         sys.exit(1 if faults else 0)
     print(f"check_spares {level}: {verdict}, {len(groups)} groups of {spare_cells} cells, "
           f"{spare_area:.1f} um2 or {share:.2f}% of {logic_area:.1f} um2 of logic with spares "
           f"(limit {arguments.area_limit:g}%), farthest {farthest:.2f} um (limit {arguments.reach:g} um) "
           f"at {farthest_cell}, {len(logic_centres)} logic cells{corner} and {spare_pins} spare pins checked, "
-          f"{beyond} beyond reach")
+          f"{beyond} beyond reach" + "".join(f"; {line}" for line in target_lines))
     sys.exit(1 if faults else 0)
 
 
@@ -764,15 +857,30 @@ def remove(arguments):
     if die is None:
         fail(f"no DIEAREA in {arguments.def_file}")
 
+    # around the die centre, or around every cell of a target
+    centres = [die]
+    where = "the die centre"
+    if arguments.near:
+        name, kind, patterns, _ = read_target(arguments.near)
+        cells = find_targets(layout, masters, kind, patterns)
+        if not cells:
+            fail(f"no cells of target {name} in {arguments.def_file}")
+        centres = []
+        for cell in cells:
+            left, bottom, right, top = footprint(layout["components"][cell], masters, units)
+            centres.append(((left + right) / 2, (bottom + top) / 2))
+        where = f"the {len(cells)} cells of target {name}"
+    centres = numpy.array(centres)
+
     removed = set()
     for group, names in sorted(groups.items()):
         boxes = [footprint(layout["components"][name], masters, units) for name in names]
         x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
         y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
-        if abs(x - die[0]) + abs(y - die[1]) <= arguments.radius:
+        if (numpy.abs(centres[:, 0] - x) + numpy.abs(centres[:, 1] - y)).min() <= arguments.radius:
             removed.add(group)
     if not removed:
-        fail(f"no group within {arguments.radius:g} um of the die centre")
+        fail(f"no group within {arguments.radius:g} um of {where}")
     instances = {name for group in removed for name in groups[group]}
     nets = {f"{group}_{tie}" for group in removed for tie in ("low", "high")}
     for net_name, net in layout["nets"].items():
@@ -812,8 +920,9 @@ def remove(arguments):
             destination.writelines(output)
     except OSError as error:
         fail(f"cannot write {arguments.out}: {error}")
-    print(f"check_spares: {len(removed)} of {len(groups)} groups within {arguments.radius:g} um of the die centre "
-          f"({die[0]:.1f}, {die[1]:.1f}) removed, {len(instances)} cells and {len(nets)} nets, in {arguments.out}")
+    print(f"check_spares: {len(removed)} of {len(groups)} groups within {arguments.radius:g} um of {where} "
+          + (f"({die[0]:.1f}, {die[1]:.1f}) " if not arguments.near else "")
+          + f"removed, {len(instances)} cells and {len(nets)} nets, in {arguments.out}")
 
 
 parser = argparse.ArgumentParser()
@@ -829,6 +938,9 @@ checking.add_argument("--tied-high", nargs="*", default=[], help="functions whos
 checking.add_argument("--corner", help="partition master whose arms bound the corner that is checked")
 checking.add_argument("--base-def", help="the base layout of a metal-only ECO, whose reach is reported beside it")
 checking.add_argument("--state", help="the ECO's table of used and free spares, held to the layout")
+checking.add_argument("--target", action="append", default=[],
+                      help="NAME=cone:PORTS:UM, the registers whose D cone starts at the ports, or "
+                           "NAME=drivers:REGISTERS:UM, the last stage ahead of the registers' D; patterns by commas")
 mapping = modes.add_parser("map")
 mapping.add_argument("--def", dest="def_files", action="append", required=True, help="LEVEL=DEF")
 mapping.add_argument("--lef", action="append", required=True)
@@ -838,6 +950,7 @@ removing = modes.add_parser("remove")
 removing.add_argument("--def", dest="def_file", required=True)
 removing.add_argument("--lef", action="append", required=True)
 removing.add_argument("--radius", type=float, required=True, help="um, Manhattan, from the die centre")
+removing.add_argument("--near", help="a target as check's --target, whose cells take the die centre's place")
 removing.add_argument("--out", required=True)
 arguments = parser.parse_args()
 

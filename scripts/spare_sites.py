@@ -39,6 +39,9 @@ parser.add_argument("--bin", type=float, default=3.0, help="um")
 parser.add_argument("--keepout", action="append", default=[], metavar="X0,Y0,X1,Y1",
                     help="a band where no group may stand, such as the port registers along a pin edge (um)")
 parser.add_argument("--shift", type=float, default=4.0, help="how far a group may move to a sparser spot (um)")
+parser.add_argument("--targets", help="target, name, x, y of cells that must have a group close by")
+parser.add_argument("--target-reach", action="append", default=[], metavar="TARGET=UM",
+                    help="Manhattan distance within which every cell of a target has a group")
 parser.add_argument("--area", help="name, x, y of points on the rows, where later cells may go")
 parser.add_argument("--area-reach", type=float, help="Manhattan distance a group covers of those points (um)")
 parser.add_argument("-o", dest="output", required=True)
@@ -87,6 +90,30 @@ if arguments.area:
     weights = numpy.concatenate([weights, numpy.full(len(area), 0.2)])
     reaches = numpy.concatenate([reaches, numpy.full(len(area), arguments.area_reach)])
 
+# the targets' cells are covered as the bins are, each within its target's
+# own reach
+target_reach = {}
+for text in arguments.target_reach:
+    name, _, value = text.partition("=")
+    try:
+        target_reach[name] = float(value)
+    except ValueError:
+        fail(f"unreadable target reach {text}")
+target_cells = {}
+if arguments.targets:
+    for name, x, y in read_points(arguments.targets, 4):
+        target_cells.setdefault(name, []).append((x, y))
+labels = [""] * len(centroids)
+for name in sorted(set(target_cells) | set(target_reach)):
+    if name not in target_cells or name not in target_reach:
+        fail(f"target {name} needs cells and a reach")
+    points = numpy.array(target_cells[name])
+    centroids = numpy.vstack([centroids, points])
+    weights = numpy.concatenate([weights, numpy.ones(len(points))])
+    reaches = numpy.concatenate([reaches, numpy.full(len(points), target_reach[name])])
+    labels += [name] * len(points)
+labels = numpy.array(labels, dtype=object)
+
 keepouts = []
 for text in arguments.keepout:
     try:
@@ -112,7 +139,7 @@ def outside(x, y):
 
 
 projected = numpy.array([outside(x, y) for x, y in centroids if kept_out(x, y)]).reshape(-1, 2)
-targets = len(centroids)
+elements = len(centroids)
 candidates_at = numpy.vstack([centroids, projected])
 allowed = numpy.array([not kept_out(x, y) for x, y in candidates_at])
 if not allowed.any():
@@ -125,8 +152,14 @@ def nearest_allowed(x, y):
     return candidates_at[int(numpy.argmin(distance))]
 
 
-# a focus or channel site inside a keep-out moves to the nearest candidate outside it
-sites = [(reason, *(nearest_allowed(x, y) if kept_out(x, y) else (x, y))) for reason, x, y in sites]
+# a focus or channel site inside a keep-out moves to the nearest candidate
+# outside it. two sites that end within a micron of each other are one.
+moved = []
+for reason, x, y in sites:
+    x, y = nearest_allowed(x, y) if kept_out(x, y) else (x, y)
+    if all(abs(x - other[1]) + abs(y - other[2]) > 1.0 for other in moved):
+        moved.append((reason, x, y))
+sites = moved
 
 
 def reach_of(points):
@@ -135,7 +168,7 @@ def reach_of(points):
     return distance <= reaches[None, :]
 
 
-covered = numpy.zeros(targets, dtype=bool)
+covered = numpy.zeros(elements, dtype=bool)
 if sites:
     covered |= reach_of([(x, y) for _, x, y in sites]).any(axis=0)
 
@@ -143,6 +176,7 @@ if sites:
 # covers nearly as much, so that legalization moves little
 density = numpy.concatenate([weights, numpy.zeros(len(projected))])
 candidates = reach_of(candidates_at)
+chosen = []
 while not covered.all():
     gain = candidates[:, ~covered] @ weights[~covered]
     gain[~allowed] = 0
@@ -152,11 +186,58 @@ while not covered.all():
     near = (numpy.abs(candidates_at[:, 0] - candidates_at[best, 0]) + numpy.abs(candidates_at[:, 1] - candidates_at[best, 1])
             <= arguments.shift) & allowed & (gain >= 0.9 * gain[best])
     choice = int(numpy.flatnonzero(near)[numpy.argmin(density[near])])
-    sites.append(("cover", *candidates_at[choice]))
+    chosen.append(choice)
     covered |= candidates[choice]
+
+# the greedy choice leaves groups that others make redundant. A cover group
+# whose bins all lie within reach of other groups is dropped, the latest
+# first; then each group moves to the spot, no denser, that still reaches
+# what it alone reaches and shares the most with the others, which frees
+# more groups in the next round.
+fixed_counts = reach_of([(x, y) for _, x, y in sites]).sum(axis=0) if sites else numpy.zeros(elements, dtype=int)
+for _ in range(20):
+    counts = fixed_counts + candidates[chosen].sum(axis=0)
+    before = len(chosen)
+    for index in reversed(range(len(chosen))):
+        row = candidates[chosen[index]]
+        if (counts[row] > 1).all():
+            counts -= row
+            del chosen[index]
+    moved = 0
+    for index, choice in enumerate(chosen):
+        row = candidates[choice]
+        # only spots within twice the reach can take over what the group reaches
+        near = numpy.flatnonzero((numpy.abs(candidates_at[:, 0] - candidates_at[choice, 0])
+                                  + numpy.abs(candidates_at[:, 1] - candidates_at[choice, 1]) <= 2 * reaches.max())
+                                 & allowed & (density <= density[choice]))
+        local = candidates[near]
+        fits = local[:, row & (counts == 1)].all(axis=1)
+        shared = local[:, (counts - row) > 0].sum(axis=1)
+        shared[~fits] = -1
+        best = int(near[numpy.argmax(shared)])
+        if shared.max() > candidates[choice, (counts - row) > 0].sum():
+            counts = counts - row + candidates[best]
+            chosen[index] = best
+            moved += 1
+    if len(chosen) == before and not moved:
+        break
+if not (fixed_counts + candidates[chosen].sum(axis=0)).all():
+    fail("the groups left after dropping and moving miss a bin")
+
+
+def reason_of(choice):
+    names = sorted(set(labels[candidates[choice] & (labels != "")]))
+    return f"target {'+'.join(names)}" if names else "cover"
+
+
+sites += [(reason_of(choice), *candidates_at[choice]) for choice in chosen]
 
 with open(arguments.output, "w") as output:
     for reason, x, y in sites:
         output.write(f"{reason}\t{x:.3f}\t{y:.3f}\n")
-print(f"spare_sites: {len(sites)} sites for {len(cells)} cells at a reach of {arguments.reach} um"
+kinds = {}
+for reason, _, _ in sites:
+    kinds[reason.split()[0]] = kinds.get(reason.split()[0], 0) + 1
+print(f"spare_sites: {len(sites)} sites ({', '.join(f'{count} {kind}' for kind, count in kinds.items())}) for {len(cells)} "
+      f"cells at a reach of {arguments.reach} um"
       + (f" and {len(area)} points on the rows at {arguments.area_reach} um" if arguments.area else ""))

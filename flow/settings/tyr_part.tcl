@@ -61,6 +61,14 @@ set place_density 0.70
 # the spread check allows 30 um from any logic cell to a group; legalization
 # and the cells added by the tree and repair take up the rest
 set spare_reach 24
+# delay cells and a strong buffer beside the logic mix, for an ECO's hold
+# pads and long nets. the HB cells are hold-only for repair and barred in
+# synthesis; as spares they are placed directly and only an ECO wires them.
+set spare_timing_mix {
+  delay1 HB1xp67_ASAP7_75t_L 1
+  delay4 HB4xp67_ASAP7_75t_L 1
+  buf4 BUFx4f_ASAP7_75t_L 1
+}
 # the depth of the port registers and buffers along a pin edge (um)
 set spare_edge_band 8
 # odb keeps the escapes of bus indices in names

@@ -77,12 +77,27 @@ set spare_area_reach 34
 set spare_corner_only 1
 # the depth of the port registers and buffers along a pin edge (um)
 set spare_edge_band 8
+# the descriptor target below stands for the sequencer's cluster
 set spare_focus {
   {^(u_apb)\.}
   {^(u_core_regs)\.}
-  {^(u_sequencer)\.}
   {^(u_bist_ctrl)\.}
   {^(u_tap)\.}
+}
+# delay cells and a strong buffer for an ECO's hold pads and long nets
+set spare_timing_mix {
+  delay1 HB1xp67_ASAP7_75t_L 1
+  delay4 HB4xp67_ASAP7_75t_L 1
+  buf4 BUFx4f_ASAP7_75t_L 1
+}
+# release 1.3's change ran out of spares near the registers that the
+# descriptor input feeds and had none beside the read multiplexer, so groups
+# stand until every such cell lies within the given reach (um). the read
+# multiplexer's last stage is the cell before a read data register's D,
+# past any buffer or delay cell.
+set spare_targets {
+  {descriptor cone desc_* 18}
+  {read_mux drivers {u_core_regs.apb_rdata* u_apb.prdata*} 10}
 }
 # the revision field's tie cells, one pair a bit
 set revision_ties {u_apb.u_revision.*}
