@@ -251,10 +251,14 @@ both chains' coefficients. A tone group can straddle two subchannels (tones
 252 to 257 at six lanes) while the stream changes every cycle, so a one-port
 memory cannot serve the lanes directly. The words of all eight streams of the
 current and of the next subchannel are held in flops, 2 x 8 x 40 = 640 bits.
-At six lanes every subchannel is used by 43 or 44 tone groups, and between the
-last group that uses subchannel i and the first that uses subchannel i + 2
-lie at least 42 groups. Each group takes one cycle per stream, so the eight
-reads that refill the freed half have 42 cycles or more.
+They form two banks whose roles are exchanged at a change of subchannel, so
+no word is copied, and each lane selects its bank by a flag that the lane
+control registers with the tone's other tags. A word returning from the
+memory is written into the bank that will be current or next in the cycle it
+arrives. At six lanes every subchannel is used by 43 or 44 tone groups, and
+between the last group that uses subchannel i and the first that uses
+subchannel i + 2 lie at least 42 groups. Each group takes one cycle per
+stream, so the eight reads that refill the freed half have 42 cycles or more.
 
 Grids
 ~~~~~
@@ -485,7 +489,8 @@ Chains are stitched by placement. A lockup latch stands where a chain changes
 clock domain and at every partition scan output. Clock gates are the kit's
 ICG cells behind a wrapper, held open by the test enable in scan. Every SRAM
 has its own clock gate, enabled only in the cycles in which it is accessed,
-because the macros' Liberty charges power on every clock edge.
+because the macros' Liberty charges power on every clock edge. The
+partition's register banks have gates of their own (see Clock gating).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -706,6 +711,81 @@ which are active in the workload, and 1.5 mW for each other macro. That is
 16 x 2.5 + 1.5 = 41.5 mW a partition and 4.5 mW at the top, 170.5 mW in all.
 The per-macro clock gates keep the Liberty's charge per clock edge to the
 cycles in which a macro is accessed.
+
+Clock gating
+~~~~~~~~~~~~
+
+A flop draws most of its power at its clock pin, on every edge, whether or
+not its value changes. Register banks in the partition that hold for most
+cycles are therefore clocked through ``tyr_clock_gate``, the wrapper of the
+kit's ICG cell, with ``scan_en`` on its test enable as for the SRAMs. A gated
+register loads at every edge of its gated clock, so it has no hold
+multiplexer. One gate drives at most 64 registers, and a wider bank is split
+into slices, each with its own gate on the same enable.
+
+The gate's clock arrives ahead of the clock of the registers it drives, so
+its enable has less than a cycle. Every enable is therefore formed from
+registers through a few gates and never from an input port. The only
+exception is ``rst_n``, because a gate over registers with a synchronous
+reset is also open while ``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - enable
+     - gates x registers
+   * - each lane
+     - lane register; value and Booth digits; real and imaginary products;
+       sums
+     - broadcast valid; stage 3 valid; stage 4 valid; stage 5 valid
+     - 1 x 22; 1 x 22 and 2 x 30; 4 x 48; 2 x 48
+   * - lane control
+     - group position and stage 3 tags; header fields; current subchannel;
+       stage 4 to 6 tags
+     - data word; header; any word; valid of the stage before
+     - 1 x 43, 1 x 7, 1 x 4, 3 x 25
+   * - grid writer
+     - bank data; open word
+     - a group's end, for the two banks that it can write; a group's end
+     - 16 x 64; 3 x 64
+   * - each grid reader
+     - queue entries; IFFT data; access and data stage tags
+     - data valid and the entry's write pointer; data differs from the queue
+       head; either buffer full
+     - 12 x 43; 2 x 64; 1 x 8
+   * - coefficient store
+     - stream words; read data for the configuration path; write data;
+       issue and data stage
+     - data valid for that bank and stream; configuration data valid; write
+       waiting; an issue, access valid
+     - 16 x 40; 1 x 64 and 1 x 20; 1 x 64; 1 x 12 and 1 x 6
+   * - each grid macro wrapper
+     - port address
+     - a group's end, or its buffer full
+     - 1 x 8
+   * - each BIST collar
+     - mode and fail flags
+     - ``bist_mode`` now or in the cycle before
+     - 1 x 2
+   * - BIST engine
+     - all
+     - busy or a start
+     - 1 x 34
+
+Registers that feed only data which is unused while its valid is low load
+only with that valid, so the lanes and their tags stop between NDPs and
+their products do not toggle. Registers seen at the ports keep their exact
+behaviour. The IFFT data register is clocked only while it may differ from
+its queue's head, and ``ifftN_ready`` still selects its hold inside, so the
+port stays out of the enable. The broadcast input register and the
+configuration capture registers load in the cycle that a port marks, so they
+have no gate.
+
+There is no gate over the whole partition. Between NDPs the bank gates are
+closed, and the clock reaches only the gates themselves and the ungated
+registers, such as the valid flags, pointers and counters.
 
 Clocks
 ------

@@ -4,6 +4,7 @@ module tyr_bist_collar #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  tyr_pkg::bist_bus_t bist,
   input  logic               f_ce,
   input  logic               f_we,
@@ -22,6 +23,7 @@ module tyr_bist_collar #(
   logic check_in_range;
   logic mode_before;
   logic mismatch;
+  logic status_clk;
 
   // a shallower macro takes only the low part of the engine's address range
   if (ABITS < 8) begin : g_shallow
@@ -41,8 +43,16 @@ module tyr_bist_collar #(
 
   assign mismatch = m_rdata != bist.expected[WIDTH-1:0];
 
-  // the fail flag clears when bist.mode rises, so a new run starts clean
-  always_ff @(posedge clk) begin
+  // the fail flag clears when bist.mode rises, so a new run starts clean.
+  // both flags hold while the mode is low and was low.
+  tyr_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (bist.mode || mode_before || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       mode_before <= 1'b0;
       fail <= 1'b0;

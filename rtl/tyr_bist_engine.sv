@@ -3,6 +3,7 @@ module tyr_bist_engine #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                start,
   output tyr_pkg::bist_bus_t  bus,
   output logic                busy,
@@ -46,6 +47,8 @@ module tyr_bist_engine #(
   logic             check_odd;
   logic             check_last;
 
+  logic engine_clk;
+
   // operation of the current step
   always_comb begin
     single_op = element == UP_W0 || element == UP_R0;
@@ -60,8 +63,17 @@ module tyr_bist_engine #(
     last_op = checkerboard && element == UP_R0 && element_end;
   end
 
+  // the engine's clock runs from a start until done, and in reset. once busy
+  // falls every register holds what it would load again.
+  tyr_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (busy || start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
   // step through elements, addresses and backgrounds
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       checkerboard <= 1'b0;
@@ -97,7 +109,7 @@ module tyr_bist_engine #(
   end
 
   // issue stage, the bus that the collars see
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_last <= 1'b0;
@@ -107,7 +119,7 @@ module tyr_bist_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     issue_write <= op_write;
     issue_address <= address;
     issue_even <= op_value ^ (checkerboard & address[0]);
@@ -115,7 +127,7 @@ module tyr_bist_engine #(
   end
 
   // compare stage, one cycle behind each read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
       check_last <= 1'b0;
@@ -125,13 +137,13 @@ module tyr_bist_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     check_address <= issue_address;
     check_even <= issue_even;
     check_odd <= issue_odd;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;

@@ -8,8 +8,8 @@ module tyr_coef_store (
   input  logic               swap,
   input  logic [3:0]         next_sub,
   input  logic [2:0]         stream,
-  output logic [39:0]        cur_coef,
-  output logic [39:0]        next_coef,
+  output logic               current_bank,
+  output logic [1:0][39:0]   bank_coef,
   input  logic               cfg_valid,
   input  logic               cfg_write,
   input  logic [7:0]         cfg_addr,
@@ -27,8 +27,9 @@ module tyr_coef_store (
   localparam logic [1:0] CFG_WAIT = 2'd2;
   localparam logic [1:0] CFG_WRITE = 2'd3;
 
-  logic [39:0] cur [8];
-  logic [39:0] next [8];
+  // two banks of eight stream words, one current and one next. a swap
+  // exchanges their roles instead of copying the words.
+  logic [39:0] coef [2][8];
 
   logic       fill_active;
   logic       fill_to_next;
@@ -56,6 +57,8 @@ module tyr_coef_store (
   logic       data_valid;
   logic [1:0] data_kind;
   logic [2:0] data_stream;
+  logic       data_bank;
+  logic       cfg_return;
 
   logic       issue_fill;
   logic       issue_cfg_read;
@@ -148,16 +151,39 @@ module tyr_coef_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_valid && data_kind == KIND_CFG) begin
-      cfg_merged <= port_rdata;
-      if (cfg_chain) begin
-        cfg_merged[39:20] <= cfg_data;
-        cfg_rdata <= cfg_is_write ? '0 : port_rdata[39:20];
-      end else begin
-        cfg_merged[19:0] <= cfg_data;
-        cfg_rdata <= cfg_is_write ? '0 : port_rdata[19:0];
-      end
+  assign cfg_return = data_valid && data_kind == KIND_CFG;
+
+  logic merged_clk;
+  logic rdata_clk;
+
+  tyr_clock_gate u_merged_gate (
+    .clk         (clk),
+    .enable      (cfg_return),
+    .test_enable (scan_en),
+    .gated_clk   (merged_clk)
+  );
+
+  always_ff @(posedge merged_clk) begin
+    cfg_merged <= port_rdata;
+    if (cfg_chain) begin
+      cfg_merged[39:20] <= cfg_data;
+    end else begin
+      cfg_merged[19:0] <= cfg_data;
+    end
+  end
+
+  tyr_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (cfg_return),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (cfg_chain) begin
+      cfg_rdata <= cfg_is_write ? '0 : port_rdata[39:20];
+    end else begin
+      cfg_rdata <= cfg_is_write ? '0 : port_rdata[19:0];
     end
   end
 
@@ -172,13 +198,39 @@ module tyr_coef_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the write data changes only while a write waits to issue
+  logic wdata_clk;
+
+  tyr_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (cfg_state == CFG_WRITE),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    port_wdata <= cfg_merged;
+  end
+
+  // address and kind of an issue
+  logic issue_clk;
+
+  tyr_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (fill_active || cfg_state == CFG_READ || cfg_state == CFG_WRITE),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (issue_fill) begin
       port_addr <= {fill_sub, fill_stream};
+      access_kind <= fill_to_next ? KIND_NEXT : KIND_CUR;
     end else begin
       port_addr <= cfg_word;
+      access_kind <= KIND_CFG;
     end
-    port_wdata <= cfg_merged;
+    access_stream <= fill_stream;
   end
 
   // read data returns two cycles after the issue
@@ -192,33 +244,54 @@ module tyr_coef_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_fill) begin
-      access_kind <= fill_to_next ? KIND_NEXT : KIND_CUR;
-    end else begin
-      access_kind <= KIND_CFG;
-    end
-    access_stream <= fill_stream;
+  // the bank that a returning word goes to, as current in its data cycle
+  logic data_clk;
+
+  tyr_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     data_kind <= access_kind;
     data_stream <= access_stream;
+    data_bank <= (access_kind == KIND_NEXT) ^ current_bank ^ swap;
   end
 
-  // current and next subchannel words of every stream
+  // bank roles
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
-      if (data_valid && data_kind == KIND_CUR && data_stream == 3'(s)) begin
-        cur[s] <= port_rdata[39:0];
-      end else if (swap) begin
-        cur[s] <= next[s];
-      end
-      if (data_valid && data_kind == KIND_NEXT && data_stream == 3'(s)) begin
-        next[s] <= port_rdata[39:0];
-      end
+    if (!rst_n) begin
+      current_bank <= 1'b0;
+    end else if (swap) begin
+      current_bank <= !current_bank;
     end
   end
 
-  assign cur_coef = cur[stream];
-  assign next_coef = next[stream];
+  // stream words, one gate each
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar s = 0; s < 8; s++) begin : g_stream
+      logic word_clk;
+
+      tyr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (data_valid && data_kind != KIND_CFG && data_bank == 1'(b) && data_stream == 3'(s)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      logic [39:0] word;
+
+      always_ff @(posedge word_clk) begin
+        word <= port_rdata[39:0];
+      end
+
+      assign coef[b][s] = word;
+    end
+
+    assign bank_coef[b] = coef[b][stream];
+  end
 
   // coefficient macro
   logic        mem_ce;
@@ -233,6 +306,7 @@ module tyr_coef_store (
   ) u_collar (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .bist    (bist),
     .f_ce    (port_ce),
     .f_we    (port_we),

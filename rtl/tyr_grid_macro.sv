@@ -3,6 +3,7 @@ module tyr_grid_macro (
   input  logic               rst_n,
   input  logic               scan_en,
   input  tyr_pkg::bist_bus_t bist,
+  input  logic               port_enable,
   input  logic               write_req,
   input  logic [7:0]         write_addr,
   input  logic [127:0]       write_data,
@@ -32,7 +33,18 @@ module tyr_grid_macro (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // port_enable covers every access of this buffer, a group's writes and
+  // the reads while the buffer is full
+  logic addr_clk;
+
+  tyr_clock_gate u_addr_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
     port_addr <= write_req ? write_addr : read_addr;
   end
 
@@ -42,6 +54,7 @@ module tyr_grid_macro (
   ) u_collar (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .bist    (bist),
     .f_ce    (port_ce),
     .f_we    (port_we),

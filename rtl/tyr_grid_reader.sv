@@ -1,6 +1,7 @@
 module tyr_grid_reader (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [1:0]           full,
   input  logic [1:0][2:0]      buffer_bw,
   output logic                 read_req,
@@ -36,10 +37,14 @@ module tyr_grid_reader (
   logic       data_last;
 
   logic [128:0] queue [4];
+  logic [128:0] queue_in;
   logic [1:0]   queue_write;
   logic [1:0]   queue_read;
   logic [2:0]   queue_count;
   logic         queue_pop;
+  logic         head_change;
+  logic         data_at_head;
+  logic         stage_clk;
 
   // issue in word order
   assign word_last = 10'((11'd64 << buffer_bw[issue_buffer]) - 11'd1);
@@ -84,7 +89,15 @@ module tyr_grid_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a read needs a full buffer, which stays full until its last word is taken
+  tyr_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (full[0] || full[1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     access_buffer <= issue_buffer;
     access_bank <= word[1:0];
     access_last <= last_word;
@@ -94,9 +107,26 @@ module tyr_grid_reader (
   end
 
   // the macro output is valid for one cycle only, so it goes straight into the queue
-  always_ff @(posedge clk) begin
-    if (data_valid) begin
-      queue[queue_write] <= {data_last, rdata[data_buffer][data_bank]};
+  assign queue_in = {data_last, rdata[data_buffer][data_bank]};
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    for (genvar p = 0; p < 3; p++) begin : g_part
+      logic entry_clk;
+
+      tyr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (data_valid && queue_write == 2'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      logic [42:0] entry_part;
+
+      always_ff @(posedge entry_clk) begin
+        entry_part <= queue_in[43*p +: 43];
+      end
+
+      assign queue[e][43*p +: 43] = entry_part;
     end
   end
 
@@ -131,11 +161,38 @@ module tyr_grid_reader (
     end
   end
 
-  // the data register loads whenever it may change, which keeps the queue count off the ready path
+  // the data register loads whenever it may change, which keeps the queue count off the ready path.
+  // its clock stops while it already holds the queue head, so that ifft_ready stays out of the
+  // gate's enable; the ready term still holds the data inside.
+  assign head_change = queue_pop || (data_valid && queue_write == queue_read);
+
   always_ff @(posedge clk) begin
-    if (!ifft_valid || ifft_ready) begin
-      ifft_data <= queue[queue_read][127:0];
+    if (!rst_n) begin
+      data_at_head <= 1'b0;
+    end else begin
+      data_at_head <= (data_at_head || !ifft_valid || ifft_ready) && !head_change;
     end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_data
+    logic data_clk;
+
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!data_at_head),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    logic [63:0] data_half;
+
+    always_ff @(posedge data_clk) begin
+      if (!ifft_valid || ifft_ready) begin
+        data_half <= queue[queue_read][64*h +: 64];
+      end
+    end
+
+    assign ifft_data[64*h +: 64] = data_half;
   end
 
   // buffer release after its last word is taken

@@ -2,6 +2,7 @@ module tyr_grid_writer #(
   parameter int LANES = 6
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        group_done,
   input  logic [11:0]                 base,
   input  logic [LANES-1:0]            in_band,
@@ -17,7 +18,8 @@ module tyr_grid_writer #(
   logic        first_done;
   logic        second_done;
   logic [1:0]  open_word;
-  logic [1:0][3:0][31:0]  carry;
+  logic [3:0]  bank_load;
+  logic [1:0][2:0][31:0]  carry;
   logic [1:0][11:0][31:0] window;
 
   assign offset = base[1:0];
@@ -39,12 +41,13 @@ module tyr_grid_writer #(
     open_word = 2'((4'(offset) + 4'(LANES)) >> 2);
   end
 
-  // tones of this group placed at their slots, after the carried ones
+  // tones of this group placed at their slots, after the carried ones; the
+  // carry holds at most three tones, since the offset is at most 3
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int k = 0; k < 12; k++) begin
         window[c][k] = '0;
-        if (k < 4 && 2'(k) < offset) begin
+        if (k < 3 && 2'(k) < offset) begin
           window[c][k] = carry[c][k];
         end
         for (int l = 0; l < LANES; l++) begin
@@ -69,26 +72,68 @@ module tyr_grid_writer #(
     end
   end
 
-  // bank data and the open word
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (write_req[j]) begin
+  // a group can write only the banks of its first and second word. their
+  // data loads without the done flags, which keeps the enables two gates
+  // from the tag registers.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      bank_load[j] = group_done && (first_word[1:0] == 2'(j) || second_word[1:0] == 2'(j));
+    end
+  end
+
+  // bank data, two tones a gate
+  for (genvar j = 0; j < 4; j++) begin : g_bank
+    for (genvar c = 0; c < 2; c++) begin : g_chain
+      for (genvar h = 0; h < 2; h++) begin : g_half
+        logic data_clk;
+
+        tyr_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (bank_load[j]),
+          .test_enable (scan_en),
+          .gated_clk   (data_clk)
+        );
+
+        logic [63:0] data_half;
+
+        always_ff @(posedge data_clk) begin
           if (first_done && first_word[1:0] == 2'(j)) begin
-            write_data[c][j] <= window[c][3:0];
+            data_half <= window[c][2*h +: 2];
           end else begin
-            write_data[c][j] <= window[c][7:4];
+            data_half <= window[c][4+2*h +: 2];
           end
         end
+
+        assign write_data[c][j][64*h +: 64] = data_half;
       end
-      if (group_done) begin
+    end
+  end
+
+  // the open word, one tone slot of both chains a gate
+  for (genvar k = 0; k < 3; k++) begin : g_carry
+    logic carry_clk;
+
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_done),
+      .test_enable (scan_en),
+      .gated_clk   (carry_clk)
+    );
+
+    logic [1:0][31:0] carry_slot;
+
+    always_ff @(posedge carry_clk) begin
+      for (int c = 0; c < 2; c++) begin
         case (open_word)
-          2'd0:    carry[c] <= window[c][3:0];
-          2'd1:    carry[c] <= window[c][7:4];
-          default: carry[c] <= window[c][11:8];
+          2'd0:    carry_slot[c] <= window[c][k];
+          2'd1:    carry_slot[c] <= window[c][4+k];
+          default: carry_slot[c] <= window[c][8+k];
         endcase
       end
     end
+
+    assign carry[0][k] = carry_slot[0];
+    assign carry[1][k] = carry_slot[1];
   end
 
 endmodule

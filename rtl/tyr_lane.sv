@@ -1,9 +1,12 @@
 module tyr_lane (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic [21:0]      value,
-  input  logic [39:0]      cur_coef,
-  input  logic [39:0]      next_coef,
-  input  logic             use_next,
+  input  logic             word_valid,
+  input  logic [1:0][39:0] bank_coef,
+  input  logic             bank,
+  input  logic             lane_valid,
+  input  logic             coef_valid,
   input  logic             product_valid,
   input  logic             first_stream,
   output logic [1:0][31:0] tone
@@ -87,47 +90,101 @@ module tyr_lane (
   logic [21:0] value_lane;
   logic [21:0] value_coef;
   logic [39:0] coef;
-  digits_t     digits [2][2];
+  logic        value_clk;
+  logic        coef_clk;
+
+  // each stage loads only with a word in the stage before it, so the lanes
+  // stop between NDPs
 
   // lane register, cycle 3
-  always_ff @(posedge clk) begin
+  tyr_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
     value_lane <= value;
   end
 
   // coefficient of this lane's subchannel, booth coded
-  assign coef = use_next ? next_coef : cur_coef;
+  assign coef = bank ? bank_coef[1] : bank_coef[0];
 
-  always_ff @(posedge clk) begin
+  tyr_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (lane_valid),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     value_coef <= value_lane;
-    for (int c = 0; c < 2; c++) begin
-      digits[c][0] <= booth(coef[20*c +: 10]);
-      digits[c][1] <= booth(coef[20*c+10 +: 10]);
-    end
   end
 
   // complex multiply in carry-save form, then accumulate over streams
   for (genvar c = 0; c < 2; c++) begin : g_chain
+    digits_t            digits_real;
+    digits_t            digits_imag;
     logic [47:0]        real_part;
     logic [47:0]        imag_part;
     logic signed [23:0] real_base;
     logic signed [23:0] imag_base;
     logic signed [23:0] real_sum;
     logic signed [23:0] imag_sum;
+    logic               digits_clk;
+    logic               real_clk;
+    logic               imag_clk;
+    logic               sum_clk;
 
-    always_ff @(posedge clk) begin
-      real_part <= product_sum(value_coef[10:0], digits[c][0], value_coef[21:11], negate(digits[c][1]));
-      imag_part <= product_sum(value_coef[10:0], digits[c][1], value_coef[21:11], digits[c][0]);
+    tyr_clock_gate u_digits_gate (
+      .clk         (clk),
+      .enable      (lane_valid),
+      .test_enable (scan_en),
+      .gated_clk   (digits_clk)
+    );
+
+    always_ff @(posedge digits_clk) begin
+      digits_real <= booth(coef[20*c +: 10]);
+      digits_imag <= booth(coef[20*c+10 +: 10]);
+    end
+
+    tyr_clock_gate u_real_gate (
+      .clk         (clk),
+      .enable      (coef_valid),
+      .test_enable (scan_en),
+      .gated_clk   (real_clk)
+    );
+
+    tyr_clock_gate u_imag_gate (
+      .clk         (clk),
+      .enable      (coef_valid),
+      .test_enable (scan_en),
+      .gated_clk   (imag_clk)
+    );
+
+    always_ff @(posedge real_clk) begin
+      real_part <= product_sum(value_coef[10:0], digits_real, value_coef[21:11], negate(digits_imag));
+    end
+
+    always_ff @(posedge imag_clk) begin
+      imag_part <= product_sum(value_coef[10:0], digits_imag, value_coef[21:11], digits_real);
     end
 
     // the rounding constant seeds the first stream
     assign real_base = first_stream ? ROUND : real_sum;
     assign imag_base = first_stream ? ROUND : imag_sum;
 
-    always_ff @(posedge clk) begin
-      if (product_valid) begin
-        real_sum <= real_base + $signed(real_part[47:24]) + $signed(real_part[23:0]);
-        imag_sum <= imag_base + $signed(imag_part[47:24]) + $signed(imag_part[23:0]);
-      end
+    tyr_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (product_valid),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      real_sum <= real_base + $signed(real_part[47:24]) + $signed(real_part[23:0]);
+      imag_sum <= imag_base + $signed(imag_part[47:24]) + $signed(imag_part[23:0]);
     end
 
     // eight products stay within 2^23 - 129, so the top 16 bits never need saturation

@@ -36,7 +36,9 @@ module tyr_part
   logic                  swap;
   logic [3:0]            next_sub;
   logic [2:0]            lane_stream;
-  logic [LANES-1:0]      lane_use_next;
+  logic [LANES-1:0]      lane_bank;
+  logic                  lane_valid;
+  logic                  coef_valid;
   logic                  product_valid;
   logic                  product_first_stream;
   logic                  group_done;
@@ -45,8 +47,8 @@ module tyr_part
   logic [11:0]           write_base;
   logic [LANES-1:0]      write_in_band;
   logic [2:0]            bandwidth;
-  logic [39:0]           cur_coef;
-  logic [39:0]           next_coef;
+  logic                  current_bank;
+  logic [1:0][39:0]      bank_coef;
 
   logic [LANES-1:0][1:0][31:0] tone;
   logic [3:0]                  write_req;
@@ -93,13 +95,17 @@ module tyr_part
   ) u_control (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .control              ({bc_word[BC_BITS-2:BC_VALID], bc_valid}),
     .header_bw            (bc_word[2:0]),
+    .current_bank         (current_bank),
     .load_all             (load_all),
     .swap                 (swap),
     .next_sub             (next_sub),
     .lane_stream          (lane_stream),
-    .lane_use_next        (lane_use_next),
+    .lane_bank            (lane_bank),
+    .lane_valid           (lane_valid),
+    .coef_valid           (coef_valid),
     .product_valid        (product_valid),
     .product_first_stream (product_first_stream),
     .write_group_done     (group_done),
@@ -112,33 +118,36 @@ module tyr_part
 
   // coefficients
   tyr_coef_store u_coef (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .bist      (bist_bus),
-    .bist_fail (bist_fail[16]),
-    .load_all  (load_all),
-    .swap      (swap),
-    .next_sub  (next_sub),
-    .stream    (lane_stream),
-    .cur_coef  (cur_coef),
-    .next_coef (next_coef),
-    .cfg_valid (cfg_valid),
-    .cfg_write (cfg_write),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_done  (cfg_done),
-    .cfg_rdata (cfg_rdata)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .bist         (bist_bus),
+    .bist_fail    (bist_fail[16]),
+    .load_all     (load_all),
+    .swap         (swap),
+    .next_sub     (next_sub),
+    .stream       (lane_stream),
+    .current_bank (current_bank),
+    .bank_coef    (bank_coef),
+    .cfg_valid    (cfg_valid),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_done     (cfg_done),
+    .cfg_rdata    (cfg_rdata)
   );
 
   // lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     tyr_lane u_lane (
       .clk           (clk),
+      .scan_en       (scan_en),
       .value         (bc_word[VALUE_BITS*l +: VALUE_BITS]),
-      .cur_coef      (cur_coef),
-      .next_coef     (next_coef),
-      .use_next      (lane_use_next[l]),
+      .word_valid    (bc_valid),
+      .bank_coef     (bank_coef),
+      .bank          (lane_bank[l]),
+      .lane_valid    (lane_valid),
+      .coef_valid    (coef_valid),
       .product_valid (product_valid),
       .first_stream  (product_first_stream),
       .tone          (tone[l])
@@ -150,6 +159,7 @@ module tyr_part
     .LANES (LANES)
   ) u_writer (
     .clk        (clk),
+    .scan_en    (scan_en),
     .group_done (group_done),
     .base       (write_base),
     .in_band    (write_in_band),
@@ -177,17 +187,18 @@ module tyr_part
     for (genvar b = 0; b < 2; b++) begin : g_buffer
       for (genvar j = 0; j < 4; j++) begin : g_bank
         tyr_grid_macro u_grid (
-          .clk        (clk),
-          .rst_n      (rst_n),
-          .scan_en    (scan_en),
-          .bist       (bist_bus),
-          .write_req  (write_req[j] && write_buffer == 1'(b)),
-          .write_addr (write_addr[j]),
-          .write_data (write_data[c][j]),
-          .read_req   (read_req[c] && read_buffer[c] == 1'(b) && read_bank[c] == 2'(j)),
-          .read_addr  (read_addr[c]),
-          .rdata      (rdata[c][b][j]),
-          .bist_fail  (bist_fail[8*c+4*b+j])
+          .clk         (clk),
+          .rst_n       (rst_n),
+          .scan_en     (scan_en),
+          .bist        (bist_bus),
+          .port_enable (group_done || full[c][b]),
+          .write_req   (write_req[j] && write_buffer == 1'(b)),
+          .write_addr  (write_addr[j]),
+          .write_data  (write_data[c][j]),
+          .read_req    (read_req[c] && read_buffer[c] == 1'(b) && read_bank[c] == 2'(j)),
+          .read_addr   (read_addr[c]),
+          .rdata       (rdata[c][b][j]),
+          .bist_fail   (bist_fail[8*c+4*b+j])
         );
       end
     end
@@ -195,6 +206,7 @@ module tyr_part
     tyr_grid_reader u_reader (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .full           (full[c]),
       .buffer_bw      (buffer_bw),
       .read_req       (read_req[c]),
@@ -236,12 +248,13 @@ module tyr_part
   tyr_bist_engine #(
     .DEPTH (256)
   ) u_bist (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (bist_start_stage),
-    .bus   (engine_bus),
-    .busy  (bist_busy),
-    .done  (bist_done)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (bist_start_stage),
+    .bus     (engine_bus),
+    .busy    (bist_busy),
+    .done    (bist_done)
   );
 
   always_comb begin
