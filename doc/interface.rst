@@ -742,6 +742,9 @@ Broadcast word
    * - 22L + 7
      - last stream of the tone group
 
+While valid is low the other bits are undefined (the top holds the last
+valid word there), and the partition ignores them.
+
 Each NDP begins with one header word (valid and header set), whose bits 2:0,
 5:3 and 8:6 carry ``bw``, ``nss`` and ``nltf``. Its other value bits and its
 first, last, stream and last-stream bits are 0. In a data word, first is set

@@ -1,6 +1,7 @@
 module tyr_bist_ctrl (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   input  logic                            apb_start,
   input  logic                            apb_busy,
@@ -18,10 +19,15 @@ module tyr_bist_ctrl (
   input  logic [tyr_pkg::ALL_MACROS-1:0]  engine_fail,
 
   output logic [3:0]                      status,
+  // slices of one bank run on separate gated clocks
+  // verilator lint_off MULTIDRIVEN
   output logic [tyr_pkg::ALL_MACROS-1:0]  fail,
+  // verilator lint_on MULTIDRIVEN
   output logic [15:0]                     cycles,
 
+  // verilator lint_off MULTIDRIVEN
   output logic [tyr_pkg::ALL_MACROS+3:0]  tap_status,
+  // verilator lint_on MULTIDRIVEN
   output logic                            tap_status_toggle,
   input  logic                            tap_status_ack
 );
@@ -44,6 +50,15 @@ module tyr_bist_ctrl (
   logic   done;
   logic   refused;
   logic   tap_status_ack_sync;
+  logic   launch;
+  logic   finish;
+  logic   count_enable;
+  logic   cycles_clk;
+  logic   fail_enable;
+  logic   status_enable;
+  logic [15:0]                     cycles_next;
+  logic [tyr_pkg::ALL_MACROS-1:0]  fail_next;
+  logic [tyr_pkg::ALL_MACROS+3:0]  status_next;
 
   // start requests from apb and from the tap
   tyr_sync u_tap_req_sync (
@@ -79,6 +94,9 @@ module tyr_bist_ctrl (
   assign hold = request || pending || running;
 
   // run
+  assign launch = state == IDLE && decide && !refuse;
+  assign finish = !(state inside {IDLE, LAUNCH, CLEAR, RUN});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -87,12 +105,8 @@ module tyr_bist_ctrl (
       refused <= 1'b0;
       mode <= 1'b0;
       start <= 1'b0;
-      fail <= '0;
-      cycles <= '0;
     end else begin
       start <= 1'b0;
-      if (running && cycles != 16'hffff)
-        cycles <= cycles + 16'd1;
       case (state)
         IDLE: begin
           if (decide && refuse) begin
@@ -103,8 +117,6 @@ module tyr_bist_ctrl (
             done <= 1'b0;
             refused <= 1'b0;
             mode <= 1'b1;
-            fail <= '0;
-            cycles <= '0;
           end
         end
         LAUNCH: begin
@@ -124,9 +136,44 @@ module tyr_bist_ctrl (
           running <= 1'b0;
           done <= 1'b1;
           mode <= 1'b0;
-          fail <= engine_fail;
         end
       endcase
+    end
+  end
+
+  // run length, counted while running and cleared at the launch
+  assign count_enable = !rst_n || launch || (running && cycles != 16'hffff);
+  assign cycles_next = !rst_n || launch ? 16'd0 : cycles + 16'd1;
+
+  tyr_clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk) begin
+    cycles <= cycles_next;
+  end
+
+  // fail bits, cleared at the launch and taken at the finish
+  assign fail_enable = !rst_n || launch || finish;
+  assign fail_next = rst_n && finish ? engine_fail : '0;
+
+  for (genvar s = 0; s < 2; s++) begin : g_fail
+    localparam int LOW = 64 * s;
+    localparam int WIDTH = s == 0 ? 64 : tyr_pkg::ALL_MACROS - 64;
+    logic slice_clk;
+
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fail_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      fail[LOW +: WIDTH] <= fail_next[LOW +: WIDTH];
     end
   end
 
@@ -139,13 +186,30 @@ module tyr_bist_ctrl (
     .q   (tap_status_ack_sync)
   );
 
+  assign status_enable = !rst_n || tap_status_ack_sync == tap_status_toggle;
+  assign status_next = rst_n ? {fail, status} : '0;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tap_status <= '0;
+    if (!rst_n)
       tap_status_toggle <= 1'b0;
-    end else if (tap_status_ack_sync == tap_status_toggle) begin
-      tap_status <= {fail, status};
+    else if (tap_status_ack_sync == tap_status_toggle)
       tap_status_toggle <= !tap_status_toggle;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_status
+    localparam int LOW = 64 * s;
+    localparam int WIDTH = s == 0 ? 64 : tyr_pkg::ALL_MACROS + 4 - 64;
+    logic slice_clk;
+
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (status_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      tap_status[LOW +: WIDTH] <= status_next[LOW +: WIDTH];
     end
   end
 

@@ -24,7 +24,10 @@ module tyr_builder
   input  logic [15:0]          ndp_punct,
   input  logic [7:0][9:0]      csd_step,
 
+  // slices of one bank run on separate gated clocks
+  // verilator lint_off MULTIDRIVEN
   output logic [BC_BITS-1:0]   bc_data,
+  // verilator lint_on MULTIDRIVEN
 
   input  logic                 tbl_req,
   input  logic                 tbl_write,
@@ -172,6 +175,24 @@ module tyr_builder
   logic          access_half;
   logic [31:0]   access_wdata;
   logic [63:0]   access_word;
+  logic          access_clk;
+  logic          access_data;
+  logic [1:0]    access_data_clk;
+  logic          low_load;
+  logic [63:0]   ltf_low_next;
+  logic [63:0]   mask_low_next;
+  logic [1:0]    low_clk;
+  logic [1:0]    high_clk;
+
+  // gated clocks of the stages
+  logic          s1_clk;
+  logic [1:0]    s2_clk;
+  logic [1:0]    s3_clk;
+  logic [1:0]    s4_clk;
+  logic [2:0]    sincos_clk;
+  logic [2:0]    word_clk;
+  logic          word_load;
+  logic [BC_BITS-1:0] word_next;
 
   assign advance = step_data && step_tone[5] != window_odd;
   assign access_start = access_state == ACCESS_IDLE && tbl_req;
@@ -258,31 +279,78 @@ module tyr_builder
       mem_addr <= tbl_index[8:1];
     end
 
-    if (access_start) begin
-      access_write <= tbl_write;
-      access_sel <= tbl_sel;
-      access_half <= tbl_index[0];
-      access_wdata <= tbl_wdata;
-    end
+  end
 
-    // read-modify-write, the macros have no write mask
-    if (access_state == ACCESS_DATA) begin
-      mem_wdata <= access_half ? {access_wdata, access_word[31:0]} : {access_word[63:32], access_wdata};
-      tbl_rdata <= access_half ? access_word[63:32] : access_word[31:0];
-    end
+  // access port registers
+  tyr_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
 
-    if (load_low) begin
-      ltf_low <= ltf_rdata;
-      mask_low <= mask_rdata;
-    end else if (advance) begin
-      ltf_low <= ltf_high;
-      mask_low <= mask_high;
-    end
+  always_ff @(posedge access_clk) begin
+    access_write <= tbl_write;
+    access_sel <= tbl_sel;
+    access_half <= tbl_index[0];
+    access_wdata <= tbl_wdata;
+  end
 
-    if (load_high) begin
-      ltf_high <= ltf_rdata;
-      mask_high <= mask_rdata;
-    end
+  // read-modify-write, the macros have no write mask
+  assign access_data = access_state == ACCESS_DATA;
+
+  for (genvar s = 0; s < 2; s++) begin : g_access_data
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (access_data),
+      .test_enable (scan_en),
+      .gated_clk   (access_data_clk[s])
+    );
+  end
+
+  always_ff @(posedge access_data_clk[0]) begin
+    mem_wdata <= access_half ? {access_wdata, access_word[31:0]} : {access_word[63:32], access_wdata};
+  end
+
+  always_ff @(posedge access_data_clk[1]) begin
+    tbl_rdata <= access_half ? access_word[63:32] : access_word[31:0];
+  end
+
+  // table word window, the low half from a read or from the high half
+  assign low_load = load_low || advance;
+  assign ltf_low_next = load_low ? ltf_rdata : ltf_high;
+  assign mask_low_next = load_low ? mask_rdata : mask_high;
+
+  for (genvar s = 0; s < 2; s++) begin : g_window_gate
+    tyr_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (low_load),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk[s])
+    );
+
+    tyr_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (load_high),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk[s])
+    );
+  end
+
+  always_ff @(posedge low_clk[0]) begin
+    ltf_low <= ltf_low_next;
+  end
+
+  always_ff @(posedge low_clk[1]) begin
+    mask_low <= mask_low_next;
+  end
+
+  always_ff @(posedge high_clk[0]) begin
+    ltf_high <= ltf_rdata;
+  end
+
+  always_ff @(posedge high_clk[1]) begin
+    mask_high <= mask_rdata;
   end
 
   // stage 1: stream step and P-matrix sign
@@ -310,7 +378,16 @@ module tyr_builder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage's datapath registers are read only in the cycle after a data word, so
+  // they load with the stage's data flag alone and hold otherwise.
+  tyr_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (step_data),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_tone <= step_tone;
     s1_symbol <= step_symbol;
     s1_keys <= step_keys;
@@ -324,7 +401,9 @@ module tyr_builder
   // stage 2: phase of the group start, table codes
   // Each stream keeps the cyclic-shift phase of its next group start, so no multiplier is needed.
   logic [7:0][9:0]      start_phase;
+  // verilator lint_off MULTIDRIVEN
   logic [7:0][9:0]      phase_acc;
+  // verilator lint_on MULTIDRIVEN
   logic [127:0]         ltf_window;
   logic [127:0]         mask_window;
   control_t             s2_control;
@@ -349,11 +428,22 @@ module tyr_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_prime) begin
-      phase_acc <= start_phase;
-    end else if (s1_control.data) begin
-      phase_acc[s1_control.stream] <= phase_acc[s1_control.stream] + s1_group_step;
+  // phase accumulators, one gate per stream
+  for (genvar s = 0; s < 8; s++) begin : g_phase
+    logic enable;
+    logic stream_clk;
+
+    assign enable = s1_prime || (s1_control.data && s1_control.stream == 3'(s));
+
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk) begin
+      phase_acc[s] <= s1_prime ? start_phase[s] : phase_acc[s] + s1_group_step;
     end
   end
 
@@ -374,18 +464,30 @@ module tyr_builder
 
     assign subchannel = 5'((s1_tone + 13'(l)) >> 8);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge s2_clk[1]) begin
       s2_outside[l] <= (subchannel >> ndp_bw) != 5'd0;
       s2_punct[l] <= ndp_punct[subchannel[3:0]];
     end
   end
 
-  always_ff @(posedge clk) begin
+  for (genvar s = 0; s < 2; s++) begin : g_s2_gate
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (s1_control.data),
+      .test_enable (scan_en),
+      .gated_clk   (s2_clk[s])
+    );
+  end
+
+  always_ff @(posedge s2_clk[0]) begin
     s2_first_group <= s1_tone == 13'd0;
     s2_keys <= s1_keys;
     s2_p_minus <= s1_p_minus;
     s2_phase <= phase_acc[s1_control.stream];
     s2_step <= s1_step;
+  end
+
+  always_ff @(posedge s2_clk[1]) begin
     s2_ltf <= CODE_BITS'(ltf_window >> {s1_tone[4:0], 1'b0});
     s2_mask <= CODE_BITS'(mask_window >> {s1_tone[4:0], 1'b0});
   end
@@ -393,10 +495,12 @@ module tyr_builder
   // stage 3: lane phases, zero and sign
   control_t              s3_control;
   logic [KEY_BITS-1:0]   s3_keys;
+  // verilator lint_off MULTIDRIVEN
   logic [LANES-1:0][9:0] s3_phase;
   logic [LANES-1:0]      s3_zero;
   logic [LANES-1:0]      s3_minus;
   logic [LANES-1:0]      s3_start;
+  // verilator lint_on MULTIDRIVEN
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -406,7 +510,16 @@ module tyr_builder
     end
   end
 
-  always_ff @(posedge clk) begin
+  for (genvar s = 0; s < 2; s++) begin : g_s3_gate
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (s2_control.data),
+      .test_enable (scan_en),
+      .gated_clk   (s3_clk[s])
+    );
+  end
+
+  always_ff @(posedge s3_clk[0]) begin
     s3_keys <= s2_keys;
   end
 
@@ -417,7 +530,7 @@ module tyr_builder
     assign ltf_code = s2_ltf[2*l +: 2];
     assign mask_code = s2_mask[2*l +: 2];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge s3_clk[l / 3]) begin
       s3_phase[l] <= s2_phase + 10'(s2_step * 10'(l));
       s3_zero[l] <= s2_outside[l] || ltf_code[1] || (mask_code[0] && s2_punct[l]);
       s3_minus[l] <= ltf_code[0] ^ s2_p_minus;
@@ -426,11 +539,15 @@ module tyr_builder
   end
 
   // stage 4: smoothing groups and phase sum
+  // verilator lint_off MULTIDRIVEN
   logic [7:0][9:0]       smooth_carry;
+  // verilator lint_on MULTIDRIVEN
   logic [LANES-1:0][9:0] held_phase;
   control_t              s4_control;
+  // verilator lint_off MULTIDRIVEN
   logic [LANES-1:0][9:0] s4_phi;
   logic [LANES-1:0]      s4_zero;
+  // verilator lint_on MULTIDRIVEN
 
   always_comb begin
     logic [9:0] held;
@@ -443,9 +560,22 @@ module tyr_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_control.data) begin
-      smooth_carry[s3_control.stream] <= held_phase[LANES-1];
+  // smoothing carries, one gate per stream
+  for (genvar s = 0; s < 8; s++) begin : g_carry
+    logic enable;
+    logic stream_clk;
+
+    assign enable = s3_control.data && s3_control.stream == 3'(s);
+
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk) begin
+      smooth_carry[s] <= held_phase[LANES-1];
     end
   end
 
@@ -457,10 +587,19 @@ module tyr_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      s4_phi[l] <= held_phase[l] + {s3_minus[l], 9'd0} + {s3_keys[3*l +: 3], 7'd0};
-      s4_zero[l] <= s3_zero[l];
+  for (genvar s = 0; s < 2; s++) begin : g_s4
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (s3_control.data),
+      .test_enable (scan_en),
+      .gated_clk   (s4_clk[s])
+    );
+
+    always_ff @(posedge s4_clk[s]) begin
+      for (int l = 3 * s; l < 3 * s + 3; l++) begin
+        s4_phi[l] <= held_phase[l] + {s3_minus[l], 9'd0} + {s3_keys[3*l +: 3], 7'd0};
+        s4_zero[l] <= s3_zero[l];
+      end
     end
   end
 
@@ -469,9 +608,19 @@ module tyr_builder
   logic [LANES-1:0][10:0] lane_i;
   logic [LANES-1:0][10:0] lane_q;
 
+  // the look-up registers inside each lane's sine and cosine run on a gated clock
+  for (genvar s = 0; s < 3; s++) begin : g_sincos_gate
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (s4_control.data),
+      .test_enable (scan_en),
+      .gated_clk   (sincos_clk[s])
+    );
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_sincos
     tyr_sincos u_sincos (
-      .clk     (clk),
+      .clk     (sincos_clk[l / 2]),
       .phase   (s4_phi[l]),
       .zero    (s4_zero[l]),
       .i_value (lane_i[l]),
@@ -488,26 +637,52 @@ module tyr_builder
   end
 
   // output register, broadcast cycle 0
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bc_data <= '0;
-    end else begin
-      bc_data <= '0;
-      if (s5_control.data) begin
-        for (int l = 0; l < LANES; l++) begin
-          bc_data[VALUE_BITS*l +: VALUE_BITS] <= {lane_q[l], lane_i[l]};
-        end
-        bc_data[BC_VALID] <= 1'b1;
-        bc_data[BC_FIRST] <= s5_control.first;
-        bc_data[BC_LAST] <= s5_control.last;
-        bc_data[BC_STREAM +: 3] <= s5_control.stream;
-        bc_data[BC_LAST_STREAM] <= s5_control.last_stream;
-      end else if (s5_control.header) begin
-        bc_data[8:0] <= {ndp_nltf, ndp_nss, ndp_bw};
-        bc_data[BC_VALID] <= 1'b1;
-        bc_data[BC_HEADER] <= 1'b1;
+  // Only valid is cleared between words. The other fields keep the last word, so the
+  // broadcast wires do not toggle back to zero.
+  assign word_load = !rst_n || s5_control.data || s5_control.header;
+
+  always_comb begin
+    word_next = '0;
+    if (rst_n && s5_control.data) begin
+      for (int l = 0; l < LANES; l++) begin
+        word_next[VALUE_BITS*l +: VALUE_BITS] = {lane_q[l], lane_i[l]};
       end
+      word_next[BC_VALID] = 1'b1;
+      word_next[BC_FIRST] = s5_control.first;
+      word_next[BC_LAST] = s5_control.last;
+      word_next[BC_STREAM +: 3] = s5_control.stream;
+      word_next[BC_LAST_STREAM] = s5_control.last_stream;
+    end else if (rst_n && s5_control.header) begin
+      word_next[8:0] = {ndp_nltf, ndp_nss, ndp_bw};
+      word_next[BC_VALID] = 1'b1;
+      word_next[BC_HEADER] = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bc_data[BC_VALID] <= word_next[BC_VALID];
+  end
+
+  for (genvar s = 0; s < 3; s++) begin : g_word_gate
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[s])
+    );
+  end
+
+  always_ff @(posedge word_clk[0]) begin
+    bc_data[63:0] <= word_next[63:0];
+  end
+
+  always_ff @(posedge word_clk[1]) begin
+    bc_data[127:64] <= word_next[127:64];
+  end
+
+  always_ff @(posedge word_clk[2]) begin
+    bc_data[BC_VALID-1:128] <= word_next[BC_VALID-1:128];
+    bc_data[BC_BITS-1:BC_HEADER] <= word_next[BC_BITS-1:BC_HEADER];
   end
 
   assign busy = step_data || step_header || step_prime

@@ -1,6 +1,7 @@
 module tyr_core_regs (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   input  logic                            apb_req,
   input  logic                            apb_write,
@@ -26,8 +27,11 @@ module tyr_core_regs (
   input  logic                            key_busy,
   input  logic                            key_loaded,
   output logic                            key_load,
+  // slices of one bank run on separate gated clocks
+  // verilator lint_off MULTIDRIVEN
   output logic [255:0]                    key,
   output logic [95:0]                     nonce,
+  // verilator lint_on MULTIDRIVEN
 
   input  logic                            bist_hold,
   input  logic [3:0]                      bist_status,
@@ -51,7 +55,9 @@ module tyr_core_regs (
   input  logic                            coef_done,
   input  logic [19:0]                     coef_rdata,
 
+  // verilator lint_off MULTIDRIVEN
   output logic [7:0][9:0]                 csd_step
+  // verilator lint_on MULTIDRIVEN
 );
 
   typedef enum logic [1:0] {
@@ -87,6 +93,19 @@ module tyr_core_regs (
   logic        load_now;
   logic [31:0] register_rdata;
   logic [31:0] memory_rdata;
+  logic        take;
+  logic        answer;
+  logic        answer_memory;
+  logic        response_enable;
+  logic        response_clk;
+  logic [31:0] response_rdata;
+  logic        response_slverr;
+  logic        request_clk;
+  logic        key_enable;
+  logic [255:0] key_next;
+  logic [95:0] nonce_next;
+  logic        csd_write;
+  logic [9:0]  csd_next;
 
   tyr_sync u_req_sync (
     .clk (clk),
@@ -175,8 +194,6 @@ module tyr_core_regs (
     if (!rst_n) begin
       state <= IDLE;
       apb_ack <= 1'b0;
-      apb_rdata <= '0;
-      apb_slverr <= 1'b0;
       tbl_req <= 1'b0;
       coef_req <= 1'b0;
       bist_start <= 1'b0;
@@ -195,8 +212,6 @@ module tyr_core_regs (
           if (refuse) begin
             state <= abandon ? IDLE : ACK;
             apb_ack <= !abandon;
-            apb_rdata <= '0;
-            apb_slverr <= 1'b1;
           end else if (is_memory) begin
             state <= MEMORY;
             tbl_req <= is_table;
@@ -204,8 +219,6 @@ module tyr_core_regs (
           end else begin
             state <= abandon ? IDLE : ACK;
             apb_ack <= !abandon;
-            apb_rdata <= write ? '0 : register_rdata;
-            apb_slverr <= 1'b0;
             bist_start <= write && is_bist_ctrl && wdata[0];
           end
         end
@@ -213,8 +226,6 @@ module tyr_core_regs (
           if (tbl_done || coef_done) begin
             state <= abandon ? IDLE : ACK;
             apb_ack <= !abandon;
-            apb_rdata <= memory_rdata;
-            apb_slverr <= 1'b0;
           end
         end
         default: begin
@@ -227,25 +238,87 @@ module tyr_core_regs (
     end
   end
 
-  // request taken from the pclk domain, held there until the acknowledge
-  always_ff @(posedge clk) begin
-    if (state == IDLE && req_sync) begin
-      write <= apb_write;
-      addr <= apb_addr;
-      wdata <= apb_wdata;
+  // response, held for the pclk domain until the request falls
+  assign answer = state == DECIDE && (refuse || !is_memory);
+  assign answer_memory = state == MEMORY && (tbl_done || coef_done);
+  assign response_enable = !rst_n || answer || answer_memory;
+
+  always_comb begin
+    response_rdata = '0;
+    response_slverr = 1'b0;
+    if (!rst_n) begin
+      response_rdata = '0;
+    end else if (answer && refuse) begin
+      response_slverr = 1'b1;
+    end else if (answer) begin
+      response_rdata = write ? '0 : register_rdata;
+    end else begin
+      response_rdata = memory_rdata;
     end
+  end
+
+  tyr_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_enable),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    apb_rdata <= response_rdata;
+    apb_slverr <= response_slverr;
+  end
+
+  // request taken from the pclk domain, held there until the acknowledge
+  assign take = state == IDLE && req_sync;
+
+  tyr_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    write <= apb_write;
+    addr <= apb_addr;
+    wdata <= apb_wdata;
   end
 
   // Key and nonce are taken in the decision cycle, within five core cycles of the request
   // rising. A pclk reset clears the holding registers one pclk period (seven core cycles)
   // after that at the earliest.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      key <= '0;
-      nonce <= '0;
-    end else if (load_now) begin
-      key <= apb_key;
-      nonce <= apb_nonce;
+  assign key_enable = !rst_n || load_now;
+  assign key_next = rst_n ? apb_key : '0;
+  assign nonce_next = rst_n ? apb_nonce : '0;
+
+  for (genvar s = 0; s < 4; s++) begin : g_key
+    logic slice_clk;
+
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (key_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      key[64*s +: 64] <= key_next[64*s +: 64];
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_nonce
+    logic slice_clk;
+
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (key_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      nonce[48*s +: 48] <= nonce_next[48*s +: 48];
     end
   end
 
@@ -261,16 +334,42 @@ module tyr_core_regs (
 
   // registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       error <= '0;
-      csd_step <= '0;
-    end else begin
-      if (state == DECIDE && write && is_error)
-        error <= (error & ~wdata[2:0]) | {err_ltf, err_nokey, err_bw};
-      else
-        error <= error | {err_ltf, err_nokey, err_bw};
-      if (state == DECIDE && write && is_csd && !refuse)
-        csd_step[addr[2:0]] <= wdata[9:0];
+    else if (state == DECIDE && write && is_error)
+      error <= (error & ~wdata[2:0]) | {err_ltf, err_nokey, err_bw};
+    else
+      error <= error | {err_ltf, err_nokey, err_bw};
+  end
+
+  // CSD steps, one gate per stream
+  // A step is written one cycle after the decision, from a registered flag, because the
+  // refusal logic is too deep for a gate enable. Address and data still hold then, and
+  // no NDP can start before the request has ended.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      csd_write <= 1'b0;
+    else
+      csd_write <= state == DECIDE && write && is_csd && !refuse;
+  end
+
+  assign csd_next = rst_n ? wdata[9:0] : '0;
+
+  for (genvar s = 0; s < 8; s++) begin : g_csd
+    logic enable;
+    logic stream_clk;
+
+    assign enable = !rst_n || (csd_write && addr[2:0] == 3'(s));
+
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk) begin
+      csd_step[s] <= csd_next;
     end
   end
 

@@ -3,10 +3,14 @@ module tyr_fanout
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic [BC_BITS-1:0]   bc_data,
+  // slices of one bank run on separate gated clocks
+  // verilator lint_off MULTIDRIVEN
   output logic [BC_BITS-1:0]   arm_a_bc_data,
   output logic [BC_BITS-1:0]   arm_b_bc_data,
+  // verilator lint_on MULTIDRIVEN
   output logic                 arm_a_rst_n,
   output logic                 arm_b_rst_n,
 
@@ -42,7 +46,13 @@ module tyr_fanout
   output logic [3:0][16:0]     bist_fail
 );
 
-  logic reset_stage;
+  logic               reset_stage;
+  logic [2:0]         arm_a_clk;
+  logic [2:0]         arm_b_clk;
+  logic               arm_a_cfg_load;
+  logic               arm_b_cfg_load;
+  logic               arm_a_cfg_clk;
+  logic               arm_b_cfg_clk;
 
   // partition reset, delayed like the broadcast (builder output, then arm)
   always_ff @(posedge clk) begin
@@ -52,9 +62,50 @@ module tyr_fanout
   end
 
   // broadcast arms, cycle 1
+  // Only a valid word is taken, and the rest of an idle word keeps the last one, so the
+  // arms' long wires stay quiet between words. The partitions read no field but valid
+  // while it is low.
   always_ff @(posedge clk) begin
-    arm_a_bc_data <= bc_data;
-    arm_b_bc_data <= bc_data;
+    arm_a_bc_data[BC_VALID] <= bc_data[BC_VALID];
+    arm_b_bc_data[BC_VALID] <= bc_data[BC_VALID];
+  end
+
+  for (genvar s = 0; s < 3; s++) begin : g_word_gate
+    tyr_clock_gate u_arm_a_gate (
+      .clk         (clk),
+      .enable      (bc_data[BC_VALID]),
+      .test_enable (scan_en),
+      .gated_clk   (arm_a_clk[s])
+    );
+
+    tyr_clock_gate u_arm_b_gate (
+      .clk         (clk),
+      .enable      (bc_data[BC_VALID]),
+      .test_enable (scan_en),
+      .gated_clk   (arm_b_clk[s])
+    );
+  end
+
+  // lanes 0 to 5 in bits 131:0, so the third slice takes the top lane bits and the
+  // control field
+  for (genvar s = 0; s < 2; s++) begin : g_word
+    always_ff @(posedge arm_a_clk[s]) begin
+      arm_a_bc_data[64*s +: 64] <= bc_data[64*s +: 64];
+    end
+
+    always_ff @(posedge arm_b_clk[s]) begin
+      arm_b_bc_data[64*s +: 64] <= bc_data[64*s +: 64];
+    end
+  end
+
+  always_ff @(posedge arm_a_clk[2]) begin
+    arm_a_bc_data[BC_VALID-1:128] <= bc_data[BC_VALID-1:128];
+    arm_a_bc_data[BC_BITS-1:BC_HEADER] <= bc_data[BC_BITS-1:BC_HEADER];
+  end
+
+  always_ff @(posedge arm_b_clk[2]) begin
+    arm_b_bc_data[BC_VALID-1:128] <= bc_data[BC_VALID-1:128];
+    arm_b_bc_data[BC_BITS-1:BC_HEADER] <= bc_data[BC_BITS-1:BC_HEADER];
   end
 
   // configuration requests
@@ -68,17 +119,33 @@ module tyr_fanout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (coef_req && !coef_part[1]) begin
-      arm_a_cfg_write <= coef_write;
-      arm_a_cfg_addr <= coef_addr;
-      arm_a_cfg_wdata <= coef_wdata;
-    end
-    if (coef_req && coef_part[1]) begin
-      arm_b_cfg_write <= coef_write;
-      arm_b_cfg_addr <= coef_addr;
-      arm_b_cfg_wdata <= coef_wdata;
-    end
+  assign arm_a_cfg_load = coef_req && !coef_part[1];
+  assign arm_b_cfg_load = coef_req && coef_part[1];
+
+  tyr_clock_gate u_arm_a_cfg_gate (
+    .clk         (clk),
+    .enable      (arm_a_cfg_load),
+    .test_enable (scan_en),
+    .gated_clk   (arm_a_cfg_clk)
+  );
+
+  always_ff @(posedge arm_a_cfg_clk) begin
+    arm_a_cfg_write <= coef_write;
+    arm_a_cfg_addr <= coef_addr;
+    arm_a_cfg_wdata <= coef_wdata;
+  end
+
+  tyr_clock_gate u_arm_b_cfg_gate (
+    .clk         (clk),
+    .enable      (arm_b_cfg_load),
+    .test_enable (scan_en),
+    .gated_clk   (arm_b_cfg_clk)
+  );
+
+  always_ff @(posedge arm_b_cfg_clk) begin
+    arm_b_cfg_write <= coef_write;
+    arm_b_cfg_addr <= coef_addr;
+    arm_b_cfg_wdata <= coef_wdata;
   end
 
   // returns towards the core

@@ -1,9 +1,13 @@
 module tyr_key_expand (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               load,
   input  logic [255:0]       key,
+  // slices of one bank run on separate gated clocks
+  // verilator lint_off MULTIDRIVEN
   output logic [14:0][127:0] round_key,
+  // verilator lint_on MULTIDRIVEN
   output logic               busy,
   output logic               key_loaded
 );
@@ -18,6 +22,17 @@ module tyr_key_expand (
   logic [31:0]  temp;
   logic [127:0] previous;
   logic [127:0] next_key;
+  logic         sub_clk;
+  logic         substitute;
+  logic         advance;
+  logic         head_enable;
+  logic         tail_enable;
+  logic [12:0][127:0] tail_next;
+  logic [1:0][127:0]  head_next;
+
+  // 64 registers behind each gate
+  localparam int TAIL_SLICES = 26;
+  localparam int HEAD_SLICES = 4;
 
   // The round keys shift down one place per step, so the two newest always sit in
   // entries 13 and 14 and no mux is needed to reach them. Round key r lands in entry r
@@ -50,9 +65,18 @@ module tyr_key_expand (
 
   // A step takes two cycles, because the s-box and the XOR chain together miss the
   // core clock. The s-box word is registered at the end of the first, and the round
-  // constant and the older words are added in the second. The register needs no
-  // enable, since its input holds over both cycles.
-  always_ff @(posedge clk) begin
+  // constant and the older words are added in the second.
+  assign substitute = busy && !substituted;
+  assign advance = busy && substituted;
+
+  tyr_clock_gate u_sub_gate (
+    .clk         (clk),
+    .enable      (substitute),
+    .test_enable (scan_en),
+    .gated_clk   (sub_clk)
+  );
+
+  always_ff @(posedge sub_clk) begin
     sub_held <= sub_out;
   end
 
@@ -66,30 +90,72 @@ module tyr_key_expand (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_key <= '0;
       step <= 4'd0;
       substituted <= 1'b0;
       busy <= 1'b0;
       key_loaded <= 1'b0;
     end else if (load) begin
-      round_key[13] <= key[255:128];
-      round_key[14] <= key[127:0];
       step <= 4'd2;
       substituted <= 1'b0;
       busy <= 1'b1;
       key_loaded <= 1'b0;
-    end else if (busy && !substituted) begin
+    end else if (substitute) begin
       substituted <= 1'b1;
     end else if (busy) begin
       substituted <= 1'b0;
-      for (int i = 0; i < 14; i++)
-        round_key[i] <= round_key[i + 1];
-      round_key[14] <= next_key;
       step <= step + 4'd1;
       if (step == 4'd14) begin
         busy <= 1'b0;
         key_loaded <= 1'b1;
       end
+    end
+  end
+
+  // round key banks
+  // The two newest entries take the key on a load, and the older ones only shift,
+  // so they sit behind gates of their own. The reset clear needs the clock too.
+  assign head_enable = !rst_n || load || advance;
+  assign tail_enable = !rst_n || (advance && !load);
+
+  // entry 14 above entry 13 in both
+  always_comb begin
+    for (int i = 0; i < 13; i++)
+      tail_next[i] = rst_n ? round_key[i + 1] : '0;
+    if (!rst_n)
+      head_next = '0;
+    else if (load)
+      head_next = {key[127:0], key[255:128]};
+    else
+      head_next = {next_key, round_key[14]};
+  end
+
+  for (genvar s = 0; s < TAIL_SLICES; s++) begin : g_tail
+    logic slice_clk;
+
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tail_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      round_key[s / 2][64 * (s % 2) +: 64] <= tail_next[s / 2][64 * (s % 2) +: 64];
+    end
+  end
+
+  for (genvar s = 0; s < HEAD_SLICES; s++) begin : g_head
+    logic slice_clk;
+
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      round_key[13 + s / 2][64 * (s % 2) +: 64] <= head_next[s / 2][64 * (s % 2) +: 64];
     end
   end
 

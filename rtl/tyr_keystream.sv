@@ -26,7 +26,10 @@ module tyr_keystream (
   logic        halt;
   logic        flush;
   logic        running;
+  // slices of one bank run on separate gated clocks
+  // verilator lint_off MULTIDRIVEN
   logic [95:0] block_nonce;
+  // verilator lint_on MULTIDRIVEN
   logic [31:0] block_count;
   logic        pair_pending;
   logic [8:0]  reserved;
@@ -39,6 +42,10 @@ module tyr_keystream (
   logic        odd_done;
   logic [127:0] even_block;
   logic [127:0] odd_block;
+  logic        count_load;
+  logic [31:0] count_next;
+  logic        count_clk;
+  logic        wdata_clk;
 
   logic [1:0]  write_left;
   logic        write_odd;
@@ -64,7 +71,9 @@ module tyr_keystream (
   logic [63:0] sram_wdata;
   logic [63:0] sram_rdata;
 
-  logic [63:0] queue [QUEUE_WORDS];
+  // verilator lint_off MULTIDRIVEN
+  logic [QUEUE_WORDS-1:0][63:0] queue;
+  // verilator lint_on MULTIDRIVEN
   logic [2:0]  queue_count;
   logic [2:0]  fill_index;
   logic [5:0]  bit_pos;
@@ -104,13 +113,33 @@ module tyr_keystream (
   end
 
   // counter blocks
-  always_ff @(posedge clk) begin
-    if (start) begin
-      block_nonce <= nonce;
-      block_count <= ctr;
-    end else if (even_inject || odd_inject) begin
-      block_count <= block_count + 32'd1;
+  assign count_load = start || even_inject || odd_inject;
+  assign count_next = start ? ctr : block_count + 32'd1;
+
+  for (genvar s = 0; s < 2; s++) begin : g_nonce
+    logic slice_clk;
+
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (start),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      block_nonce[48*s +: 48] <= nonce[48*s +: 48];
     end
+  end
+
+  tyr_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    block_count <= count_next;
   end
 
   // Engine 0 takes a block only with room for two, and engine 1 then takes the next at
@@ -143,6 +172,7 @@ module tyr_keystream (
   ) u_even (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .flush     (flush),
     .round_key (round_key),
     .in_ready  (even_ready),
@@ -158,6 +188,7 @@ module tyr_keystream (
   ) u_odd (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .flush     (flush),
     .round_key (round_key),
     .in_ready  (odd_ready),
@@ -226,8 +257,17 @@ module tyr_keystream (
   always_ff @(posedge clk) begin
     if (write_now || read_now)
       mem_addr <= write_now ? write_addr : read_addr;
-    if (write_now)
-      mem_wdata <= write_word;
+  end
+
+  tyr_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (write_now),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    mem_wdata <= write_word;
   end
 
   tyr_bist_collar #(
@@ -275,20 +315,32 @@ module tyr_keystream (
       queue_count <= queue_count + {2'd0, read_back} - {2'd0, pop};
   end
 
+  // a pop shifts every word down one place, and the top word only takes reads
   for (genvar i = 0; i < QUEUE_WORDS; i++) begin : g_queue
-    logic [63:0] above;
+    logic        fill;
+    logic        load;
+    logic [63:0] word_next;
+    logic        word_clk;
+
+    assign fill = read_back && fill_index == 3'(i);
 
     if (i < QUEUE_WORDS - 1) begin : g_inner
-      assign above = queue[i + 1];
+      assign load = fill || pop;
+      assign word_next = fill ? read_word : queue[i + 1];
     end else begin : g_top
-      assign above = queue[i];
+      assign load = fill;
+      assign word_next = read_word;
     end
 
-    always_ff @(posedge clk) begin
-      if (read_back && fill_index == 3'(i))
-        queue[i] <= read_word;
-      else if (pop)
-        queue[i] <= above;
+    tyr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      queue[i] <= word_next;
     end
   end
 

@@ -3,6 +3,7 @@ module tyr_sequencer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 desc_valid,
   output logic                 desc_ready,
@@ -93,20 +94,29 @@ module tyr_sequencer
   logic            credits_ready;
   logic            symbol_start;
   logic [15:0]     symbol_count;
+  logic            port_clk;
+  logic            ndp_clk;
+  logic            walking;
+  logic            step_clk;
 
   // descriptor intake
   assign accept = desc_valid && desc_ready;
 
-  // The port register takes desc_data in every cycle and a transfer only sets the
-  // pending flag, so the port's short input budget reaches a few flops. The
-  // descriptor is judged and copied in the next cycle.
-  always_ff @(posedge clk) begin
-    desc_held <= {desc_data[63:16], desc_data[10:0]};
-  end
+  // The port register takes desc_data in every cycle that desc_ready is high, and a
+  // transfer only sets the pending flag, so the port's short input budget reaches a
+  // few flops. The descriptor is judged and copied in the next cycle. The gate follows
+  // desc_ready, a register, because an enable from the port would have no time left.
+  tyr_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (desc_ready),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
 
   // the LTF count is compared as the descriptor arrives, which keeps the
   // comparison off the path from the held descriptor to the start
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
+    desc_held <= {desc_data[63:16], desc_data[10:0]};
     few_ltf <= desc_data[8:6] < desc_data[5:3];
   end
 
@@ -121,16 +131,22 @@ module tyr_sequencer
   assign no_key = desc_held[9] && !key_loaded;
   assign start = pending && !bad_bw && !no_key && !few_ltf;
 
-  always_ff @(posedge clk) begin
-    if (pending) begin
-      ndp_bw <= desc_held[2:0];
-      ndp_nss <= desc_held[5:3];
-      ndp_nltf <= desc_held[8:6];
-      ndp_secure <= desc_held[9];
-      ndp_smooth <= desc_held[10];
-      ndp_punct <= desc_held[26:11];
-      ks_ctr <= desc_held[58:27];
-    end
+  // NDP fields
+  tyr_clock_gate u_ndp_gate (
+    .clk         (clk),
+    .enable      (pending),
+    .test_enable (scan_en),
+    .gated_clk   (ndp_clk)
+  );
+
+  always_ff @(posedge ndp_clk) begin
+    ndp_bw <= desc_held[2:0];
+    ndp_nss <= desc_held[5:3];
+    ndp_nltf <= desc_held[8:6];
+    ndp_secure <= desc_held[9];
+    ndp_smooth <= desc_held[10];
+    ndp_punct <= desc_held[26:11];
+    ks_ctr <= desc_held[58:27];
   end
 
   always_ff @(posedge clk) begin
@@ -247,7 +263,18 @@ module tyr_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The builder reads these only with step_data, so they load in every RUN cycle and
+  // a stalled cycle's value goes unused.
+  assign walking = state == RUN;
+
+  tyr_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (walking),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     step_first <= tone == 13'd0 && stream == 3'd0;
     step_last <= last_group && last_stream;
     step_stream <= stream;

@@ -277,6 +277,7 @@ module tyr_snd
   tyr_core_regs u_core_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .apb_req       (apb_req),
     .apb_write     (apb_write),
     .apb_addr      (apb_addr),
@@ -326,6 +327,7 @@ module tyr_snd
   tyr_bist_ctrl u_bist_ctrl (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .apb_start         (bist_apb_start),
     .apb_busy          (apb_busy),
     .tap_req           (tap_bist_req),
@@ -370,6 +372,7 @@ module tyr_snd
   tyr_key_expand u_key_expand (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .load       (key_load),
     .key        (key),
     .round_key  (round_key),
@@ -397,6 +400,7 @@ module tyr_snd
   tyr_sequencer u_sequencer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
     .desc_data        (desc_data),
@@ -473,6 +477,7 @@ module tyr_snd
   tyr_fanout u_fanout (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .bc_data          (bc_data),
     .arm_a_bc_data    (arm_a_bc_data),
     .arm_b_bc_data    (arm_b_bc_data),
