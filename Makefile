@@ -47,7 +47,7 @@ place_inputs := $(BUILD)/floorplan.odb $(COMMON) flow/place.tcl flow/scan_stitch
 # the top's clock trunk
 TRUNK_LEVELS := tyr_snd
 TRUNK_SCRIPTS = $(if $(filter $(LEVEL),$(TRUNK_LEVELS)),flow/clock_align.tcl)
-cts_inputs := $(BUILD)/place.odb $(COMMON) flow/cts.tcl $(TRUNK_SCRIPTS) $(if $(filter $(LEVEL),$(TRUNK_LEVELS)),flow/clock_trunk.tcl)
+cts_inputs := $(BUILD)/place.odb $(COMMON) flow/cts.tcl flow/gate_copies.tcl $(TRUNK_SCRIPTS) $(if $(filter $(LEVEL),$(TRUNK_LEVELS)),flow/clock_trunk.tcl)
 route_inputs := $(BUILD)/cts.odb $(COMMON) flow/route.tcl $(TRUNK_SCRIPTS)
 # a level named here is finished by its ECO script, which repairs the routed
 # database before the finishing steps

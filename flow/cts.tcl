@@ -4,6 +4,19 @@ load_stage place
 set_dont_use $dont_use_cells
 set_hold_only [get_lib_cells $hold_only_cells]
 
+# register-bank gates at the drive of a leaf buffer. the kit's ICG cells all
+# load the clock alike (2.1 fF), and the smallest gave slews of 120 ps at SS
+# behind it on four registers.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $register_clock_gate]
+  }
+}
+
+if {[info exists gate_copy_span]} {
+  source $::env(FLOW_DIR)/gate_copies.tcl
+}
+
 # macro clocks
 # the SRAMs' clock should arrive macro_clock_lead before that of the
 # registers which write them. with the method "latency" the tree builder
@@ -97,9 +110,16 @@ proc net_distance {net x y} {
   return $best
 }
 
+# leaves of a bounded span, so that no leaf reaches far past its cluster
+set cts_options [list -buf_list $cts_buffers -root_buf $cts_root -max_skew $cts_max_skew]
+if {[info exists cts_leaf_span]} {
+  lappend cts_options -sink_clustering_max_diameter $cts_leaf_span
+}
+
+
 if {$macro_clock_method eq "latency"} {
   set_clock_latency -$macro_clock_lead [lmap pin $macro_pins {sta::find_pin [$pin getName]}]
-  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root -max_skew $cts_max_skew -latency_as_skew
+  clock_tree_synthesis {*}$cts_options -latency_as_skew
   estimate_parasitics -placement
 } else {
   set held {}
@@ -115,7 +135,7 @@ if {$macro_clock_method eq "latency"} {
   }
   puts "clock: [llength $held] macro clock pins held off the tree"
 
-  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root -max_skew $cts_max_skew
+  clock_tree_synthesis {*}$cts_options
 
   # each held pin goes on the tree net whose arrival puts its macro about
   # macro_clock_lead before the registers. longer wires to a net cost

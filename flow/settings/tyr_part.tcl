@@ -84,10 +84,18 @@ set spare_focus {
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root BUFx16f_ASAP7_75t_L
 set cts_max_skew 30
+# a leaf's registers within 20 um of each other; PART9's tree gave one leaf
+# registers 40 um apart, which alone spread the partition's registers 31 ps
+set cts_leaf_span 20
+# register-bank gates copied for each cluster of their registers within 20 um
+set gate_copy_span 20
+
+
 set macro_clock_masters {fakeram_256x128 fakeram7_128x64}
 set macro_clock_method latency
 set macro_clock_lead 40
 set macro_clock_gate ICGx4_ASAP7_75t_L
+set register_clock_gate ICGx5_ASAP7_75t_L
 # one M5 strap pitch between a clock buffer and the end of its row
 set clock_row_end_clearance 1.8
 

@@ -29,7 +29,7 @@ set sram_spacing 4.32
 # registers kept in the corner after global placement: the north arm's
 # fan-out stage, whose reset register had gone to the channel between P2 and
 # P3, 84 ps of clock wire beyond the local tree (TOP11's clock report)
-set corner_kept_cells {u_fanout.arm_b_*}
+set corner_kept_cells {u_fanout.arm_b_* u_fanout.g_word_gate*.u_arm_b_gate* u_fanout.u_arm_b_cfg_gate*}
 set corner_pins {clk rst_n pclk presetn tck trst_n desc_* apb_* tap_* scan_* test_mode}
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
@@ -106,10 +106,18 @@ set revision_ties {u_apb.u_revision.*}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root BUFx16f_ASAP7_75t_L
 set cts_max_skew 30
+# a leaf's registers within 20 um of each other; PART9's tree gave one leaf
+# registers 40 um apart, which alone spread the partition's registers 31 ps
+set cts_leaf_span 20
+# register-bank gates copied for each cluster of their registers within 20 um
+set gate_copy_span 20
+
+
 set macro_clock_masters {fakeram_256x64}
 set macro_clock_method latency
 set macro_clock_lead 40
 set macro_clock_gate ICGx4_ASAP7_75t_L
+set register_clock_gate ICGx5_ASAP7_75t_L
 
 # clock trunk
 # repeaters every clock_trunk_step um from the root at the clk port to a tap
