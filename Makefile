@@ -203,3 +203,4 @@ bumps: build/tyr_snd/final.def scripts/bump_sources.py
 .PHONY: bumps
 include handoff.mk
 include eco.mk
+include power.mk
