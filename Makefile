@@ -47,7 +47,7 @@ place_inputs := $(BUILD)/floorplan.odb $(COMMON) flow/place.tcl flow/scan_stitch
 # the top's clock trunk
 TRUNK_LEVELS := tyr_snd
 TRUNK_SCRIPTS = $(if $(filter $(LEVEL),$(TRUNK_LEVELS)),flow/clock_align.tcl)
-cts_inputs := $(BUILD)/place.odb $(COMMON) flow/cts.tcl flow/gate_copies.tcl $(TRUNK_SCRIPTS) $(if $(filter $(LEVEL),$(TRUNK_LEVELS)),flow/clock_trunk.tcl)
+cts_inputs := $(BUILD)/place.odb $(COMMON) flow/cts.tcl $(TRUNK_SCRIPTS) $(if $(filter $(LEVEL),$(TRUNK_LEVELS)),flow/clock_trunk.tcl)
 route_inputs := $(BUILD)/cts.odb $(COMMON) flow/route.tcl $(TRUNK_SCRIPTS)
 # a level named here is finished by its ECO script, which repairs the routed
 # database before the finishing steps
@@ -163,13 +163,16 @@ signoff-steps:
 	  $(MAKE) LEVEL=$$level check-floorplan || status=1; \
 	  signoff run signoff/$$level.toml \
 	    -j $(SIGNOFF_CORES) || status=1; \
+	  if [ $$level = $(PARTITION) ]; then $(MAKE) check-partition-power || status=1; fi; \
 	  $(MAKE) LEVEL=$$level scan-sim scan-timing-negative equivalence || status=1; \
 	done; \
-	$(MAKE) xcheck checks check-spares-negative || status=1; \
+	$(MAKE) xcheck checks check-spares-negative power-breakdown || status=1; \
 	tests/run_random_start.sh > build/random_start.log 2>&1 & random=$$!; \
+	$(MAKE) power-idle > build/power_idle.log 2>&1 & idle=$$!; \
 	$(MAKE) -j $(BIST_JOBS) bist-sim || status=1; \
 	wait $$random || status=1; \
-	cat build/random_start.log; \
+	wait $$idle || status=1; \
+	cat build/random_start.log build/power_idle.log; \
 	exit $$status
 
 # a console log made into an excerpt for runs/, with the checkout's and the
@@ -181,7 +184,8 @@ EXCERPT_OUT ?= runs/make_signoff_$(shell git rev-parse --short=7 HEAD).txt
 # and figures of the project's own checks
 EXCERPT_KEEP := '^signoff\s[0-9]' '^(PASS|FAIL|N/A)\s' '^figures:' '^SIGNOFF' '^check_[a-z]+(\s[a-z_]+)?:\s' \
   '^(scan-sim|scan-timing-negative|equivalence)\s' '^xcheck\s' '^FIGURE\s' '^bist[\s-]' '^random\sstart' \
-  '^(tyr_part|tyr_snd)\s+(slow|fast)\s' '^(slow|fast)\s+[0-9]' '^(level|corner)\s'
+  '^(tyr_part|tyr_snd)\s+(slow|fast)\s' '^(slow|fast)\s+[0-9]' '^(level|corner)\s' \
+  '^power[-_](idle|breakdown)' '^(check-)?partition-power'
 excerpt:
 	@test -n "$(EXCERPT_RUN)" || { echo "excerpt: name the run with EXCERPT_RUN"; exit 1; }
 	$(PYTHON_EXE) scripts/console_excerpt.py write $(EXCERPT_LOG) --command '$(EXCERPT_COMMAND)' --run $(EXCERPT_RUN) \

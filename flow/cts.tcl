@@ -13,10 +13,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-if {[info exists gate_copy_span]} {
-  source $::env(FLOW_DIR)/gate_copies.tcl
-}
-
 # macro clocks
 # the SRAMs' clock should arrive macro_clock_lead before that of the
 # registers which write them. with the method "latency" the tree builder

@@ -87,10 +87,6 @@ set cts_max_skew 30
 # a leaf's registers within 20 um of each other; PART9's tree gave one leaf
 # registers 40 um apart, which alone spread the partition's registers 31 ps
 set cts_leaf_span 20
-# register-bank gates copied for each cluster of their registers within 20 um
-set gate_copy_span 20
-
-
 set macro_clock_masters {fakeram_256x128 fakeram7_128x64}
 set macro_clock_method latency
 set macro_clock_lead 40

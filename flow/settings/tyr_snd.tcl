@@ -109,10 +109,6 @@ set cts_max_skew 30
 # a leaf's registers within 20 um of each other; PART9's tree gave one leaf
 # registers 40 um apart, which alone spread the partition's registers 31 ps
 set cts_leaf_span 20
-# register-bank gates copied for each cluster of their registers within 20 um
-set gate_copy_span 20
-
-
 set macro_clock_masters {fakeram_256x64}
 set macro_clock_method latency
 set macro_clock_lead 40
@@ -123,7 +119,8 @@ set register_clock_gate ICGx5_ASAP7_75t_L
 # repeaters every clock_trunk_step um from the root at the clk port to a tap
 # clock_trunk_tap_offset um below each partition's clock pin. the partition's
 # registers are clocked clock_trunk_partition_insertion ps after its pin at
-# SS (clock report of PART5, seen from the top), and the branches are
+# SS as the trunk's alignment reads it (PART11, whose clock report gives
+# 364.2 ps from the pin seen from the top), and the branches are
 # aligned to clock_trunk_tolerance ps by delay cells at SS. the trunk's
 # wires scale less than gates between SS and FF, so the partitions' registers
 # are aimed clock_trunk_partition_offset ps before the top's at SS, about as
@@ -138,7 +135,7 @@ set clock_trunk_wire_rc {0.00627 0.162}
 set clock_trunk_least_step 20
 set clock_trunk_port_offset 2.0
 set clock_trunk_tap_offset 6.0
-set clock_trunk_partition_insertion 264.4
+set clock_trunk_partition_insertion 357.9
 set clock_trunk_partition_offset 8
 # delay falls 1.6 times from SS to FF in SLVT buffers, 1.75 in LVT and 1.85
 # in RVT (BUFx2 to BUFx6f, Liberty at light load)
