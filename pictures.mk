@@ -4,7 +4,7 @@
 PICTURE_DIR ?= runs
 PICTURE_WORK ?= build/pictures
 PICTURE_DEF_tyr_part ?= build/tyr_part/final.def
-PICTURE_DEF_tyr_snd ?= $(ECO_BUILD)/final.def
+PICTURE_DEF_tyr_snd ?= $(call final_build,tyr_snd)/final.def
 PICTURE_DATABASE_tyr_part ?= build/tyr_part/final.odb
 PICTURE_ABSTRACT ?= build/tyr_part/tyr_part.lef
 PICTURE_WIDTH ?= 560

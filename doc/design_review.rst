@@ -862,3 +862,73 @@ has not been run with this testbench.
 The eight testbench runs take 17.2 s together in Verilator without the
 added cases and 14.3 s with them, by the wall-clock times that Verilator
 gives in the logs of the sign-off command's bench check.
+
+Clock gating review
+-------------------
+
+Release 1.4 put most registers of both levels behind clock gates. The
+changed plan was reviewed the same way, from the requirements and the plan
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A gate's clock reaches it about 150 ps at SS before its registers' own
+       clock. An enable formed from an input port arrives after the gate's
+       latch has closed, so the bank misses the load at SS.
+     - serious
+     - Enables come from registers through a few gates. Ports feed only
+       ungated input registers, and the descriptor port register is gated
+       by the registered ``desc_ready``.
+     - sign-off slack at every gate's enable, every mode and corner
+   * - G2
+     - A bank with a synchronous reset whose gate is closed during reset
+       keeps its power-up value after ``rst_n`` rises.
+     - serious
+     - Such a gate has ``!rst_n`` in its enable.
+     - ``resets``; the four-state run from reset (``make xcheck``)
+   * - G3
+     - In shift, a closed gate stops its registers, and every chain through
+       them reads a stuck value.
+     - serious
+     - Every gate's test enable is ``scan_en``.
+     - scan shift simulation through every chain of both final netlists
+   * - G4
+     - The coefficient store's two banks swap roles at a subchannel's end.
+       A fill word that returned in the cycle of a swap would go to the bank
+       that has just become current.
+     - moderate
+     - The word's bank is taken with the swap of its own cycle. The protocol
+       puts 42 or more groups between a fill and the next swap, and the
+       first word after a header never swaps, so the case cannot arise.
+     - ``bandwidths``, ``ndps``, ``workload``; no proof covers the case
+   * - G5
+     - The IFFT data register holds on ``ifftN_ready``. Gating it on ready
+       puts a port into a gate's enable (G1).
+     - moderate
+     - Its gate opens while the register may differ from its queue's head,
+       and ready still selects the hold inside.
+     - ``stalls``
+   * - G6
+     - The broadcast now holds its last word while invalid. A partition that
+       read any field but valid while valid is low would see that word, not
+       zero.
+     - minor
+     - The partition reads only valid while valid is low, and the interface
+       specification leaves the other bits undefined then.
+     - every testbench run
+   * - G7
+     - A gate whose registers lie along a macro edge or across the block
+       gets a deep subtree, which routing makes later than the tree
+       builder's estimate. The registers then spread beyond the plan's skew.
+     - moderate
+     - The gates are ICGx5 cells, and leaves span 20 um at most. The
+       partition's skew target stays open (README, Open items).
+     - the project's clock report on the final layouts

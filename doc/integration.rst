@@ -539,7 +539,8 @@ layout. The result is signed off with a sign-off configuration written for
 the fix, whose frozen check holds the base layers, ports, pins and outline
 to the release.
 
-The ID register's low byte is the layout revision (3 in release 1.3). Each
+The ID register's low byte is the layout revision (3 in releases 1.3 and
+1.4). Each
 of its bits has a tie-high and a tie-low cell beside the ID read path, so a
 metal fix also sets the revision that software reads.
 
@@ -548,55 +549,31 @@ untestable, since the inputs are constant and the outputs unobserved
 (154 a group, 34,034 over the 221 groups of the block, 43 in each partition
 and 49 at the top). ATPG must list them as untestable, not as undetected.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 changes the top alone, by a metal-only ECO on the routed top of
-release 1.2. The top then discards a descriptor with fewer LTF symbols than
-streams and sets ERROR bit 2 for it (see Faulty descriptors in the interface
-specification), and the layout revision in the ID register reads 3. Every
-cell, fill and tap stands where it stood in release 1.2, so the top's base
-layers are those of release 1.2 and only its metal and via layers change.
-The partition is the one of release 1.2.
+Release 1.4 is a new base at both levels, with release 1.3's function in
+the RTL and most registers behind clock gates (see Clock gating in the
+plan). Every view is new. The ports, pins, outline and abstract shapes are
+those of release 1.3, and the ID register's low byte still reads 3.
 
-The chip takes the following views of the top again and keeps every other
-view of release 1.2.
+The gates change what the chip sees in three ways.
 
-=========================  ====================================================
-file                       release 1.3
-=========================  ====================================================
-``tyr_snd.gds``            new metal and via layers on the base layers of
-                           release 1.2
-``tyr_snd.v``              new, with the used spares wired as logic
-``tyr_snd_CORNER.spef``    new
-``tyr_snd_CORNER.lib``     new
-``tyr_snd_MODE.sdc``       the constraints of release 1.2, written from the
-                           new database
-``spare_map.tsv``          new, with the spares that the ECO used marked
-``tyr_snd.lef``            unchanged, because the outline, ports and pins are
-                           frozen and the abstract obstructs every layer over
-                           the L
-``chain_map.tsv``,         the chains and memories of release 1.2, because the
-``bist_map.tsv``           ECO adds no scan flop and moves no chain or memory
-every ``tyr_part`` view    unchanged
-=========================  ====================================================
+- Power. On the workload, a partition draws 59.98 mW at TT with its macros'
+  fixed power (14.81 mW of cells), against 69.0 mW in release 1.3, and the
+  top's own cells 12.1 mW. Between NDPs, with ``clk`` running and APB quiet,
+  most banks stop (``make power-idle`` gives the idle figures).
+- Clock insertion. A partition's registers come about 364 ps after its clock
+  pin at SS and 220 ps at FF, against 275 ps and 170 ps before, and the
+  top's registers about 611 ps and 375 ps after ``clk``. The Liberty views
+  carry the new latencies.
+- Test. Every gate is an ICG cell whose test enable is ``scan_en``, so all
+  chains shift with every gate open. In capture the gates follow their
+  functional enables, and ATPG must model them as clock gates.
 
-The ECO's new registers are spare flops, which have no scan input, so they
-are in no chain. ATPG must list the stuck-at faults that they make
-untestable as untestable: those on the registers' own pins, on the pins that
-their outputs drive, and on the cells whose outputs reach nothing but these
-registers. The hold pads of the change have their inputs joined or one input
-tied, so faults on those inputs are untestable as well. ``make check-scan``
-names the registers and these pins. The spares that the ECO used leave the
-untestable faults of the free spares. ``make check-spares`` holds release
-1.2's spread to its 40 um and reports the reach of the groups that the ECO
-left whole beside it. Release 1.3 used 46 spares in 7 of the top's 52 groups
-(3 flops, 38 gates, of which 13 are buffers and hold pads added by the
-stage's timing repair, and 5 ties), and the 45 groups left whole lie within
-57.8 um of every logic cell of the corner, against 34.1 um for all 52; 3,794
-logic cells near the descriptor ports, the sequencer and the core registers
-now lie beyond 40 um of a whole group, so a further change there reaches
-farther or uses the partly used groups' free spares.
+The spare groups now hold two delay cells and a BUFx4f each, and at the top
+groups stand beside the descriptor input registers and the APB read
+multiplexer's last stage (see Spare cells).
 
 Open items
 ----------
@@ -604,12 +581,12 @@ Open items
 The README names the commit of release 1.3, the clean make signoff that
 signs it off and its verdict. These items stay open.
 
-Clock skew between the levels
-  The worst pair of a partition register and a top register lies 38.9 ps
-  (SS) and 42.1 ps (FF) apart on TOP16, with no limit of its own; the means
-  lie within 7.9 ps. The partition's own registers spread 30.9 ps. In shift
-  mode, where the scan ports count among the port registers, the top's port
-  registers spread 9.6 ps at FF (``make clock-report-modes``).
+Clock skew
+  A partition's registers spread about 40 ps at SS and 34 ps at FF behind
+  the bank gates, against the plan's 20 ps, and the worst pair of a
+  partition register and a top register lies about 45 ps apart at both
+  corners, against 30 ps. The means of the two levels lie within 1 ps
+  (``make clock-report-modes``).
 
 Top-level views
   The Liberty views leave out the scan multicycle and the held-input bounds,

@@ -489,8 +489,8 @@ Chains are stitched by placement. A lockup latch stands where a chain changes
 clock domain and at every partition scan output. Clock gates are the kit's
 ICG cells behind a wrapper, held open by the test enable in scan. Every SRAM
 has its own clock gate, enabled only in the cycles in which it is accessed,
-because the macros' Liberty charges power on every clock edge. The
-partition's register banks have gates of their own (see Clock gating).
+because the macros' Liberty charges power on every clock edge, and the
+register banks that hold have theirs too (see Clock gating).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -787,6 +787,193 @@ There is no gate over the whole partition. Between NDPs the bank gates are
 closed, and the clock reaches only the gates themselves and the ungated
 registers, such as the valid flags, pointers and counters.
 
+At the top the round keys hold from one key load to the next, the
+configuration registers between APB accesses, and the engines, builder and
+fan-out between blocks and NDPs. The same rules apply, and the descriptor
+port register is gated by ``desc_ready``, since only a transfer is ever
+judged. Gates stay inside ``clk``: the APB slave (``pclk``) and the TAP
+(``tck``) are not gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - bank
+     - registers
+     - gates
+     - enable
+   * - key expansion
+     - round keys 13 and 14
+     - 256
+     - 4
+     - reset, key load or a step
+   * - key expansion
+     - round keys 0 to 12
+     - 1,664
+     - 26
+     - reset, or a step without a key load
+   * - key expansion
+     - S-box word
+     - 32
+     - 1
+     - first cycle of a step
+   * - AES engine (each of two)
+     - SubBytes state and round key
+     - 256
+     - 4
+     - a block in the round state (``mix_valid``)
+   * - AES engine (each of two)
+     - round state
+     - 128
+     - 2
+     - a new block, or a block back from the SubBytes stage
+   * - AES engine (each of two)
+     - output block
+     - 128
+     - 2
+     - last round of a block
+   * - keystream
+     - counter block nonce
+     - 96
+     - 2
+     - keystream start
+   * - keystream
+     - counter block count
+     - 32
+     - 1
+     - start or a block injected
+   * - keystream
+     - buffer write data
+     - 64
+     - 1
+     - buffer write
+   * - keystream
+     - word queue
+     - 256
+     - 4
+     - a read landing in the word, or a pop (the top word takes reads only)
+   * - core registers
+     - request address, data and direction
+     - 45
+     - 1
+     - request taken
+   * - core registers
+     - key and nonce
+     - 352
+     - 6
+     - reset or key load
+   * - core registers
+     - APB response (read data and error)
+     - 33
+     - 1
+     - reset or an answer to the request
+   * - core registers
+     - CSD steps
+     - 80
+     - 8
+     - reset, or a write to the stream's step one cycle after the decision
+   * - BIST controller
+     - cycle count
+     - 16
+     - 1
+     - reset, launch, or a run below the count's limit
+   * - BIST controller
+     - fail bits
+     - 71
+     - 2
+     - reset, launch or finish
+   * - BIST controller
+     - status towards the TAP
+     - 75
+     - 2
+     - reset or a toggle sent
+   * - sequencer
+     - descriptor port register
+     - 60
+     - 1
+     - ``desc_ready``
+   * - sequencer
+     - NDP fields and counter
+     - 59
+     - 1
+     - descriptor pending
+   * - sequencer
+     - step register (all but its three flags)
+     - 40
+     - 1
+     - state RUN
+   * - fan-out
+     - broadcast word, each arm
+     - 139
+     - 3
+     - builder output valid
+   * - fan-out
+     - configuration request, each arm
+     - 29
+     - 1
+     - request to that arm
+   * - builder
+     - table access registers
+     - 35
+     - 1
+     - access start
+   * - builder
+     - read-modify-write data and read data
+     - 96
+     - 2
+     - access data cycle
+   * - builder
+     - table window, low and high words
+     - 256
+     - 4
+     - word loaded or window shifted
+   * - builder
+     - stages 1 to 4
+     - 292
+     - 7
+     - data word in the stage before
+   * - builder
+     - phase accumulators and smoothing carries
+     - 160
+     - 16
+     - prime or a data word of the stream
+   * - builder
+     - sine and cosine look-up
+     - 138
+     - 3
+     - data word in stage 4
+   * - builder
+     - broadcast word
+     - 139
+     - 3
+     - reset, data or header word
+
+That makes 123 register gates on 5,707 of the top's 6,774 registers, besides
+the three gates of the top's SRAMs. The registers left on the free-running
+clock are control state, counters and pipelines that change in many cycles,
+registers that sample the partitions' returns, and the registers of ``pclk``
+and ``tck``.
+
+Most enables are a register or one or two gates after registers. Some are
+deeper, because the load they stand for is decided late in the cycle: the
+key and nonce load and the APB response (behind the refusal of a request),
+the BIST cycle count and fail bits (behind the launch), the keystream's
+counter block count and round state loads (behind the injection of a block)
+and the word queue (behind a pop). The CSD steps shared that refusal and are
+written one cycle after the decision instead, from a registered flag. Address
+and data still hold in that cycle, and no NDP can start before the request has
+ended, so the delay cannot be seen.
+
+Between words the builder clears only the valid bit of its output register.
+The other fields keep the last valid word, and both fan-out stages take a
+word only when it is valid, so the 139 other wires of each arm switch only
+with data. A partition reads no field but valid while valid is low.
+
+Each AES engine's round counters run in every cycle to keep the slots' turns,
+so the select of the 16-way round key multiplexer is held at 0 while no block
+is in the round state, and the multiplexer's 128 outputs stay still between
+blocks.
+
 Clocks
 ------
 
@@ -806,10 +993,10 @@ wires have twice the width and spacing of the layer. The pins are found
 from the partitions' abstracts, not from coordinates.
 
 A partition's registers are clocked at its pin plus its own insertion, which
-the partition's clock report gives as 264.5 ps at SS and 163.9 ps at FF
-(layout PART5, seen from the top). The trunks to P1 and P3, the farthest at
-about 400 um and 420 um of wire, take about 230 ps at SS, so the
-partitions' registers come about 500 ps after the port at SS. The top's
+the partition's clock report gives as 364.2 ps at SS and 220.1 ps at FF
+(layout PART11, seen from the top). The trunks to P1 and P3, the farthest at
+about 400 um and 420 um of wire, take about 250 ps at SS, so the
+partitions' registers come about 610 ps after the port at SS. The top's
 local tree covers 6,800 registers over the corner and the feed channel and
 takes about 330 ps from its root. Delay cells at the local tree's root make
 up the difference once for all of the top's registers, and delay cells in
@@ -820,7 +1007,7 @@ the trunks' long wires differently.
 
 Wire delay hardly changes between the corners while cell delay falls by a
 factor of about 1.75 from SS to FF. A partition's branch holds more wire
-(the trunk and the partition's own tree, 61 ps of its 285 ps) than the
+(the trunk and the partition's own tree) than the
 top's (47 ps of 510 ps), so a branch that is aligned at SS comes late at
 FF. Two measures offset this. The delay cells differ by threshold: the
 top's are SLVT buffers, whose delay falls 1.6 times from SS to FF, and the
@@ -828,15 +1015,18 @@ partitions' RVT buffers, 1.85 times. The partitions' registers are aimed
 8 ps before the top's at SS, so that they come about as far after them at
 FF.
 
-The targets are: insertion of the top's registers of about 500 ps at SS and
-300 ps at FF, from the farthest trunk and the partition's insertion, a skew
-of at most 40 ps at SS and 25 ps at FF among the top's registers and 10 ps
-among its port registers, and the mean of the partitions' registers within
-10 ps of the top's mean at both corners, with the worst pair reported. With
+The targets are: insertion of the top's registers of about 600 ps at SS and
+370 ps at FF, from the farthest trunk and the partition's insertion, a skew
+of at most 40 ps at SS and 25 ps at FF among the top's registers, 10 ps
+among its port registers and 20 ps among a partition's registers, the mean
+of the partitions' registers within 10 ps of the top's mean at both
+corners, and no pair of a partition register and a top register more than
+30 ps apart at either corner. With
 5% of variation late on the launch branch and early on the capture branch,
 a path whose branches part at the root, such as one from a top register
-into a partition, loses about 0.05 x (510 + 510) = 51 ps at SS, against
-70 ps with the single tree of release 1.0, whose insertion was 720 ps. On
+into a partition, loses about 0.05 x (610 + 610) = 61 ps at SS, against
+70 ps with the single tree of release 1.0, whose insertion was 720 ps, and
+51 ps in release 1.3, whose partitions had no clock gates. On
 TOP11 every target was met but the skew of the top's registers at FF,
 27.6 ps, which one register set: the reset register of the north arm's
 fan-out (``u_fanout.arm_b_rst_n``), which global placement had put in the
@@ -872,20 +1062,29 @@ need is covered by hold repair. The write path pays the lead out of its
 550 ps, and the read path gains it. The top's three SRAMs take the same
 negative latency on the local tree.
 
-The partition's own tree has six levels of buffers from its pin on the south
-edge. Of its 285 ps at SS from the partition's port, 224 ps lie in the
-cells and 61 ps in the wires, and the registers in the north third of the
-block are clocked within 3 ps of those in the south third, so the run past
-the SRAM rows costs no extra level. PART4's tree had eight levels and
-312 ps. The insertion is set by the number of levels that 6,300 registers
-and 17 SRAMs need, and no shorter tree was found.
+The partition's tree reaches its registers through the bank gates (see
+Clock gating). The tree builder balances the branches behind a gate against
+the free ones and takes the gates as ICGx5 cells, which load the clock as
+the smallest gate does but drive a leaf's load. Leaves span 20 um at most,
+since PART9's tree gave one leaf registers 40 um apart. A gate's registers
+lie where their data go, along a macro edge or across the block, so its
+branch can hold three levels whose routed wires come out 20 to 35 ps later
+than the builder's estimate. Copying each gate for every 20 um cluster of
+its registers brought the skew down to 29.6 ps at SS (PART10), but it moved
+most of the tree above the gates, which never stops: the clock power rose
+from 3.8 to 7.9 mW a partition. The flow therefore builds the tree over the
+RTL's gates alone, and the partition's registers spread about 40 ps at SS
+and 34 ps at FF, against the 20 ps asked. The insertion grew from 285 ps to
+about 380 ps at SS with the gates.
+
+Inside the partition and at the top the SRAMs' clock is built to lead the
+registers by 40 ps at SS (``macro_clock_lead``). The lead is tree delay, so
+it shrinks with the corner. Each kind of macro's mean lead must lie within
+30 to 50 ps at SS and 15 to 35 ps at FF.
 
 The figures below come from the project's clock report on the final layouts
-PART9 and TOP16 (``make clock-report-modes``, sign-off's extraction, late
-arrivals). With the chain heads moved, the top's port registers spread
-5.3 ps (SS) and 9.6 ps (FF) in shift. The partition's own registers spread
-30.9 ps on PART9, against 15.4 ps on PART5: on the placement with spares the
-tree builder gave one leaf registers up to 40 um away.
+PART11 and TOP19 (``make clock-report``, the project's extraction, late
+arrivals, func mode).
 
 .. list-table::
    :header-rows: 1
@@ -894,26 +1093,26 @@ tree builder gave one leaf registers up to 40 um away.
      - SS
      - FF
    * - top's registers, insertion mean (min to max)
-     - 520.9 (513.8 to 527.8)
-     - 320.9 (314.9 to 331.6)
-   * - top's registers, skew; port registers, skew in func and shift
-     - 14.0; 3.5 and 5.3
-     - 16.6; 6.4 and 9.6
+     - 611.2 (595.4 to 619.2)
+     - 375.1 (365.0 to 381.2)
+   * - top's registers, skew; port registers, skew
+     - 23.8; 5.7
+     - 16.2; 5.0
    * - partitions' clock pins
-     - 241.9 to 256.1
-     - 145.4 to 170.7
+     - 241.8 to 254.0
+     - 145.8 to 168.9
    * - partition's own insertion, registers mean; skew
-     - 275.3; 30.9
-     - 169.5; 30.9
+     - 383.5; 39.8
+     - 227.5; 34.4
    * - partitions' registers less the top's, mean; worst pair
-     - +4.8; 38.9
-     - +7.9; 42.1
+     - -0.5; 44.8
+     - +0.8; 45.3
    * - top's SRAMs, lead over the top's registers
-     - 37.3
-     - 21.8
-   * - partition's grid SRAMs, lead over its registers
-     - 31.0
-     - 19.4
+     - 35.9
+     - 21.9
+   * - partition's grid SRAMs and coefficient SRAM, lead over its registers
+     - 45.9 and 43.9
+     - 23.1 and 24.8
 
 Spare cells and metal-only changes
 ----------------------------------

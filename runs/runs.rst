@@ -585,6 +585,94 @@ adjusted capacity; none was short of real tracks.
      - 0
      - 6,643; 6,402
      - 54,839; 57,589 (flow)
+   * - BASE14, release 1.3's RTL built from rtl/ with leaves of 20 um
+     - 8d8457b
+     - both
+     - finish; sign-off power 69.57 and 301.41 mW, cells 24.40 and 22.77 mW (TT, workload)
+     - +13.6; 0 (latch)
+     - 0; 0
+     - +10.2; +10.3
+     -
+     - 0
+     - 6,796
+     - 54,086; 57,698 (flow)
+   * - GATE1, the partition's bank gates (ICGx1), first layout
+     - ccfdbdd's RTL
+     - tyr_part
+     - finish; sign-off power 60.33 mW, cells 15.16 mW
+     - +6.9
+     - 0
+     - +5.8
+     -
+     - 0
+     -
+     - 52,357 (flow)
+   * - GATE2, leaves of 20 um over the gated banks
+     - ccfdbdd's RTL
+     - tyr_part
+     - finish; register skew 49.5 (SS), 41.1 (FF), own extraction
+     - +10.8
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - 51,906 (flow)
+   * - PART10, gates as ICGx5, copied for each 20 um cluster; whole sign-off with the record
+     - f6c61cc
+     - tyr_part
+     - SIGNOFF PASS (28 checks); power 63.80 mW, cells 18.63 mW, clock 7.95 mW; register skew 29.6 (SS), 22.7 (FF)
+     - +12.6 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     -
+     - 0
+     - 6,494
+     -
+   * - TOP18, the gated top on PART10's views, gate copies but for the descriptor port's
+     - f6c61cc
+     - tyr_snd
+     - finish; top skew 29.9 (SS), 22.8 (FF), port registers 7.9 and 8.3; worst pair 38.0 and 39.4
+     - 0 (latch)
+     - 0
+     - +9.1
+     -
+     - 0
+     -
+     - 55,479 (flow)
+   * - GATE3, copies for 60 um clusters
+     - f6c61cc's flow
+     - tyr_part
+     - finish; sign-off power 59.84 mW, cells 14.67 mW; register skew 49.5 (SS), 36.0 (FF)
+     - +6.0
+     - 0
+     - +10.0
+     -
+     - 0
+     -
+     -
+   * - PART11, no copies: the tree over the RTL's gates
+     - f017744
+     - tyr_part
+     - finish; sign-off power 59.98 mW, cells 14.81 mW; register skew 39.8 (SS), 34.4 (FF)
+     - +11.5
+     - 0
+     - +9.9
+     -
+     - 0
+     -
+     -
+   * - TOP19, the gated top on PART11's views
+     - f017744
+     - tyr_snd
+     - finish; top skew 23.8 (SS), 16.2 (FF), port registers 5.7 and 5.0; partitions less top -0.5 and +0.8; worst pair 44.8 and 45.3
+     - 0 (latch)
+     - 0
+     - +8.7
+     -
+     - 0
+     -
+     -
 
 Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst,
