@@ -105,7 +105,7 @@ proc next_element {net} {
           }
         }
       }
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         lappend queue {*}[outputs_of $inst]
       }
     }
@@ -133,7 +133,7 @@ proc reaches {net kind name} {
       if {$kind eq "pin" && "[$inst getName]/[[$iterm getMTerm] getName]" eq $name} {
         return 1
       }
-      if {[regexp {^(BUF|HB|INV)} [master_of $inst]]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} [master_of $inst]]} {
         lappend queue {*}[outputs_of $inst]
       }
     }

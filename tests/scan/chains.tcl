@@ -38,8 +38,8 @@ proc scan_sinks {net} {
         lappend found [list lockup $inst $inversions]
       } elseif {[$inst isBlock] && [string match scan_in* $pin]} {
         lappend found [list block $iterm $inversions]
-      } elseif {[regexp {^(BUF|HB)} $master] || [regexp {^INV} $master]} {
-        set step [regexp {^INV} $master]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set step [regexp {^(INV|CKINV)} $master]
         foreach output [$inst getITerms] {
           if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
             lappend pending [list [$output getNet] [expr {$inversions + $step}]]
@@ -68,8 +68,8 @@ proc mux_flop {net} {
       if {[string match DFF* $master] && [[$iterm getMTerm] getName] eq "D"} {
         return [list $inst $inversions]
       }
-      if {[regexp {^(BUF|HB|INV)} $master]} {
-        incr inversions [regexp {^INV} $master]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        incr inversions [regexp {^(INV|CKINV)} $master]
         set net [output_net $inst Y]
         break
       }
