@@ -491,5 +491,79 @@ timing session was run for it. The idle window covers 160 cycles, so the
 slow clocks' trees are counted by whole edges (22 of ``pclk``'s 22.7 and 5
 of ``tck``'s 5.7). The other three partitions were not dumped; their scope
 is taken to be ``u_part0``'s, as all four are idle. The SRAMs' idle power
-was not reported, because it is a fixed figure in this model. None of the
-levers was built or measured.
+was not reported, because it is a fixed figure in this model. The levers
+built in release 1.4 follow.
+
+Levers built in release 1.4
+---------------------------
+
+Each row gives the cells' power (``power_mw`` less ``macro_power_mw``,
+sign-off power check at TT on the workload) of the run that first carried the
+lever. A row that changes one level counts the other at the figure of the
+row before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - run
+     - partition (mW)
+     - top (mW)
+     - 4 x partition + top (mW)
+   * - release 1.3
+     - CLEAN19
+     - 23.87
+     - 23.27
+     - 118.76
+   * - release 1.3's RTL built from ``rtl/``, leaves of 20 um
+     - BASE14
+     - 24.40
+     - 22.77
+     - 120.37
+   * - clock gates on the partition's banks (ICGx1), lanes stopped without
+       valid data
+     - GATE1
+     - 15.16
+     - 22.77
+     - 83.41
+   * - gates as ICGx5, copied for each 20 um cluster of registers
+     - PART10
+     - 18.63
+     - 22.77
+     - 97.29
+   * - gates as ICGx5, copied for each 60 um cluster
+     - GATE3
+     - 14.67
+     - 22.77
+     - 81.45
+   * - gates as ICGx5, no copies (release 1.4's partition)
+     - PART11
+     - 14.81
+     - 22.77
+     - 82.01
+   * - clock gates on the top's banks, the broadcast held while invalid, the
+       round-key select held between blocks (release 1.4's top)
+     - TOP19
+     - 14.81
+     - 12.08
+     - 71.32
+
+The copies cut the partition's register skew but put most of the tree
+above the gates, which never stops, so the flow builds no copies. The clock
+power of PART10 was 7.95 mW against 3.79 mW for GATE1. Threshold and size
+recovery after routing was not run: the cells' leakage at TT is 0.17 mW a
+partition and 0.12 mW at the top, so it could gain at most about 0.5 mW in
+all. The SRAMs' gates already opened only on an access in release 1.3.
+
+The idle power of release 1.4 (IDLE3, ``make power-idle`` on PART11 and
+TOP19 with the runs of their power checks, the same workload, seed 1 and
+window as IDLE1) is 2.81 mW for a partition and 3.93 mW for the top's own
+logic, 15.15 mW in all, or 21.2% of the workload's 71.32 mW, against 84.03 mW
+and 70.8% in release 1.3.
+
+.. code-block:: text
+
+                                                   idle mW  workload mW  idle %
+    partition (one instance, tyr_tb/dut/u_part0)     2.806       14.810    18.9
+    top's own logic                                  3.929       12.083    32.5
+    4 x partition + top                             15.153       71.322    21.2

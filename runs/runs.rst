@@ -674,10 +674,55 @@ adjusted capacity; none was short of real tracks.
      -
      -
 
+   * - SPARE1 to SPARE3, spare groups with delay cells and BUFx4f and groups by the descriptor registers and the read multiplexer, on release 1.3's RTL
+     - 8d8457b and 4bbdda5's spare scripts
+     - both
+     - finish, check-spares; SPARE1's top 2.13% of cell area in spares (fails), SPARE3 1.63% and 1.90%, farthest logic cell 26.5 and 34.9 um, descriptor registers within 17.9 um, read multiplexer within 9.6 um
+     - +17.2 (SPARE3 partition); 0 (latch)
+     - 0
+     - +10.0; +10.0
+     -
+     - 0
+     -
+     -
+   * - IDLE1, make power-idle on CLEAN19's build
+     - 2c6b604
+     - both
+     - FAIL: idle cells 84.03 mW, 70.8% of the workload's 118.76 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - IDLE2, make power-idle with a window over APB accesses
+     - 2c6b604
+     - both
+     - FAIL, as meant: APB access in cycle 131,700
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - IDLE3, make power-idle on PART11 and TOP19 with their power checks' runs
+     - f017744
+     - both
+     - PASS: idle cells 15.15 mW, 21.2% of the workload's 71.32 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records: closure.rst, trial_synthesis.rst, partition_first_layout.rst,
 top_first_layout.rst, partition_signoff.rst, top_signoff.rst,
 signoff_closure.rst, slew_diagnosis.rst, latch_path.txt, clock_trunk.rst,
 make_signoff_0f5a8e6.txt, make_signoff_67dc934.txt,
 make_signoff_5d01dd0.txt, spares.rst, review_draws.rst,
 eco_revision_3.rst, make_signoff_b438b76.txt, eco_ltf_rule.rst,
-make_signoff_e7f6bbe.txt, make_signoff_ab47fd9.txt.
+make_signoff_e7f6bbe.txt, make_signoff_ab47fd9.txt, power_breakdown.rst.
