@@ -1210,12 +1210,15 @@ core registers, BIST controller and TAP), and at the top one more stands in
 the channel beside each partition edge that has pins. Two sites that end
 within 1 um of each other are one. Further groups are added, each where it
 reaches the most logic left, moved up to 4 um to a sparser spot, until every
-logic cell lies within 24 um (partition) or 30 um (top's corner) of a group.
-No group stands within 8 um of an edge with ports, where the port registers
-and buffers crowd. In a first partition layout, with a group among the
-output registers at the north-west corner, one IFFT output's clock to output
-grew by 118 ps, because its register's scan path took a hold buffer placed
-48 um away. At the top the chooser also covers points on the rows every 3 um
+logic cell lies within 22 um (partition) or 30 um (top's corner) of a group.
+No group stands within 4 um of a partition edge with ports or 8 um of the
+top's, where the port registers and buffers crowd. In a first partition
+layout, with a group among the output registers at the north-west corner,
+one IFFT output's clock to output grew by 118 ps, because its register's scan
+path took a hold buffer placed 48 um away. With the gated banks of release
+1.4, a band of 8 um and a reach of 24 um left 40 output buffers at that
+corner up to 32.2 um from a group, so the partition's band is 4 um and its
+reach 22 um. At the top the chooser also covers points on the rows every 3 um
 within 34 um, since repair later adds buffers in the corner's empty parts.
 
 At the top two sets of cells are covered as well, each at a reach of its

@@ -60,7 +60,7 @@ set place_density 0.70
 # spares
 # the spread check allows 30 um from any logic cell to a group; legalization
 # and the cells added by the tree and repair take up the rest
-set spare_reach 24
+set spare_reach 22
 # delay cells and a strong buffer beside the logic mix, for an ECO's hold
 # pads and long nets. the HB cells are hold-only for repair and barred in
 # synthesis; as spares they are placed directly and only an ECO wires them.
@@ -70,7 +70,7 @@ set spare_timing_mix {
   buf4 BUFx4f_ASAP7_75t_L 1
 }
 # the depth of the port registers and buffers along a pin edge (um)
-set spare_edge_band 8
+set spare_edge_band 4
 # odb keeps the escapes of bus indices in names
 set spare_focus {
   {^(u_control)\.}
