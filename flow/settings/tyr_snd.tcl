@@ -134,7 +134,7 @@ set clock_trunk_wire_rc {0.00627 0.162}
 set clock_trunk_least_step 20
 set clock_trunk_port_offset 2.0
 set clock_trunk_tap_offset 6.0
-set clock_trunk_partition_insertion 331.6
+set clock_trunk_partition_insertion 325.6
 set clock_trunk_partition_offset 8
 # delay falls 1.6 times from SS to FF in SLVT buffers, 1.75 in LVT and 1.85
 # in RVT (BUFx2 to BUFx6f, Liberty at light load)
