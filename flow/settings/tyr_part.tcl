@@ -57,6 +57,11 @@ set scan_lockup DLLx1_ASAP7_75t_L
 # placement
 set place_density 0.70
 
+# the nets between the ports and their buffers stay as buffer_ports left
+# them: on PART12 repair took rst_n's buffer into the logic of the bank gates'
+# enables, and sign-off failed the port
+set keep_port_buffers 1
+
 # spares
 # the spread check allows 30 um from any logic cell to a group; legalization
 # and the cells added by the tree and repair take up the rest
