@@ -119,7 +119,7 @@ set register_clock_gate ICGx5_ASAP7_75t_L
 # repeaters every clock_trunk_step um from the root at the clk port to a tap
 # clock_trunk_tap_offset um below each partition's clock pin. the partition's
 # registers are clocked clock_trunk_partition_insertion ps after its pin at
-# SS as the trunk's alignment reads it on PART12, and the branches are
+# SS as the trunk's alignment reads it on PART13, and the branches are
 # aligned to clock_trunk_tolerance ps by delay cells at SS. the trunk's
 # wires scale less than gates between SS and FF, so the partitions' registers
 # are aimed clock_trunk_partition_offset ps before the top's at SS, about as
@@ -134,7 +134,7 @@ set clock_trunk_wire_rc {0.00627 0.162}
 set clock_trunk_least_step 20
 set clock_trunk_port_offset 2.0
 set clock_trunk_tap_offset 6.0
-set clock_trunk_partition_insertion 325.6
+set clock_trunk_partition_insertion 303.1
 set clock_trunk_partition_offset 8
 # delay falls 1.6 times from SS to FF in SLVT buffers, 1.75 in LVT and 1.85
 # in RVT (BUFx2 to BUFx6f, Liberty at light load)
