@@ -563,9 +563,9 @@ The gates change what the chip sees in three ways.
   fixed power (14.81 mW of cells), against 69.0 mW in release 1.3, and the
   top's own cells 12.1 mW. Between NDPs, with ``clk`` running and APB quiet,
   most banks stop (``make power-idle`` gives the idle figures).
-- Clock insertion. A partition's registers come about 364 ps after its clock
-  pin at SS and 220 ps at FF, against 275 ps and 170 ps before, and the
-  top's registers about 611 ps and 375 ps after ``clk``. The Liberty views
+- Clock insertion. A partition's registers come about 311 ps after its clock
+  pin at SS and 196 ps at FF, against 275 ps and 170 ps before, and the
+  top's registers about 560 ps and 345 ps after ``clk``. The Liberty views
   carry the new latencies.
 - Test. Every gate is an ICG cell whose test enable is ``scan_en``, so all
   chains shift with every gate open. In capture the gates follow their
@@ -582,10 +582,10 @@ The README names the commit of release 1.3, the clean make signoff that
 signs it off and its verdict. These items stay open.
 
 Clock skew
-  A partition's registers spread about 40 ps at SS and 34 ps at FF behind
+  A partition's registers spread about 40 ps at SS and 33 ps at FF behind
   the bank gates, against the plan's 20 ps, and the worst pair of a
-  partition register and a top register lies about 45 ps apart at both
-  corners, against 30 ps. The means of the two levels lie within 1 ps
+  partition register and a top register lies 35 ps (SS) and 48 ps (FF)
+  apart, against 30 ps. The means of the two levels lie within 8 ps
   (``make clock-report-modes``).
 
 Top-level views

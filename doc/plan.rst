@@ -993,10 +993,10 @@ wires have twice the width and spacing of the layer. The pins are found
 from the partitions' abstracts, not from coordinates.
 
 A partition's registers are clocked at its pin plus its own insertion, which
-the partition's clock report gives as 364.2 ps at SS and 220.1 ps at FF
-(layout PART11, seen from the top). The trunks to P1 and P3, the farthest at
-about 400 um and 420 um of wire, take about 250 ps at SS, so the
-partitions' registers come about 610 ps after the port at SS. The top's
+the partition's clock report gives as 311.1 ps at SS and 195.5 ps at FF
+(layout PART13, seen from the top). The trunks to P1 and P3, the farthest at
+about 400 um and 420 um of wire, take about 240 ps at SS, so the
+partitions' registers come about 555 ps after the port at SS. The top's
 local tree covers 6,800 registers over the corner and the feed channel and
 takes about 330 ps from its root. Delay cells at the local tree's root make
 up the difference once for all of the top's registers, and delay cells in
@@ -1015,8 +1015,8 @@ partitions' RVT buffers, 1.85 times. The partitions' registers are aimed
 8 ps before the top's at SS, so that they come about as far after them at
 FF.
 
-The targets are: insertion of the top's registers of about 600 ps at SS and
-370 ps at FF, from the farthest trunk and the partition's insertion, a skew
+The targets are: insertion of the top's registers of about 560 ps at SS and
+345 ps at FF, from the farthest trunk and the partition's insertion, a skew
 of at most 40 ps at SS and 25 ps at FF among the top's registers, 10 ps
 among its port registers and 20 ps among a partition's registers, the mean
 of the partitions' registers within 10 ps of the top's mean at both
@@ -1024,7 +1024,7 @@ corners, and no pair of a partition register and a top register more than
 30 ps apart at either corner. With
 5% of variation late on the launch branch and early on the capture branch,
 a path whose branches part at the root, such as one from a top register
-into a partition, loses about 0.05 x (610 + 610) = 61 ps at SS, against
+into a partition, loses about 0.05 x (560 + 560) = 56 ps at SS, against
 70 ps with the single tree of release 1.0, whose insertion was 720 ps, and
 51 ps in release 1.3, whose partitions had no clock gates. On
 TOP11 every target was met but the skew of the top's registers at FF,
@@ -1074,8 +1074,8 @@ its registers brought the skew down to 29.6 ps at SS (PART10), but it moved
 most of the tree above the gates, which never stops: the clock power rose
 from 3.8 to 7.9 mW a partition. The flow therefore builds the tree over the
 RTL's gates alone, and the partition's registers spread about 40 ps at SS
-and 34 ps at FF, against the 20 ps asked. The insertion grew from 285 ps to
-about 380 ps at SS with the gates.
+and 33 ps at FF, against the 20 ps asked. The insertion grew from 285 ps to
+about 330 ps at SS with the gates.
 
 Inside the partition and at the top the SRAMs' clock is built to lead the
 registers by 40 ps at SS (``macro_clock_lead``). The lead is tree delay, so
@@ -1083,7 +1083,7 @@ it shrinks with the corner. Each kind of macro's mean lead must lie within
 30 to 50 ps at SS and 15 to 35 ps at FF.
 
 The figures below come from the project's clock report on the final layouts
-PART11 and TOP19 (``make clock-report``, the project's extraction, late
+PART13 and TOP22 (``make clock-report``, the project's extraction, late
 arrivals, func mode).
 
 .. list-table::
@@ -1093,26 +1093,26 @@ arrivals, func mode).
      - SS
      - FF
    * - top's registers, insertion mean (min to max)
-     - 611.2 (595.4 to 619.2)
-     - 375.1 (365.0 to 381.2)
+     - 559.8 (547.6 to 566.3)
+     - 344.7 (335.4 to 349.5)
    * - top's registers, skew; port registers, skew
-     - 23.8; 5.7
-     - 16.2; 5.0
+     - 18.7; 3.3
+     - 14.0; 4.4
    * - partitions' clock pins
-     - 241.8 to 254.0
-     - 145.8 to 168.9
+     - 234.7 to 245.1
+     - 143.6 to 166.2
    * - partition's own insertion, registers mean; skew
-     - 383.5; 39.8
-     - 227.5; 34.4
+     - 327.9; 40.1
+     - 202.0; 32.8
    * - partitions' registers less the top's, mean; worst pair
-     - -0.5; 44.8
-     - +0.8; 45.3
+     - -7.3; 35.0
+     - +4.2; 47.7
    * - top's SRAMs, lead over the top's registers
-     - 35.9
-     - 21.9
+     - 38.3
+     - 23.6
    * - partition's grid SRAMs and coefficient SRAM, lead over its registers
-     - 45.9 and 43.9
-     - 23.1 and 24.8
+     - 36.4 and 38.2
+     - 22.1 and 23.4
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -674,6 +674,94 @@ adjusted capacity; none was short of real tracks.
      -
      -
 
+   * - PART11, whole sign-off with the record
+     - f017744
+     - tyr_part
+     - SIGNOFF PASS (28 checks); power 59.98 mW; check-spares later failed on it: 40 output buffers up to 32.2 um from a group
+     - +21.9 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     -
+     - 0
+     - 6,448
+     - 35,985 (synthesis)
+   * - TOP19, whole sign-off with the record
+     - 31e219e
+     - tyr_snd
+     - SIGNOFF FAIL on ir alone: the bump feed points of the larger top lay off the smaller top's straps; 28 checks pass; mutants 28 of 30, 18 of 20 control
+     - 0 (latch)
+     - 0
+     - +9.8 (sign-off)
+     -
+     - 0
+     - 6,247
+     - 34,831 (synthesis)
+   * - SPARE4 to SPARE6, the partition's spare reach 20, 24 with a 4 um band, and 22 with a 4 um band
+     - 31e219e
+     - tyr_part
+     - check-spares: 56 groups, 2.17% of cell area (fails); farthest 31.2 um (fails); 50 groups, 1.94%, farthest 29.1 um (passes)
+     - +8.6; +12.5; +10.1
+     - 0
+     - +10.1; +4.7; +10.1
+     -
+     - 0
+     -
+     -
+   * - PART12, spare reach 22 um and band 4 um; whole sign-off with the record
+     - ae2d437
+     - tyr_part
+     - SIGNOFF FAIL on electrical alone: repair took rst_n's input buffer into logic; power 59.02 mW
+     - +14.9 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     -
+     - 0
+     - 6,390
+     - 35,985 (synthesis)
+   * - TOP20 and TOP21, the top on PART12's views, trunk aimed at 331.6 and 325.6 ps
+     - ae2d437, 658b7be
+     - tyr_snd
+     - finish; partitions less top -10.6 and -1.6 ps (SS), -2.6 and +4.7 ps (FF); top skew 18.6 and 19.4 ps (SS)
+     - 0 (latch)
+     - 0
+     - +9.9; +6.6
+     -
+     - 0
+     -
+     -
+   * - PART13, port nets kept to their buffers
+     - 79e986b
+     - tyr_part
+     - finish; check-spares passes, 50 groups, 1.95%, farthest 29.2 um
+     - +15.5
+     - 0
+     - +10.0
+     -
+     - 0
+     -
+     -
+   * - PART13, whole sign-off with the record
+     - 79e986b
+     - tyr_part
+     - SIGNOFF PASS (28 checks); power 59.53 mW, cells 14.36 mW; mutants 30 of 30, 20 of 20 control; IR 0.15%
+     - +23.4 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     -
+     - 0
+     - 6,365
+     - 35,985 (synthesis); 45,901 placed
+   * - TOP22, the top on PART13's views, trunk aimed at 303.1 ps
+     - fb152b0
+     - tyr_snd
+     - finish; partitions less top -7.3 ps (SS), +4.2 ps (FF); top skew 18.7 and 14.0 ps; port registers 3.3 and 4.4 ps; worst pair 35.0 and 47.7 ps
+     - 0 (latch)
+     - 0
+     - +8.5
+     -
+     - 0
+     -
+     -
    * - SPARE1 to SPARE3, spare groups with delay cells and BUFx4f and groups by the descriptor registers and the read multiplexer, on release 1.3's RTL
      - 8d8457b and 4bbdda5's spare scripts
      - both
