@@ -559,9 +559,9 @@ those of release 1.3, and the ID register's low byte still reads 3.
 
 The gates change what the chip sees in three ways.
 
-- Power. On the workload, a partition draws 59.98 mW at TT with its macros'
-  fixed power (14.81 mW of cells), against 69.0 mW in release 1.3, and the
-  top's own cells 12.1 mW. Between NDPs, with ``clk`` running and APB quiet,
+- Power. On the workload, a partition draws 59.53 mW at TT with its macros'
+  fixed power (14.36 mW of cells), against 69.0 mW in release 1.3, and the
+  top's own cells 12.3 mW. Between NDPs, with ``clk`` running and APB quiet,
   most banks stop (``make power-idle`` gives the idle figures).
 - Clock insertion. A partition's registers come about 311 ps after its clock
   pin at SS and 196 ps at FF, against 275 ps and 170 ps before, and the

@@ -547,6 +547,12 @@ row before it.
      - 14.81
      - 12.08
      - 71.32
+   * - release 1.4's layouts: the partition's spares within 22 um, port
+       nets kept to their buffers, the trunk aimed again
+     - PART13, TOP22
+     - 14.36
+     - 12.32
+     - 69.74
 
 The copies cut the partition's register skew but put most of the tree
 above the gates, which never stops, so the flow builds no copies. The clock

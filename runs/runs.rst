@@ -762,6 +762,17 @@ adjusted capacity; none was short of real tracks.
      - 0
      -
      -
+   * - TOP22, whole sign-off with the record
+     - 94e50a2
+     - tyr_snd
+     - SIGNOFF PASS (29 checks, levels included); power 258.0 mW with each partition at 59.98 mW, cells 12.32 mW; mutants 28 of 30, 18 of 20 control; IR 1.13%; DRC on 681 of 3,402 windows
+     - 0 (latch); flops met (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     -
+     - 0
+     - 6,192
+     - 34,962 (synthesis); 46,435 placed
    * - SPARE1 to SPARE3, spare groups with delay cells and BUFx4f and groups by the descriptor registers and the read multiplexer, on release 1.3's RTL
      - 8d8457b and 4bbdda5's spare scripts
      - both
