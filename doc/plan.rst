@@ -712,6 +712,20 @@ which are active in the workload, and 1.5 mW for each other macro. That is
 The per-macro clock gates keep the Liberty's charge per clock edge to the
 cycles in which a macro is accessed.
 
+Power budget
+~~~~~~~~~~~~
+
+The cells' power is the sign-off power check's total less its macro power,
+at TT on the testbench's workload, summed over the four partitions and the
+top's own logic. Release 1.4 must draw at least 15% less than release 1.3's
+118.76 mW, so at most 100.95 mW, and with ``clk`` running, no NDP in flight
+and APB quiet at most 30% of its own workload figure. The top counts each
+partition at the power of the partition's own sign-off run of the same
+build, which ``make check-partition-power`` compares with the top's
+configuration. Release 1.4's layouts draw 69.74 mW on the workload
+(run record, Power by unit and idle power of release 1.3, section Levers
+built in release 1.4).
+
 Clock gating
 ~~~~~~~~~~~~
 
