@@ -185,7 +185,7 @@ EXCERPT_OUT ?= runs/make_signoff_$(shell git rev-parse --short=7 HEAD).txt
 EXCERPT_KEEP := '^signoff\s[0-9]' '^(PASS|FAIL|N/A)\s' '^figures:' '^SIGNOFF' '^check_[a-z]+(\s[a-z_]+)?:\s' \
   '^(scan-sim|scan-timing-negative|equivalence)\s' '^xcheck\s' '^FIGURE\s' '^bist[\s-]' '^random\sstart' \
   '^(tyr_part|tyr_snd)\s+(slow|fast)\s' '^(slow|fast)\s+[0-9]' '^(level|corner)\s' \
-  '^power[-_](idle|breakdown)' '^(check-)?partition-power'
+  '^power[-_](idle|breakdown)' '^(check-)?partition-power' '^ERROR:\s' '^[0-9]+( -?[0-9]+)+ FAIL$$'
 excerpt:
 	@test -n "$(EXCERPT_RUN)" || { echo "excerpt: name the run with EXCERPT_RUN"; exit 1; }
 	$(PYTHON_EXE) scripts/console_excerpt.py write $(EXCERPT_LOG) --command '$(EXCERPT_COMMAND)' --run $(EXCERPT_RUN) \
