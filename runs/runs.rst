@@ -773,6 +773,28 @@ adjusted capacity; none was short of real tracks.
      - 0
      - 6,192
      - 34,962 (synthesis); 46,435 placed
+   * - CLEAN20, make signoff from a fresh clone of release 1.4, 12 sign-off cores
+     - 7a5ea23
+     - both
+     - SIGNOFF PASS at both levels, record compared (partition 29 checks, top 30); the top's scan shift simulation fails on chains 51 to 54; exit 2 after 3,760 s (make_signoff_7a5ea23.txt); idle 17.90 mW, 25.7%
+     - +23.4; 0 (latch), flops met (sign-off)
+     - 0; 0
+     - +9.6; +8.0 (sign-off)
+     -
+     - 0
+     - 6,365; 6,192
+     - 51,543; 56,764 (flow)
+   * - CI20, make ci from a fresh clone of 7a5ea23
+     - 7a5ea23
+     - both
+     - 16 of 17 steps in 17 min 47 s; the top's equivalence proof INCONCLUSIVE
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - SPARE1 to SPARE3, spare groups with delay cells and BUFx4f and groups by the descriptor registers and the read multiplexer, on release 1.3's RTL
      - 8d8457b and 4bbdda5's spare scripts
      - both
@@ -824,4 +846,5 @@ signoff_closure.rst, slew_diagnosis.rst, latch_path.txt, clock_trunk.rst,
 make_signoff_0f5a8e6.txt, make_signoff_67dc934.txt,
 make_signoff_5d01dd0.txt, spares.rst, review_draws.rst,
 eco_revision_3.rst, make_signoff_b438b76.txt, eco_ltf_rule.rst,
-make_signoff_e7f6bbe.txt, make_signoff_ab47fd9.txt, power_breakdown.rst.
+make_signoff_e7f6bbe.txt, make_signoff_ab47fd9.txt, power_breakdown.rst,
+make_signoff_7a5ea23.txt.
