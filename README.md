@@ -10,7 +10,7 @@ Release 1.4 is a new base at both levels whose job is power: the same function, 
 
 On the workload the cells' power (`power_mw` less `macro_power_mw`, TT) fell from 118.76 mW to 69.74 mW, 4 x 14.36 mW in the partitions and 12.32 mW in the top's own logic, 41.3% below release 1.3 (PART13 and TOP22). Between NDPs, with `clk` running and APB quiet, the cells draw 17.90 mW, 25.7% of the workload's (`make power-idle`, CLEAN20). runs/power_breakdown.rst gives release 1.3's power by unit, the levers it pointed to and the cells' power after each lever. `make check-partition-power` holds the partition's power in the top's configuration to the partition's own sign-off of the same build.
 
-Release 1.4 is commit 7a5ea23, and it is not signed off. Its layouts PART13 and TOP22 passed sign-off at both levels in whole runs that renewed the record (runs/signoff.csv). CLEAN20, `make signoff SIGNOFF_CORES=12` from a fresh clone of 7a5ea23 with an empty build folder, gave SIGNOFF PASS at both levels with the record compared (29 and 30 checks) and the partition's power check against the top's configuration passing, but the project's scan shift simulation of the top's final netlist fails: 4 of its 16 chains (51 to 54, which run through the key schedule's registers) deliver no pattern at their scan outputs, so the top's scan timing check and equivalence proof did not run in that make, and it ended with exit 2 after 3,760 s (runs/make_signoff_7a5ea23.txt). Every other own script passed. CI from a fresh clone of 7a5ea23 passed 16 of 17 steps in 17 min 47 s; the top's equivalence proof (eqcheck) ended INCONCLUSIVE, which counts as a failure, and so did a run with the reset named. The sign-off command's own equivalence check passes both levels.
+Release 1.4 is commit 7a5ea23, and it is not signed off. Its layouts PART13 and TOP22 passed sign-off at both levels in whole runs that renewed the record (runs/signoff.csv). CLEAN20, `make signoff SIGNOFF_CORES=12` from a fresh clone of 7a5ea23 with an empty build folder, gave SIGNOFF PASS at both levels with the record compared (29 and 30 checks) and the partition's power check against the top's configuration passing, but the project's scan shift simulation of the top's final netlist fails: 4 of its 16 chains (51 to 54, which run through the key schedule's registers) deliver no pattern at their scan outputs, so the top's scan timing check and equivalence proof did not run in that make, and it ended with exit 2 after 3,760 s (runs/make_signoff_7a5ea23.txt). Every other own script passed. CI from a fresh clone of 7a5ea23 passed 16 of 17 steps in 17 min 47 s; the top's equivalence proof ended INCONCLUSIVE, which counts as a failure, and so did a run with the reset named. The sign-off command's own equivalence check passes both levels.
 
 | release | commit | run | verdict |
 |---|---|---|---|
@@ -77,7 +77,7 @@ Placed cells, the flow's count with tap cells, spares and repair: 51,543 in each
 signoff/pending lists what stays open. What remains open against the plan's own targets, the reviews and this release's work:
 
 - The top's scan shift simulation (`make LEVEL=tyr_snd scan-sim`) fails on chains 51 to 54 of the final netlist: no pattern arrives at their scan outputs, while the other 60 chains and both traces of the chains (check-scan, sign-off's structure) pass. The four chains run through the key schedule's round-key registers, which release 1.4 put behind 30 clock gates whose test enable is `scan_en`. The cause was not found in this release; until it is, ATPG through those chains is not shown to work, and the release is not signed off (signoff/pending, `tyr_snd_scan_sim`).
-- The project's equivalence proof of the top's final netlist (eqcheck, mode replace) ends INCONCLUSIVE with the gated banks, in CI and again with the reset named (budget spent after 1,269 s); a run that also let the registers that the reset leaves open take any value after it was stopped before it ended. An undecided proof counts as a failure (`tyr_snd_equivalence`). The sign-off command's own equivalence check passes the same netlist, and the partition's proof passes.
+- The project's equivalence proof of the top's final netlist ends INCONCLUSIVE with the gated banks, in CI and again with the reset named (budget spent after 1,269 s); a run that also let the registers that the reset leaves open take any value after it was stopped before it ended. An undecided proof counts as a failure (`tyr_snd_equivalence`). The sign-off command's own equivalence check passes the same netlist, and the partition's proof passes.
 - The ID register's revision reads 3, not 4. The testbench is locked for this release, so that its power is measured on release 1.3's bench, and it checks the ID's low byte against 3 at the start of every run; the tie cells keep 3 until the bench takes 4 (signoff/pending, `tyr_revision_4`).
 - A partition's registers spread 40.1 ps (SS) and 32.8 ps (FF) against the plan's 20 ps, and the worst pair of a partition register and a top register is 35.0 ps (SS) and 47.7 ps (FF) against 30 ps. The bank gates' branches hold up to three levels, whose routed wires come out 20 to 35 ps later than the tree builder's estimate. Copying each gate for every 20 um cluster of its registers brought the partition's skew to 29.6 ps (SS) and 22.7 ps (FF) on PART10, but it put most of the tree above the gates, where it never stops, and raised the partition's cells' power from 14.8 to 18.6 mW; the flow therefore builds none (plan, Clocks; runs/runs.rst, GATE2 to PART11). Leaves of 20 um, stronger gates, a tighter skew bound, non-default rules on every level and smaller clusters were tried and gave 31 to 52 ps at SS.
 - The coefficient store's two banks swap roles at a subchannel's end. A fill word returning in the cycle of a swap would go to the new current bank; the protocol leaves 42 or more groups between them, and no proof covers the case (design review, G4).
