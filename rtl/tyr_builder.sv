@@ -98,6 +98,7 @@ module tyr_builder
   ) u_ltf_collar (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .bist    (bist),
     .f_ce    (mem_ltf_ce),
     .f_we    (mem_we),
@@ -128,6 +129,7 @@ module tyr_builder
   ) u_mask_collar (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .bist    (bist),
     .f_ce    (mem_mask_ce),
     .f_we    (mem_we),

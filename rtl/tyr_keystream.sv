@@ -276,6 +276,7 @@ module tyr_keystream (
   ) u_collar (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .bist    (bist),
     .f_ce    (mem_ce),
     .f_we    (mem_we),

@@ -351,12 +351,13 @@ module tyr_snd
   tyr_bist_engine #(
     .DEPTH (256)
   ) u_bist_engine (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .start (bist_start),
-    .bus   (engine_bus),
-    .busy  (top_bist_busy),
-    .done  (top_bist_done)
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .start   (bist_start),
+    .bus     (engine_bus),
+    .busy    (top_bist_busy),
+    .done    (top_bist_done)
   );
 
   // the mode select comes from one flop, as in the partitions, for case analysis
