@@ -15,6 +15,16 @@ define run_synthesis
 	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD)/synth.time \
 	  $(SYNTHESIS) $(SYNTH_SCRIPT) $(LEVEL) $(SDC) $(BUILD) $(SYNTH_OPTIONS) > $(BUILD)/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth.log; exit 1; }
+	$(call check_synth_log,$(BUILD)/synth.log)
+endef
+
+# an input of a module or cell that is left open is tied by synthesis, while
+# the RTL simulation sees it unknown: such a log fails the stage
+define check_synth_log
+	test -s $(1) || { echo "synthesis log check: $(1) is missing or empty"; exit 1; }; \
+	if grep -q 'WIR-004' $(1); then \
+	  grep 'WIR-004' $(1); echo "synthesis log check: $(1) names inputs left open"; exit 1; \
+	fi
 endef
 
 # one layout stage: the name of its log, its script and any further variables
