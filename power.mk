@@ -57,7 +57,7 @@ IDLE_CYCLES ?= 160
 IDLE_LIMIT ?= 30
 IDLE_DIR := $(POWER_DIR)/idle
 IDLE_TOP_SCOPE := tyr_tb/dut
-IDLE_SCOPE := $(IDLE_TOP_SCOPE)/u_part0
+IDLE_PARTITIONS := u_part0 u_part1 u_part2 u_part3
 IDLE_BENCH := tb/tyr_ref_pkg.sv tb/tyr_tb_if.sv tb/tyr_bench_pkg.sv tb/tyr_tb.sv tests/power/idle_window.sv
 IDLE_INPUTS = $(foreach file,final.v final.odb $(VERIFY_PARTITION).lef $(VERIFY_PARTITION)_typical.lib,$(POWER_PART_BUILD)/$(file)) \
   $(POWER_TOP_BUILD)/final.v $(POWER_TOP_BUILD)/final.odb \
@@ -65,6 +65,12 @@ IDLE_INPUTS = $(foreach file,final.v final.odb $(VERIFY_PARTITION).lef $(VERIFY_
 idle_session = PLATFORM_DIR=$(PLATFORM_DIR) POWER_LABEL=$(1) POWER_OUT=$(IDLE_DIR)/$(1).rpt POWER_ODB=$(2) \
   POWER_SPEF=$(3)/parasitics/TT.spef POWER_EXTRA_LIBS='$(4)' POWER_VCD=$(IDLE_DIR)/idle.vcd POWER_SCOPE=$(5) \
   POWER_VCD_OPTIONS='$(POWER_VCD_OPTIONS)' POWER_PARTITION=$(VERIFY_PARTITION)
+
+define newline
+
+
+endef
+idle_partition_session = $(call power_session,$(call idle_session,$(VERIFY_PARTITION)_$(1),$(POWER_PART_BUILD)/final.odb,$(POWER_PART_RUN),,$(IDLE_TOP_SCOPE)/$(1)),$(IDLE_DIR)/$(VERIFY_PARTITION)_$(1).log)
 
 power-idle: verify-cells
 	@for file in $(IDLE_INPUTS); do test -f $$file || { echo "power-idle: FAIL: $$file is missing"; exit 1; }; done
@@ -81,18 +87,20 @@ power-idle: verify-cells
 	[ $$status -eq 0 ] || { tail -5 $(IDLE_DIR)/sim.log; exit 1; }
 	$(PYTHON_EXE) scripts/power_idle.py window $(IDLE_DIR)/sim.log $(IDLE_DIR)/window.vcd $(IDLE_DIR)/idle.vcd
 	rm $(IDLE_DIR)/window.vcd
-	$(call power_session,$(call idle_session,$(VERIFY_PARTITION),$(POWER_PART_BUILD)/final.odb,$(POWER_PART_RUN),,$(IDLE_SCOPE)),$(IDLE_DIR)/$(VERIFY_PARTITION).log)
+	$(foreach instance,$(IDLE_PARTITIONS),$(call idle_partition_session,$(instance))$(newline))
 	$(call power_session,$(call idle_session,$(VERIFY_TOP),$(POWER_TOP_BUILD)/final.odb,$(POWER_TOP_RUN),$(POWER_PART_BUILD)/$(VERIFY_PARTITION)_typical.lib,$(IDLE_TOP_SCOPE)),$(IDLE_DIR)/$(VERIFY_TOP).log)
 	@status=0; \
-	for level in partition:$(VERIFY_PARTITION):$(POWER_PART_RUN) top:$(VERIFY_TOP):$(POWER_TOP_RUN); do \
+	for level in $(foreach instance,$(IDLE_PARTITIONS),partition:$(VERIFY_PARTITION)_$(instance):$(POWER_PART_RUN)) \
+	  top:$(VERIFY_TOP):$(POWER_TOP_RUN); do \
 	  IFS=: read kind name run <<< "$$level"; \
 	  total=$$(awk '$$1 == "cells_total_mw" { print $$2 }' $(IDLE_DIR)/$$name.rpt); \
 	  $(call breakdown,$$run,$$kind) --instances $(IDLE_DIR)/$$name.rpt.instances.tsv --total-mw $$total \
 	    --title "$$name: idle power by unit" -o $(IDLE_DIR)/breakdown_$$name.rst || status=1; \
 	done; \
-	$(PYTHON_EXE) scripts/power_idle.py report --log $(IDLE_DIR)/sim.log --partition $(IDLE_DIR)/$(VERIFY_PARTITION).rpt \
+	$(PYTHON_EXE) scripts/power_idle.py report --log $(IDLE_DIR)/sim.log \
+	  $(foreach instance,$(IDLE_PARTITIONS),--partition $(IDLE_DIR)/$(VERIFY_PARTITION)_$(instance).rpt --scope $(IDLE_TOP_SCOPE)/$(instance)) \
 	  --top $(IDLE_DIR)/$(VERIFY_TOP).rpt --partition-run $(POWER_PART_RUN) --top-run $(POWER_TOP_RUN) \
-	  --partition-cell $(VERIFY_PARTITION) --scope $(IDLE_SCOPE) --test $(IDLE_TEST) --seed $(IDLE_SEED) \
+	  --partition-cell $(VERIFY_PARTITION) --test $(IDLE_TEST) --seed $(IDLE_SEED) \
 	  --limit $(IDLE_LIMIT) -o $(POWER_DIR)/idle.rpt || status=1; \
 	exit $$status
 

@@ -112,12 +112,17 @@ def copies(path, partition):
 
 def report(arguments):
     window = read_window(arguments.log)
-    part = read_session(arguments.partition)
+    if len(arguments.partition) != len(arguments.scope):
+        raise Failure(f"{len(arguments.partition)} partition reports for {len(arguments.scope)} scopes")
+    parts = [read_session(path) for path in arguments.partition]
     top = read_session(arguments.top)
     count = copies(arguments.top + ".instances.tsv", arguments.partition_cell)
+    if count != len(parts):
+        raise Failure(f"the top holds {count} instances of {arguments.partition_cell}, "
+                      f"and {len(parts)} were measured")
     part_work = workload_cells(arguments.partition_run + "/report.json")
     top_work = workload_cells(arguments.top_run + "/report.json")
-    idle = count * part["cells_total_mw"] + top["cells_total_mw"]
+    idle = sum(part["cells_total_mw"] for part in parts) + top["cells_total_mw"]
     work = count * part_work + top_work
     ratio = 100 * idle / work
     buses = [line for line in read_lines(arguments.log) if line.startswith("bus ")]
@@ -129,13 +134,14 @@ def report(arguments):
         "",
         f"{'':44}{'idle mW':>10}{'workload mW':>13}{'idle %':>8}",
     ]
-    for label, session, figure in ((f"partition (one instance, {arguments.scope})", part, part_work),
-                                   ("top's own logic", top, top_work)):
+    rows = [(f"partition {scope}", part, part_work) for scope, part in zip(arguments.scope, parts)]
+    rows.append(("top's own logic", top, top_work))
+    for label, session, figure in rows:
         lines.append(f"{label:44}{session['cells_total_mw']:10.3f}{figure:13.3f}"
                      f"{100 * session['cells_total_mw'] / figure:8.1f}")
-    lines.append(f"{f'{count} x partition + top':44}{idle:10.3f}{work:13.3f}{ratio:8.1f}")
+    lines.append(f"{f'{count} partitions + top':44}{idle:10.3f}{work:13.3f}{ratio:8.1f}")
     lines.append("")
-    for label, session in (("partition", part), ("top", top)):
+    for label, session, _ in rows:
         lines.append(f"{label}: {session['cells']} cells, {session['pins']} pins all annotated from the dump; "
                      f"internal {session['cells_internal_mw']:.3f}, switching {session['cells_switching_mw']:.3f}, "
                      f"leakage {session['cells_leakage_mw']:.3f} mW")
@@ -159,12 +165,13 @@ def main():
     window.add_argument("out")
     summary = commands.add_parser("report", help="idle power of both levels against the workload's")
     summary.add_argument("--log", required=True)
-    summary.add_argument("--partition", required=True, help="the partition's power session report")
+    summary.add_argument("--partition", required=True, action="append",
+                         help="a partition instance's power session report, once for each instance")
     summary.add_argument("--top", required=True, help="the top's power session report")
     summary.add_argument("--partition-run", required=True)
     summary.add_argument("--top-run", required=True)
     summary.add_argument("--partition-cell", default="tyr_part")
-    summary.add_argument("--scope", required=True)
+    summary.add_argument("--scope", required=True, action="append", help="each instance's scope, in order")
     summary.add_argument("--test", required=True)
     summary.add_argument("--seed", required=True)
     summary.add_argument("--limit", type=float, required=True, help="percent of the workload's cells' power")

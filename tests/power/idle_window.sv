@@ -68,14 +68,17 @@ module tyr_idle_window;
       check_quiet();
 
     // a quarter period after the edge, where nothing switches. Only the nets
-    // of the top and of one partition are dumped: with every cell's ports the
-    // simulator takes seconds a cycle.
+    // of the top and of the partitions are dumped: with every cell's ports
+    // the simulator takes seconds a cycle.
     if (!survey && cycle == from_cycle) begin
       #(tyr_tb.clk_period / 4.0);
       start_time = $realtime;
       $dumpfile(vcd_file);
       $dumpvars(1, tyr_tb.dut);
       $dumpvars(1, tyr_tb.dut.u_part0);
+      $dumpvars(1, tyr_tb.dut.u_part1);
+      $dumpvars(1, tyr_tb.dut.u_part2);
+      $dumpvars(1, tyr_tb.dut.u_part3);
       dumping = 1'b1;
     end
     if (!survey && cycle == from_cycle + cycles) begin
