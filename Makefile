@@ -53,7 +53,7 @@ route_inputs := $(BUILD)/cts.odb $(COMMON) flow/route.tcl $(TRUNK_SCRIPTS)
 # database before the finishing steps
 ECO_LEVELS := tyr_snd tyr_part
 FINISH_SCRIPT := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,finish)
-finish_inputs := $(BUILD)/route.odb $(COMMON) flow/$(FINISH_SCRIPT).tcl $(TRUNK_SCRIPTS) \
+finish_inputs := $(BUILD)/route.odb $(COMMON) flow/$(FINISH_SCRIPT).tcl flow/clock_balance.tcl flow/balance_extract.tcl $(TRUNK_SCRIPTS) \
   $(if $(filter $(LEVEL),$(ECO_LEVELS)),flow/settings/$(LEVEL)_eco.tcl)
 views_inputs := $(BUILD)/final.odb $(COMMON) flow/views.tcl
 STAGES := synth floorplan place cts route finish views

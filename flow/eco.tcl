@@ -48,6 +48,16 @@ proc partition_load {port} {
 
 set report [open $build_dir/eco.rpt w]
 
+# register clock skew
+# the routed branches of PART13's tree missed the estimate they were built
+# on by -15 to +25 ps, so the tree's cells take their Vt from the extraction
+if {[info exists clock_balance_windows]} {
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  balance_extract
+  clock_balance $report
+  rc_extract
+}
+
 # clock trunk
 # aligned once more on the extraction of the routed database. only the new
 # cells are placed, and only the nets that they cut are routed again.
@@ -351,6 +361,13 @@ if {[llength $resized]} {
     lassign [endpoint_slacks $endpoint] setup hold
     puts $report [format "%s routed: setup %.1f hold %.1f" [get_full_name $endpoint] $setup $hold]
   }
+}
+
+# the repairs above move the registers' clock arrivals by a few ps, so the
+# balance runs once more on their routes, now held to a floor of slack
+if {[info exists clock_balance_windows]} {
+  balance_extract
+  clock_balance $report $clock_balance_slack_floor
 }
 
 close $report

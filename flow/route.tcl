@@ -38,6 +38,42 @@ if {[info exists spaced_span]} {
   puts "route: $spaced nets spanning over $spaced_span um get double spacing"
 }
 
+# long nets below the register-bank gates take the tree's own rule, which
+# the tree builder gives to the upper levels of the main tree alone. on
+# PART13's layout such nets on the default rule routed to 1.21 times the
+# estimate's wire delay, the ruled ones to 1.13 times.
+if {[info exists clock_rule_span]} {
+  set block [ord::get_db_block]
+  set rule [[[$block findBTerm clk] getNet] getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    error "route: the clock port's net has no rule for clock_rule_span to copy"
+  }
+  set span [expr {$clock_rule_span * [$block getDbUnitsPerMicron]}]
+  set ruled 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set box ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      if {$box eq ""} {
+        set box [odb::Rect $x $y $x $y]
+      } else {
+        $box merge [odb::Rect $x $y $x $y]
+      }
+    }
+    if {$box ne "" && [$box dx] + [$box dy] > $span} {
+      $net setNonDefaultRule $rule
+      incr ruled
+    }
+  }
+  puts "route: $ruled clock nets spanning over $clock_rule_span um take [$rule getName]"
+}
+
 dict for {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -99,6 +99,27 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 set register_clock_gate ICGx5_ASAP7_75t_L
 # one M5 strap pitch between a clock buffer and the end of its row
 set clock_row_end_clearance 1.8
+# clock nets whose pins span more than this (um, width and height) are
+# routed on the tree's own rule
+set clock_rule_span 60
+# after routing, the registers' clock arrivals are held to a window (ps) at
+# SS and, in early arrivals, at FF, each centred on its median register.
+# each pair of widths is tried and the one with the smaller worst spread
+# kept. the late spread at FF came out 1.19 times the early one on the
+# partition's routed layout. the SRAM clock pins are held to a lead before
+# that median, low and high at SS then FF. cells above more than
+# clock_balance_largest registers stay.
+set clock_balance_windows {{16 12} {16 11} {17 10} {18 10} {18 9}}
+set clock_balance_fast_late 1.2
+set clock_balance_lead {32 48 16 31}
+set clock_balance_passes 4
+# the second balance, after the ECO's repairs, keeps this much setup and
+# hold slack (ps), the hold margin less the few ps that a tree cell's Vt
+# can move
+set clock_balance_slack_floor 8
+set clock_balance_largest 800
+# the balance reads sign-off's extraction, made by this program
+set clock_balance_extractor openroad
 
 # repair
 # sign-off's extraction reads a few ps more delay and slew than the flow's

@@ -114,6 +114,17 @@ set macro_clock_method latency
 set macro_clock_lead 40
 set macro_clock_gate ICGx4_ASAP7_75t_L
 set register_clock_gate ICGx5_ASAP7_75t_L
+# after routing, the tree cells' Vt holds the top's registers to a window
+# around their median, as in the partition, on sign-off's extraction. the
+# descriptor port's gated branch came out 9 ps after the other port
+# registers on the routed layout.
+set clock_balance_windows {{16 12} {18 12} {18 10} {20 12}}
+set clock_balance_fast_late 1.2
+set clock_balance_lead {32 48 16 31}
+set clock_balance_passes 4
+set clock_balance_slack_floor 8
+set clock_balance_largest 800
+set clock_balance_extractor openroad
 
 # clock trunk
 # repeaters every clock_trunk_step um from the root at the clk port to a tap
