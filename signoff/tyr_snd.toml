@@ -167,7 +167,7 @@ names = ["apb_pprot", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_d
 reason = "the interface ignores PPROT and the reserved descriptor bits 15:11"
 
 # each partition draws the power that its own whole sign-off run measured on
-# its final layout (PART13, 59.53 mW), which make partition-power writes here
+# its final layout (PART15, 59.72 mW), which make partition-power writes here
 # and make check-partition-power compares in every make signoff
 [power]
-macro_mw.tyr_part = 59.53
+macro_mw.tyr_part = 59.72
