@@ -559,14 +559,16 @@ those of release 1.3, and the ID register's low byte still reads 3.
 
 The gates change what the chip sees in three ways.
 
-- Power. On the workload, a partition draws 59.53 mW at TT with its macros'
-  fixed power (14.36 mW of cells), against 69.0 mW in release 1.3, and the
-  top's own cells 12.3 mW. Between NDPs, with ``clk`` running and APB quiet,
+- Power. On the workload, a partition draws 59.72 mW at TT with its macros'
+  fixed power (14.55 mW of cells), against 69.0 mW in release 1.3, and the
+  top's own cells 11.4 mW. Between NDPs, with ``clk`` running and APB quiet,
   most banks stop (``make power-idle`` gives the idle figures).
-- Clock insertion. A partition's registers come about 311 ps after its clock
-  pin at SS and 196 ps at FF, against 275 ps and 170 ps before, and the
-  top's registers about 560 ps and 345 ps after ``clk``. The Liberty views
-  carry the new latencies.
+- Clock insertion. A partition's registers come about 304 ps after its clock
+  pin at SS and 191 ps at FF, against 275 ps and 170 ps before, and the
+  top's registers about 549 ps and 340 ps after ``clk``. The Liberty views
+  carry the new latencies. Some 200 of a partition's 1,327 clock tree cells
+  and 60 of the top's are RVT or SLVT, set after routing to balance the
+  tree (plan, Clocks).
 - Test. Every gate is an ICG cell whose test enable is ``scan_en``, so all
   chains shift with every gate open. In capture the gates follow their
   functional enables, and ATPG must model them as clock gates.
@@ -578,15 +580,15 @@ multiplexer's last stage (see Spare cells).
 Open items
 ----------
 
-The README names the commit of release 1.3, the clean make signoff that
+The README names the commit of release 1.4, the clean make signoff that
 signs it off and its verdict. These items stay open.
 
 Clock skew
-  A partition's registers spread about 40 ps at SS and 33 ps at FF behind
-  the bank gates, against the plan's 20 ps, and the worst pair of a
-  partition register and a top register lies 35 ps (SS) and 48 ps (FF)
-  apart, against 30 ps. The means of the two levels lie within 8 ps
-  (``make clock-report-modes``).
+  The worst pair of a partition register and a top register lies 30.3 ps
+  (SS) and 35.9 ps (FF) apart, against 30 ps, and in shift the top's port
+  registers spread 12.3 ps and 11.4 ps, against 10 ps. A partition's
+  registers spread 18.9 ps and 19.0 ps, and the means of the two levels lie
+  within 9 ps (``make clock-report-modes``).
 
 Top-level views
   The Liberty views leave out the scan multicycle and the held-input bounds,

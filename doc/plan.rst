@@ -1007,8 +1007,8 @@ wires have twice the width and spacing of the layer. The pins are found
 from the partitions' abstracts, not from coordinates.
 
 A partition's registers are clocked at its pin plus its own insertion, which
-the partition's clock report gives as 311.1 ps at SS and 195.5 ps at FF
-(layout PART13, seen from the top). The trunks to P1 and P3, the farthest at
+the partition's clock report gives as 303.9 ps at SS and 191.2 ps at FF
+(layout PART15, seen from the top). The trunks to P1 and P3, the farthest at
 about 400 um and 420 um of wire, take about 240 ps at SS, so the
 partitions' registers come about 555 ps after the port at SS. The top's
 local tree covers 6,800 registers over the corner and the feed channel and
@@ -1082,14 +1082,44 @@ the free ones and takes the gates as ICGx5 cells, which load the clock as
 the smallest gate does but drive a leaf's load. Leaves span 20 um at most,
 since PART9's tree gave one leaf registers 40 um apart. A gate's registers
 lie where their data go, along a macro edge or across the block, so its
-branch can hold three levels whose routed wires come out 20 to 35 ps later
-than the builder's estimate. Copying each gate for every 20 um cluster of
-its registers brought the skew down to 29.6 ps at SS (PART10), but it moved
-most of the tree above the gates, which never stops: the clock power rose
-from 3.8 to 7.9 mW a partition. The flow therefore builds the tree over the
-RTL's gates alone, and the partition's registers spread about 40 ps at SS
-and 33 ps at FF, against the 20 ps asked. The insertion grew from 285 ps to
-about 330 ps at SS with the gates.
+branch can hold three levels of long wires. On PART13 the routed branches
+missed the builder's estimate by -15 to +25 ps, each stage by only 1 to 2
+ps, and the registers spread 40.1 ps at SS and 32.8 ps at FF, against the
+20 ps asked. Copying each gate for every 20 um cluster of its registers
+brought the spread down to 29.6 ps (PART10), but it moved most of the tree
+above the gates, which never stops: the clock power rose from 3.8 to 7.9 mW
+a partition. The flow builds the tree over the RTL's gates alone and
+corrects it after routing in two steps.
+
+- Clock nets below the gates whose pins span more than 60 um
+  (``clock_rule_span``) are routed on the tree's own rule, twice the width
+  and spacing, which the builder gives to the upper levels alone. On PART13
+  such nets on the default rule routed to 1.21 times the estimate's wire
+  delay, the ruled ones to 1.13 times.
+- The ECO stage sets each tree cell's threshold (buffers and bank gates,
+  whose layouts are alike in every Vt, so that nothing moves) from the
+  extraction of the routed layout, parents first, so that the registers
+  below it fall into a window around the median register at SS and, in
+  early arrivals, at FF, with the SRAMs held to their lead. Several window
+  widths are tried and the tree with the smallest spread is kept. It runs
+  again after the stage's repairs and then keeps a change only where setup
+  and hold keep 8 ps. The flow's own extraction reads 5 to 12% more
+  capacitance on the clock nets than sign-off's, and no option of the
+  command moves it, so the balance reads an extraction made as sign-off
+  makes it (``clock_balance_extractor``).
+
+With these, the registers of PART15 spread 18.9 ps at SS and 19.0 ps at FF
+on sign-off's extraction, for 0.2 mW of cells' power. 200 of the 1,327
+tree cells take RVT or SLVT. These, the top's balanced tree cells and the
+trunk's delay cells are the clock cells that are not LVT. The insertion
+grew from 285 ps to about 330 ps at SS with the gates.
+
+The top's local tree takes the same balance, which leaves the trunks'
+cells alone. Built without it on PART14's views (TOP24), the descriptor
+port's gated branch came 9 ps after the other port registers, which then
+spread 10.4 ps at FF against 10 ps. With it (TOP25) 60 of the local tree's
+cells change threshold and the port registers spread 4.1 ps at SS and
+6.7 ps at FF.
 
 Inside the partition and at the top the SRAMs' clock is built to lead the
 registers by 40 ps at SS (``macro_clock_lead``). The lead is tree delay, so
@@ -1097,8 +1127,11 @@ it shrinks with the corner. Each kind of macro's mean lead must lie within
 30 to 50 ps at SS and 15 to 35 ps at FF.
 
 The figures below come from the project's clock report on the final layouts
-PART13 and TOP22 (``make clock-report``, the project's extraction, late
-arrivals, func mode).
+PART15 and TOP25 (``make clock-report``, sign-off's extraction, late
+arrivals, func mode). ``make clock-report-modes`` gives the same figures in
+the capture and BIST modes. In shift the top's port registers, which then
+include the 15 chain heads, spread 12.3 ps at SS and 11.4 ps at FF, over
+the 10 ps asked.
 
 .. list-table::
    :header-rows: 1
@@ -1107,26 +1140,26 @@ arrivals, func mode).
      - SS
      - FF
    * - top's registers, insertion mean (min to max)
-     - 559.8 (547.6 to 566.3)
-     - 344.7 (335.4 to 349.5)
+     - 549.1 (540.7 to 559.7)
+     - 340.1 (334.0 to 350.4)
    * - top's registers, skew; port registers, skew
-     - 18.7; 3.3
-     - 14.0; 4.4
+     - 19.0; 3.2
+     - 16.5; 7.5
    * - partitions' clock pins
-     - 234.7 to 245.1
-     - 143.6 to 166.2
+     - 234.4 to 252.5
+     - 146.1 to 167.4
    * - partition's own insertion, registers mean; skew
-     - 327.9; 40.1
-     - 202.0; 32.8
+     - 320.9; 18.9
+     - 197.7; 19.0
    * - partitions' registers less the top's, mean; worst pair
-     - -7.3; 35.0
-     - +4.2; 47.7
+     - -1.5; 30.3
+     - +9.0; 35.9
    * - top's SRAMs, lead over the top's registers
-     - 38.3
-     - 23.6
+     - 41.6
+     - 21.0
    * - partition's grid SRAMs and coefficient SRAM, lead over its registers
-     - 36.4 and 38.2
-     - 22.1 and 23.4
+     - 39.6 and 32.9
+     - 23.2 and 21.0
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -1453,7 +1486,8 @@ floorplan (macros, pins, power grid, taps, scan flops), placement (global
 placement, chain stitching by location, repair, spare cells), clock tree
 (then timing repair), routing (global, antennas, detailed), ECO and
 finishing (fill, GDS, DEF, abstract and one timing view per corner). The partition is built first
-and the top uses its views. Flops and clock buffers are LVT, SLVT is used on
+and the top uses its views. Flops and clock buffers are LVT (but for the
+trunk's delay cells and the tree cells that the skew balance sets), SLVT is used on
 critical paths only (at most 35% of cells), and hold buffers stay under 7% of
 the cell area. Flat timing across the hierarchy, utilization, channel widths,
 chain lengths, skew and the Vt and hold figures are measured by the

@@ -795,6 +795,105 @@ adjusted capacity; none was short of real tracks.
      -
      -
      -
+   * - TOP23, scan_en connected to the top's BIST engine and three memory collars
+     - d5b1c8d
+     - tyr_snd
+     - finish; the top's scan shift passes all 64 chains, equivalence proof EQUIVALENT in 9 s; top skew 23.3 (SS), 18.2 (FF), port registers 2.3 and 3.9 ps
+     - 0 (latch)
+     - 0
+     - +10.2
+     -
+     - 0
+     -
+     - 57,445 (flow)
+   * - TOP23, whole sign-off with the record
+     - d5b1c8d
+     - tyr_snd
+     - SIGNOFF FAIL, 28 passed; levels failed, because the partition's run was older than the RTL change; power 255.33 mW, cells 11.41 mW; mutants 28 of 30, 18 of 20 control
+     - 0 (latch); flops met (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     -
+     - 0
+     - 6,171
+     -
+   * - PART14, clock nets over 60 um below the gates on the tree's rule and the tree's Vt balanced on the flow's extraction; whole sign-off with the record
+     - 4c89f10's route and balance, the flow's extraction
+     - tyr_part
+     - SIGNOFF PASS (28 checks); power 59.66 mW, cells 14.49 mW; register skew 18.3 (SS) and 17.2 (FF) on the flow's extraction, 21.4 and 17.7 on sign-off's
+     - +22.4 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     -
+     - 0
+     -
+     - 52,096 (flow)
+   * - TOP24, the top on PART14's views
+     - 4c89f10's route, no balance at the top
+     - tyr_snd
+     - finish; top skew 25.0 (SS), 18.1 (FF), port registers 9.0 and 10.4 ps (fails 10 ps); worst pair 33.1 and 31.1 ps
+     - 0 (latch)
+     - 0
+     - +6.3; +7.1 (sign-off slack)
+     -
+     - 0
+     -
+     - 56,539 (flow)
+   * - PART15, the balance on an extraction made as sign-off's; whole sign-off with the record
+     - 4c89f10
+     - tyr_part
+     - SIGNOFF PASS (28 checks); power 59.72 mW, cells 14.55 mW; register skew 18.9 (SS) and 19.0 (FF) on sign-off's extraction; SRAM leads 39.6 and 32.9 ps (SS), 23.2 and 21.0 ps (FF)
+     - +14.2 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     -
+     - 0
+     - 6,404
+     - 52,081 (flow)
+   * - TOP25, the top's tree balanced too, on PART15's views
+     - 4c89f10
+     - tyr_snd
+     - finish; top skew 21.4 (SS), 15.4 (FF), port registers 4.1 and 6.7 ps; partitions less top -7.9 and +4.3 ps; worst pair 34.4 and 33.8 ps (the flow's extraction at the top)
+     - 0 (latch)
+     - 0
+     - +9.8
+     -
+     - 0
+     -
+     - 56,237 (flow)
+   * - CI21, make ci from a fresh clone of 172751a
+     - 172751a
+     - both
+     - 17 of 17 steps in 17 min 5 s, the top's equivalence proof included (11 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - TOP25, whole sign-off with the record
+     - 4c89f10
+     - tyr_snd
+     - SIGNOFF PASS (29 checks, levels included); power 255.59 mW with each partition at 59.72 mW, cells 10.91 mW; mutants 28 of 30, 18 of 20 control; skew on sign-off's extraction 19.0 (SS) and 16.5 (FF), port registers 3.2 and 7.5 (func), 12.3 and 11.4 (shift); worst pair 30.3 and 35.9
+     - 0 (latch); flops met (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     -
+     - 0
+     - 6,049
+     - 34,897 (synthesis); 56,237 placed
+   * - TOP26, the top's balance with a window of its own for the port registers and chain heads (8 ps SS, 7 ps FF early)
+     - 4c89f10 with the port window, not kept
+     - tyr_snd
+     - finish; 78 port registers, spread 14.6 ps by the balance's measure after it against 19.3 before, but the top's registers 21.3 ps against 20.1 without the window; hold +6.0
+     - 0 (latch)
+     - 0
+     - +6.0
+     -
+     - 0
+     -
+     - 56,113 (flow)
    * - SPARE1 to SPARE3, spare groups with delay cells and BUFx4f and groups by the descriptor registers and the read multiplexer, on release 1.3's RTL
      - 8d8457b and 4bbdda5's spare scripts
      - both

@@ -1,35 +1,35 @@
 name,figure,value
 tyr_part,bench_bist_cycles,5129
 tyr_part,bench_symbol_cycles,5466
-tyr_part,cell_area_um2,6364.87
+tyr_part,cell_area_um2,6403.78
 tyr_part,core_area_um2,32671
 tyr_part,die_area_um2,33063.4
 tyr_part,excepted_endpoints,108
 tyr_part,exceptions,11
-tyr_part,hold_slack_ns,0.009621
+tyr_part,hold_slack_ns,0.008476
 tyr_part,max_delays_ns,1.009
 tyr_part,period_ns,0.709
-tyr_part,power_mw,59.528
-tyr_part,setup_slack_ns,0.023388
+tyr_part,power_mw,59.7189
+tyr_part,setup_slack_ns,0.014232
 tyr_part,synth_cells,35985
 tyr_part,timed_endpoints,60763
-tyr_part,wire_length_um,579314
+tyr_part,wire_length_um,594665
 tyr_snd,bench_bist_cycles,5129
 tyr_snd,bench_symbol_cycles,5466
-tyr_snd,cell_area_um2,6192.32
+tyr_snd,cell_area_um2,6049.3
 tyr_snd,core_area_um2,336580
 tyr_snd,die_area_um2,337838
 tyr_snd,excepted_endpoints,11997
 tyr_snd,exceptions,24
-tyr_snd,hold_slack_ns,0.008033
+tyr_snd,hold_slack_ns,0.009928
 tyr_snd,max_delays_ns,0.709
 tyr_snd,multicycles,27
 tyr_snd,period_ns,0.709
-tyr_snd,power_mw,258.034
+tyr_snd,power_mw,255.585
 tyr_snd,setup_slack_ns,0
-tyr_snd,synth_cells,34962
+tyr_snd,synth_cells,34897
 tyr_snd,timed_endpoints,63183
-tyr_snd,wire_length_um,520796
+tyr_snd,wire_length_um,523156
 tyr_snd_eco,bench_bist_cycles,5129
 tyr_snd_eco,bench_symbol_cycles,5466
 tyr_snd_eco,cell_area_um2,6402.38
