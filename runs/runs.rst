@@ -861,6 +861,17 @@ adjusted capacity; none was short of real tracks.
      - 0
      -
      - 56,237 (flow)
+   * - CLEAN21, make signoff from a fresh clone of release 1.4, 12 sign-off cores
+     - 28824a8
+     - both
+     - SIGNOFF PASS at both levels, record compared (partition 29 checks, top 30); every own script passing, the top's scan shift and equivalence proof included; exit 0 after 4,378 s (make_signoff_28824a8.txt); idle 17.41 mW, 25.2%, each of the four partitions measured
+     - +14.2; 0 (latch), flops met (sign-off); flat +12.7 on flops
+     - 0; 0
+     - +8.5; +9.9 (sign-off); flat +8.5
+     -
+     - 0
+     - 6,404; 6,049
+     - 52,081; 56,237 (flow)
    * - CI21, make ci from a fresh clone of 172751a
      - 172751a
      - both
@@ -946,4 +957,4 @@ make_signoff_0f5a8e6.txt, make_signoff_67dc934.txt,
 make_signoff_5d01dd0.txt, spares.rst, review_draws.rst,
 eco_revision_3.rst, make_signoff_b438b76.txt, eco_ltf_rule.rst,
 make_signoff_e7f6bbe.txt, make_signoff_ab47fd9.txt, power_breakdown.rst,
-make_signoff_7a5ea23.txt.
+make_signoff_7a5ea23.txt, make_signoff_28824a8.txt.
