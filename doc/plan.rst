@@ -722,7 +722,7 @@ top's own logic. Release 1.4 must draw at least 15% less than release 1.3's
 and APB quiet at most 30% of its own workload figure. The top counts each
 partition at the power of the partition's own sign-off run of the same
 build, which ``make check-partition-power`` compares with the top's
-configuration. Release 1.4's layouts draw 69.74 mW on the workload
+configuration. Release 1.4's layouts draw 69.09 mW on the workload
 (run record, Power by unit and idle power of release 1.3, section Levers
 built in release 1.4).
 

@@ -553,6 +553,13 @@ row before it.
      - 14.36
      - 12.32
      - 69.74
+   * - the tree's Vt balanced after routing and long clock nets below the
+       gates on the tree's rule, at both levels; scan_en connected at the
+       top's BIST engine and collars (release 1.4 as signed off)
+     - PART15, TOP25
+     - 14.55
+     - 10.91
+     - 69.09
 
 The copies cut the partition's register skew but put most of the tree
 above the gates, which never stops, so the flow builds no copies. The clock
@@ -565,7 +572,10 @@ The idle power of release 1.4 (IDLE3, ``make power-idle`` on PART11 and
 TOP19 with the runs of their power checks, the same workload, seed 1 and
 window as IDLE1) is 2.81 mW for a partition and 3.93 mW for the top's own
 logic, 15.15 mW in all, or 21.2% of the workload's 71.32 mW, against 84.03 mW
-and 70.8% in release 1.3.
+and 70.8% in release 1.3. On the layouts signed off (CLEAN21, each of the
+four partitions measured in the same window) it is 3.54 mW a partition and
+3.26 mW for the top's own logic, 17.41 mW in all, 25.2% of the workload's
+69.09 mW.
 
 .. code-block:: text
 

@@ -872,6 +872,17 @@ adjusted capacity; none was short of real tracks.
      - 0
      - 6,404; 6,049
      - 52,081; 56,237 (flow)
+   * - CI22, make ci from a fresh clone of 3ea4e11
+     - 3ea4e11
+     - both
+     - 17 of 17 steps in 13 min 8 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - CI21, make ci from a fresh clone of 172751a
      - 172751a
      - both

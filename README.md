@@ -10,7 +10,7 @@ Release 1.4 is a new base at both levels whose job is power: the same function, 
 
 On the workload the cells' power (`power_mw` less `macro_power_mw`, TT) fell from 118.76 mW to 69.09 mW, 4 x 14.55 mW in the partitions and 10.91 mW in the top's own logic, 41.8% below release 1.3 (PART15 and TOP25). Between NDPs, with `clk` running and APB quiet, the cells draw 17.41 mW, 25.2% of the workload's (`make power-idle`, each of the four partitions measured, CLEAN21). runs/power_breakdown.rst gives release 1.3's power by unit, the levers it pointed to and the cells' power after each lever. `make check-partition-power` holds the partition's power in the top's configuration to the partition's own sign-off of the same build.
 
-Release 1.4 is commit 28824a8, signed off. CLEAN21, `make signoff SIGNOFF_CORES=12` from a fresh clone of 28824a8 with an empty build folder, gave SIGNOFF PASS at both levels with the record compared (29 and 30 checks) and every own script passing: the partition's power check against the top's configuration, the scan shift simulations and equivalence proofs of both levels, flat timing, skew, chains, spares, IR, BIST through the ports, the random start and the idle power; exit 0 after 4,378 s (runs/make_signoff_28824a8.txt). Its layouts equal PART15 and TOP25, the whole `signoff run --record` runs that renewed runs/signoff.csv. Open against this release's work and the plan's own targets: the ID's revision (the locked bench checks 3), the worst pair of a partition and a top register (30.3 and 35.9 ps against 30 ps), the top's port registers in shift (12.3 and 11.4 ps against 10 ps) and the top's control mutant score (18 of 20 against 19); see Open items.
+Release 1.4 is commit 28824a8, signed off. CLEAN21, `make signoff SIGNOFF_CORES=12` from a fresh clone of 28824a8 with an empty build folder, gave SIGNOFF PASS at both levels with the record compared (29 and 30 checks) and every own script passing: the partition's power check against the top's configuration, the scan shift simulations and equivalence proofs of both levels, flat timing, skew, chains, spares, IR, BIST through the ports, the random start and the idle power; exit 0 after 4,378 s (runs/make_signoff_28824a8.txt). Its layouts equal PART15 and TOP25, the whole `signoff run --record` runs that renewed runs/signoff.csv. CI from a fresh clone of 3ea4e11 passed 17 of 17 steps in 13 min 8 s, the top's equivalence proof included (CI22); the commits after it change only records and documents. Open against this release's work and the plan's own targets: the ID's revision (the locked bench checks 3), the worst pair of a partition and a top register (30.3 and 35.9 ps against 30 ps), the top's port registers in shift (12.3 and 11.4 ps against 10 ps) and the top's control mutant score (18 of 20 against 19); see Open items.
 
 | release | commit | run | verdict |
 |---|---|---|---|
