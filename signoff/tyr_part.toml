@@ -76,3 +76,9 @@ reason = "a low-transparent lockup latch ends each scan chain at its output"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no asynchronous reset or reset synchronizer for test mode to block; the port keeps the chip's test control alike at every level"
+
+# power and IR of the secure eight-stream 320 MHz NDP, whose first and last
+# cycles the workload prints
+[power]
+from_ns = "secure_ndp_start_ns"
+to_ns = "secure_ndp_end_ns"

@@ -166,8 +166,12 @@ what = "unread_input"
 names = ["apb_pprot", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]"]
 reason = "the interface ignores PPROT and the reserved descriptor bits 15:11"
 
+# power and IR of the secure eight-stream 320 MHz NDP, whose first and last
+# cycles the workload prints
+[power]
+from_ns = "secure_ndp_start_ns"
+to_ns = "secure_ndp_end_ns"
 # each partition draws the power that its own whole sign-off run measured on
 # its final layout (PART15, 59.72 mW), which make partition-power writes here
 # and make check-partition-power compares in every make signoff
-[power]
 macro_mw.tyr_part = 59.72
