@@ -44,6 +44,10 @@ module tyr_builder
   localparam int CODE_BITS = 2 * LANES;
   localparam int KEY_BITS = 3 * LANES;
 
+  // output slices of 64 bits, the last with the control field
+  localparam int WORD_GROUPS = (BC_VALID + 63) / 64;
+  localparam int WORD_TOP = 64 * (WORD_GROUPS - 1);
+
   typedef struct packed {
     logic       data;
     logic       header;
@@ -192,7 +196,7 @@ module tyr_builder
   logic [1:0]    s3_clk;
   logic [1:0]    s4_clk;
   logic [2:0]    sincos_clk;
-  logic [2:0]    word_clk;
+  logic [WORD_GROUPS-1:0] word_clk;
   logic          word_load;
   logic [BC_BITS-1:0] word_next;
 
@@ -665,7 +669,7 @@ module tyr_builder
     bc_data[BC_VALID] <= word_next[BC_VALID];
   end
 
-  for (genvar s = 0; s < 3; s++) begin : g_word_gate
+  for (genvar s = 0; s < WORD_GROUPS; s++) begin : g_word_gate
     tyr_clock_gate u_gate (
       .clk         (clk),
       .enable      (word_load),
@@ -674,16 +678,14 @@ module tyr_builder
     );
   end
 
-  always_ff @(posedge word_clk[0]) begin
-    bc_data[63:0] <= word_next[63:0];
+  for (genvar s = 0; s < WORD_GROUPS - 1; s++) begin : g_word
+    always_ff @(posedge word_clk[s]) begin
+      bc_data[64*s +: 64] <= word_next[64*s +: 64];
+    end
   end
 
-  always_ff @(posedge word_clk[1]) begin
-    bc_data[127:64] <= word_next[127:64];
-  end
-
-  always_ff @(posedge word_clk[2]) begin
-    bc_data[BC_VALID-1:128] <= word_next[BC_VALID-1:128];
+  always_ff @(posedge word_clk[WORD_GROUPS-1]) begin
+    bc_data[BC_VALID-1:WORD_TOP] <= word_next[BC_VALID-1:WORD_TOP];
     bc_data[BC_BITS-1:BC_HEADER] <= word_next[BC_BITS-1:BC_HEADER];
   end
 

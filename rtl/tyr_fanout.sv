@@ -46,13 +46,16 @@ module tyr_fanout
   output logic [3:0][16:0]     bist_fail
 );
 
-  logic               reset_stage;
-  logic [2:0]         arm_a_clk;
-  logic [2:0]         arm_b_clk;
-  logic               arm_a_cfg_load;
-  logic               arm_b_cfg_load;
-  logic               arm_a_cfg_clk;
-  logic               arm_b_cfg_clk;
+  localparam int WORD_GROUPS = (BC_VALID + 63) / 64;
+  localparam int WORD_TOP = 64 * (WORD_GROUPS - 1);
+
+  logic                   reset_stage;
+  logic [WORD_GROUPS-1:0] arm_a_clk;
+  logic [WORD_GROUPS-1:0] arm_b_clk;
+  logic                   arm_a_cfg_load;
+  logic                   arm_b_cfg_load;
+  logic                   arm_a_cfg_clk;
+  logic                   arm_b_cfg_clk;
 
   // partition reset, delayed like the broadcast (builder output, then arm)
   always_ff @(posedge clk) begin
@@ -70,7 +73,7 @@ module tyr_fanout
     arm_b_bc_data[BC_VALID] <= bc_data[BC_VALID];
   end
 
-  for (genvar s = 0; s < 3; s++) begin : g_word_gate
+  for (genvar s = 0; s < WORD_GROUPS; s++) begin : g_word_gate
     tyr_clock_gate u_arm_a_gate (
       .clk         (clk),
       .enable      (bc_data[BC_VALID]),
@@ -86,9 +89,8 @@ module tyr_fanout
     );
   end
 
-  // lanes 0 to 5 in bits 131:0, so the third slice takes the top lane bits and the
-  // control field
-  for (genvar s = 0; s < 2; s++) begin : g_word
+  // the last slice takes the top lane bits and the control field
+  for (genvar s = 0; s < WORD_GROUPS - 1; s++) begin : g_word
     always_ff @(posedge arm_a_clk[s]) begin
       arm_a_bc_data[64*s +: 64] <= bc_data[64*s +: 64];
     end
@@ -98,13 +100,13 @@ module tyr_fanout
     end
   end
 
-  always_ff @(posedge arm_a_clk[2]) begin
-    arm_a_bc_data[BC_VALID-1:128] <= bc_data[BC_VALID-1:128];
+  always_ff @(posedge arm_a_clk[WORD_GROUPS-1]) begin
+    arm_a_bc_data[BC_VALID-1:WORD_TOP] <= bc_data[BC_VALID-1:WORD_TOP];
     arm_a_bc_data[BC_BITS-1:BC_HEADER] <= bc_data[BC_BITS-1:BC_HEADER];
   end
 
-  always_ff @(posedge arm_b_clk[2]) begin
-    arm_b_bc_data[BC_VALID-1:128] <= bc_data[BC_VALID-1:128];
+  always_ff @(posedge arm_b_clk[WORD_GROUPS-1]) begin
+    arm_b_bc_data[BC_VALID-1:WORD_TOP] <= bc_data[BC_VALID-1:WORD_TOP];
     arm_b_bc_data[BC_BITS-1:BC_HEADER] <= bc_data[BC_BITS-1:BC_HEADER];
   end
 
