@@ -44,6 +44,10 @@ module tyr_builder
   localparam int CODE_BITS = 2 * LANES;
   localparam int KEY_BITS = 3 * LANES;
 
+  // lanes a gate: three in stages 3 and 4, two at the sine and cosine
+  localparam int LANE_GROUPS = (LANES + 2) / 3;
+  localparam int SINCOS_GROUPS = (LANES + 1) / 2;
+
   // output slices of 64 bits, the last with the control field
   localparam int WORD_GROUPS = (BC_VALID + 63) / 64;
   localparam int WORD_TOP = 64 * (WORD_GROUPS - 1);
@@ -191,14 +195,14 @@ module tyr_builder
   logic [1:0]    high_clk;
 
   // gated clocks of the stages
-  logic          s1_clk;
-  logic [1:0]    s2_clk;
-  logic [1:0]    s3_clk;
-  logic [1:0]    s4_clk;
-  logic [2:0]    sincos_clk;
-  logic [WORD_GROUPS-1:0] word_clk;
-  logic          word_load;
-  logic [BC_BITS-1:0] word_next;
+  logic                     s1_clk;
+  logic [1:0]               s2_clk;
+  logic [LANE_GROUPS-1:0]   s3_clk;
+  logic [LANE_GROUPS-1:0]   s4_clk;
+  logic [SINCOS_GROUPS-1:0] sincos_clk;
+  logic [WORD_GROUPS-1:0]   word_clk;
+  logic                     word_load;
+  logic [BC_BITS-1:0]       word_next;
 
   assign advance = step_data && step_tone[5] != window_odd;
   assign access_start = access_state == ACCESS_IDLE && tbl_req;
@@ -516,7 +520,7 @@ module tyr_builder
     end
   end
 
-  for (genvar s = 0; s < 2; s++) begin : g_s3_gate
+  for (genvar s = 0; s < LANE_GROUPS; s++) begin : g_s3_gate
     tyr_clock_gate u_gate (
       .clk         (clk),
       .enable      (s2_control.data),
@@ -593,7 +597,9 @@ module tyr_builder
     end
   end
 
-  for (genvar s = 0; s < 2; s++) begin : g_s4
+  for (genvar s = 0; s < LANE_GROUPS; s++) begin : g_s4
+    localparam int LAST = 3 * s + 2 < LANES - 1 ? 3 * s + 2 : LANES - 1;
+
     tyr_clock_gate u_gate (
       .clk         (clk),
       .enable      (s3_control.data),
@@ -602,7 +608,7 @@ module tyr_builder
     );
 
     always_ff @(posedge s4_clk[s]) begin
-      for (int l = 3 * s; l < 3 * s + 3; l++) begin
+      for (int l = 3 * s; l <= LAST; l++) begin
         s4_phi[l] <= held_phase[l] + {s3_minus[l], 9'd0} + {s3_keys[3*l +: 3], 7'd0};
         s4_zero[l] <= s3_zero[l];
       end
@@ -615,7 +621,7 @@ module tyr_builder
   logic [LANES-1:0][10:0] lane_q;
 
   // the look-up registers inside each lane's sine and cosine run on a gated clock
-  for (genvar s = 0; s < 3; s++) begin : g_sincos_gate
+  for (genvar s = 0; s < SINCOS_GROUPS; s++) begin : g_sincos_gate
     tyr_clock_gate u_gate (
       .clk         (clk),
       .enable      (s4_control.data),
