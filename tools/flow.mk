@@ -44,3 +44,14 @@ endef
 # the cone's source and result files
 CONE_SYNTH_SCRIPT := tools/eco_cone.tcl
 CONE_SYNTHESIS = $(SYNTHESIS) $(CURDIR)/$(CONE_SYNTH_SCRIPT)
+
+# elaboration alone by the synthesis front end: RTL folder, top, log. Any
+# warning fails as an error does, but SV-265, which the TAP's test-mode path
+# gives at every lane count and in the signed-off synthesis too.
+ELABORATE_SCRIPT := tools/elaborate.tcl
+ELABORATE_ALLOWED := SV-265
+define run_elaboration
+	( RTL_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTHESIS) $(ELABORATE_SCRIPT) $(2) > $(3) 2>&1 || exit 1; \
+	  ! grep -E '^(Warning|ERROR)' $(3) | grep -v -F $(foreach code,$(ELABORATE_ALLOWED),-e '[$(code)]') | grep . \
+	  && grep -qx 'elaborated $(2)' $(3) )
+endef

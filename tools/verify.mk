@@ -63,3 +63,19 @@ define prove_equivalence
 endef
 VERIFY_LIBRARY_NAMES = $(foreach vt,LVT RVT SLVT,$(foreach group,$(LIBRARY_GROUPS) SEQ,$(group)_$(vt).lib)) \
   $(addsuffix .lib,$(VERIFY_MACROS))
+
+# the testbench alone on a file list: the simulator's four-state run, and a
+# compiled build that follows Verilator where it departs from the standard,
+# since the sign-off bench runs in Verilator. Each takes the file list, a
+# folder, the plusargs and the log.
+BENCH_TIME_LIMIT ?= 900
+define bench_four_state
+	timeout $(BENCH_TIME_LIMIT) $(SIMULATOR) sim -f $(1) --top tyr_tb --timescale 1ns/1ps --threads $(VERIFY_THREADS) $(3) > $(4) 2>&1
+endef
+define bench_compiled_build
+	$(SIMULATOR) verilate --poppy-as-verilator --binary --timing -Wno-fatal -j $(VERIFY_THREADS) --top-module tyr_tb \
+	  --timescale 1ns/1ps -f $(1) --Mdir $(2)/compiled -o bench > $(2)/compiled.log 2>&1
+endef
+define bench_compiled
+	timeout $(BENCH_TIME_LIMIT) $(2)/compiled/bench $(3) > $(4) 2>&1
+endef
