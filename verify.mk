@@ -157,3 +157,67 @@ EQUIVALENCE_RENAMES = $(if $(wildcard $(EQUIVALENCE_SPARES)),$(shell awk -F'\t' 
 equivalence:
 	@test -f $(EQUIVALENCE_NETLIST) -a -d $(EQUIVALENCE_STAGES) || { echo "equivalence: no netlist or synthesis stages for $(LEVEL)"; exit 1; }
 	$(call prove_equivalence,$(LEVEL),$(abspath $(EQUIVALENCE_NETLIST)),$(EQUIVALENCE_DIR),$(EQUIVALENCE_STAGES))
+
+# other lane counts, each on a copy of the RTL whose package sets LANES. A
+# change may be tried on another source folder with LANES_RTL.
+LANES_RTL ?= rtl
+LANES_OUT := build/lanes
+LANES_COUNTS := 3 4 5 6
+LANES_SIM ?= 3
+LANES_SEED ?= 1
+LANES_TESTS ?= ndps workload stalls
+LANES_SIM_DIR = $(LANES_OUT)/sim_$(LANES_SIM)
+
+# copy of the RTL: source folder, lane count, copy
+define lanes_copy
+	rm -rf $(3) && mkdir -p $(3) && cp $(1)/*.sv $(3)/ \
+	  && sed -i "s/^  localparam int LANES = [0-9]*;/  localparam int LANES = $(2);/" $(3)/tyr_pkg.sv \
+	  && grep -qx "  localparam int LANES = $(2);" $(3)/tyr_pkg.sv
+endef
+
+.PHONY: lanes-elaborate lanes-sim
+
+lanes-elaborate:
+	@status=0; \
+	for lanes in $(LANES_COUNTS); do \
+	  dir=$(LANES_OUT)/elaborate_$$lanes; \
+	  if { $(call lanes_copy,$(LANES_RTL),$$lanes,$$dir/rtl); } && $(call run_elaboration,$$dir/rtl,$(VERIFY_TOP),$$dir/elaborate.log); then \
+	    echo "lanes-elaborate $$lanes: pass"; \
+	  else \
+	    echo "lanes-elaborate $$lanes: FAIL ($$dir/elaborate.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# each test in both forms of the bench, four-state and compiled; a run passes
+# only if it ends with the bench's verdict and the bench read the lane count
+# from the ID register
+lanes-sim:
+	@rm -rf $(LANES_SIM_DIR)
+	@$(call lanes_copy,$(LANES_RTL),$(LANES_SIM),$(LANES_SIM_DIR)/rtl) || { echo "lanes-sim: no copy at $(LANES_SIM) lanes"; exit 1; }
+	@{ echo $(LANES_SIM_DIR)/rtl/tyr_pkg.sv; ls $(LANES_SIM_DIR)/rtl/*.sv | grep -v tyr_pkg.sv; ls tb/models/*.sv tb/cells/*.sv; \
+	  echo tb/tyr_ref_pkg.sv tb/tyr_tb_if.sv tb/tyr_bench_pkg.sv tb/tyr_tb.sv | tr ' ' '\n'; } > $(LANES_SIM_DIR)/bench.f
+	@status=0; \
+	$(call bench_compiled_build,$(LANES_SIM_DIR)/bench.f,$(LANES_SIM_DIR)) \
+	  || { echo "lanes-sim $(LANES_SIM): the compiled bench does not build ($(LANES_SIM_DIR)/compiled.log)"; status=1; }; \
+	for test in $(LANES_TESTS); do \
+	  for form in four_state compiled; do \
+	    log=$(LANES_SIM_DIR)/$${test}_$$form.log; \
+	    start=$$(date +%s); \
+	    if [ $$form = four_state ]; then \
+	      $(call bench_four_state,$(LANES_SIM_DIR)/bench.f,$(LANES_SIM_DIR),+test=$$test +seed=$(LANES_SEED),$$log); \
+	    else \
+	      $(call bench_compiled,$(LANES_SIM_DIR)/bench.f,$(LANES_SIM_DIR),+test=$$test +seed=$(LANES_SEED),$$log); \
+	    fi; \
+	    code=$$?; \
+	    if [ $$code -eq 0 ] && grep -qx 'lanes $(LANES_SIM)' $$log && grep -qx 'BENCH PASS' $$log; then \
+	      verdict=pass; \
+	    else \
+	      verdict=FAIL; status=1; \
+	    fi; \
+	    echo "lanes-sim $(LANES_SIM) $$test $$form: $$verdict, exit $$code after $$(( $$(date +%s) - start )) s;" \
+	      "$$(grep -m 1 '^checked [0-9]* words' $$log || echo 'no words checked')"; \
+	    [ $$verdict = pass ] || { grep -m 3 '^ERROR\|^BENCH FAIL' $$log || tail -n 3 $$log; } | sed 's/^/  /'; \
+	  done; \
+	done; \
+	exit $$status

@@ -107,6 +107,8 @@ The RTL was frozen at commit 9166ff4. These changes followed, each with the reas
     make pictures                # placement pictures of both levels and the partition's congestion map
     make clock-report-modes      # clock insertion and skew of both final layouts in every mode
     make boundary-paths          # worst paths across the partitions' edges and the scan ports, by kind
+    make lanes-elaborate         # synthesis's front end at LANES = 3 to 6, failing on a warning
+    make lanes-sim LANES_SIM=3   # the bench's NDP tests on a copy of rtl/ at another lane count
 
 The flow keeps each stage's database under build/LEVEL/ and redoes a stage only when the content of one of its inputs changes. build/ begins empty in a checkout; it may be made a link to a cache folder by hand. `make LEVEL=... views` writes the partition's abstract and one Liberty view per corner. The integration notes under doc/ describe the block for the chip team.
 
