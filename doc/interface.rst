@@ -50,8 +50,8 @@ Reset of one domain alone:
    * - reset
      - effect
    * - ``rst_n``
-     - Ends any NDP and BIST run. ``desc_ready`` is low from the first
-       rising edge of ``clk`` after ``rst_n`` falls. The partitions take the
+     - Ends any NDP and BIST run. ``desc_ready`` is low while ``rst_n`` is
+       low, falling with it. The partitions take the
        reset through the broadcast's register stages, so every
        ``ifftN_valid`` is low from the third rising edge after ``rst_n``
        falls. Both stay low until the reset has been released through the
@@ -189,11 +189,12 @@ Descriptor
      - ``ctr``
      - initial AES counter of the NDP
 
-``desc_ready`` is a registered output. It is high when the core is out of
-reset, no NDP is running, no key load or key expansion is in progress, no
-BIST run is in progress, and no core-side APB or TAP request is waiting. A
-descriptor is taken in the cycle in which ``desc_valid`` and ``desc_ready``
-are both high, and ``desc_ready`` is low in the next cycle.
+``desc_ready`` comes from a register and falls with ``rst_n``. It is high
+when the core is out of reset, no NDP is running, no key load or key
+expansion is in progress, no BIST run is in progress, and no core-side APB
+or TAP request is waiting. A descriptor is taken in the cycle in which
+``desc_valid`` and ``desc_ready`` are both high, and ``desc_ready`` is low
+in the next cycle.
 
 An NDP runs from the cycle after its descriptor is taken until the builder
 has sent the last broadcast word of its last symbol. Its last symbols may

@@ -74,6 +74,7 @@ module tyr_sequencer
   localparam logic [12:0] LAST_TONE_320 = last_group_tone(4);
 
   state_t          state;
+  logic            port_ready;
   logic            accept;
   logic            pending;
   logic [58:0]     desc_held;
@@ -100,15 +101,19 @@ module tyr_sequencer
   logic            step_clk;
 
   // descriptor intake
+  // desc_ready falls with the core reset, which is asserted asynchronously, and not at
+  // the next edge, because a descriptor taken at that edge would be lost in the reset.
+  assign desc_ready = port_ready && rst_n;
   assign accept = desc_valid && desc_ready;
 
   // The port register takes desc_data in every cycle that desc_ready is high, and a
   // transfer only sets the pending flag, so the port's short input budget reaches a
   // few flops. The descriptor is judged and copied in the next cycle. The gate follows
-  // desc_ready, a register, because an enable from the port would have no time left.
+  // port_ready, the register behind desc_ready, because an enable from the port would
+  // have no time left.
   tyr_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (desc_ready),
+    .enable      (port_ready),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -151,12 +156,12 @@ module tyr_sequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_ready <= 1'b0;
+      port_ready <= 1'b0;
       err_bw <= 1'b0;
       err_nokey <= 1'b0;
       err_ltf <= 1'b0;
     end else begin
-      desc_ready <= state == IDLE && !start && !accept && !builder_busy && !hold && !key_busy && !bist_busy;
+      port_ready <= state == IDLE && !start && !accept && !builder_busy && !hold && !key_busy && !bist_busy;
       err_bw <= pending && bad_bw;
       err_nokey <= pending && no_key && !bad_bw;
       err_ltf <= pending && few_ltf && !bad_bw && !no_key;
