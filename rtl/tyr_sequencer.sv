@@ -3,6 +3,7 @@ module tyr_sequencer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
 
   input  logic                 desc_valid,
@@ -101,9 +102,11 @@ module tyr_sequencer
   logic            step_clk;
 
   // descriptor intake
-  // desc_ready falls with the core reset, which is asserted asynchronously, and not at
-  // the next edge, because a descriptor taken at that edge would be lost in the reset.
-  assign desc_ready = port_ready && rst_n;
+  // desc_ready falls with the port's copy of the core reset, which is asserted
+  // asynchronously, and not at the next edge, because a descriptor taken at that
+  // edge would be lost in the reset. port_ready stays low until the core reset is
+  // released, so the copies may release in either order.
+  assign desc_ready = port_ready && port_rst_n;
   assign accept = desc_valid && desc_ready;
 
   // The port register takes desc_data in every cycle that desc_ready is high, and a

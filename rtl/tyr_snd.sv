@@ -71,6 +71,7 @@ module tyr_snd
   logic apb_rst_n;
   logic tap_rst_n;
   logic core_rst_pclk_n;
+  logic port_rst_n;
   logic core_rst_tck_n;
 
   // apb handshake
@@ -201,6 +202,15 @@ module tyr_snd
     .arst_n    (rst_n),
     .test_mode (test_mode),
     .rst_n     (core_rst_n)
+  );
+
+  // a copy of its own for desc_ready, whose fall would otherwise run through
+  // the core reset's buffer tree
+  tyr_reset_sync u_core_reset_port (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (port_rst_n)
   );
 
   tyr_reset_sync u_apb_reset (
@@ -401,6 +411,7 @@ module tyr_snd
   tyr_sequencer u_sequencer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (port_rst_n),
     .scan_en          (scan_en),
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
