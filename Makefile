@@ -203,7 +203,7 @@ include pictures.mk
 
 # supply feed points of the top, from its routed straps
 bumps: build/tyr_snd/final.def scripts/bump_sources.py
-	$(PYTHON_EXE) scripts/bump_sources.py build/tyr_snd/final.def signoff/tyr_snd.bumps.toml
+	$(PYTHON_EXE) scripts/bump_sources.py flow/settings/tyr_snd.tcl build/tyr_snd/final.def signoff/tyr_snd.bumps.toml
 .PHONY: bumps
 include handoff.mk
 include eco.mk

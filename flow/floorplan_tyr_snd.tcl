@@ -117,7 +117,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing 0.544 -pitch $pdn_m7_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $pdn_m89_width -spacing [expr {$pdn_m89_pitch / 2 - $pdn_m89_width}] -pitch $pdn_m89_pitch -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width $pdn_m89_width -spacing [expr {$pdn_m89_pitch / 2 - $pdn_m89_width}] -pitch $pdn_m89_pitch -offset 5.0
+# M9 straps stand a quarter pitch either side of each bump column
+set m9_offset [expr {fmod([lindex $bump_origin 0] - $m - $pdn_m89_pitch / 4, $pdn_m89_pitch / 2) + $pdn_m89_pitch}]
+add_pdn_stripe -grid core -layer M9 -width $pdn_m89_width -spacing [expr {$pdn_m89_pitch / 2 - $pdn_m89_width}] -pitch $pdn_m89_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -41,9 +41,13 @@ set pin_sides [list {west south} $corner_pins north {ifft0_* ifft1_* ifft2_* iff
 set pdn_pin_layer M9
 set pdn_m7_pitch 10.8
 set pdn_m7_width 0.544
+# the chip's bump array, VDD and VSS alternating along rows and columns from
+# a VDD bump at the origin
 set bump_pitch 50.0
-# eight straps a rail between bumps, so that each pad covers three of its own
-set pdn_m89_pitch [expr {$bump_pitch / 8}]
+set bump_origin {25.0 25.0}
+# ten straps a rail between bumps. a pad stands midway between a VDD and a
+# VSS strap and covers three of each.
+set pdn_m89_pitch [expr {$bump_pitch / 10}]
 set pdn_m89_width 1.8
 set pdn_pair_spacing 0.072
 
