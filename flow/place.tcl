@@ -90,8 +90,26 @@ if {[info exists corner_kept_cells]} {
     if {$x > $x_max || $y > $y_max} {
       puts [format "place: %s moved from (%.2f, %.2f) into the corner" $name \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      $inst setLocation [expr {min($x, $x_max)}] [expr {min($y, $y_max)}]
+      set x [expr {min($x, $x_max)}]
+      set y [expr {min($y, $y_max)}]
+      $inst setLocation $x $y
       incr moved
+
+      # an inverter or buffer on the register's output was placed beside the
+      # register's old place, and would take the net there and back
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach sink [[$iterm getNet] getITerms] {
+          set follower [$sink getInst]
+          if {![$sink isInputSignal] || ![regexp {^(INV|BUF)} [[$follower getMaster] getName]]} {
+            continue
+          }
+          puts "place: [$follower getName] follows it"
+          $follower setLocation $x $y
+        }
+      }
     }
   }
   puts "place: $moved listed registers moved into the corner"
