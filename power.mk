@@ -12,7 +12,8 @@ POWER_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
   $(foreach macro,$(VERIFY_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(POWER_PART_BUILD)/$(VERIFY_PARTITION).lef
 breakdown = $(PYTHON_EXE) scripts/power_breakdown.py $(1) --level $(2) $(addprefix --lef ,$(POWER_LEFS))
 
-.PHONY: power-breakdown power-breakdown-negative power-idle power-idle-survey partition-power check-partition-power
+.PHONY: power-breakdown power-breakdown-negative power-idle power-idle-survey partition-power check-partition-power \
+  power-whole-run
 
 power-breakdown:
 	@mkdir -p $(POWER_DIR)
@@ -132,3 +133,24 @@ partition-power:
 
 check-partition-power:
 	@$(call partition_power,check)
+
+# release 1.3's power was the average of the whole workload run, so a
+# comparison with it takes both levels on that span: copies of their
+# configurations without the window, the top's counting each partition at
+# the partition's own figure of the same span
+WHOLE_DIR := $(POWER_DIR)/whole
+WHOLE_JOBS ?= 4
+whole_config = grep -v '^from_ns\|^to_ns' signoff/$(1).toml > $(WHOLE_DIR)/$(1).toml
+whole_run = signoff run $(WHOLE_DIR)/$(1).toml --only power --out $(WHOLE_DIR)/$(1) -j $(WHOLE_JOBS) > $(WHOLE_DIR)/$(1).log 2>&1
+
+power-whole-run:
+	rm -rf $(WHOLE_DIR)
+	mkdir -p $(WHOLE_DIR)
+	$(call whole_config,$(VERIFY_PARTITION))
+	$(call whole_run,$(VERIFY_PARTITION)) || { tail -5 $(WHOLE_DIR)/$(VERIFY_PARTITION).log; exit 1; }
+	$(call whole_config,$(VERIFY_TOP))
+	$(PYTHON_EXE) scripts/partition_power.py write --report $(WHOLE_DIR)/$(VERIFY_PARTITION)/report.json \
+	  --cell $(VERIFY_PARTITION) $(WHOLE_DIR)/$(VERIFY_TOP).toml
+	$(call whole_run,$(VERIFY_TOP)) || { tail -5 $(WHOLE_DIR)/$(VERIFY_TOP).log; exit 1; }
+	$(PYTHON_EXE) scripts/power_whole.py --partition $(WHOLE_DIR)/$(VERIFY_PARTITION)/report.json \
+	  --top $(WHOLE_DIR)/$(VERIFY_TOP)/report.json --copies 4 | tee $(WHOLE_DIR)/summary.rpt
