@@ -1,5 +1,9 @@
 name,figure,value
 tyr_part,bench_bist_cycles,5129
+tyr_part,bench_secure_ndp_end_ns,87291.7
+tyr_part,bench_secure_ndp_first_cycle,78135
+tyr_part,bench_secure_ndp_last_cycle,122945
+tyr_part,bench_secure_ndp_start_ns,55476.2
 tyr_part,bench_symbol_cycles,5466
 tyr_part,cell_area_um2,6403.78
 tyr_part,core_area_um2,32671
@@ -9,7 +13,7 @@ tyr_part,exceptions,11
 tyr_part,hold_slack_ns,0.008476
 tyr_part,max_delays_ns,1.009
 tyr_part,period_ns,0.709
-tyr_part,power_mw,59.7189
+tyr_part,power_mw,78.8654
 tyr_part,setup_slack_ns,0.014232
 tyr_part,synth_cells,35985
 tyr_part,timed_endpoints,60763

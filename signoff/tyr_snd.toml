@@ -172,6 +172,6 @@ reason = "the interface ignores PPROT and the reserved descriptor bits 15:11"
 from_ns = "secure_ndp_start_ns"
 to_ns = "secure_ndp_end_ns"
 # each partition draws the power that its own whole sign-off run measured on
-# its final layout (PART15, 59.72 mW), which make partition-power writes here
+# its final layout (PART16, 78.87 mW on the NDP), which make partition-power writes here
 # and make check-partition-power compares in every make signoff
-macro_mw.tyr_part = 59.72
+macro_mw.tyr_part = 78.87
