@@ -166,7 +166,8 @@ signoff-steps:
 	  if [ $$level = $(PARTITION) ]; then $(MAKE) check-partition-power || status=1; fi; \
 	  $(MAKE) LEVEL=$$level scan-sim scan-timing-negative equivalence || status=1; \
 	done; \
-	$(MAKE) xcheck checks check-spares-negative power-breakdown || status=1; \
+	$(MAKE) xcheck checks check-spares-negative power-breakdown lanes-elaborate || status=1; \
+	$(MAKE) lanes-sim LANES_SIM=3 || status=1; \
 	tests/run_random_start.sh > build/random_start.log 2>&1 & random=$$!; \
 	$(MAKE) power-idle > build/power_idle.log 2>&1 & idle=$$!; \
 	$(MAKE) -j $(BIST_JOBS) bist-sim || status=1; \

@@ -18,7 +18,7 @@ CI_STAGE_tyr_snd ?= finish
 CI_FLOW_LANE := ci-place-tyr_part ci-flow-tyr_part ci-views-tyr_part ci-place-tyr_snd ci-flow-tyr_snd \
   ci-equivalence-tyr_snd
 CI_SIGNOFF_LANE := ci-signoff-tyr_part ci-signoff-tyr_snd ci-route-tyr_snd
-CI_CHECK_LANE := ci-model ci-records ci-floorplan-tyr_part ci-early-tyr_part ci-route-tyr_part ci-equivalence-tyr_part \
+CI_CHECK_LANE := ci-model ci-records ci-lanes ci-floorplan-tyr_part ci-early-tyr_part ci-route-tyr_part ci-equivalence-tyr_part \
   ci-floorplan-tyr_snd ci-early-tyr_snd
 CI_LANES := CI_FLOW_LANE CI_SIGNOFF_LANE CI_CHECK_LANE
 CI_STEPS := $(foreach lane,$(CI_LANES),$($(lane)))
@@ -70,7 +70,7 @@ endef
 $(CI_OUT)/%.status:
 	@$(call ci_run,$*)
 
-.PHONY: ci ci-model ci-records ci-place-% ci-flow-% ci-views-% ci-signoff-% ci-route-% ci-early-% ci-floorplan-% ci-equivalence-%
+.PHONY: ci ci-model ci-lanes ci-records ci-place-% ci-flow-% ci-views-% ci-signoff-% ci-route-% ci-early-% ci-floorplan-% ci-equivalence-%
 
 # every step runs, so that one failure does not hide the next
 ci:
@@ -91,6 +91,11 @@ ci-signoff-%:
 
 ci-model:
 	python3 tests/test_model.py
+
+# the other lane counts elaborate, and three lanes give every word
+ci-lanes:
+	$(MAKE) lanes-elaborate
+	$(MAKE) lanes-sim LANES_SIM=3
 
 # records and console excerpts give paths relative to the repository
 ci-records:
