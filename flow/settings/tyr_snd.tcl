@@ -138,7 +138,9 @@ set clock_balance_extractor openroad
 # aligned to clock_trunk_tolerance ps by delay cells at SS. the trunk's
 # wires scale less than gates between SS and FF, so the partitions' registers
 # are aimed clock_trunk_partition_offset ps before the top's at SS, about as
-# far as they come after them at FF.
+# far as they come after them at FF. the alignment reads the flow's
+# extraction, on which the top's tree comes about 7 ps later than on
+# sign-off's, so the offset takes that too.
 set clock_trunk_master tyr_part
 set clock_trunk_root BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
@@ -150,7 +152,7 @@ set clock_trunk_least_step 20
 set clock_trunk_port_offset 2.0
 set clock_trunk_tap_offset 6.0
 set clock_trunk_partition_insertion 303.1
-set clock_trunk_partition_offset 8
+set clock_trunk_partition_offset 13
 # delay falls 1.6 times from SS to FF in SLVT buffers, 1.75 in LVT and 1.85
 # in RVT (BUFx2 to BUFx6f, Liberty at light load)
 set clock_trunk_top_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
