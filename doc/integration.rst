@@ -335,36 +335,38 @@ The block has one supply domain (VDD and VSS). The partition's supply pins
 are its M6 straps (0.16 um every 5.4 um, 36 a rail). The top crosses each
 partition with M7 straps on a 10.8 um pitch, a VSS and a VDD strap standing
 either side of the middle of the partition's pin shapes. Its M8 and M9 straps
-are 1.8 um wide and 6.25 um apart on each rail, and the M9 straps are the
+are 1.8 um wide, a VDD and a VSS strap every 5 um, and the M9 straps are the
 top's supply pins.
 
-The bumps are 16 um pads on a 50 um pitch for each rail, 80 of VDD and 80 of
-VSS (layouts TOP4 and TOP5, whose straps are the same). In the top's coordinates VDD bumps are centred at
-x = 27.415 + 50i and y = 25 + 50j um, and VSS bumps at x = 5.54 + 50i (with a
-last column at 543.04) and y = 50 + 50j um, wherever the L has straps under
-the pad. Each pad is centred on an M9 strap of its net and feeds all straps
-of its net under it. The IR analysis of the top takes this pattern from the
-bumps file of the sign-off configuration, which is written from the routed
-DEF. The chip's bump map must place a bump of the same net at each of these
-positions, or the drop below does not hold.
+The bumps are 16 um pads on one 50 um array that VDD and VSS share, the nets
+alternating along rows and columns. In the top's coordinates the pads are
+centred at x = 25 + 50i and y = 25 + 50j um, VDD where i + j is even and VSS
+where it is odd, wherever the L has straps under the whole pad: 38 of each
+net (layout TOP28). Each pad stands midway between a VDD and a VSS M9 strap
+and feeds the three straps of its net under it. The IR analysis of the top
+takes this map from the bumps file of the sign-off configuration, which is
+written from the routed DEF and the array's pitch and origin in the top's
+settings. The chip's bump map must place a bump of the same net at each of
+these positions, or the drop below does not hold.
 
-The static drop is limited to 3% a rail at 1.25 times the workload's power.
-It is divided as 0.5% in the partition and 2.5% at the top, which at the
-workload's power are 0.4% and 2.0%. The drops of the two levels add.
+The static drop is limited to 3% a rail at 1.25 times the power of a secure,
+eight-stream, 320 MHz NDP with the grids written and read at once. It is
+divided as 0.5% in the partition and 2.5% at the top, which at the NDP's own
+power are 0.4% and 2.0%. The drops of the two levels add.
 
 ================  ==========  ========  ========  ===========  =====
 level             drop limit  VDD drop  VSS drop  power at TT  run
 ================  ==========  ========  ========  ===========  =====
-``tyr_part``      0.4%        0.34%     0.29%     68.2 mW      PART4
-``tyr_snd``       2.0%        1.15%     1.19%     300.8 mW     TOP5
+``tyr_part``      0.4%        0.28%     0.24%     78.87 mW     PART16
+``tyr_snd``       2.0%        1.56%     1.58%     347.35 mW    TOP28
 ================  ==========  ========  ========  ===========  =====
 
-The workload is a secure, eight-stream, 320 MHz NDP with the grids written
-and read at once. The top's figures include its four partitions, each
-counted at 68.21 mW (the partition's figure in PART4). The
-SRAMs' power is added as 2.5 mW for each 256x128 macro and 1.5 mW for each
-other one, and their timing views are typical only, so power and drop are
-estimates.
+The power is that of the NDP alone, the span of the workload test from the
+edge that takes its descriptor to its last IFFT word (cycles 78,135 to
+122,945 of the test). The top's figures include its four partitions, each
+counted at 78.87 mW (the partition's figure in PART16). The SRAMs' power is
+added as 2.5 mW for each 256x128 macro and 1.5 mW for each other one, and
+their timing views are typical only, so power and drop are estimates.
 
 Hand-off views
 --------------
@@ -549,6 +551,29 @@ untestable, since the inputs are constant and the outputs unobserved
 (154 a group, 34,034 over the 221 groups of the block, 43 in each partition
 and 49 at the top). ATPG must list them as untestable, not as undetected.
 
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's partition, whose views are unchanged, and
+is a new layout of the top. Its ports, pins, outline and abstract shapes are
+those of release 1.4, and the ID register's low byte still reads 3. The
+chip sees four changes.
+
+- ``desc_ready`` falls with ``rst_n`` instead of at the next rising edge of
+  ``clk``, through a reset synchronizer of its own (``u_core_reset_port``)
+  whose flops clear at once. A descriptor held valid across a reset is taken
+  after the release. The fall is bounded by the reset's settling to the
+  synchronizer and the port's output budget, not timed from end to end.
+- The bumps share one 50 um array (see Supply), and the top's M8 and M9
+  straps stand a pair every 5 um.
+- The power and the drop are given during the secure eight-stream 320 MHz
+  NDP: a partition draws 78.87 mW at TT with its macros' fixed power (32.06
+  mW of cells) and the top 347.35 mW with four partitions. Over the whole
+  workload run, the span of the earlier releases' figures, they draw 59.72
+  mW and 256.1 mW.
+- The RTL elaborates and gives the specified tone values at every lane count
+  from 3 to 6; the delivered block has six lanes.
+
 Release 1.4
 -----------
 
@@ -559,9 +584,9 @@ those of release 1.3, and the ID register's low byte still reads 3.
 
 The gates change what the chip sees in three ways.
 
-- Power. On the workload, a partition draws 59.72 mW at TT with its macros'
-  fixed power (14.55 mW of cells), against 69.0 mW in release 1.3, and the
-  top's own cells 11.4 mW. Between NDPs, with ``clk`` running and APB quiet,
+- Power. Over the whole workload run, a partition draws 59.72 mW at TT with
+  its macros' fixed power (14.55 mW of cells), against 69.0 mW in release
+  1.3, and the top's own cells 11.4 mW. Between NDPs, with ``clk`` running and APB quiet,
   most banks stop (``make power-idle`` gives the idle figures).
 - Clock insertion. A partition's registers come about 304 ps after its clock
   pin at SS and 191 ps at FF, against 275 ps and 170 ps before, and the
@@ -580,15 +605,15 @@ multiplexer's last stage (see Spare cells).
 Open items
 ----------
 
-The README names the commit of release 1.4, the clean make signoff that
+The README names the commit of release 1.5, the clean make signoff that
 signs it off and its verdict. These items stay open.
 
 Clock skew
-  The worst pair of a partition register and a top register lies 30.3 ps
-  (SS) and 35.9 ps (FF) apart, against 30 ps, and in shift the top's port
-  registers spread 12.3 ps and 11.4 ps, against 10 ps. A partition's
-  registers spread 18.9 ps and 19.0 ps, and the means of the two levels lie
-  within 9 ps (``make clock-report-modes``).
+  The worst pair of a partition register and a top register lies 35.4 ps
+  apart at FF, against 30 ps (27.3 ps at SS). A partition's registers spread
+  18.9 ps and 19.0 ps, the top's 15.0 ps at both corners, and the means of
+  the two levels lie 4.0 ps apart at SS and 8.0 ps at FF (``make
+  clock-report-modes``, layout TOP28).
 
 Top-level views
   The Liberty views leave out the scan multicycle and the held-input bounds,

@@ -379,7 +379,8 @@ Port budgets
      - 709 - 390 - 21 - 16 = 282 ps to the first register
    * - ``desc_ready`` out
      - 390 ps
-     - 709 - 390 - 21 - 48 = 250 ps from a register
+     - 709 - 390 - 21 - 48 = 250 ps from a register and the AND with its
+       reset synchronizer
    * - IFFT data, valid, last out
      - 250 ps
      - 709 - 250 - 21 - 48 = 390 ps from the grid output register
@@ -682,15 +683,21 @@ Power
 
 Partitions use M1 to M6 for signals and supply, with their supply pins on M6.
 The top routes signals up to M7, reaches the partitions' M6 pins with M7
-straps, and uses M8 and M9 for the mesh, fed by bumps on a 50 um pitch for
-each rail. Each bump is fed at several points on the M9 straps under it, not
-at one.
+straps, and uses M8 and M9 for the mesh under the bumps. VDD and VSS bumps
+share one array on a 50 um pitch, the nets alternating along rows and
+columns from a VDD bump at (25, 25) um, so that each rail has a bump every
+5,000 um2 and a rail's nearest bumps stand 71 um apart. Each bump is fed at
+several points on the M9 straps under it, not at one.
 
 The static drop is limited to 3% per rail at 1.25 times the power of a
 secure, eight-stream, 320 MHz NDP with the grids written and read at once.
+That NDP is the workload test's third part, after the table, coefficient
+and key loads, and the test prints its first and last cycles (78,135 and
+122,945). Both levels' power and IR checks take that span, which is about a
+third of the run and draws about twice the run's average power in the cells.
 Most of the path from the bumps lies in the top's mesh, so the limit is
 shared as 0.5% in the partition and 2.5% at the top. Drop is linear in
-current, so at the workload's own power the limits are 0.5 / 1.25 = 0.4% and
+current, so at the NDP's own power the limits are 0.5 / 1.25 = 0.4% and
 2.5 / 1.25 = 2.0%.
 
 The partition's grid has M1 and M2 rails, M5 straps of 0.12 um every 1.8 um
@@ -698,13 +705,15 @@ and M6 straps of 0.16 um every 5.4 um, whose 36 shapes a rail are its supply
 pins. The M5 pitch follows from the drop along the thin M1 and M2 rails
 between M5 via stacks: at 5.4 um the partition dropped 1.68%, at 2.7 um
 0.6%, and at 1.8 um 0.33%, for about a fifth of the M5 tracks. At the top,
-M8 and M9 carry 1.8 um straps each rail every 6.25 um, eight between bumps,
-so that a bump's current does not run 25 um along one thin M9 strap. A bump
-is centred on an M9 strap of its net and fed on the three straps of its net
-under its 16 um pad. Over each partition a VSS and a VDD M7 strap stand
-either side of the middle of its pin shapes, on a 10.8 um pitch. The top's
-drop at the workload's power is 1.03% (VDD) and 1.22% (VSS), and the
-partition adds 0.33%, so the total stays within 2.4%.
+M8 and M9 carry 1.8 um straps every 5 um a pair, ten a rail between bumps.
+The M9 straps stand a quarter pitch either side of each bump column, so
+that a 16 um pad covers three straps of its net whichever net it carries,
+and each is fed at three points along it. With a pair every 6.25 um a VDD
+pad covered only two, and the top dropped 2.10% at the NDP's power. Over
+each partition a VSS and a VDD M7 strap stand either side of the middle of
+its pin shapes, on a 10.8 um pitch. At the NDP's power the partition drops
+0.28% and the top 1.56% (VDD) and 1.58% (VSS), 1.86% in all
+against 2.4%.
 
 Macro power is added to the Liberty power as 2.5 mW for each 256x128, all of
 which are active in the workload, and 1.5 mW for each other macro. That is
@@ -716,15 +725,17 @@ Power budget
 ~~~~~~~~~~~~
 
 The cells' power is the sign-off power check's total less its macro power,
-at TT on the testbench's workload, summed over the four partitions and the
-top's own logic. Release 1.4 must draw at least 15% less than release 1.3's
-118.76 mW, so at most 100.95 mW, and with ``clk`` running, no NDP in flight
-and APB quiet at most 30% of its own workload figure. The top counts each
-partition at the power of the partition's own sign-off run of the same
-build, which ``make check-partition-power`` compares with the top's
-configuration. Release 1.4's layouts draw 69.09 mW on the workload
-(run record, Power by unit and idle power of release 1.3, section Levers
-built in release 1.4).
+at TT, summed over the four partitions and the top's own logic. The top
+counts each partition at the power of the partition's own sign-off run of
+the same build, which ``make check-partition-power`` compares with the
+top's configuration. From release 1.4 on the cells draw at least 15% less
+than release 1.3's 118.76 mW, so at most 100.95 mW, and with ``clk``
+running, no NDP in flight and APB quiet at most 30% of the workload's
+figure. Release 1.3's
+figure is the average of the whole workload run, so the comparison takes
+that span at both releases (``make power-whole-run``), while sign-off takes
+the NDP's. The cells draw 69.59 mW over the whole run and 152.91 mW during
+the NDP (run record, Release 1.5).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -804,8 +815,8 @@ registers, such as the valid flags, pointers and counters.
 At the top the round keys hold from one key load to the next, the
 configuration registers between APB accesses, and the engines, builder and
 fan-out between blocks and NDPs. The same rules apply, and the descriptor
-port register is gated by ``desc_ready``, since only a transfer is ever
-judged. Gates stay inside ``clk``: the APB slave (``pclk``) and the TAP
+port register is gated by the ready register behind ``desc_ready``, since
+only a transfer is ever judged. Gates stay inside ``clk``: the APB slave (``pclk``) and the TAP
 (``tck``) are not gated.
 
 .. list-table::
@@ -905,7 +916,7 @@ judged. Gates stay inside ``clk``: the APB slave (``pclk``) and the TAP
      - descriptor port register
      - 60
      - 1
-     - ``desc_ready``
+     - ``port_ready``, the register behind ``desc_ready``
    * - sequencer
      - NDP fields and counter
      - 59

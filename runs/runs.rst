@@ -883,6 +883,83 @@ adjusted capacity; none was short of real tracks.
      -
      -
      -
+   * - IR1, the power and IR checks alone on release 1.4's top layout, the NDP's span and one 50 um bump array shared by both nets
+     - f93cfd9
+     - tyr_snd
+     - FAIL: VDD drops 2.104% against 2.0% (VSS 1.78%) at 346.38 mW, each partition at 78.87 mW; a VDD pad covered two M9 straps of its net, a VSS pad three
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - PART16, the NDP's power window on PART15's layout; whole sign-off with the record
+     - d49af1b
+     - tyr_part
+     - SIGNOFF PASS (28 checks); power 78.87 mW on the NDP, cells 32.06 mW; IR 0.278% (VDD), 0.240% (VSS); mutants 30 of 30 and 20 of 20
+     - +14.2 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     -
+     - 0
+     - 6,404
+     - 52,081 (flow)
+   * - TOP27 first build, release 1.5's RTL and the grid with M8 and M9 pairs every 5 um
+     - cef76d8
+     - tyr_snd
+     - finish; setup -112.6 ps at SS from u_fanout.arm_b_rst_n to P2's rst_n: the register moved into the corner left its inverter beside P3
+     - -112.6
+     - -112.6
+     - +6.6
+     -
+     - 0
+     -
+     -
+   * - TOP27, an inverter or buffer on a corner-kept register's output moves with it; whole sign-off with the record
+     - cac1cfa
+     - tyr_snd
+     - SIGNOFF PASS (29 checks); power 346.93 mW; IR 1.56% (VDD), 1.58% (VSS), DRC clean on the drawn windows; clock report on sign-off's extraction: partitions less top -0.9 (SS) and +10.2 ps (FF) against 10, worst pair 22.5 and 37.8 ps, shift port registers 5.5 and 8.2 ps
+     - 0 (latch); flops met (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     -
+     - 0
+     - 6,040
+     -
+   * - WHOLE1, make power-whole-run on PART16's and TOP27's layouts
+     - de6b649
+     - both
+     - cells over the whole run 4 x 14.55 + 11.25 = 69.43 mW; partition 59.72 mW, top 255.93 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - TOP28, the trunk aimed 13 ps before the top's registers at SS instead of 8; whole sign-off with the record
+     - 1c53c57
+     - tyr_snd
+     - SIGNOFF PASS (29 checks); power 347.35 mW, own cells 24.67 mW; IR 1.56% (VDD), 1.58% (VSS); clock report on sign-off's extraction: top skew 15.0 and 15.0 ps, partitions less top -4.0 and +8.0 ps, worst pair 27.3 and 35.4 ps, port registers 4.5 and 8.1 ps (func), 5.9 and 8.1 ps (shift)
+     - 0 (latch); flops met (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     -
+     - 0
+     - 6,113
+     - 55,835 (flow)
+   * - WHOLE2, make power-whole-run on PART16's and TOP28's layouts
+     - 1c53c57
+     - both
+     - cells over the whole run 4 x 14.55 + 11.41 = 69.59 mW, 41.4% below release 1.3; partition 59.72 mW, top 256.09 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - CI21, make ci from a fresh clone of 172751a
      - 172751a
      - both
@@ -968,4 +1045,4 @@ make_signoff_0f5a8e6.txt, make_signoff_67dc934.txt,
 make_signoff_5d01dd0.txt, spares.rst, review_draws.rst,
 eco_revision_3.rst, make_signoff_b438b76.txt, eco_ltf_rule.rst,
 make_signoff_e7f6bbe.txt, make_signoff_ab47fd9.txt, power_breakdown.rst,
-make_signoff_7a5ea23.txt, make_signoff_28824a8.txt.
+make_signoff_7a5ea23.txt, make_signoff_28824a8.txt, release_1_5.rst.
