@@ -960,6 +960,28 @@ adjusted capacity; none was short of real tracks.
      -
      -
      -
+   * - IDLE4, make power-idle on PART16's and TOP28's layouts with their sign-off runs
+     - e5e9a63
+     - both
+     - PASS: idle cells 17.64 mW (3.54 in each partition, 3.49 at the top), 11.5% of the NDP's 152.89 mW and 25.3% of the whole run's 69.59 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - CLEAN22, make signoff from a fresh clone of release 1.5, 12 sign-off cores
+     - e5e9a63
+     - both
+     - SIGNOFF PASS at both levels, record compared (partition 29 checks, top 30); every own script passing, the lane-count checks included; exit 0 after 6,030 s (make_signoff_e5e9a63.txt); idle 17.64 mW, 11.5% of the NDP's and 25.3% of the whole run's; layouts equal PART16 and TOP28
+     - +14.2; 0 (latch), flops met (sign-off); flat +25.1 on flops
+     - 0; 0
+     - +8.5; +7.0 (sign-off); flat +7.0
+     -
+     - 0
+     - 6,404; 6,113
+     - 52,081; 55,835 (flow)
    * - CI21, make ci from a fresh clone of 172751a
      - 172751a
      - both
