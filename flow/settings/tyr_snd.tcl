@@ -46,9 +46,10 @@ set pdn_m7_width 0.544
 set bump_pitch 50.0
 set bump_origin {25.0 25.0}
 # ten straps a rail between bumps. a pad stands midway between a VDD and a
-# VSS strap and covers three of each.
+# VSS strap and covers three of each. straps of 1 um or wider that run side
+# by side need 1 um between them, so 1.48 um straps leave 1.02 um.
 set pdn_m89_pitch [expr {$bump_pitch / 10}]
-set pdn_m89_width 1.8
+set pdn_m89_width 1.48
 set pdn_pair_spacing 0.072
 
 # routing
