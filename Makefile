@@ -160,7 +160,7 @@ signoff-steps:
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level finish || exit 1; done
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level check-floorplan || status=1; \
+	  $(MAKE) LEVEL=$$level check-floorplan check-route || status=1; \
 	  signoff run signoff/$$level.toml \
 	    -j $(SIGNOFF_CORES) || status=1; \
 	  if [ $$level = $(PARTITION) ]; then $(MAKE) check-partition-power || status=1; fi; \
