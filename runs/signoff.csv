@@ -24,20 +24,20 @@ tyr_snd,bench_secure_ndp_first_cycle,78135
 tyr_snd,bench_secure_ndp_last_cycle,122945
 tyr_snd,bench_secure_ndp_start_ns,55476.2
 tyr_snd,bench_symbol_cycles,5466
-tyr_snd,cell_area_um2,6113.22
+tyr_snd,cell_area_um2,6027.04
 tyr_snd,core_area_um2,336580
 tyr_snd,die_area_um2,337838
 tyr_snd,excepted_endpoints,12007
 tyr_snd,exceptions,24
-tyr_snd,hold_slack_ns,0.006994
+tyr_snd,hold_slack_ns,0.006944
 tyr_snd,max_delays_ns,0.709
 tyr_snd,multicycles,27
 tyr_snd,period_ns,0.709
-tyr_snd,power_mw,347.35
+tyr_snd,power_mw,346.633
 tyr_snd,setup_slack_ns,0
 tyr_snd,synth_cells,34852
 tyr_snd,timed_endpoints,63189
-tyr_snd,wire_length_um,518184
+tyr_snd,wire_length_um,519414
 tyr_snd_eco,bench_bist_cycles,5129
 tyr_snd_eco,bench_symbol_cycles,5466
 tyr_snd_eco,cell_area_um2,6402.38
