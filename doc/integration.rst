@@ -335,14 +335,14 @@ The block has one supply domain (VDD and VSS). The partition's supply pins
 are its M6 straps (0.16 um every 5.4 um, 36 a rail). The top crosses each
 partition with M7 straps on a 10.8 um pitch, a VSS and a VDD strap standing
 either side of the middle of the partition's pin shapes. Its M8 and M9 straps
-are 1.8 um wide, a VDD and a VSS strap every 5 um, and the M9 straps are the
+are 1.48 um wide, a VDD and a VSS strap every 5 um, and the M9 straps are the
 top's supply pins.
 
 The bumps are 16 um pads on one 50 um array that VDD and VSS share, the nets
 alternating along rows and columns. In the top's coordinates the pads are
 centred at x = 25 + 50i and y = 25 + 50j um, VDD where i + j is even and VSS
 where it is odd, wherever the L has straps under the whole pad: 38 of each
-net (layout TOP28). Each pad stands midway between a VDD and a VSS M9 strap
+net (layout TOP29). Each pad stands midway between a VDD and a VSS M9 strap
 and feeds the three straps of its net under it. The IR analysis of the top
 takes this map from the bumps file of the sign-off configuration, which is
 written from the routed DEF and the array's pitch and origin in the top's
@@ -358,7 +358,7 @@ power are 0.4% and 2.0%. The drops of the two levels add.
 level             drop limit  VDD drop  VSS drop  power at TT  run
 ================  ==========  ========  ========  ===========  =====
 ``tyr_part``      0.4%        0.28%     0.24%     78.87 mW     PART16
-``tyr_snd``       2.0%        1.56%     1.58%     347.35 mW    TOP28
+``tyr_snd``       2.0%        1.86%     1.92%     346.63 mW    TOP29
 ================  ==========  ========  ========  ===========  =====
 
 The power is that of the NDP alone, the span of the workload test from the
@@ -565,7 +565,7 @@ chip sees four changes.
   after the release. The fall is bounded by the reset's settling to the
   synchronizer and the port's output budget, not timed from end to end.
 - The bumps share one 50 um array (see Supply), and the top's M8 and M9
-  straps stand a pair every 5 um.
+  straps, 1.48 um wide, stand a pair every 5 um.
 - The power and the drop are given during the secure eight-stream 320 MHz
   NDP: a partition draws 78.87 mW at TT with its macros' fixed power (32.06
   mW of cells) and the top 347.35 mW with four partitions. Over the whole
@@ -605,15 +605,16 @@ multiplexer's last stage (see Spare cells).
 Open items
 ----------
 
-The README names the commit of release 1.5, the clean make signoff that
-signs it off and its verdict. These items stay open.
+The README names the commit of release 1.5, the sign-off runs of its
+layouts and their verdicts. These items stay open.
 
 Clock skew
-  The worst pair of a partition register and a top register lies 35.4 ps
-  apart at FF, against 30 ps (27.3 ps at SS). A partition's registers spread
-  18.9 ps and 19.0 ps, the top's 15.0 ps at both corners, and the means of
-  the two levels lie 4.0 ps apart at SS and 8.0 ps at FF (``make
-  clock-report-modes``, layout TOP28).
+  The worst pair of a partition register and a top register lies 33.4 ps
+  apart at FF, against 30 ps (25.9 ps at SS), and in shift the top's port
+  registers spread 10.9 ps at SS, against 10 ps. A partition's registers
+  spread 18.9 ps and 19.0 ps, the top's 15.4 ps and 12.7 ps, and the means
+  of the two levels lie 5.0 ps apart at SS and 7.9 ps at FF (``make
+  clock-report-modes``, layout TOP29).
 
 Top-level views
   The Liberty views leave out the scan multicycle and the held-input bounds,

@@ -705,15 +705,18 @@ and M6 straps of 0.16 um every 5.4 um, whose 36 shapes a rail are its supply
 pins. The M5 pitch follows from the drop along the thin M1 and M2 rails
 between M5 via stacks: at 5.4 um the partition dropped 1.68%, at 2.7 um
 0.6%, and at 1.8 um 0.33%, for about a fifth of the M5 tracks. At the top,
-M8 and M9 carry 1.8 um straps every 5 um a pair, ten a rail between bumps.
+M8 and M9 carry 1.48 um straps every 5 um a pair, ten a rail between bumps,
+1.02 um apart, since the LEF asks 1 um between wires of 1 um or wider that
+run side by side.
 The M9 straps stand a quarter pitch either side of each bump column, so
 that a 16 um pad covers three straps of its net whichever net it carries,
 and each is fed at three points along it. With a pair every 6.25 um a VDD
 pad covered only two, and the top dropped 2.10% at the NDP's power. Over
 each partition a VSS and a VDD M7 strap stand either side of the middle of
 its pin shapes, on a 10.8 um pitch. At the NDP's power the partition drops
-0.28% and the top 1.56% (VDD) and 1.58% (VSS), 1.86% in all
-against 2.4%.
+0.28% and the top 1.86% (VDD) and 1.92% (VSS), 2.20% in all
+against 2.4%. With 1.8 um straps, which broke that spacing, the top dropped
+1.56% and 1.58%.
 
 Macro power is added to the Liberty power as 2.5 mW for each 256x128, all of
 which are active in the workload, and 1.5 mW for each other macro. That is

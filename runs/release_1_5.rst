@@ -4,7 +4,7 @@ Release 1.5: lane counts below six, desc_ready in reset, and the drop at the NDP
 Release 1.5 mends two faults of the RTL and takes the IR analysis at the
 specified power and bump pitch. The partition's RTL and flow did not change,
 so its layout is release 1.4's (PART15, signed off again as PART16); the
-top is a new layout (TOP27, then TOP28).
+top is a new layout (TOP27 and TOP28, then TOP29).
 
 Lane counts below six
 ---------------------
@@ -270,3 +270,75 @@ their mean, the top's scan shift simulation and equivalence proof passing.
 Not run in this release: further DRC draws (72 of 360 windows in the
 partition and 681 of 3,402 at the top were drawn), a layout at lane counts
 other than six, and a test for the mutants that survive.
+
+The LEF's spacing on M8 and M9
+------------------------------
+
+CLEAN22, the clean ``make signoff`` of e5e9a63, rebuilt PART16 and TOP28 and
+passed, but CI from a fresh clone of the next commit failed its route check
+on the top::
+
+    router_violations 920
+    check_route: 920 router DRC markers
+
+Every marker was Metal Spacing between VDD and VSS on M8 or M9, along the
+whole length of the straps. The technology LEF asks 1.0 um between wires of
+1 um or wider over a parallel run of 1.8 um, and 1.8 um straps a pair every
+5 um stood 0.7 um apart. Neither sign-off's routing check nor its DRC deck
+on the drawn windows flagged them, and ``make signoff`` did not read the
+router's report. The straps are now 1.48 um wide, 1.02 um apart (commit
+ce1dd7c), every pad still covers three straps of its net, and ``make
+signoff`` runs the route check of both levels (commit 5933669). The
+narrower straps moved the top's placement, so TOP29 is a new layout.
+
+.. list-table:: TOP28 and TOP29 (clock figures on sign-off's extraction, SS / FF)
+   :header-rows: 1
+
+   * - figure
+     - TOP28, 1.8 um straps
+     - TOP29, 1.48 um straps
+     - limit
+   * - router markers
+     - 920
+     - 0
+     - 0
+   * - IR drop, VDD and VSS
+     - 1.56%, 1.58%
+     - 1.86%, 1.92%
+     - 2.0%
+   * - across the levels
+     - 1.86%
+     - 2.20%
+     - 2.4%
+   * - top's registers, skew
+     - 15.0 / 15.0 ps
+     - 15.4 / 12.7 ps
+     - 40 / 25
+   * - top's port registers, func; shift
+     - 4.5 / 8.1; 5.9 / 8.1 ps
+     - 8.6 / 8.2; 10.9 / 9.6 ps
+     - 10
+   * - partitions less top, mean; worst pair
+     - -4.0 / +8.0; 27.3 / 35.4 ps
+     - -5.0 / +7.9; 25.9 / 33.4 ps
+     - within 10; 30
+   * - SRAM lead, mean
+     - 44.6 / 20.9 ps
+     - 42.1 / 19.4 ps
+     - 30 to 50 / 15 to 35
+   * - flat timing, flop setup and hold
+     - +25.1, +7.0 ps
+     - +16.2, +7.0 ps
+     - 0
+   * - spares: groups, area, farthest
+     - 45, 1.82%, 34.4 um
+     - 41, 1.69%, 34.3 um
+     - 2%, 40 um
+
+TOP29 passed sign-off with the record (29 checks): power 346.63 mW on the
+NDP (own cells 23.95 mW), hold +6.9 ps, mutants 28 of 30 and 18 of 20 with
+the same four survivors. Over the whole run the top draws 255.79 mW (own
+cells 11.11 mW), so the cells draw 4 x 14.55 + 11.11 = 69.29 mW (WHOLE3,
+the partition's figure from WHOLE1 on the same partition layout). The shift
+mode's port registers spread 10.9 ps at SS, against 10 ps, and stay open. A
+clean make signoff of TOP29's commit was not run in this release.

@@ -6,17 +6,18 @@ Tyrannulet-SND is the NDP sounding transmit engine of an eight-chain Wi-Fi 7 acc
 
 ## Release
 
-Release 1.5 mends two faults of release 1.4's RTL and takes the IR analysis at the specified power and bump pitch, on a new layout of the top; the partition's layout is release 1.4's. The builder and the fan-out derive every per-lane loop, slice and gate group from `LANES`, so that LANES = 3 to 6 elaborate and give the specified tone values (`make lanes-elaborate`, `make lanes-sim`); at six lanes the netlist is the same as before. `desc_ready` falls with `rst_n` through a reset synchronizer of its own, so that no descriptor is taken while the core is in reset. Both levels' power and IR checks take the span of the secure eight-stream 320 MHz NDP, whose first and last cycles the workload test prints, and the top's IR analysis feeds the grid from one 50 um bump array that VDD and VSS share, over M8 and M9 straps a pair every 5 um. runs/release_1_5.rst records the faults, the runs and the figures.
+Release 1.5 mends two faults of release 1.4's RTL and takes the IR analysis at the specified power and bump pitch, on a new layout of the top; the partition's layout is release 1.4's. The builder and the fan-out derive every per-lane loop, slice and gate group from `LANES`, so that LANES = 3 to 6 elaborate and give the specified tone values (`make lanes-elaborate`, `make lanes-sim`); at six lanes the netlist is the same as before. `desc_ready` falls with `rst_n` through a reset synchronizer of its own, so that no descriptor is taken while the core is in reset. Both levels' power and IR checks take the span of the secure eight-stream 320 MHz NDP, whose first and last cycles the workload test prints, and the top's IR analysis feeds the grid from one 50 um bump array that VDD and VSS share, over M8 and M9 straps of 1.48 um a pair every 5 um. runs/release_1_5.rst records the faults, the runs and the figures.
 
 The base layers date from release 1.4, whose job was power. Most registers of both levels sit behind clock gates on their banks, through the clock-gate wrapper with `scan_en` as test enable and enables formed from registers: 187 gates in each partition and 126 at the top (plan, Clock gating). The lanes stop without valid data, the coefficient store swaps the roles of two banks instead of copying one into the other, the top holds the 140-bit broadcast's last word while it is invalid, and the AES round-key select holds between blocks. After routing, the ECO stage sets the threshold voltage of the clock tree's cells from an extraction made as sign-off's, so that the registers behind the gates arrive within a window, and long clock nets below the gates take the tree's own routing rule (plan, Clocks). Spare groups carry delay cells and a BUFx4f, and at the top groups stand beside the descriptor input registers and the APB read multiplexer's last stage. The ECO stage stays in the flow for the next metal change (`make eco ECO=name`, with eco/NAME.patch applied to a copy of `rtl/`).
 
-During the secure NDP the cells (`power_mw` less `macro_power_mw`, TT) draw 152.91 mW, 4 x 32.06 mW in the partitions and 24.67 mW in the top's own logic, and the block 347.35 mW with the macros (PART16 and TOP28). Release 1.3's figure of 118.76 mW is the average of the whole workload run, so the comparison takes that span at both releases: the cells draw 69.59 mW over it, 4 x 14.55 + 11.41, 41.4% below release 1.3 (`make power-whole-run` on PART16's and TOP28's layouts, WHOLE2). Between NDPs, with `clk` running and APB quiet, the cells draw 17.64 mW, 11.5% of the NDP's figure and 25.3% of the whole run's (`make power-idle`, CLEAN22, and IDLE4 before it on the same layouts). runs/power_breakdown.rst gives release 1.3's power by unit, the levers it pointed to and the cells' power after each lever. `make check-partition-power` holds the partition's power in the top's configuration to the partition's own sign-off of the same build.
+During the secure NDP the cells (`power_mw` less `macro_power_mw`, TT) draw 152.19 mW, 4 x 32.06 mW in the partitions and 23.95 mW in the top's own logic, and the block 346.63 mW with the macros (PART16 and TOP29). Release 1.3's figure of 118.76 mW is the average of the whole workload run, so the comparison takes that span at both releases: the cells draw 69.29 mW over it, 4 x 14.55 + 11.11, 41.7% below release 1.3 (sign-off's power check without the window on PART16's and TOP29's layouts, WHOLE3). Between NDPs, with `clk` running and APB quiet, the cells draw 17.64 mW, 11.5% of the NDP's figure and 25.3% of the whole run's (`make power-idle`, CLEAN22 on TOP28's layout, whose logic TOP29 shares). runs/power_breakdown.rst gives release 1.3's power by unit, the levers it pointed to and the cells' power after each lever. `make check-partition-power` holds the partition's power in the top's configuration to the partition's own sign-off of the same build.
 
-Release 1.5 is commit e5e9a63, signed off. CLEAN22, `make signoff SIGNOFF_CORES=12` from a fresh clone of e5e9a63 with an empty build folder, gave SIGNOFF PASS at both levels with the record compared (29 and 30 checks) and every own script passing: the partition's power check against the top's configuration, the scan shift simulations and equivalence proofs of both levels, flat timing, skew, chains, spares, IR, the lane-count checks, BIST through the ports, the random start and the idle power; exit 0 after 6,030 s (runs/make_signoff_e5e9a63.txt). Its layouts equal PART16 and TOP28, the whole `signoff run --record` runs that renewed runs/signoff.csv; the commits after it change only records and documents. Open against the plan's own targets and earlier releases' work: the worst pair of a partition and a top register at FF (35.4 ps against 30 ps), the ID's revision and the top's control mutant score (18 of 20 against 19); see Open items.
+Release 1.5 is commit cbdb77b. Its layouts passed whole `signoff run --record` runs, PART16 (29 checks) and TOP29 (29 checks), which runs/signoff.csv records, and on TOP29 the project's route, hold, SLVT, spare, channel, chain, skew, flat timing and IR checks, the top's scan shift simulation and its equivalence proof pass. A clean `make signoff` of cbdb77b has not been run. CLEAN22, `make signoff SIGNOFF_CORES=12` from a fresh clone of e5e9a63, gave SIGNOFF PASS at both levels with the record compared and every own script passing, exit 0 after 6,030 s (runs/make_signoff_e5e9a63.txt), but that layout's top (TOP28) had 1.8 um M8 and M9 straps 0.7 um apart, against the LEF's 1 um for wide wires; neither sign-off's checks nor make signoff read the router's 920 markers, and CI's route check found them. TOP29 takes 1.48 um straps, and make signoff now runs the route check. Open: the top's port registers in shift on TOP29 (10.9 ps at SS against 10 ps), the worst pair of a partition and a top register at FF (33.4 ps against 30 ps), the ID's revision and the top's control mutant score (18 of 20 against 19); see Open items.
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.5 | e5e9a63 | CLEAN22, `make signoff SIGNOFF_CORES=12` from a fresh clone, 6,030 s (runs/make_signoff_e5e9a63.txt) | SIGNOFF PASS at both levels with the record compared, every own script passing; the pair skew at FF, revision and top control mutant score open |
+| 1.5 | cbdb77b | PART16 and TOP29, whole `signoff run --record` runs; no clean `make signoff` yet | SIGNOFF PASS at both levels; own checks on TOP29 passing but for the shift port skew (10.9 ps); pair skew at FF, revision and top control mutant score open |
+| 1.5 (first layout) | e5e9a63 | CLEAN22, `make signoff SIGNOFF_CORES=12` from a fresh clone, 6,030 s (runs/make_signoff_e5e9a63.txt) | SIGNOFF PASS at both levels with the record compared, every own script passing; its top's M8 and M9 straps broke the LEF's wide-metal spacing (920 router markers, found by CI); replaced by cbdb77b |
 | 1.4 | 28824a8 | CLEAN21, `make signoff SIGNOFF_CORES=12` from a fresh clone, 4,378 s (runs/make_signoff_28824a8.txt) | SIGNOFF PASS at both levels with the record compared, every own script passing; the pair skew, shift port skew, revision and top control mutant score open |
 | 1.4 (first layout) | 7a5ea23 | CLEAN20, `make signoff SIGNOFF_CORES=12` from a fresh clone, exit 2 after 3,760 s (runs/make_signoff_7a5ea23.txt) | SIGNOFF PASS at both levels with the record compared; the top's scan shift simulation failed on 4 chains (four instances left `scan_en` open, so synthesis tied their gates' test enable low) and its equivalence proof was inconclusive; replaced by 28824a8 |
 | 1.3 | ab47fd9 | CLEAN19, `make signoff SIGNOFF_CORES=12` from a fresh clone, 4,442 s (runs/make_signoff_ab47fd9.txt) | SIGNOFF PASS at both levels with the record compared, the top from its ECO configuration with frozen applicable; every own script passing; the ECO stage's 5 ps margins open |
@@ -25,15 +26,15 @@ Release 1.5 is commit e5e9a63, signed off. CLEAN22, `make signoff SIGNOFF_CORES=
 | 1.1 | 5d01dd0 | CLEAN13, `make signoff SIGNOFF_CORES=12` from a fresh clone, 3,965 s (runs/make_signoff_5d01dd0.txt) | SIGNOFF PASS at both levels with the record compared, every own script passing |
 | 1.0 | 0f5a8e6 | CLEAN, `make signoff` from a fresh clone, 7,807 s (runs/make_signoff_0f5a8e6.txt) | SIGNOFF PASS at both levels, every own script passing |
 
-| power, TT | release 1.3 (CLEAN19), whole run | release 1.4 (PART15, TOP25), whole run | release 1.5 (PART16, TOP28), whole run | release 1.5, secure NDP |
+| power, TT | release 1.3 (CLEAN19), whole run | release 1.4 (PART15, TOP25), whole run | release 1.5 (PART16, TOP29), whole run | release 1.5, secure NDP |
 |---|---|---|---|---|
 | partition, total (cells) | 69.04 mW (23.87) | 59.72 mW (14.55) | 59.72 mW (14.55) | 78.87 mW (32.06) |
-| top, own cells | 23.27 mW | 10.91 mW | 11.41 mW | 24.67 mW |
-| cells, 4 x partition + top | 118.76 mW | 69.09 mW (-41.8%) | 69.59 mW (-41.4%) | 152.91 mW |
+| top, own cells | 23.27 mW | 10.91 mW | 11.11 mW | 23.95 mW |
+| cells, 4 x partition + top | 118.76 mW | 69.09 mW (-41.8%) | 69.29 mW (-41.7%) | 152.19 mW |
 | idle cells, four partitions + top | 84.03 mW, 70.8% of the workload's | 17.41 mW, 25.2% of the workload's (CLEAN21) | 17.64 mW, 25.3% of the whole run's (CLEAN22) | 17.64 mW, 11.5% of the NDP's |
-| top, total with four partitions | 301.9 mW | 255.6 mW | 256.1 mW | 347.35 mW |
+| top, total with four partitions | 301.9 mW | 255.6 mW | 255.8 mW | 346.63 mW |
 
-The whole-run figures of release 1.5 come from `make power-whole-run` (WHOLE2), which runs the sign-off command's power check on copies of both configurations without the NDP's window; those of the NDP are sign-off's own (PART16, TOP28).
+The whole-run figures of release 1.5 come from sign-off's power check without the window (WHOLE3: the top's run of `make power-whole-run` on TOP29, with the partition's figure of WHOLE1 on the same partition layout), which runs the sign-off command's power check on copies of both configurations without the NDP's window; those of the NDP are sign-off's own (PART16, TOP28).
 
 Release 1.3 added in metal alone the rule that a descriptor with fewer LTF symbols than streams is discarded and sets ERROR[2] (interface specification, Faulty descriptors), with an ECO on release 1.2's base layers (runs/eco_ltf_rule.rst). Release 1.2 carried spare cells in both levels' base layers (49 groups in each partition and 52 at the top, held within 30 um and 40 um of every logic cell by `make check-spares`), the revision field driven by tie-cell pairs, and the ECO stage, rehearsed then with the revision alone (runs/eco_revision_3.rst). Releases are named by commit; the repository keeps the branch alone. Releases 1.0 to 1.3 stay buildable from their commits; 1.0 and 1.1 read 1 as the ID's low byte, 1.2 reads 2, and 1.3 to 1.5 read 3. Commit 67dc934 was also signed off clean (CLEAN12, runs/make_signoff_67dc934.txt); 1.1 replaced it because one register broke the plan's skew target at FF.
 
@@ -41,7 +42,7 @@ The integration notes under doc/ describe the block for the chip team, the spare
 
 ## Targets and results
 
-Figures are from the sign-off command unless the source names one of the project's own checks. They come from PART16 and TOP28, the whole `signoff run --record` of release 1.5's layouts, which runs/signoff.csv records, and the clock figures from the project's clock report on the same layouts with sign-off's extraction; CLEAN22, the clean `make signoff` of e5e9a63, rebuilt both layouts from a fresh clone and matched the record, and the idle and own-check figures are CLEAN22's. runs/runs.rst lists every run, runs/power_breakdown.rst the power by unit and the levers, runs/spares.rst the runs that built the spare cells, and runs/signoff.csv the figures that the command recorded.
+Figures are from the sign-off command unless the source names one of the project's own checks. They come from PART16 and TOP29, the whole `signoff run --record` of release 1.5's layouts, which runs/signoff.csv records, and the clock figures from the project's clock report on the same layouts with sign-off's extraction; CLEAN22, the clean `make signoff` of e5e9a63, rebuilt both layouts from a fresh clone and matched the record, and the idle and own-check figures are CLEAN22's. runs/runs.rst lists every run, runs/power_breakdown.rst the power by unit and the levers, runs/spares.rst the runs that built the spare cells, and runs/signoff.csv the figures that the command recorded.
 
 | target | limit | tyr_part | tyr_snd | source |
 |---|---|---|---|---|
@@ -56,10 +57,10 @@ Figures are from the sign-off command unless the source names one of the project
 | SRAMs' clock lead, mean of each kind | 30 to 50 ps (SS), 15 to 35 ps (FF) | grid 39.6 ps and coefficient 32.9 ps (SS); 23.2 and 21.0 ps (FF) | 44.6 ps (SS), 20.9 ps (FF) | own clock report |
 | clock uncertainty, setup and hold | 21 ps, 8 ps | applied | applied | sign-off sdc |
 | port budgets: descriptor, IFFT, APB, TAP, scan | 390 ps, 250 ps, 2.25 ns, 8 ns, 4 ns | partition share written | from the mean clock arrival | sign-off sdc |
-| cells' power over the whole workload run, TT, 4 x partition + top | 15% below release 1.3's 118.76 mW on the same span, at most 100.95 mW | 14.55 mW (release 1.3: 23.87 mW) | 11.41 mW (release 1.3: 23.27 mW); 4 x 14.55 + 11.41 = 69.59 mW, 41.4% below | sign-off power on the whole run, own power-whole-run |
-| cells' power during the secure NDP, TT | | 32.06 mW | 24.67 mW; 4 x 32.06 + 24.67 = 152.91 mW | sign-off power |
+| cells' power over the whole workload run, TT, 4 x partition + top | 15% below release 1.3's 118.76 mW on the same span, at most 100.95 mW | 14.55 mW (release 1.3: 23.87 mW) | 11.11 mW (release 1.3: 23.27 mW); 4 x 14.55 + 11.11 = 69.29 mW, 41.7% below | sign-off power on the whole run, own power-whole-run |
+| cells' power during the secure NDP, TT | | 32.06 mW | 23.95 mW; 4 x 32.06 + 23.95 = 152.19 mW | sign-off power |
 | idle cells' power | 30% of the workload's at most | 3.54 mW each, 11.0% of the NDP's and 24.3% of the whole run's | 3.49 mW, 14.2% and 30.6%; 4 x 3.54 + 3.49 = 17.64 mW, 11.5% of the NDP's 152.89 mW and 25.3% of the whole run's 69.59 mW (CLEAN22) | own power-idle |
-| power during the secure NDP, TT, with the macros' fixed power | | 78.87 mW | 347.35 mW with four partitions | sign-off power |
+| power during the secure NDP, TT, with the macros' fixed power | | 78.87 mW | 346.63 mW with four partitions | sign-off power |
 | synthesized cells | 124,000 and 72,000 at most | 35,985 | 34,852 | sign-off size |
 | spare groups and cells, farthest logic cell | a group within 30 um (partition) and 40 um (top's corner) of every logic cell | 50 groups, 1,300 cells; farthest logic cell 29.2 um | 45 groups, 1,170 cells; farthest 34.4 um; descriptor registers within 17.9 um (limit 23 um), the read multiplexer's last stage within 9.9 um (limit 15 um) | own check-spares |
 | spare area | 2% of the cell area at most | 123.9 um2, 1.94% | 111.5 um2, 1.82% | own check-spares |
