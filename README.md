@@ -84,7 +84,8 @@ Placed cells, the flow's count with tap cells, spares and repair: 52,081 in each
 
 signoff/pending lists what stays open. What remains open against the plan's own targets, the reviews and this release's work:
 
-- The worst pair of a partition register and a top register lies 35.4 ps apart at FF against 30 ps, and 27.3 ps at SS (TOP28, sign-off's extraction). The four partitions' clock pins spread 15.3 ps at FF: the farthest, P3, whose trunk crosses P2 unbuffered on M7, comes late at FF where wire delay weighs more (`tyr_level_pair`). The FF spread needs delay cells whose speed-up from SS to FF follows the wire's.
+- In shift the top's port registers, the 15 chain heads among them, spread 10.9 ps (SS) and 9.6 ps (FF) on TOP29 against 10 ps; TOP28 spread 5.9 and 8.1 ps, and the narrower M8 and M9 straps moved the placement (`tyr_snd_shift_ports`).
+- The worst pair of a partition register and a top register lies 33.4 ps apart at FF against 30 ps, and 25.9 ps at SS (TOP29, sign-off's extraction). The four partitions' clock pins spread 17.0 ps at FF: the farthest, P3, whose trunk crosses P2 unbuffered on M7, comes late at FF where wire delay weighs more (`tyr_level_pair`). The FF spread needs delay cells whose speed-up from SS to FF follows the wire's.
 - The ID register's revision reads 3, not 4. The tie cells keep release 1.3's revision, which release 1.4's testbench checked at the start of every run; release 1.5 changes only what its four faults need (`tyr_revision_4`).
 - The top's mutant check catches 28 of 30 and 18 of 20 in control, against 28 and 19 for release 1.3 on its own draw (`tyr_snd_mutants`). The survivors: a grid reader's `data_valid` stuck at 1 in a queue entry's gate enable, which loads the entry that the write pointer names before its word arrives and cannot be seen at a port; the TAP's acknowledge synchronizer stuck at 1, which shows only with `tck` faster than a third of `clk`; the APB reset synchronizer's `test_mode` stuck at 0, which matters only in test mode, which the functional bench never drives; and the keystream's `!flush` stuck at 1 in its buffer write, whose every register the same flush clears and whose written word is rewritten before it is read. The partition's draw catches 30 of 30 and 20 of 20. The testbench is no longer locked, but release 1.5 adds only the tests of its faults, so none was added for a survivor, and the design was not changed for a mutant.
 - `desc_ready` falls with `rst_n` through the clear of its reset synchronizer. The timer checks the release but does not follow the clear to the port, so the fall's delay is bounded only by the reset's 709 ps to the synchronizer and the port's output budget from `clk`, not from end to end; a scheduler that samples `desc_ready` at an edge less than about one core period after `rst_n` falls can still see it high.
