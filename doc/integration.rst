@@ -19,24 +19,26 @@ notch at the north-east is left for the IFFT cluster. The corner holds the
 AES engines, the tone builder, the APB slave, the TAP, the BIST controller
 and the three SRAMs. Every channel between partitions is at most 12 um wide.
 
-============  ====================================  ================  =======  =====
-level         outline (um)                          area (um2)        signal   run
+The tables give the released layouts, PART16 and TOP29.
+
+============  ====================================  ================  =======
+level         outline (um)                          area (um2)        signal
                                                                       pins
-============  ====================================  ================  =======  =====
-``tyr_part``  rectangle of 174.852 x 194.130        33,944            502      PART4
-``tyr_snd``   L in a box of 549.504 x 629.910, the  194,334 (box      1,345    TOP5
-              notch from (187.704, 210.330) to the  346,138)
+============  ====================================  ================  =======
+``tyr_part``  rectangle of 170.316 x 194.130        33,063            502
+``tyr_snd``   L in a box of 536.328 x 629.910, the  189,659 (box      1,345
+              notch from (183.168, 210.330) to the  337,838)
               north-east corner
-============  ====================================  ================  =======  =====
+============  ====================================  ================  =======
 
 Inside the top the partitions and SRAMs are placed as follows (lower-left
-corner, layout TOP5):
+corner):
 
 ============  ==================  ==============================  ===========
 instance      master              origin (um)                     orientation
 ============  ==================  ==============================  ===========
-``u_part0``   ``tyr_part``        (187.488, 11.880)               N
-``u_part1``   ``tyr_part``        (374.112, 11.880)               N
+``u_part0``   ``tyr_part``        (183.168, 11.880)               N
+``u_part1``   ``tyr_part``        (365.472, 11.880)               N
 ``u_part2``   ``tyr_part``        (0.864, 217.890)                N
 ``u_part3``   ``tyr_part``        (0.864, 423.900)                N
 three SRAMs   ``fakeram_256x64``  x = 7.992, y = 160.128 (base    FN
@@ -55,19 +57,19 @@ Pins
 ~~~~
 
 ============  ==========================  =====  ================================
-edge          ports                       layer  position (um, layout TOP5)
+edge          ports                       layer  position (um)
 ============  ==========================  =====  ================================
 corner west   ``desc_*``, ``apb_*``       M4     x = 0, y = 2.0 to 208.2
-corner south  clocks, resets, ``tap_*``,  M5     y = 0, x = 2.0 to 172.8
+corner south  clocks, resets, ``tap_*``,  M5     y = 0, x = 2.0 to 168.3
               ``test_mode``, ``scan_*``
-notch south   ``ifft0_*`` to ``ifft3_*``  M5     y = 210.030, x = 205.6 to 531.2,
+notch south   ``ifft0_*`` to ``ifft3_*``  M5     y = 210.030, x = 201.5 to 518.3,
               (P0, P1)                           each chain above its partition's
                                                  own pins
-notch west    ``ifft4_*`` to ``ifft7_*``  M4     x = 187.404, y = 405.4 to 430.4
+notch west    ``ifft4_*`` to ``ifft7_*``  M4     x = 182.868, y = 405.4 to 430.4
               (P2, P3)                           and 603.2 to 628.3, at the
                                                  mouths of the channels above P2
                                                  and P3
-whole L       ``VDD``, ``VSS``            M9     87 straps a rail
+whole L       ``VDD``, ``VSS``            M9     106 straps a rail
 ============  ==========================  =====  ================================
 
 The grid pins end 0.1 um inside the notch edges, because the router treats
@@ -124,13 +126,15 @@ insertion delay.
 
 The ``clk`` port drives a root buffer beside it, which feeds the local tree
 of the top's registers and a trunk of repeaters to each partition's clock
-pin (plan, Clocks). The top's registers are clocked 513.9 ps after the
-``clk`` port at SS and 316.8 ps after it at FF (mean, late arrival, the
-project's clock report on layout TOP12 with sign-off's extraction), a spread
-of 197.1 ps between the corners, with a skew of 18.0 ps and 16.6 ps. The
-partitions' clock pins are reached 236.4 to 254.4 ps after the port at SS
-and 145.3 to 169.1 ps at FF, and the partitions' registers come 3.4 ps
-before the top's at SS and 4.5 ps after them at FF on average. The top's
+pin (plan, Clocks). The top's registers are clocked 558.3 ps after the
+``clk`` port at SS and 343.0 ps after it at FF (mean, late arrival, the
+project's clock report on layout TOP29 with sign-off's extraction), a spread
+of 215.3 ps between the corners, with a skew of 15.4 ps and 12.7 ps. The
+partitions' clock pins are reached 244.9 to 252.8 ps after the port at SS
+and 151.2 to 168.2 ps at FF, and the partitions' registers come 5.0 ps
+before the top's at SS and 7.9 ps after them at FF on average. A
+partition's registers come 303.9 ps after its clock pin at SS and 191.2 ps
+at FF. The top's
 timing views give the same insertion as the minimum and maximum clock tree
 path of ``clk`` at each corner.
 
@@ -192,9 +196,10 @@ layout flow, so they exist in the final netlist alone. The RTL drives
 
 ================  ============================  =============  ========================
 scan ports        chains                        flops a chain  lockup latches
-                                                (PART4, TOP5)
+                                                (PART16,
+                                                TOP29)
 ================  ============================  =============  ========================
-0 to 47           chain i (0 to 11) of          523 or 524     one at the chain end
+0 to 47           chain i (0 to 11) of          524            one at the chain end
                   ``u_partk`` (k = 0 to 3) on
                   port 12k + i
 48 to 63          the top's own                 423 or 424     one at the chain end,
@@ -239,7 +244,7 @@ one core period from the top's port to the first scan flop, because the
 specification caps every maximum delay at one core period. The period is
 split at the partition's pin, 409 ps for the top's route to the farthest
 partition and 300 ps inside the partition (the plan, section Timing
-exceptions). On layout TOP4 the top's route took 339 ps at SS.
+exceptions). Sign-off times the whole bound flat.
 
 Memory BIST
 -----------
@@ -253,8 +258,9 @@ runs.
 
 Through APB:
 
-#. Wait until the resets are released. Core-side accesses end with PSLVERR
-   until 2 ``pclk`` cycles after ``rst_n`` rises.
+#. Wait until the resets are released. A core-side access whose setup phase
+   ends at the second rising edge of ``pclk`` after ``rst_n`` rises, or
+   earlier, ends with PSLVERR.
 #. Write 1 to BIST_CTRL (0x0060).
 #. Read BIST_STATUS (0x0064) until done (bit 1) or refused (bit 2) is set.
 #. Read BIST_FAIL0 to BIST_FAIL2 (0x0068 to 0x0070) and BIST_CYCLES (0x0074).
@@ -318,7 +324,7 @@ start it and report it. It is written only when every macro's address comes
 from its level's engine and every fail bit reaches one macro and no other.
 
 A run takes 5,129 core cycles from the synchronized start to done, as
-BIST_CYCLES reads it (bench figure ``bist_cycles``, sign-off run PART9).
+BIST_CYCLES reads it (bench figure ``bist_cycles``, sign-off run PART16).
 March C- on the 256-word macros needs 2 x 10 x 256 = 5,120 cycles and 9 more
 start the engines and collect their done, against a limit of 20,000. The gate-level run of the BIST testbench on the final
 netlists starts BIST through the TAP and then through APB, and counts the
@@ -490,7 +496,7 @@ cell that hold every spare input. Outputs are open. One group, or two
 neighbouring ones, builds a change the size of a 3-bit comparison that sets
 a write-one-to-clear status bit, with its read path, and the delay cells and
 the BUFx4f pad its hold and drive its long nets. The table gives the groups
-of the final layouts of run SPARE3.
+of the released layouts, PART16 and TOP29 (``make check-spares``).
 
 .. list-table::
    :header-rows: 1
@@ -501,16 +507,16 @@ of the final layouts of run SPARE3.
      - farthest logic cell from a group
      - where
    * - partition
-     - 43
-     - 1,118
-     - 26.5 um (limit 30 um)
+     - 50
+     - 1,300
+     - 29.2 um (limit 30 um)
      - at the lane control, grid writer, readers and macro collars, and
        spread over the logic
    * - top
-     - 49
-     - 1,274
-     - 34.9 um (limit 40 um, over the corner); 17.9 um from the registers
-       fed from the descriptor input (limit 23 um) and 9.6 um from the read
+     - 41
+     - 1,066
+     - 34.3 um (limit 40 um, over the corner); 17.2 um from the registers
+       fed from the descriptor input (limit 23 um) and 10.5 um from the read
        multiplexer's last stage (limit 15 um)
      - at the APB slave and registers, BIST controller and TAP, near the
        descriptor input registers and the read multiplexer, in the channel
@@ -541,36 +547,35 @@ layout. The result is signed off with a sign-off configuration written for
 the fix, whose frozen check holds the base layers, ports, pins and outline
 to the release.
 
-The ID register's low byte is the layout revision (3 in releases 1.3 and
-1.4). Each
+The ID register's low byte is the layout revision (3 in releases 1.3 to
+1.5). Each
 of its bits has a tie-high and a tie-low cell beside the ID read path, so a
 metal fix also sets the revision that software reads.
 
 Every stuck-at fault on a spare's pins and on its group's tie nets is
 untestable, since the inputs are constant and the outputs unobserved
-(154 a group, 34,034 over the 221 groups of the block, 43 in each partition
-and 49 at the top). ATPG must list them as untestable, not as undetected.
+(154 a group, 37,114 over the 241 groups of the block, 50 in each partition
+and 41 at the top). ATPG must list them as untestable, not as undetected.
 
 Release 1.5
 -----------
 
 Release 1.5 keeps release 1.4's partition, whose views are unchanged, and
-is a new layout of the top. Its ports, pins, outline and abstract shapes are
-those of release 1.4, and the ID register's low byte still reads 3. The
-chip sees four changes.
+is a new layout of the top. Its ports, signal pins and outline are those of
+release 1.4, and the ID register's low byte still reads 3. The chip sees
+four changes.
 
 - ``desc_ready`` falls with ``rst_n`` instead of at the next rising edge of
   ``clk``, through a reset synchronizer of its own (``u_core_reset_port``)
   whose flops clear at once. A descriptor held valid across a reset is taken
   after the release. The fall is bounded by the reset's settling to the
   synchronizer and the port's output budget, not timed from end to end.
-- The bumps share one 50 um array (see Supply), and the top's M8 and M9
-  straps, 1.48 um wide, stand a pair every 5 um.
+- The bumps share one 50 um array, and the top's M8 and M9 straps, and
+  with them its M9 supply pins, stand as Supply gives them.
 - The power and the drop are given during the secure eight-stream 320 MHz
-  NDP: a partition draws 78.87 mW at TT with its macros' fixed power (32.06
-  mW of cells) and the top 347.35 mW with four partitions. Over the whole
-  workload run, the span of the earlier releases' figures, they draw 59.72
-  mW and 256.1 mW.
+  NDP (see Supply). Over the whole workload run, the span of the earlier
+  releases' figures, a partition draws 59.72 mW at TT with its macros'
+  fixed power and the top 255.79 mW with four partitions.
 - The RTL elaborates and gives the specified tone values at every lane count
   from 3 to 6; the delivered block has six lanes.
 
@@ -579,21 +584,24 @@ Release 1.4
 
 Release 1.4 is a new base at both levels, with release 1.3's function in
 the RTL and most registers behind clock gates (see Clock gating in the
-plan). Every view is new. The ports, pins, outline and abstract shapes are
-those of release 1.3, and the ID register's low byte still reads 3.
+plan). Every view is new. The ports are those of release 1.3, and the ID
+register's low byte still reads 3. The partition is 4.32 um narrower than
+release 1.3's (170.316 against 174.636 um), so the top's box is 12.96 um
+narrower, and P0, P1, the notch and the pins on its south and west edges
+lie further west.
 
 The gates change what the chip sees in three ways.
 
-- Power. Over the whole workload run, a partition draws 59.72 mW at TT with
-  its macros' fixed power (14.55 mW of cells), against 69.0 mW in release
-  1.3, and the top's own cells 11.4 mW. Between NDPs, with ``clk`` running and APB quiet,
-  most banks stop (``make power-idle`` gives the idle figures).
-- Clock insertion. A partition's registers come about 304 ps after its clock
-  pin at SS and 191 ps at FF, against 275 ps and 170 ps before, and the
-  top's registers about 549 ps and 340 ps after ``clk``. The Liberty views
-  carry the new latencies. Some 200 of a partition's 1,327 clock tree cells
-  and 60 of the top's are RVT or SLVT, set after routing to balance the
-  tree (plan, Clocks).
+- Power. Over the whole workload run a partition drew 69.0 mW at TT in
+  release 1.3; release 1.5 keeps release 1.4's partition and gives its
+  figure. Between NDPs, with ``clk`` running and APB quiet, most banks stop
+  (``make power-idle`` gives the idle figures).
+- Clock insertion. A partition's registers come about 29 ps later after its
+  clock pin at SS and 21 ps at FF than in release 1.3, whose figures were
+  275 ps and 170 ps, and the top's registers later after ``clk`` (see Clocks
+  and resets). The Liberty views carry the new latencies. Some 200 of a
+  partition's 1,327 clock tree cells and 60 of the top's are RVT or SLVT,
+  set after routing to balance the tree (plan, Clocks).
 - Test. Every gate is an ICG cell whose test enable is ``scan_en``, so all
   chains shift with every gate open. In capture the gates follow their
   functional enables, and ATPG must model them as clock gates.

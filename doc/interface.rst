@@ -57,20 +57,28 @@ Reset of one domain alone:
        falls. Both stay low until the reset has been released through the
        same stages. Grid buffers are emptied (their contents are never
        read), credits return to 2, round keys are cleared and ``key_loaded``
-       falls, CSD steps, ERROR and the BIST status return to 0. Memory contents are
+       falls; the CSD steps, ERROR, BIST_STATUS, BIST_FAIL0 to BIST_FAIL2,
+       BIST_CYCLES and SYMBOL_CYCLES return to 0. Memory contents are
        kept. In the ``pclk`` and ``tck`` domains a synchronized copy of
        ``rst_n`` ends every access to a core-side register or memory at
        once: APB completes it with PSLVERR and read data 0, and a TAP BIST
-       start is dropped. A table or coefficient write ended so can still
-       have been written (see Writes ended by rst_n). The ``pclk`` copy is
-       released 2 ``pclk`` cycles after ``rst_n`` rises, and core-side
-       accesses end with PSLVERR until then. The APB key and nonce holding
-       registers keep their values.
+       start is dropped. An access whose answer is already on the bus
+       (PREADY high) when ``rst_n`` asserts completes with that answer. A
+       table or coefficient write ended by the reset can still have been
+       written (see Writes ended by rst_n). The ``pclk`` copy is released at
+       the second rising edge of ``pclk`` after ``rst_n`` rises, and an
+       access whose setup phase ends at that edge or earlier ends with
+       PSLVERR. ``desc_ready`` rises at the third rising edge of ``clk``
+       after ``rst_n`` rises. The APB key and nonce holding registers keep
+       their values.
    * - ``presetn``
      - Resets the APB holding registers (key and nonce to 0) and drops a
        core-side request in flight. A request that the core has already
        taken completes in the core; its APB transfer is not completed.
-       The core and TAP are not affected.
+       The core and TAP are not affected. The APB slave leaves reset at the
+       second rising edge of ``pclk`` after ``presetn`` rises; an access
+       begun earlier takes up to two wait states, registers marked ``apb``
+       included.
    * - ``trst_n``
      - Puts the TAP controller into Test-Logic-Reset, loads IDCODE into the
        instruction register and clears the TAP-to-core request, without any
@@ -342,7 +350,7 @@ Tone t of chain c (0 or 1 within its partition) is
 where v_s = I + jQ is the stream's value and w_s is the coefficient of chain
 c, subchannel t >> 8 and stream s, with 10-bit two's complement I and Q. Each
 product and the sum are exact in 24 bits. The output is I16 = (Re A + 128) >>> 8
-and likewise Q16. No saturation is needed, because |Re A| is at most 8 x 2 x
+and likewise Q16. No saturation is needed, because ``|Re A|`` is at most 8 x 2 x
 1023 x 512 = 8,380,416, so the output stays within -32,736 and 32,736.
 
 A grid word holds tones 4w to 4w + 3 of one symbol. Tone slot j (t & 3) lies
@@ -355,7 +363,7 @@ Each chain delivers its symbols in order. A symbol is W = 64 x 2^bw words,
 word w = 0 to W - 1 in order, and ``ifftN_last`` is high with word W - 1.
 A word is transferred when ``ifftN_valid`` and ``ifftN_ready`` are high at a
 rising edge of ``clk``. While ``ifftN_valid`` is high and ``ifftN_ready`` low,
-data and last hold. The two chains of a partition are read independently.
+valid, data and last hold. The two chains of a partition are read independently.
 The bandwidth of each symbol is the one of the NDP that built it, held with
 its grid buffer, so a symbol is read at its own length whatever NDP has
 started since.
@@ -364,30 +372,41 @@ Each partition has two grid buffers per chain. A symbol can be built into a
 buffer only when both chains have read the last word of the symbol that it
 held before. With the IFFT ready, a symbol of ``nss`` streams is built in
 (``nss`` + 1) x ceil(N / L) cycles, 5,464 for a 320 MHz, eight-stream symbol
-at six lanes.
+at six lanes. With a free grid buffer in every partition, the first word of
+the next symbol follows the last word of the one before by 2 cycles, so
+SYMBOL_CYCLES reads (``nss`` + 1) x ceil(N / L) + 2, 5,466 for that
+symbol.
 
 APB
 ---
 
-Registers marked ``apb`` answer with no wait state, and core-side
-targets with one or more. PPROT is ignored. Every write
+Registers marked ``apb`` answer with no wait state (except after
+``presetn``, see Clocks and resets), and core-side targets with one or
+more. PPROT is ignored. Every write
 must have PSTRB = 4'b1111 and every address must be word aligned; any other
 write, and any access to an address not listed, ends with PSLVERR, has no
 effect, and reads 0. So does a write to a read-only register (R), while a
-read of a write-only register (W) returns 0 without error. A write to
-KEY_LOAD or BIST_CTRL with bit 0 clear does nothing. Registers marked ``apb``
-are in the ``pclk`` domain. All others are core-side: the access
+read of a write-only register (W) returns 0 without error, except as below.
+Where a served write to KEY_LOAD or BIST_CTRL has bit 0 clear, it does
+nothing. Bits that the register table does not list read 0. Registers marked
+``apb`` are in the ``pclk`` domain. All others are core-side: the access
 crosses to the ``clk`` domain by a request and acknowledge handshake with
 held data, and ends when the core answers, with PSLVERR where stated.
 
 Core-side accesses end with PSLVERR, with no effect and read data 0, when
 
-* ``rst_n`` is asserted (at once, without waiting for the core), except that
-  a table or coefficient write can already have been written (see Writes
-  ended by rst_n);
-* they write a table, a coefficient, a CSD step or KEY_LOAD while an NDP is
-  running, a key is being expanded or BIST is running;
+* the ``pclk`` copy of ``rst_n`` is low (at once, without waiting for the
+  core), reads of the write-only KEY_LOAD and BIST_CTRL included, except
+  that an access already answered completes with its answer and a table or
+  coefficient write can already have been written (see Writes ended by
+  rst_n);
+* they write a table, a coefficient, a CSD step or KEY_LOAD, whatever its
+  bit 0, while an NDP is running, a key is being expanded or BIST is
+  running;
 * they read a table or a coefficient while an NDP or BIST is running.
+
+A descriptor taken in the cycle before an access is judged in the core
+counts as a running NDP, even when it is faulty.
 
 For these refusals a BIST start from the TAP counts as running while it
 waits in the core. It reaches the core within three ``clk`` cycles of the
@@ -423,7 +442,8 @@ read-modify-write for writes, because the macros have no write mask.
      - STATUS
      - R
      - core
-     - [0] NDP running, [1] key loaded, [2] key expanding, [3] BIST running
+     - [0] NDP running, [1] key loaded (0 while a key expands, a second
+       load's expansion included), [2] key expanding, [3] BIST running
    * - 0x0008
      - ERROR
      - R, W1C
@@ -478,7 +498,7 @@ read-modify-write for writes, because the macros have no write mask.
      - R
      - core
      - [15:0] core cycles between the first broadcast words of the last two
-       consecutive symbols of one NDP
+       consecutive symbols of one NDP, saturating at 65,535
    * - 0x1000 to 0x17FC
      - LTF table
      - RW
@@ -543,12 +563,13 @@ Key load
 Software writes KEY0 to KEY7 and NONCE0 to NONCE2, then KEY_LOAD. The core
 takes the load only when no NDP, key expansion or BIST is running; it then
 holds ``desc_ready`` low, acknowledges the APB write, and expands the 15
-round keys. ``desc_ready`` returns high when the expansion ends. A KEY_LOAD
-that meets a running NDP ends with PSLVERR and changes nothing; software
-retries after STATUS shows the NDP finished. Where a descriptor and a key
-load reach the core in the same cycle, the descriptor is taken first only if
-``desc_ready`` was already high in that cycle; the load then ends with
-PSLVERR.
+round keys. ``desc_ready`` is low for 29 cycles for a load, the
+expansion's 26 and its hand-over. A KEY_LOAD that meets a running NDP ends
+with PSLVERR and changes nothing; software retries after STATUS shows the
+NDP finished. Where a descriptor and a key load reach the core in the same
+cycle, the descriptor is taken first only if ``desc_ready`` was already high
+in that cycle; the load then ends with PSLVERR, also when that descriptor is
+faulty.
 
 Memory BIST
 -----------
@@ -564,9 +585,12 @@ be loaded again after it.
 A start from APB (BIST_CTRL) or TAP (MBIST_CTRL) is taken only when no NDP is
 running, no key expansion is running, and every partition's credits are back
 at 2 (all grids read). Otherwise it is refused: BIST_STATUS bit 2 is set and
-nothing else changes. A start that arrives while BIST runs is taken as part
-of that run and changes nothing, so starts from TAP and APB at once give one
-run. While BIST runs ``desc_ready`` is low. A taken start clears done, the
+nothing else changes. A BIST_CTRL start whose write ends before the last word
+of some grid is transferred is refused; one whose setup phase begins after
+that word counts the grids as read; in between either outcome is allowed. A
+start that arrives while BIST runs is taken as part of that run and changes
+nothing, so starts from TAP and APB at once give one run. ``desc_ready`` is low from the cycle after a start reaches the core
+until the cycle after done is set. A taken start clears done, the
 fail bits and the refused bit.
 
 .. list-table::

@@ -41,12 +41,12 @@ Levels and names
 With 4 x 62,000 + 36,000 = 284,000 cells and 3 + 4 x 17 = 71 macros the block
 is too large for one sign-off run, so the partition is hardened once and
 placed four times. The estimate counted every placed cell. On the final
-layouts a partition holds 52,670 placed cells and the top 57,054 of its own,
-tap cells and repair included (PART5, TOP12, the flow's count), which makes
-4 x 52,670 + 57,054 = 267,734, 5.7% under the estimate, at the largest
-LANES of six. The corrected estimate is therefore about 267,000 placed
-cells, of which 203,361 come from synthesis (4 x 40,890 in the partitions
-and 39,801 at the top).
+layouts a partition holds 52,081 placed cells and the top 55,580 of its own,
+tap cells, spares and repair included (PART16, TOP29, the flow's count),
+which makes 4 x 52,081 + 55,580 = 263,904, 7.1% under the estimate, at the
+largest LANES of six. The corrected estimate is therefore about 264,000
+placed cells, of which 178,867 come from synthesis (4 x 36,002 in the
+partitions and 34,859 at the top).
 
 The partition is placed in orientation N or FN and never rotated by 90
 degrees, because that would turn the direction of its M1 to M6 pins and
@@ -399,8 +399,9 @@ Each budget counts from the mean clock arrival of the level's own registers
 at the corner being timed. The constraints refer the port delays to the
 clock pin of the register whose arrival lies nearest that mean, so that the
 insertion delay is common to the port and its register, and a port register
-off the mean pays only its offset (within 4.4 ps at SS and 3.6 ps at FF on
-layout TOP5). The minimum delay at every port is 0, and hold is repaired at
+off the mean pays only its offset (on layout TOP29 the top's port
+registers lie 7.6 ps before to 1.1 ps after the mean at SS and 2.3 ps
+before to 5.9 ps after it at FF). The minimum delay at every port is 0, and hold is repaired at
 FF. The chip must launch and capture at the block's ports at that mean
 arrival, which the integration notes give for each corner.
 
@@ -524,7 +525,8 @@ APB accesses to core-side registers and memories cross by a request and
 acknowledge handshake with held data, and the TAP's requests and the status
 back cross the same way. The key and nonce cross as held data, qualified by
 the synchronized load request. While the core is in reset, a synchronized
-copy of its reset ends every core-side access at once.
+copy of its reset ends every core-side access at once, except one whose
+answer is already on the bus, which completes with that answer.
 
 Floorplan
 ---------
@@ -567,7 +569,7 @@ partition has 41,131 cells, two thirds of the estimate, so the core is
 175.5 x 193.05 um. Cell area grew 1.16 times from synthesis to the routed
 layout of that first core, a little less than the 1.2 assumed, and
 utilization ended at 60.1%. The floorplan now sizes the core by a growth of
-1.165, which gives 173.77 x 193.05 um, and the final layout (PART4) holds
+1.165, which gave 173.77 x 193.05 um, and layout PART4 held
 62.8% with its ECO stage.
 
 Broadcast, configuration, BIST, clock, reset and scan pins are on the south
@@ -1140,12 +1142,14 @@ registers by 40 ps at SS (``macro_clock_lead``). The lead is tree delay, so
 it shrinks with the corner. Each kind of macro's mean lead must lie within
 30 to 50 ps at SS and 15 to 35 ps at FF.
 
-The figures below come from the project's clock report on the final layouts
-PART15 and TOP25 (``make clock-report``, sign-off's extraction, late
+The figures below come from the project's clock report on the released
+layouts PART16 and TOP29 (``make clock-report``, sign-off's extraction, late
 arrivals, func mode). ``make clock-report-modes`` gives the same figures in
 the capture and BIST modes. In shift the top's port registers, which then
-include the 15 chain heads, spread 12.3 ps at SS and 11.4 ps at FF, over
-the 10 ps asked.
+include the 15 chain heads, spread 10.9 ps at SS and 9.6 ps at FF, against
+the 10 ps asked. The top's insertion and the partitions' pin arrivals, which
+the chip needs, are given in the integration notes, section Clocks and
+resets.
 
 .. list-table::
    :header-rows: 1
@@ -1153,24 +1157,18 @@ the 10 ps asked.
    * - figure (ps)
      - SS
      - FF
-   * - top's registers, insertion mean (min to max)
-     - 549.1 (540.7 to 559.7)
-     - 340.1 (334.0 to 350.4)
    * - top's registers, skew; port registers, skew
-     - 19.0; 3.2
-     - 16.5; 7.5
-   * - partitions' clock pins
-     - 234.4 to 252.5
-     - 146.1 to 167.4
+     - 15.4; 8.6
+     - 12.7; 8.2
    * - partition's own insertion, registers mean; skew
      - 320.9; 18.9
      - 197.7; 19.0
    * - partitions' registers less the top's, mean; worst pair
-     - -1.5; 30.3
-     - +9.0; 35.9
+     - -5.0; 25.9
+     - +7.9; 33.4
    * - top's SRAMs, lead over the top's registers
-     - 41.6
-     - 21.0
+     - 42.1
+     - 19.4
    * - partition's grid SRAMs and coefficient SRAM, lead over its registers
      - 39.6 and 32.9
      - 23.2 and 21.0
