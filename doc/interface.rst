@@ -88,6 +88,14 @@ The TAP-to-core request flop is also cleared asynchronously by ``rst_n``, so
 that a request left pending while ``tck`` is stopped can never start BIST
 after a core reset. Both asynchronous clears are blocked by ``test_mode``.
 
+With ``test_mode`` high each reset reaches its domain straight, without its
+synchronizer: the APB slave leaves reset at the first rising edge of
+``pclk`` after ``presetn`` rises, and ``desc_ready`` rises at the first
+rising edge of ``clk`` after ``rst_n`` rises. ``test_mode`` also blocks the
+synchronizers' asynchronous clears, so once each clock has had two rising
+edges in test mode their flops hold 1, and ``test_mode`` may fall with the
+resets high without resetting any domain.
+
 No port accepts a transfer while the logic behind it is in reset:
 ``desc_ready`` is low during ``rst_n`` and APB accesses to core-side targets
 end with PSLVERR. While ``presetn`` is low the APB slave takes no access, and
