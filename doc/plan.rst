@@ -1137,6 +1137,17 @@ spread 10.4 ps at FF against 10 ps. With it (TOP25) 60 of the local tree's
 cells change threshold and the port registers spread 4.1 ps at SS and
 6.7 ps at FF.
 
+In shift the first flops of the top's chains join the port registers, and
+they lie anywhere on the local tree. After the balance, the top's ECO stage
+therefore runs a pass over the tree cells above the port registers, found
+on the port paths of ``clk`` with the chain heads among them: each takes the
+threshold that narrows the port registers' band most, counting the wider
+corner and half the sum of both, where the whole tree's spread at each
+corner does not grow, the SRAMs stay within 0.5 ps and the slack floor
+holds. On TOP29's routed layout it changed one clock gate to SLVT, which
+took the band from 10.9 to 9.5 ps at SS (9.6 ps at FF, early arrivals) on
+an extraction made as sign-off's (``clock_balance_port_registers``).
+
 Inside the partition and at the top the SRAMs' clock is built to lead the
 registers by 40 ps at SS (``macro_clock_lead``). The lead is tree delay, so
 it shrinks with the corner. Each kind of macro's mean lead must lie within

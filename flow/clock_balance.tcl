@@ -294,3 +294,155 @@ proc clock_balance {report {floor ""}} {
     [lmap value [balance_span $all] {format %.1f $value}]]
   return $kept
 }
+
+# port registers
+# the port budgets count from the level's mean register arrival, so the
+# registers on port paths of clk, and in shift the first flops of the
+# level's own chains, must lie within a narrower band than the whole tree.
+# they are found as the clock trunk finds them, on hold paths, since
+# outside shift the scan inputs keep only a -min delay.
+proc balance_port_pins {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name [get_property $pin instance]]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      dict set registers $name $pin
+    }
+  }
+  set pins [dict create]
+  set path_limit 1000000
+  foreach {paths side} [list \
+    [find_timing_paths -from [all_inputs] -path_delay min -group_path_count $path_limit -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] endpoint \
+    [find_timing_paths -to [all_outputs] -path_delay min -group_path_count $path_limit -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] startpoint] {
+    if {[llength $paths] >= $path_limit} {
+      error "clock balance: more than $path_limit port paths"
+    }
+    foreach path $paths {
+      set launch [get_property $path startpoint_clock]
+      set capture [get_property $path endpoint_clock]
+      if {$launch eq "" || $capture eq "" || [get_name $launch] ne "clk" || [get_name $capture] ne "clk"} {
+        continue
+      }
+      set name [get_full_name [get_property [get_property $path $side] instance]]
+      if {[dict exists $registers $name]} {
+        dict set pins [dict get $registers $name] 1
+      }
+    }
+  }
+  dict keys $pins
+}
+
+# the port registers' early arrivals at FF spread as their late ones do.
+# the wider corner counts most, and the other half as much, so that a swap
+# that narrows one corner while the other stays the wider one still counts.
+proc balance_port_score {span} {
+  lassign $span slow_low slow_high fast_low fast_high
+  set slow [expr {$slow_high - $slow_low}]
+  set fast [expr {$fast_high - $fast_low}]
+  expr {max($slow, $fast) + 0.5 * ($slow + $fast)}
+}
+
+# after the balance, each tree cell above a port register, parents first,
+# takes the Vt that narrows the port registers' band most at both corners,
+# where the whole tree's spread at each corner does not grow, the SRAMs'
+# arrivals stay within 0.5 ps of where they stood and the slack floors hold
+proc clock_balance_ports {report {floor ""}} {
+  lassign [balance_tree] order below
+  set all [dict get $below [lindex $order 0]]
+  set in_tree [dict create]
+  foreach pin $all {
+    dict set in_tree $pin 1
+  }
+  set ports {}
+  foreach pin [balance_port_pins] {
+    if {[dict exists $in_tree $pin]} {
+      lappend ports $pin
+    }
+  }
+  set port_set [dict create]
+  foreach pin $ports {
+    dict set port_set $pin 1
+  }
+  set floors {}
+  if {$floor ne ""} {
+    set floors [list [expr {min($floor, [worst_slack -max])}] [expr {min($floor, [worst_slack -min])}]]
+  }
+  set all_before [balance_span $all]
+  lassign $all_before slow_low slow_high fast_low fast_high
+  set slow_limit [expr {$slow_high - $slow_low + 0.05}]
+  set fast_limit [expr {$fast_high - $fast_low + 0.05}]
+  set macro_before [lrange $all_before 4 end]
+  set port_before [balance_span $ports]
+  puts $report [format "port balance: %d port registers, before: %s, score %.1f ps" [llength $ports] \
+    [lmap value [lrange $port_before 0 3] {format %.1f $value}] [balance_port_score $port_before]]
+
+  set original [balance_masters $order]
+  for {set pass 0} {$pass < $::clock_balance_passes} {incr pass} {
+    set changes 0
+    foreach inst $order {
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
+      set above_port 0
+      foreach pin [dict get $below $inst] {
+        if {[dict exists $port_set $pin]} {
+          set above_port 1
+          break
+        }
+      }
+      if {!$above_port} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set best $master
+      set best_score [balance_port_score [balance_span $ports]]
+      foreach vt {L R SL} {
+        set candidate [balance_variant $master $vt]
+        if {$candidate eq "" || $candidate eq $master} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $candidate]
+        set score [balance_port_score [balance_span $ports]]
+        if {$score >= $best_score - 0.2} {
+          continue
+        }
+        set span [balance_span $all]
+        lassign $span slow_low slow_high fast_low fast_high
+        set macro_kept 1
+        foreach {low high} [lrange $span 4 end] {low_before high_before} $macro_before {
+          if {$low < 1e8 && ($low < $low_before - 0.5 || $high > $high_before + 0.5)} {
+            set macro_kept 0
+          }
+        }
+        if {$slow_high - $slow_low <= $slow_limit && $fast_high - $fast_low <= $fast_limit && $macro_kept
+            && [balance_slack_kept $floors]} {
+          set best $candidate
+          set best_score $score
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $master} {
+        incr changes
+        puts $report [format "port balance: [$inst getName] $master to $best, score %.1f ps" $best_score]
+      }
+    }
+    if {$changes == 0} {
+      break
+    }
+  }
+  set kept 0
+  dict for {inst master} $original {
+    if {[[$inst getMaster] getName] ne $master} {
+      incr kept
+    }
+  }
+  set port_after [balance_span $ports]
+  puts $report [format "port balance: %d cells of another Vt, after: %s, score %.1f ps; whole tree %s" $kept \
+    [lmap value [lrange $port_after 0 3] {format %.1f $value}] [balance_port_score $port_after] \
+    [lmap value [balance_span $all] {format %.1f $value}]]
+  return $kept
+}

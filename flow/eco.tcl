@@ -368,6 +368,10 @@ if {[llength $resized]} {
 if {[info exists clock_balance_windows]} {
   balance_extract
   clock_balance $report $clock_balance_slack_floor
+  # and then the port registers, where the level asks for it
+  if {[info exists clock_balance_port_registers] && $clock_balance_port_registers} {
+    clock_balance_ports $report $clock_balance_slack_floor
+  }
 }
 
 close $report

@@ -24,3 +24,7 @@ set eco_hold_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R 
 # one more round of the router-aware repair, aiming at the margin that
 # sign-off's reading of the top's flops left (+1.6 ps on layout TOP4)
 set eco_repair_margin 12
+
+# after the clock balance, the registers on port paths and the first flops
+# of the top's chains take the Vt that narrows their band (flow/clock_balance.tcl)
+set clock_balance_port_registers 1
