@@ -329,8 +329,8 @@ March C- on the 256-word macros needs 2 x 10 x 256 = 5,120 cycles and 9 more
 start the engines and collect their done, against a limit of 20,000. The gate-level run of the BIST testbench on the final
 netlists starts BIST through the TAP and then through APB, and counts the
 core cycles from each start to done as seen at that port: at most 5,445
-through the TAP, polled every 254 core cycles, and 5,233 through APB on the
-netlists of PART4 and TOP5 (``make bist-sim``). Two more runs start from
+through the TAP, polled every 254 core cycles, and at most 5,233 through APB on the
+netlists of PART16 and TOP29 (``make bist-sim``, run CLEAN23). Two more runs start from
 random two-state states with the resets at their minimum lengths, one taking
 BIST through APB alone and the other through the TAP alone.
 

@@ -993,6 +993,83 @@ adjusted capacity; none was short of real tracks.
      -
      -
      -
+   * - CI23, make ci from a fresh clone of f25af97
+     - f25af97
+     - both
+     - 17 of 18 steps: the top's route check failed on 920 router markers, M8 and M9 VDD-VSS spacing of 0.7 um against the LEF's 1.0 um for wires 1 um wide or more (TOP28's 1.8 um straps a pair every 5 um)
+     -
+     -
+     -
+     -
+     - 920
+     -
+     -
+   * - TOP29, M8 and M9 straps 1.48 um wide; whole sign-off with the record
+     - cbdb77b
+     - tyr_snd
+     - SIGNOFF PASS (29 checks); power 346.63 mW, own cells 23.95 mW; IR 1.86% (VDD), 1.92% (VSS), 2.20% across the levels; mutants 28 of 30, 18 of 20 control; clock report on sign-off's extraction: top skew 15.4 and 12.7 ps, partitions less top -5.0 and +7.9 ps, worst pair 25.9 and 33.4 ps, port registers 8.6 and 8.2 ps (func), 10.9 and 9.6 ps (shift); route check 0 markers
+     - 0 (latch); flops met (sign-off); flat +16.2
+     - 0
+     - +6.9 (sign-off); flat +7.0
+     -
+     - 0
+     - 6,027
+     - 55,580 (flow)
+   * - WHOLE3, make power-whole-run on TOP29's layout, with WHOLE1's partition
+     - cbdb77b
+     - tyr_snd
+     - cells over the whole run 4 x 14.55 + 11.11 = 69.29 mW, 41.7% below release 1.3; top 255.79 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - CLEAN23, make signoff from a fresh clone of 309d667 (release 1.5's layouts, PART16 and TOP29), 12 sign-off cores
+     - 309d667
+     - both
+     - SIGNOFF PASS at both levels, record compared (partition 29 checks, top 30); every own script passing, route checks and lane-count checks included; exit 0 after 6,954 s (make_signoff_309d667.txt); idle 17.59 mW, 11.6% of the NDP's 152.17 mW; BIST at most 5,445 cycles through the TAP and 5,233 through APB
+     - +14.2; 0 (latch), flops met (sign-off)
+     - 0; 0
+     - +8.5; +6.9 (sign-off)
+     -
+     - 0
+     - 6,404; 6,027
+     - 52,081; 55,580 (flow)
+   * - PART17, the bench with the test-mode reset checks, on PART16's layout; whole sign-off with the record
+     - 53f1516
+     - tyr_part
+     - SIGNOFF PASS (28 checks, the record written); every recorded figure equal to PART16's
+     - +14.2 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     -
+     - 0
+     - 6,404
+     - 52,081 (flow)
+   * - TOP30 first build, the port-register pass after the tree's balance, on TOP29's routed database
+     - a208cb0
+     - tyr_snd
+     - finish; one clock gate (u_key_expand.g_tail[21]) LVT to SLVT, nothing else changed in the final DEF; clock report on sign-off's extraction (sign-off's parasitics check alone): port registers 9.4 and 9.6 ps in shift (10.9 and 9.6 before), 8.6 and 8.2 ps in func, top skew 15.4 and 12.7 ps, worst pair 25.9 and 33.4 ps; the partition's stage ran again and gave PART16's DEF
+     - 0 (flow)
+     - 0
+     - +7.5 (flow)
+     -
+     -
+     - 6,027
+     - 55,580 (flow)
+   * - CI24, make ci from a fresh clone of a208cb0, beside CLEAN23
+     - a208cb0
+     - both
+     - 18 of 18 steps in 26 min 3 s; both final DEFs equal PART16's and TOP30's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - TOP25, whole sign-off with the record
      - 4c89f10
      - tyr_snd
