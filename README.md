@@ -14,7 +14,7 @@ During the secure NDP the cells (`power_mw` less `macro_power_mw`, TT) draw 152.
 
 Release 1.5 is commit cbdb77b, and it is signed off. CLEAN23, `make signoff SIGNOFF_CORES=12` from a fresh clone of 309d667 (cbdb77b with documents alone changed) with an empty build folder, gave SIGNOFF PASS at both levels with the record compared (partition 29 checks, top 30) and every own script passing, route checks included, exit 0 after 6,954 s (runs/make_signoff_309d667.txt); its layouts equal PART16 and TOP29. The first layout of release 1.5 (e5e9a63, CLEAN22) had 1.8 um M8 and M9 straps 0.7 um apart, against the LEF's 1 um for wide wires, which CI's route check found; TOP29 takes 1.48 um straps, and make signoff runs the route check. Open on release 1.5: the top's port registers in shift (10.9 ps at SS against 10 ps), the worst pair of a partition and a top register at FF (33.4 ps against 30 ps), the ID's revision and the top's control mutant score (18 of 20 against 19); see Open items.
 
-The commits after release 1.5 are not a release. They correct and complete the interface specification, the plan and the integration notes (the rules of reset, APB, BIST and symbol time that a test needs, and every layout figure from the released layouts), add to the resets test two checks of test mode (the reset synchronizers bypassed, and their clears blocked so that `test_mode` can fall with the resets high), each seen to fail on a mutated copy of the RTL, one of them being the top's surviving control mutant, and add a balance pass for the top's port registers after the tree's balance (plan, Clocks). On TOP29's routed database the pass changed one clock gate to SLVT (TOP30): the port registers in shift then spread 9.4 ps at SS and 9.6 ps at FF on sign-off's extraction (the project's clock report after sign-off's parasitics check alone). PART17, a whole `signoff run --record` of the partition with the new bench, passed with every recorded figure unchanged; CI24 from a fresh clone of a208cb0 passed 18 of 18 steps and rebuilt PART16's and TOP30's final DEFs exactly. No whole sign-off run of TOP30 and no clean `make signoff` of these commits has completed.
+The commits after release 1.5 are not a release. They correct and complete the interface specification, the plan and the integration notes (the rules of reset, APB, BIST and symbol time that a test needs, and every layout figure from the released layouts), add to the resets test two checks of test mode (the reset synchronizers bypassed, and their clears blocked so that `test_mode` can fall with the resets high), each seen to fail on a mutated copy of the RTL, one of them being the top's surviving control mutant, and add a balance pass for the top's port registers after the tree's balance (plan, Clocks). On TOP29's routed database the pass changed one clock gate to SLVT (TOP30): the port registers in shift then spread 9.4 ps at SS and 9.6 ps at FF on sign-off's extraction (the project's clock report after sign-off's parasitics check alone). PART17, a whole `signoff run --record` of the partition with the new bench, passed with every recorded figure unchanged; CI24 from a fresh clone of a208cb0 passed 18 of 18 steps and rebuilt PART16's and TOP30's final DEFs exactly. No whole sign-off run of TOP30 and no clean `make signoff` of these commits has completed: TOP30's `signoff run --record` was stopped at the session's end before drc, levels, goals and record, after 27 checks had passed, mutants among them with the top's control draw at 19 of 20 (the test-mode check caught survivor 107) and the whole draw at 28 of 30.
 
 | release | commit | run | verdict |
 |---|---|---|---|
